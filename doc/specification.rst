@@ -1,0 +1,331 @@
+Wesel-TRK specification
+=======================
+
+Wesel-TRK is the correlation tracker of the gimbal camera SoC. Each frame the
+ISP's crop-and-scale engine streams a 128 x 128 luma search window and 33
+resampled scale patches into the block. The block finds how far the target
+has moved and how much its scale has changed, sends one 64-bit result beat to
+the gimbal controller, and then trains its filters on the same window. It is
+one flat ASAP7 block around 19 single-port SRAM macros, clocked at 1.188 GHz,
+with an AHB-Lite slave on a 400 MHz fabric clock.
+
+The ports, registers and the rules at the ports are in the interface
+specification. The memory layouts, number formats and module ports are in the
+microarchitecture section, and the arithmetic of each unit in the unit
+sections. The reference model in ``model/`` defines every result bit for bit.
+
+Algorithm
+---------
+
+The tracker is a discriminative correlation filter in the Fourier domain
+with a separate one-dimensional scale filter. For each feature channel *l*
+the model holds a numerator spectrum A\ :sub:`l`, and all channels share a
+real denominator B. For a new window with feature spectra Z\ :sub:`l` the
+response spectrum is
+
+    R = sum over l of conj(A\ :sub:`l`) Z\ :sub:`l` / (B + lambda)
+
+and the position of the largest value of the real response r = IFFT(R) is the
+target's shift. A parabola through the peak and its neighbours refines the
+shift to 1/16 of a cell. The update then blends the same window into the
+model at the learning rate eta:
+
+    A\ :sub:`l` <- (1 - eta) A\ :sub:`l` + eta conj(G\ :sub:`d`) Z\ :sub:`l`
+    B <- (1 - eta) B + eta sum over l of abs(Z\ :sub:`l`)\ :sup:`2`
+
+where G\ :sub:`d` is the spectrum of a Gaussian label centred on the measured
+shift d. Moving the label by d, rather than cutting a new window at the new
+position, trains the filter on a target-centred view with no second pass
+over the pixels. The scale filter does the same over 33 scales with 28
+projected feature dimensions and a 33-point DFT.
+
+Every feature map is real, so every spectrum is Hermitian. We keep only the
+half-plane v = 0 to 16, which is 544 of the 1,024 bins, wherever a full
+plane would cost storage or cycles.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+   * - HOG
+     - ``trk_hog``
+     - Pixel input and framing checks, central-difference gradients,
+       8 orientation bins per 4 x 4 cell, projection to ``NUM_CHANNELS``
+       channels, separable cosine window, feature bank writes; unwindowed
+       cells of the scale patches to the scale unit
+   * - FFT
+     - ``trk_fft``
+     - Streaming radix-2\ :sup:`2` 32-point FFT with block floating point;
+       row and column passes over the banks, forward and inverse, a
+       four-column transpose store
+   * - Bank read
+     - ``trk_bank_read``
+     - 4:1 lane and 8:1 channel select of the feature and numerator read
+       buses, registered
+   * - Correlator
+     - ``trk_corr``
+     - Channel sum of conj(A) Z per bin, division by B + lambda, two passes
+       per spectrum column for the column exponent
+   * - Reciprocal
+     - ``trk_recip``
+     - Table seed and one Newton step, shared with the scale unit
+   * - Peak
+     - ``trk_peak``
+     - Running maximum over the real response, subpixel interpolation from
+       the peak row and its neighbours transformed again
+   * - Scale
+     - ``trk_scale``
+     - Projection to 28 dimensions, 33-point DFT, scale correlation, inverse
+       DFT, peak, scale model update
+   * - Update
+     - ``trk_update``
+     - Numerator and denominator update with the label moved by the
+       interpolated shift; init frame through a select
+   * - Sequencer
+     - ``trk_seq``
+     - Frame phases, bank ownership, unit clock enables, model-valid flag,
+       the core side of the crossings
+   * - Result
+     - ``trk_result``
+     - Result beat register with its holding stage
+   * - Registers
+     - ``trk_regs``
+     - AHB-Lite slave, configuration, status, interrupt, the fabric side of
+       the crossings
+
+Frame sequence and cycle budget
+-------------------------------
+
+The phases run in this order. The scale path runs beside the translation
+path, because they share no memory. The budget assumes the pixel stream at
+full rate and counts from the first window beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Work
+     - Cycles at C channels
+     - At C = 8
+   * - Window load
+     - 2,048 beats through the HOG into the feature banks
+     - 2,048 + pipeline
+     - 2,100
+   * - Forward FFT
+     - Per channel 32 row and 17 column transforms in place
+     - C x 2,000
+     - 16,000
+   * - Correlation
+     - 544 bins x C channels, twice per column
+     - C x 1,088 + 100
+     - 8,800
+   * - Inverse and peak
+     - 17 column and 32 row transforms, then three rows again
+     - 1,900
+     - 1,900
+   * - Result
+     - One beat
+     - 10
+     - 10
+   * - Update
+     - C x 544 numerator bins plus the denominator
+     - C x 680
+     - 5,440
+   * - Scale path
+     - Patches paced at ``ceil(C / 2)`` cycles a beat (4,224 at C = 8),
+       15,708 DFT MACs, detection, update
+     - about 22,000 after the window
+     - hidden
+
+A tracking frame therefore takes about 34,300 cycles at 8 channels and about
+42,500 at 10, against the limit of 130,000. The bench measures it as
+``FIGURE track_cycles`` in its workload run.
+
+The patch pace follows from the scale projection, which takes one cell value
+a cycle. A patch is 32 beats and gives 16 cells of C values, so each beat
+brings C / 2 values on average. At C = 9 or 10 a pace of one beat every 4
+cycles would fall behind; ``ceil(C / 2)`` never does.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Kit macro
+     - Contents
+   * - C numerator banks N[c]
+     - fakeram_256x128
+     - Numerator A of channel c, half-plane, in the spectrum layout
+   * - C feature banks F[c]
+     - fakeram_256x128
+     - Windowed features, then row spectra, then the feature spectrum Z of
+       channel c (full plane, in place)
+   * - 1 denominator bank D
+     - fakeram_256x128
+     - B (words 0 to 67), response spectrum and the inverse transform's
+       store (words 120 to 255)
+   * - 1 scale numerator
+     - fakeram_256x128
+     - Scale numerator, current scale spectrum, scale denominator (243
+       words)
+   * - 1 scale-feature buffer
+     - fakeram_256x64
+     - 33 scales x 28 projected dimensions, four 16-bit values a word (231
+       words)
+
+At 8 channels that is 18 macros of 256 x 128 and one of 256 x 64, 19 in all.
+The macros are single-port, with one address and no write mask, so every
+word is written whole and each bank serves one access a cycle. Read data is
+valid only in the cycle after the access. The kit's simulation models OR each
+write into the old word, so the project simulates its own models
+(``sim/``) everywhere.
+
+The denominator bank holds the response spectrum because the update needs
+every A and Z after the shift is known, so no feature bank is free for the
+inverse transform.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Setup / hold uncertainty
+     - Domain
+   * - ``core_clk``
+     - 0.8417 ns (1.188 GHz, 8 x 148.5 MHz)
+     - 5.0 ns
+     - 25 / 8 ps
+     - Everything but the AHB slave
+   * - ``fabric_clk``
+     - 2.5 ns (400 MHz)
+     - 5.0 ns
+     - 75 / 8 ps
+     - ``trk_regs`` and ``irq``
+
+The two clocks are asynchronous. Commands cross into the core as a toggle
+through a two-flop synchronizer, with the configuration held stable by the
+fabric while busy and copied by the core when the toggle arrives. The outcome
+returns the same way, as held data and a toggle. Each domain sees the other's
+reset state through a synchronizer, and each toggle receiver follows its
+synchronizer output while either side is in reset, so a reset of one side
+never creates a command or an outcome.
+
+``core_rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer of flops with an asynchronous clear, which stays off the scan
+chains and is bypassed by ``scan_mode``. Its output resets the core
+registers synchronously, opens every unit clock gate, holds every SRAM's chip
+enable low, and gates ``pix_tready`` and ``res_tvalid`` directly.
+``fabric_rst_n`` follows the AHB convention and is used directly as a
+synchronous reset of ``trk_regs``. Datapath registers have no reset.
+
+The minimum reset lengths in the interface specification come from the
+longest chain each reset must clear. For the core reset that is the
+synchronizer release (2 cycles), the clock gate latch (1 cycle), one cycle of
+synchronous reset in every unit, and the fabric's view of the reset through
+its own synchronizer (3 fabric cycles, 7.5 ns, or 9 core cycles). Sixteen
+core cycles and four fabric cycles cover both with margin. The fabric reset
+needs 1 cycle in ``trk_regs``, and the core must see it through its
+synchronizer for at least one core cycle; four fabric cycles cover that.
+
+The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift``
+(``scan_mode`` = 1, ``scan_en`` timed as an input, both clocks at 200 MHz).
+Scan is full: every flop but the reset synchronizer and the first stage of
+each synchronizer sits on one of 16 chains, each within one clock domain.
+Every clock gate is an ICG cell behind ``trk_clock_gate`` with its test enable
+on ``scan_en``.
+
+Timing budget
+-------------
+
+The bank read is the longest fixed path of the architecture: the macro's
+clock-to-output of 218 ps plus 10% for its typical-only view (240 ps), about
+250 um of wire (about 60 ps), the 4:1 lane and 8:1 channel select (about
+120 ps), and the setup of the register at the correlator's input (about
+30 ps). That is about 450 to 500 ps of the 842 ps period, less 25 ps of
+uncertainty and 5% derate. Everything else is pipelined by rule: a 16 x 16
+multiply takes two stages, the reciprocal three, and no stage holds more than
+one 32-bit carry chain.
+
+The macros' inputs need about 50 ps of hold at every corner, 63 ps with
+derate and uncertainty, and their one timing view does not get faster at FF
+while the launching flops do. Every macro input whose launch register is
+close gets one delay cell, about 2,600 cells and 150 um\ :sup:`2` at 8
+channels, inside the hold-buffer limit of 10% of the cell area.
+
+Clock plan
+----------
+
+The clock enters at the centre of the south edge and runs straight up the
+spine on M7 to the centre of the die, where the unit clock gates sit. The
+macro clock pins hang on leaf buffers of the register tree and arrive 0 to
+30 ps before the register mean, so the 80 ps skew limit covers registers
+and macros together. The insertion budget at SS is about 100 ps for the trunk
+to the centre, 40 ps for the gate, 140 ps for the longest branch (about
+160 um) and 60 ps for the leaf, 340 ps against the limit of 350 ps. That
+needs SLVT buffers of the x12 class on the trunk and branches and a
+double-width rule on M7. Port registers are placed inward from the edges,
+within the port budgets.
+
+Threshold voltages: LVT for logic and flops, SLVT for the clock tree and for
+paths that fail at SS (at most 28% of the cells in all), RVT for hold buffers
+and delay cells.
+
+Floorplan
+---------
+
+The floorplan and its derivation are in the floorplan section. In short:
+the macros stand upright in two rows flush with the north and south core
+edges, in back-to-back pairs whose pin sides face shared channels; both rows
+leave a gap at the centre, and the two gaps line up into a spine that crosses
+the band between the rows. Pixel pins are on the west edge, results and the
+interrupt on the east, and the AHB, clock, reset and scan pins on the south
+edge in the spine's gap. Signals route on M1 to M7, and M8 and M9 carry the
+power grid.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Core period
+     - 0.8417 ns at SS 0.63 V 100 C with 5% OCV; hold at SS and FF
+     - ``signoff`` timing
+   * - Track-and-update
+     - 130,000 cycles at 8 channels
+     - ``bench_track_cycles`` from the workload run
+   * - SLVT share
+     - 28% of cells
+     - own script on the final netlist
+   * - Core skew, flops and macro clock pins
+     - 80 ps
+     - own script at every corner
+   * - Core insertion delay
+     - 350 ps
+     - own script at every corner
+   * - Hold buffers
+     - under 10% of cell area
+     - own script on the final netlist
+   * - Standard-cell idle over full-load power
+     - 15%
+     - own script, workload activity against an idle run
+   * - Static IR drop
+     - 3% per rail (1.4 mW per 256 x 128 macro, 0.8 mW per 256 x 64)
+     - ``signoff`` ir
+
+The idle limit comes from the sealed, battery-fed gimbal head: the tracker is
+busy for about 1% of each frame, so its idle power dominates.
