@@ -323,7 +323,7 @@ and has no effect. Unmapped addresses read 0 and ignore writes, with OKAY.
    * - 0x014
      - LAMBDA
      - RW, locked while busy
-     - see specification
+     - 0x0C_8000
      - [15:0] mantissa, [23:16] signed exponent of the translation
        regularizer
    * - 0x018
@@ -334,7 +334,7 @@ and has no effect. Unmapped addresses read 0 and ignore writes, with OKAY.
    * - 0x01C
      - SCALE_LAMBDA
      - RW, locked while busy
-     - see specification
+     - 0x0C_8000
      - [15:0] mantissa, [23:16] signed exponent of the scale regularizer
 
 ``irq`` is ``(DONE and DONE_EN) or (BUSY_ERR and BUSY_ERR_EN)``, registered.

@@ -1,0 +1,255 @@
+Correlation (trk_corr)
+======================
+
+``trk_corr`` computes the filter response of every half-plane bin,
+
+``R(u, v) = sum over l of conj(A_l(u, v)) Z_l(u, v) / (B(u, v) + lambda)``,
+
+and writes it into D as 16-bit complex samples with one exponent per
+spectrum column. We handle one channel of one bin per cycle. The products
+of a bin are aligned to a common exponent and summed, the sum is normalized
+to 16 bits, and the division becomes a multiply by a reciprocal from
+``trk_recip`` port A. Each column is run twice with identical arithmetic.
+The first pass only finds the column's largest result and sets e_r[v], and the
+second pass writes the bins scaled to that exponent. We get full 16-bit use
+in every column and never need to store a column of wide intermediate
+results.
+
+Inputs
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Format
+     - Source
+   * - A_l(u, v)
+     - 16-bit complex, exponent e_a[l]
+     - N[l]
+   * - Z_l(u, v)
+     - 16-bit complex, exponent e_z[l]
+     - F[l]
+   * - B(u, v)
+     - 16-bit unsigned, exponent e_b
+     - D
+   * - lambda
+     - LAMBDA[15:0] unsigned mantissa, LAMBDA[23:16] signed exponent, in
+       the units of B
+     - ``lambda`` port
+
+``e_a``, ``e_z``, ``e_b`` and ``lambda`` are copied at ``start``, so they may
+change while we run.
+
+Arithmetic
+----------
+
+The model's ``correlate`` is the exact definition. Here are the steps with
+their widths.
+
+**Channel alignment.** ``s_l = e_a[l] + e_z[l]`` and ``s_max`` is the
+largest of them. Channel *l* is shifted right by
+``k_l = min(s_max - s_l, 36)``. A shift of 36 clears any term, so the clamp
+changes nothing.
+
+**Cross power.** For each channel
+
+* ``re = ar zr + ai zi`` and ``im = ar zi - ai zr`` (33 bits signed, since
+  ``|re|, |im| <= 2^31``),
+* each part is rounded half up after the shift,
+  ``floor((x + 2^(k-1)) / 2^k)``, and nothing is added for *k* = 0,
+* P is the sum over channels at exponent ``s_max``. With at most 10
+  channels ``|P| <= 10 * 2^31 < 2^35``, so 36 bits cannot overflow.
+
+**Normalization of P.** *n* is the number of redundant sign bits shared by
+both parts of the 36-bit P (the smaller of the two counts, 0 to 35). Then
+``pm = floor(P * 2^n / 2^20)`` for each part, 16 bits signed. Unless P is 0,
+one part has ``|pm| >= 2^14``. P is about ``pm * 2^(s_max + 20 - n)``.
+
+**Denominator.** With ``e_l = LAMBDA[23:16]`` and ``m_l = LAMBDA[15:0]``:
+
+* ``e_d = max(e_b, e_l)``,
+* ``S = floor(B * 2^16 / 2^min(e_d - e_b, 32)) + floor(m_l * 2^16 / 2^min(e_d - e_l, 32))``,
+  33 bits unsigned with its LSB worth ``2^(e_d - 16)``,
+* *lead* is the position of the top set bit of S (-1 for S = 0),
+* ``mant = floor(S * 2^(32 - lead) / 2^17)``, truncated, bit 15 set,
+* ``d_e = e_d + lead - 31``, so ``B + lambda`` is about ``mant * 2^d_e``,
+* ``rinv = reciprocal(mant)``, about ``2^31 / mant``, and ``rinv = 0`` when
+  S = 0. A zero denominator therefore gives R = 0.
+
+For example, B = 40,000 with e_b = 20 and LAMBDA = 0x0C_8000 (2^27) give
+``e_d = 20``, ``S = 40,000 * 2^16 + 2^23``, *lead* = 31, ``mant = 40,128``
+and ``d_e = 20``. This is ``(40,000 + 128) * 2^20`` as expected.
+
+**Quotient.** ``r = pm * rinv`` for each part, 32 bits signed
+(``|pm| <= 2^15``, ``rinv <= 2^16``). Its exponent is
+
+``e_bin = s_max - n - d_e - 11``
+
+which follows from ``P / (B + lambda) = pm * 2^(s_max + 20 - n) * rinv * 2^(-31 - d_e)``.
+``e_bin`` lies between -430 and 403 and is carried in 11 bits. A nonzero
+``r`` has at least 29 significant bits, because ``|pm| >= 2^14`` and
+``rinv >= 2^15``.
+
+**Column exponent (first pass).** For each bin we take
+``m = (re xor sign(re)) or (im xor sign(im))``, the one's complement
+magnitudes of both parts ORed together, and its bit length *L* (0 to 31).
+The bin's top bit is ``e_bin + L``. Then
+
+``e_r[v] = max over the column of (e_bin + L) - 15``,
+
+saturated to -128 to 127. The OR is cheaper than a true maximum and never
+smaller than either part, so the bound below holds.
+
+**Output (second pass).** Each bin is recomputed exactly as in the first
+pass and scaled by ``k = e_r[v] - e_bin``, clamped to 0 to 33:
+
+``R = saturate16(floor((r + 2^(k-1)) / 2^k))``
+
+Every part satisfies ``-2^L <= r < 2^L`` and ``k >= L - 15``, so the scaled
+value lies in ``[-2^15, 2^15]``. Only +2^15 can occur out of range, when the
+largest bin rounds up, and it saturates to 32,767. The largest bin of the
+column lands between 2^14 and 2^15 in magnitude. Further saturation happens
+only if e_r[v] is clamped at 127, which needs inputs far outside any real
+scene. A shift of 33 clears any 32-bit *r*, so that clamp changes nothing.
+
+Zero inputs
+-----------
+
+A bin with P = 0 has *n* = 35 and *L* = 0, and the formulas above still give
+a defined exponent. If every bin of a column is zero, e_r[v] is the largest
+``s_max - d_e - 61`` over the column, saturated. A nonzero bin has *n* <= 34
+and *L* >= 29, so this is at least 30 below what a nonzero bin with the same
+denominator would give, and such a column does not set the common exponent
+of the inverse transform. For the flat image (A, Z and B all 0, e_a = e_z =
+0) R is 0 everywhere. With LAMBDA = 0x0C_8000 and e_b = 0 every column gets
+e_r = -73, and with LAMBDA = 0 and e_b = 0 every column gets e_r = -29.
+
+Regularizer
+-----------
+
+The reset value of LAMBDA is **0x0C_8000**, which is lambda = 2^15 * 2^12 =
+2^27 in the units of B. On the synthetic textured scenes of the frame model,
+the largest B after an init frame lies between about 2^30 (contrast 4) and
+2^38 (contrast 120). So lambda sits between 1/8 and 1/2048 of the B peak.
+That is large enough to keep the weak high-frequency bins from dominating
+and small enough to keep the whitening. With the reference model, shifts
+of up to 14 pixels were found to within 1.5 pixels for LAMBDA from
+0x08_8000 to 0x10_8000.
+
+Schedule
+--------
+
+A column is 32 bins of C channels, so one pass over a column (a segment)
+takes 32 C cycles. The segments run in this order, which leaves a full
+segment between the two passes of a column while its exponent settles:
+
+``P1(0) P1(1) P2(0) P1(2) P2(1) ... P1(16) P2(15) P2(16)``
+
+Within a segment the bins go by *p* = 0 to 31 (``u = bitrev5(p)``) and, for
+each bin, channels 0 to C - 1. Each cycle reads F[l] and N[l] at word
+``p * 8 + q / 4`` with ``rd_chan = l`` and ``rd_lane = q mod 4``
+(``q = bitrev5(v)``). ``f_bin`` and ``n_bin`` arrive two cycles later. The
+layouts are those of Microarchitecture, Spectrum layout.
+
+D is shared by the B reads and the R writes:
+
+* B of a bin is read from word ``v * 4 + p / 8``, lane ``p mod 8``, in the
+  cycle that reads channel C - 3 of that bin. This timing lets the
+  reciprocal arrive in the same cycle as the normalized P, whatever C is.
+* In the second pass four finished bins fill one word, written to
+  ``120 + v * 8 + p / 4``. The write goes out in the next cycle without a B
+  read. B reads come only every C cycles, so a write waits at most one
+  cycle, and the next word is ready 4 C cycles later.
+
+Counting from the ``start`` pulse, ``busy`` stays high for ``C * 1,089 +
+21`` cycles (6,555, 8,733 and 10,911 at C = 6, 8 and 10). This is C + 3 setup
+cycles, 1,088 C issue cycles and 18 cycles to drain the pipeline. The
+budget is ``C * 1,088 + 100``.
+
+.. list-table:: Pipeline, in cycles after a channel's read is issued
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 1
+     - F and N access
+   * - 3
+     - 16 partial products of 16 x 4 bits
+   * - 4, 5
+     - Partial products summed in two steps
+   * - 6
+     - Cross terms, shift amount of the channel
+   * - 7
+     - Alignment shift
+   * - 8
+     - Accumulation, with the rounding bit as carry in
+   * - 9, 10
+     - Redundant-bit count, normalization of P (last channel only)
+   * - 11, 12
+     - ``pm * rinv`` in four slices, then summed, and ``e_bin``
+   * - 13, 14
+     - First pass: bit length, column maximum. Second pass: shift clamp,
+       rounding offset
+   * - 15, 16
+     - Second pass: shift, saturation and packing into the D word
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``start``, ``abort``, ``busy``, ``done``
+     - in, in, out, out
+     - 1
+     - Engine handshake
+   * - ``e_a``, ``e_z``
+     - in
+     - C * 8
+     - Channel exponents of A and Z, copied at ``start``
+   * - ``e_b``, ``lambda``
+     - in
+     - 8, 24
+     - Exponent of B and the LAMBDA register, copied at ``start``
+   * - ``f_ce``, ``n_ce``, ``addr``
+     - out
+     - C, C, 8
+     - F and N read bundle with a shared address
+   * - ``rd_chan``, ``rd_lane``
+     - out
+     - 4, 2
+     - Bank read selection
+   * - ``f_bin``, ``n_bin``
+     - in
+     - 32, 32
+     - Z and A of the selected channel and lane
+   * - ``d_ce``, ``d_we``, ``d_addr``, ``d_wdata``
+     - out
+     - 1, 1, 8, 128
+     - D bundle
+   * - ``d_rdata``
+     - in
+     - 128
+     - D read data, one cycle after the access
+   * - ``recip_valid``, ``recip_mant``
+     - out
+     - 1, 16
+     - To ``trk_recip`` ``a_valid`` and ``a_mant``
+   * - ``recip_out_valid``, ``recip_out``
+     - in
+     - 1, 17
+     - From ``trk_recip`` ``a_out_valid`` and ``a_out``
+   * - ``e_r``
+     - out
+     - 17 * 8
+     - Column exponents, e_r[v] in bits ``8 v + 7 : 8 v``, valid after
+       ``done``
+
+The reciprocal must be ``trk_recip`` with its six-cycle latency, because the
+schedule relies on it. A bin whose reciprocal arrives without
+``recip_out_valid`` is taken as zero.

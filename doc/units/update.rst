@@ -1,0 +1,284 @@
+Model update (trk_update)
+=========================
+
+After the shift of the target is known, ``trk_update`` blends the new
+feature spectrum Z into the translation model:
+
+* A_l' = (1 - eta) A_l + eta conj(G_d) Z_l for every channel l and every
+  half-plane bin (u, v),
+* B' = (1 - eta) B + eta sum_l \|Z_l\|^2,
+
+with eta = ETA / 65536. G_d is the Gaussian label moved to the measured shift
+d = (dy, dx), so the model learns the target where it was actually found. An
+init frame loads A_l' = conj(G) Z_l and B' = sum_l \|Z_l\|^2 through a select,
+so old memory contents never reach the result.
+
+The bit-exact definition is ``update()`` in the reference model. This page
+explains it and the hardware that implements it.
+
+Formats
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Mantissa
+     - Exponent
+   * - Z_l (from ``trk_fft``)
+     - 16-bit complex, F[l]
+     - e_z[l]
+   * - A_l
+     - 16-bit complex, N[l]
+     - e_a[l], one per channel
+   * - B
+     - 16-bit unsigned, D
+     - e_b, one for the block
+   * - conj(G_d)
+     - 16-bit complex, Q15
+     - none (G(0, 0) is just below 1)
+   * - eta
+     - 16-bit unsigned, Q16
+     - none
+
+Exponents are absolute, as everywhere in the core. e_a and e_b are registers
+of ``trk_update`` and change only at ``done``.
+
+The label
+---------
+
+The label is separable, G(u, v) = g(u) g(v). g is the 32-point DFT of a
+periodic Gaussian with sigma = 1 cell, the usual choice for a target of 16
+cells in a 32-cell window. We normalize it to 32767 at DC and round to the
+nearest integer, which gives this table (index \|k\|, 0 to 16):
+
+.. code-block:: text
+
+   32767 32141 30335 27548 24071 20237 16370 12742 9543
+    6877  4770  3187  2056  1292   813   553   471
+
+With this scaling the spatial label peaks at 1 / (2 pi sigma^2), about 0.159,
+at the target position. The absolute scale only sets the scale of the
+response.
+
+The phase uses a quarter-wave table of 129 entries,
+Q[m] = round(32767 sin(2 pi m / 512)) for m = 0 to 128, so Q[128] = 32767.
+For a 9-bit phase index k, the sine takes Q[k mod 128] in the first and third
+quarter and Q[128 - k mod 128] in the second and fourth, negated when
+k >= 256. The cosine of k is the sine of k + 128.
+
+For a bin (u, v) with the signed frequencies u_s and v_s (u for u <= 16,
+else u - 32):
+
+1. G = round(g(\|u_s\|) g(\|v_s\|) / 2^15), at most 32766.
+2. k = (u_s dy + v_s dx) mod 512, with dx and dy in 1/16 cell. One cell of
+   shift turns frequency 1 by 16/512 of a turn, which is 2 pi / 32.
+3. c = cos(k), s = sin(k) from the table. On row u = 16 and column v = 16,
+   s is set to 0 so that the half-plane stays Hermitian.
+4. conj(G_d) = (round(G c / 2^15), round(G s / 2^15)).
+
+Every rounding in this unit is round half up, floor((x + 2^(n-1)) / 2^n),
+on two's complement values. Because conj(G_d) = G exp(+j theta), the
+imaginary part carries +sin.
+
+Example: u = 1, v = 2, dx = 16 (one cell), dy = 0. Then G =
+round(32141 x 30335 / 2^15) = 29755, k = 32, c = 30273, s = 12539, and
+conj(G_d) = (27489, 11386). On row u = 16 the same shift gives (403, 0).
+
+Exponents
+---------
+
+The new exponents are chosen before any bin is computed, so that no sum can
+overflow, and the old mantissas are renormalized so that precision does not
+decay from frame to frame.
+
+While we write A_l we keep the OR of the one's complement magnitudes
+(x for x >= 0, not x for x < 0) of all its real and imaginary mantissas.
+At the next update, the number of leading zeros of that OR within 15 bits is
+the headroom h_a[l], the left shift that every mantissa of the channel
+survives. In the same way h_b is the number of leading zeros of the OR of
+all B mantissas within 16 bits. The reference model derives both from the
+stored A and B themselves, which gives the same numbers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exponent
+     - Tracking frame
+     - Init frame
+   * - e_a'[l]
+     - max(e_a[l] - h_a[l], e_z[l] + 1)
+     - e_z[l] + 1
+   * - e_b'
+     - max(e_b - h_b, 2 max_l e_z[l] + 15 + ceil(log2 C))
+     - 2 max_l e_z[l] + 15 + ceil(log2 C)
+
+ceil(log2 C) is 3 for 6 to 8 channels and 4 for 9 and 10. The results are
+stored in 8 bits. They stay in range as long as every e_z lies between -60
+and 54.
+
+In steady state with a fixed e_z, e_a' settles at e_z + 1 and the stored
+A mantissas keep one bit of headroom, so A holds 15 significant bits.
+For example, with e_a = 4, h_a = 1 and e_z = 3, the effective exponent of the
+old A is 3 and e_a' = max(3, 4) = 4, so A is used as it is and conj(G_d) Z is
+shifted right by 15 + 1.
+
+Arithmetic per bin
+------------------
+
+For channel l the steps are, with the shifts a = e_a' - e_a,
+z = e_a' - e_z and eta the ETA register:
+
+1. P = conj(G_d) Z as two 32-bit sums, P_re = L_re Z_re - L_im Z_im and
+   P_im = L_re Z_im + L_im Z_re.
+2. P' = round(P / 2^(15 + z)), per part.
+3. A'' = round(A / 2^a), per part. A negative a is a left shift, which is
+   exact because a >= -h_a.
+4. A' = A'' + round(eta (P' - A'') / 2^16), per part. For an init frame
+   A' = P'.
+
+The power sum for the bin is
+
+5. S = sum_l round((Z_re^2 + Z_im^2) / 2^(2 (max e_z - e_z[l]))),
+6. S' = min(round(S / 2^(e_b' - 2 max e_z)), 65535),
+7. B'' = round(B / 2^(e_b' - e_b)), again a left shift when negative,
+8. B' = B'' + round(eta (S' - B'') / 2^16). For an init frame B' = S'.
+
+Shifts beyond the width of the value give 0 (or the rounded carry), exactly
+as the formulas say, so the hardware clamps them to the first shift that does.
+
+Bounds
+~~~~~~
+
+\|conj(G_d)\| is at most 32767.4 / 2^15 after rounding, and \|Z\| at most
+2^15 sqrt(2), so \|P_re\| and \|P_im\| stay below 1.52 x 10^9, inside 32 bits.
+Since z >= 1, \|P'\| <= 23171. After the renormalization \|A''\| fits 16 bits.
+A' lies between A'' and P' because 0 <= eta < 1, so A' always fits 16 bits
+and never saturates.
+
+Each power term is at most 2^31, so S < C 2^31 < 2^35. The shift
+e_b' - 2 max e_z is at least 15 + ceil(log2 C), so S' <= 65536. It reaches
+65536 only when every channel holds -32768 in both parts of the same bin
+with equal exponents at C = 8, and that single value saturates to 65535.
+B' lies between B'' and S' and fits 16 bits.
+
+Schedule
+--------
+
+The update walks the 256 words w = p 8 + j of the half-plane layout, and
+within a word the C channels. The word's bins are the lanes with
+q = 4j + lane even or q = 1: lanes 0 and 2, plus lane 1 when j = 0 (three
+bins). Each (word, channel) pair is a slot of two cycles, or three when
+j = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Activity
+   * - 0 to C + 7
+     - Preamble: e_a', e_b' and every shift; label of word 0
+   * - slot start
+     - Read F[l] and N[l] at w (``rd_chan`` = l). N is not read in an init
+       frame
+   * - + 3
+     - ``f_word`` and ``n_word`` are held; one bin a cycle enters the blend
+       pipeline (11 stages)
+   * - last bin + 11
+     - The N[l] word is complete and written in the next cycle that has no
+       read. Lanes 1 and 3 outside the half-plane are written as 0
+
+Every multiply takes three stages. The multiplier forms four products of A
+with 4-bit slices of B, then two pair sums, then the total. The rounding of
+eta (P' - A'') is folded into the final add by placing 0x8000 below A''.
+
+Reads keep a fixed rhythm. A finished word waits in a one-word buffer for the
+first cycle without a read, at most two cycles, which is always before the
+next word finishes. The label for word w + 1 is computed while word w runs
+and kept in a double buffer.
+
+B is updated by a separate engine. When the last channel of a word has added
+its power terms, the sums of the word's 2 or 3 bins are handed over. The
+engine works in rounds of three D accesses: the first read of a new bin
+(at D word v 4 + p / 8, 16-bit lane p mod 8), the second read of the bin that
+entered three rounds earlier, and the write of that bin. We read the D word a
+second time just before writing it so that no 128-bit word has to be held
+through the pipeline. The D word of a bin is touched again only eight words
+later, so the two reads always see the same contents.
+
+In an init frame the first read is skipped. The second read is skipped for
+p mod 8 = 0 and the other lanes are written as 0, so every D word is written
+before it is read, and old contents are never read.
+
+The measured cycle count from ``start`` to ``done`` is 544 C plus a fixed
+overhead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - C
+     - Cycles
+     - Budget C x 680
+   * - 6
+     - 3,305
+     - 4,080
+   * - 8
+     - 4,394
+     - 5,440
+   * - 10
+     - 5,486
+     - 6,800
+
+Interface
+---------
+
+The ports are those of the Module ports section of the Microarchitecture
+document, with these details.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Notes
+   * - ``init``, ``eta``, ``dx``, ``dy``, ``e_z``
+     - in
+     - Sampled with ``start``; d = 0 for an init frame
+   * - ``f_ce[C-1:0]``, ``f_addr[7:0]``
+     - out
+     - F read bundle; the update never writes F, so it has no ``we`` or
+       ``wdata``
+   * - ``n_ce[C-1:0]``, ``n_we``, ``n_addr[7:0]``, ``n_wdata[127:0]``
+     - out
+     - One channel at a time, read or write
+   * - ``d_ce``, ``d_we``, ``d_addr[7:0]``, ``d_wdata[127:0]``
+     - out
+     - D words 0 to 67 only
+   * - ``rd_chan[3:0]``, ``rd_lane[1:0]``
+     - out
+     - ``rd_lane`` is always 0; only the words are used
+   * - ``f_word``, ``n_word``, ``d_rdata``
+     - in
+     - ``f_bin`` and ``n_bin`` are present but unused
+   * - ``e_a[C*8-1:0]``, ``e_b[7:0]``
+     - out
+     - Registers, updated in the cycle ``done`` rises
+
+``busy`` rises in the cycle after ``start`` and falls in the cycle after
+``done``. ``abort`` returns the unit to idle in the next cycle with every
+``ce`` at 0. N and D are then partly updated while e_a and e_b still hold
+their old values, so the model must be treated as invalid.
+
+Verification
+------------
+
+The unit test runs frame sequences at 6, 8 and 10 channels against the
+model. Each sequence has init frames, tracking frames with eta of 0, 1,
+0x0666, 0x8000, 0xFFFF and random values, shifts up to the 12-bit limits,
+exponent spreads that reach the shift clamps, a channel with Z = 0 and
+spectra full of -32768 and 32767. It compares every half-plane lane of N,
+all of D, e_a and e_b after each frame, and checks that an init frame never
+reads N or an unwritten D word, that every N word and D bin is written
+exactly once, that D words above 67 are left alone and that the cycle count
+stays within C x 680 + 64. One frame is aborted midway to check the return to
+idle.

@@ -1,0 +1,1637 @@
+`default_nettype none
+
+// DSST scale filter. The patch cells are projected and windowed into the
+// scale-feature buffer as they arrive, then a 33-point DFT over the scales
+// runs one MAC a cycle, writing X to the scale numerator bank and, per bin,
+// accumulating the detection sum and the energy. Detection divides by the
+// regularized denominator, inverts the real DFT and interpolates the peak.
+// The update makes two passes over the model, the first only to find the
+// new block exponent, the second to write.
+module trk_scale #(
+    parameter NUM_CHANNELS = 8
+) (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         start,
+    input  wire         abort,
+    output reg          busy,
+    output reg          done,
+    input  wire         init,
+    input  wire [15:0]  eta,
+    input  wire [23:0]  lambda,
+    input  wire         cell_valid,
+    input  wire [15:0]  cell_data,
+    input  wire         cell_last,
+    output reg          sn_ce,
+    output reg          sn_we,
+    output reg  [7:0]   sn_addr,
+    output reg  [127:0] sn_wdata,
+    input  wire [127:0] sn_rdata,
+    output reg          sf_ce,
+    output reg          sf_we,
+    output reg  [7:0]   sf_addr,
+    output reg  [63:0]  sf_wdata,
+    input  wire [63:0]  sf_rdata,
+    output reg          b_valid,
+    output reg  [15:0]  b_mant,
+    input  wire         b_ready,
+    input  wire         b_out_valid,
+    input  wire [16:0]  b_out,
+    output reg  [11:0]  scale,
+    output reg          detect_done
+);
+
+    localparam IDLE = 4'd0;
+    localparam LOAD = 4'd1;
+    localparam PREPASS = 4'd2;
+    localparam DFT = 4'd3;
+    localparam IDFT = 4'd4;
+    localparam SUBPIXEL = 4'd5;
+    localparam PREPARE = 4'd6;
+    localparam LABEL = 4'd7;
+    localparam NUMERATOR = 4'd8;
+    localparam FINISH = 4'd9;
+
+    localparam X_BASE = 8'd119;
+    localparam B_BASE = 8'd238;
+    localparam RECORD_BASE = 8'd243;
+    localparam LABEL_BASE = 8'd231;
+
+    reg [3:0] state;
+    wire stop = rst || abort;
+
+    // Frame configuration
+    reg frame_init;
+    reg [17:0] rate;
+    reg [17:0] keep;
+    reg [15:0] lambda_mant;
+    reg signed [9:0] lambda_exp;
+
+    always @(posedge clk) begin
+        if (state == IDLE && start) begin
+            frame_init <= init;
+            rate <= init ? 18'd65536 : {2'b00, eta};
+            keep <= init ? 18'd0 : 18'd65536 - {2'b00, eta};
+            lambda_mant <= lambda[15:0];
+            lambda_exp <= {{2{lambda[23]}}, lambda[23:16]};
+        end
+    end
+
+    // Model exponents
+    reg signed [7:0] numerator_exp;
+    reg signed [7:0] denominator_exp;
+    reg signed [9:0] numerator_exp_new;
+    reg signed [9:0] denominator_exp_new;
+
+    always @(posedge clk) begin
+        if (state == FINISH) begin
+            numerator_exp <= numerator_exp_new[7:0];
+            denominator_exp <= denominator_exp_new[7:0];
+        end
+    end
+
+    // Projection
+    wire project_sf_ce;
+    wire [7:0] project_sf_addr;
+    wire [63:0] project_sf_wdata;
+    wire [3:0] patch_shift;
+    wire [3:0] frame_shift;
+    wire project_done;
+    reg [5:0] issue_s;
+
+    trk_scale_project #(.NUM_CHANNELS(NUM_CHANNELS)) project (
+        .clk(clk),
+        .rst(rst),
+        .enable(state == LOAD),
+        .cell_valid(cell_valid),
+        .cell_data(cell_data),
+        .cell_last(cell_last),
+        .sf_ce(project_sf_ce),
+        .sf_addr(project_sf_addr),
+        .sf_wdata(project_sf_wdata),
+        .shift_index(issue_s),
+        .shift_value(patch_shift),
+        .frame_shift(frame_shift),
+        .done(project_done)
+    );
+
+    // Feature read issue, shared by the prepass and the DFT
+    reg issue_active;
+    reg [4:0] issue_d;
+    reg [4:0] issue_k;
+    reg [5:0] issue_m;
+    reg [7:0] issue_addr;
+    reg divide_busy;
+    wire issue_stall = state == DFT && issue_s == 6'd0 && issue_d == 5'd0 && divide_busy;
+    wire issue_go = issue_active && !issue_stall;
+    wire [5:0] m_step = issue_m + {1'b0, issue_k};
+
+    always @(posedge clk) begin
+        if (stop) begin
+            issue_active <= 1'b0;
+        end else if (state == LOAD && project_done) begin
+            issue_active <= 1'b1;
+        end else if (state == PREPASS && prepass_done) begin
+            issue_active <= 1'b1;
+        end else if (issue_go && issue_s == 6'd32) begin
+            if (state == PREPASS && issue_d == 5'd24)
+                issue_active <= 1'b0;
+            if (state == DFT && issue_d == 5'd27 && issue_k == 5'd16)
+                issue_active <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if ((state == LOAD && project_done) || (state == PREPASS && prepass_done)) begin
+            issue_s <= 6'd0;
+            issue_d <= 5'd0;
+            issue_k <= 5'd0;
+            issue_m <= 6'd0;
+            issue_addr <= 8'd0;
+        end else if (issue_go) begin
+            if (issue_s == 6'd32) begin
+                issue_s <= 6'd0;
+                issue_m <= 6'd0;
+                if (state == PREPASS) begin
+                    issue_d <= issue_d + 5'd4;
+                    issue_addr <= {3'd0, issue_d[4:2]} + 8'd1;
+                end else if (issue_d == 5'd27) begin
+                    issue_d <= 5'd0;
+                    issue_k <= issue_k + 5'd1;
+                    issue_addr <= 8'd0;
+                end else begin
+                    issue_d <= issue_d + 5'd1;
+                    issue_addr <= {3'd0, issue_d_next[4:2]};
+                end
+            end else begin
+                issue_s <= issue_s + 6'd1;
+                issue_addr <= issue_addr + 8'd7;
+                issue_m <= m_step >= 6'd33 ? m_step - 6'd33 : m_step;
+            end
+        end
+    end
+
+    wire [4:0] issue_d_next = issue_d + 5'd1;
+
+    // Feature pipeline tags
+    reg [1:0] feature_valid;
+    reg [1:0] feature_first;
+    reg [1:0] feature_last;
+    reg [1:0] feature_lane [0:1];
+    reg [5:0] feature_m [0:1];
+    reg [3:0] feature_align [0:1];
+
+    always @(posedge clk) begin
+        if (stop)
+            feature_valid <= 2'b00;
+        else
+            feature_valid <= {feature_valid[0], issue_go};
+        feature_first <= {feature_first[0], issue_s == 6'd0};
+        feature_last <= {feature_last[0], issue_s == 6'd32};
+        feature_lane[0] <= issue_d[1:0];
+        feature_lane[1] <= feature_lane[0];
+        feature_m[0] <= issue_m;
+        feature_m[1] <= feature_m[0];
+        feature_align[0] <= frame_shift - patch_shift;
+        feature_align[1] <= feature_align[0];
+    end
+
+    // Frame alignment of four lanes
+    reg signed [16:0] align_half [0:3];
+    reg signed [15:0] aligned [0:3];
+    reg aligned_valid;
+    reg aligned_first;
+    reg aligned_last;
+    reg [1:0] aligned_lane;
+    reg [5:0] aligned_m;
+    reg half_valid;
+    reg half_first;
+    reg half_last;
+    reg [1:0] half_lane;
+    reg [5:0] half_m;
+
+    integer lane;
+
+    always @(posedge clk) begin
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            align_half[lane] <= $signed({sf_rdata[16*lane +: 16], 1'b0}) >>> feature_align[1];
+            aligned[lane] <= (align_half[lane] + 17'sd1) >>> 1;
+        end
+        half_first <= feature_first[1];
+        half_last <= feature_last[1];
+        half_lane <= feature_lane[1];
+        half_m <= feature_m[1];
+        aligned_first <= half_first;
+        aligned_last <= half_last;
+        aligned_lane <= half_lane;
+        aligned_m <= half_m;
+    end
+
+    always @(posedge clk) begin
+        if (stop) begin
+            half_valid <= 1'b0;
+            aligned_valid <= 1'b0;
+        end else begin
+            half_valid <= feature_valid[1];
+            aligned_valid <= half_valid;
+        end
+    end
+
+    // Prepass: largest sum of magnitudes over the scales
+    reg [20:0] lane_sum [0:3];
+    reg [20:0] compare [0:3];
+    reg [20:0] bound;
+    reg [2:0] compare_count;
+    reg [2:0] group_count;
+    reg sums_ready;
+    reg prepass_done;
+    reg [4:0] output_shift;
+
+    integer sum_lane;
+
+    always @(posedge clk) begin
+        for (sum_lane = 0; sum_lane < 4; sum_lane = sum_lane + 1) begin
+            if (aligned_valid && state == PREPASS)
+                lane_sum[sum_lane] <= (aligned_first ? 21'd0 : lane_sum[sum_lane])
+                                + ({{5{aligned[sum_lane][15]}}, aligned[sum_lane]} ^ {21{aligned[sum_lane][15]}})
+                                + {20'd0, aligned[sum_lane][15]};
+        end
+    end
+
+    integer compare_lane;
+
+    always @(posedge clk) begin
+        if (stop || state != PREPASS) begin
+            sums_ready <= 1'b0;
+            compare_count <= 3'd0;
+            group_count <= 3'd0;
+            prepass_done <= 1'b0;
+            bound <= 21'd0;
+        end else begin
+            sums_ready <= aligned_valid && aligned_last;
+            prepass_done <= 1'b0;
+            if (sums_ready) begin
+                for (compare_lane = 0; compare_lane < 4; compare_lane = compare_lane + 1)
+                    compare[compare_lane] <= lane_sum[compare_lane];
+                compare_count <= 3'd4;
+            end else if (compare_count != 3'd0) begin
+                compare[0] <= compare[1];
+                compare[1] <= compare[2];
+                compare[2] <= compare[3];
+                if (compare[0] > bound)
+                    bound <= compare[0];
+                compare_count <= compare_count - 3'd1;
+                if (compare_count == 3'd1) begin
+                    group_count <= group_count + 3'd1;
+                    prepass_done <= group_count == 3'd6;
+                end
+            end
+        end
+    end
+
+
+    integer bound_bit;
+
+    always @(*) begin
+        output_shift = 5'd0;
+        for (bound_bit = 0; bound_bit < 21; bound_bit = bound_bit + 1)
+            if (bound[bound_bit])
+                output_shift = bound_bit[4:0] + 5'd1;
+    end
+
+    reg [4:0] spectrum_shift;
+
+    always @(posedge clk) begin
+        if (state == PREPASS && prepass_done)
+            spectrum_shift <= output_shift;
+    end
+
+    // DFT multiply and accumulate
+    reg signed [15:0] product_x;
+    reg signed [15:0] product_cos_in;
+    reg signed [15:0] product_sin_in;
+    reg [1:0] mac_valid;
+    reg [1:0] mac_first;
+    reg [1:0] mac_last;
+    reg selected_valid;
+    reg selected_first;
+    reg selected_last;
+    reg signed [15:0] selected;
+    reg [5:0] rom_m;
+    wire signed [15:0] rom_cos;
+    wire signed [15:0] rom_sin;
+    wire signed [31:0] product_cos;
+    wire signed [31:0] product_sin;
+
+    trk_scale_cos dft_table (
+        .m(rom_m),
+        .cos(rom_cos),
+        .sin(rom_sin)
+    );
+
+    always @(posedge clk) begin
+        if (stop || state != DFT) begin
+            selected_valid <= 1'b0;
+            mac_valid <= 2'b00;
+        end else begin
+            selected_valid <= aligned_valid;
+            mac_valid <= {mac_valid[0], selected_valid};
+        end
+        selected <= aligned[aligned_lane];
+        selected_first <= aligned_first;
+        selected_last <= aligned_last;
+        mac_first <= {mac_first[0], selected_first};
+        mac_last <= {mac_last[0], selected_last};
+    end
+
+    // Multiplier pair M0 and M1 is shared by the DFT, the inverse DFT and
+    // the label rotation.
+    reg signed [15:0] idft_real;
+    reg signed [15:0] idft_imag;
+    reg signed [15:0] label_cos;
+    reg signed [15:0] label_sin;
+    reg signed [15:0] gauss_real_q;
+    reg signed [15:0] gauss_imag_q;
+    reg signed [15:0] rom_cos_q;
+    reg signed [15:0] rom_sin_q;
+    reg [5:0] idft_m;
+
+    always @(*) begin
+        rom_m = state == IDFT ? idft_m : aligned_m;
+    end
+
+    always @(posedge clk) begin
+        rom_cos_q <= rom_cos;
+        rom_sin_q <= rom_sin;
+    end
+
+    always @(*) begin
+        case (state)
+            LABEL: begin
+                product_x = gauss_real_q;
+                product_cos_in = label_cos;
+                product_sin_in = label_sin;
+            end
+            IDFT: begin
+                product_x = idft_real;
+                product_cos_in = rom_cos_q;
+                product_sin_in = rom_sin_q;
+            end
+            default: begin
+                product_x = selected;
+                product_cos_in = rom_cos_q;
+                product_sin_in = rom_sin_q;
+            end
+        endcase
+    end
+
+    wire signed [15:0] product_y = state == IDFT ? idft_imag : (state == LABEL ? gauss_imag_q : selected);
+
+    trk_scale_mult #(.A_WIDTH(16), .B_WIDTH(16)) mult_cos (
+        .clk(clk),
+        .a(product_x),
+        .b(product_cos_in),
+        .product(product_cos)
+    );
+
+    trk_scale_mult #(.A_WIDTH(16), .B_WIDTH(16)) mult_sin (
+        .clk(clk),
+        .a(product_y),
+        .b(product_sin_in),
+        .product(product_sin)
+    );
+
+    reg signed [37:0] acc_real;
+    reg signed [37:0] acc_imag;
+    reg acc_valid;
+    reg acc_last;
+
+    always @(posedge clk) begin
+        if (mac_valid[1]) begin
+            acc_real <= (mac_first[1] ? 38'sd0 : acc_real) + product_cos;
+            acc_imag <= (mac_first[1] ? 38'sd0 : acc_imag) - product_sin;
+        end
+        acc_last <= mac_last[1];
+    end
+
+    always @(posedge clk) begin
+        if (stop || state != DFT)
+            acc_valid <= 1'b0;
+        else
+            acc_valid <= mac_valid[1];
+    end
+
+    // Spectrum rounding
+    reg signed [38:0] round_real;
+    reg signed [38:0] round_imag;
+    reg round_valid;
+    reg bin_valid;
+    reg signed [15:0] bin_real;
+    reg signed [15:0] bin_imag;
+    wire signed [38:0] round_real_next = (round_real + 39'sd1) >>> 1;
+    wire signed [38:0] round_imag_next = (round_imag + 39'sd1) >>> 1;
+
+    always @(posedge clk) begin
+        round_real <= $signed({acc_real, 1'b0}) >>> spectrum_shift;
+        round_imag <= $signed({acc_imag, 1'b0}) >>> spectrum_shift;
+        bin_real <= round_real_next[15:0];
+        bin_imag <= round_imag_next[15:0];
+    end
+
+    always @(posedge clk) begin
+        if (stop || state != DFT) begin
+            round_valid <= 1'b0;
+            bin_valid <= 1'b0;
+        end else begin
+            round_valid <= acc_valid && acc_last;
+            bin_valid <= round_valid;
+        end
+    end
+
+    // Per-bin work: X read-modify-write, detection MAC, energy
+    reg [8:0] bin_n;
+    reg [4:0] bin_d;
+    reg [4:0] bin_k;
+    reg [3:0] bin_step;
+    reg bin_busy;
+    reg [8:0] work_n;
+    reg [4:0] work_k;
+    reg work_first;
+    reg work_last;
+    reg signed [15:0] work_real;
+    reg signed [15:0] work_imag;
+    reg signed [15:0] model_real;
+    reg signed [15:0] model_imag;
+    reg signed [15:0] mac_a;
+    reg signed [15:0] mac_b;
+    wire signed [31:0] mac_product;
+    reg signed [37:0] response_real;
+    reg signed [37:0] response_imag;
+    reg signed [37:0] energy;
+    reg divide_launch;
+
+    always @(posedge clk) begin
+        if (stop || state != DFT) begin
+            bin_n <= 9'd0;
+            bin_d <= 5'd0;
+            bin_k <= 5'd0;
+            bin_busy <= 1'b0;
+            bin_step <= 4'd0;
+            divide_launch <= 1'b0;
+        end else begin
+            divide_launch <= 1'b0;
+            if (bin_valid) begin
+                bin_busy <= 1'b1;
+                bin_step <= 4'd0;
+                work_n <= bin_n;
+                work_k <= bin_k;
+                work_first <= bin_d == 5'd0;
+                work_last <= bin_d == 5'd27;
+                work_real <= bin_real;
+                work_imag <= bin_imag;
+                if (bin_d == 5'd27) begin
+                    bin_d <= 5'd0;
+                    bin_k <= bin_k + 5'd1;
+                    bin_n <= {4'd0, bin_k} + 9'd1;
+                end else begin
+                    bin_d <= bin_d + 5'd1;
+                    bin_n <= bin_n + 9'd17;
+                end
+            end else if (bin_busy) begin
+                bin_step <= bin_step + 4'd1;
+                if (bin_step == 4'd11) begin
+                    bin_busy <= 1'b0;
+                    divide_launch <= work_last;
+                end
+            end
+        end
+    end
+
+    wire bin_sn_req = bin_busy && ((bin_step == 4'd0 && !frame_init) || bin_step == 4'd1 || bin_step == 4'd3);
+    wire bin_sn_we = bin_step == 4'd3;
+    wire [7:0] bin_sn_addr = bin_step == 4'd0 ? {1'b0, work_n[8:2]} : X_BASE + {1'b0, work_n[8:2]};
+    reg [127:0] bin_sn_wdata;
+
+    always @(*) begin
+        bin_sn_wdata = sn_rdata;
+        bin_sn_wdata[32*work_n[1:0] +: 32] = {work_imag, work_real};
+    end
+
+    always @(posedge clk) begin
+        if (bin_busy && bin_step == 4'd2) begin
+            model_real <= frame_init ? 16'sd0 : sn_rdata[32*work_n[1:0] +: 16];
+            model_imag <= frame_init ? 16'sd0 : sn_rdata[32*work_n[1:0] + 16 +: 16];
+        end
+    end
+
+    always @(posedge clk) begin
+        case (bin_step)
+            4'd3: begin mac_a <= model_real; mac_b <= work_real; end
+            4'd4: begin mac_a <= model_imag; mac_b <= work_imag; end
+            4'd5: begin mac_a <= model_real; mac_b <= work_imag; end
+            4'd6: begin mac_a <= model_imag; mac_b <= work_real; end
+            4'd7: begin mac_a <= work_real; mac_b <= work_real; end
+            default: begin mac_a <= work_imag; mac_b <= work_imag; end
+        endcase
+    end
+
+    trk_scale_mult #(.A_WIDTH(16), .B_WIDTH(16)) mult_detect (
+        .clk(clk),
+        .a(mac_a),
+        .b(mac_b),
+        .product(mac_product)
+    );
+
+    always @(posedge clk) begin
+        if (bin_busy) begin
+            case (bin_step)
+                4'd6: response_real <= (work_first ? 38'sd0 : response_real) + mac_product;
+                4'd7: response_real <= response_real + mac_product;
+                4'd8: response_imag <= (work_first ? 38'sd0 : response_imag) + mac_product;
+                4'd9: response_imag <= response_imag - mac_product;
+                4'd10: energy <= (work_first ? 38'sd0 : energy) + mac_product;
+                4'd11: energy <= energy + mac_product;
+                default: ;
+            endcase
+        end
+    end
+
+    // Division by the regularized denominator, one bin k at a time
+    localparam DIV_IDLE = 3'd0;
+    localparam DIV_READ = 3'd1;
+    localparam DIV_PREPARE = 3'd2;
+    localparam DIV_SEND = 3'd3;
+    localparam DIV_WAIT = 3'd4;
+    localparam DIV_MULTIPLY = 3'd5;
+    localparam DIV_WRITE = 3'd6;
+
+    reg [2:0] divide_state;
+    reg [3:0] divide_step;
+    reg [4:0] divide_k;
+    reg [4:0] divide_count;
+    reg signed [37:0] divide_real;
+    reg signed [37:0] divide_imag;
+    reg [35:0] divide_energy;
+    reg signed [6:0] response_shift;
+    reg [5:0] energy_shift;
+    reg [5:0] response_bits;
+    reg [5:0] energy_bits;
+    reg [36:0] response_magnitude;
+    reg signed [15:0] normal_real;
+    reg signed [15:0] normal_imag;
+    reg [15:0] energy_mant;
+    reg [15:0] denominator_lane;
+    reg [16:0] denominator_half;
+    reg [16:0] lambda_half;
+    reg [16:0] denominator_total;
+    reg [4:0] total_top;
+    reg [15:0] total_mant;
+    reg [16:0] reciprocal;
+    reg signed [17:0] divide_a;
+    reg signed [15:0] divide_b;
+    wire signed [33:0] divide_product;
+    reg signed [15:0] quotient_real;
+    reg [63:0] record;
+    reg [63:0] record_even;
+    reg signed [7:0] quotient_exp_max;
+    reg [5:0] energy_shift_max;
+    reg [4:0] denominator_align;
+    reg [4:0] lambda_align;
+    reg signed [7:0] record_exp;
+
+    // Exponent alignment of Bs and lambda_s, fixed for the frame
+    wire signed [9:0] lambda_gap = lambda_exp - denominator_exp;
+
+    always @(posedge clk) begin
+        if (state == LOAD) begin
+            if (lambda_gap > 10'sd0) begin
+                denominator_align <= lambda_gap > 10'sd17 ? 5'd17 : lambda_gap[4:0];
+                lambda_align <= 5'd0;
+            end else begin
+                denominator_align <= 5'd0;
+                lambda_align <= lambda_gap < -10'sd17 ? 5'd17 : 5'd0 - lambda_gap[4:0];
+            end
+        end
+    end
+
+    wire divide_sn_req = (divide_state == DIV_READ && !bin_sn_req)
+                      || (divide_state == DIV_WRITE && !bin_sn_req && (divide_k[0] || divide_k == 5'd16));
+    wire divide_sn_we = divide_state == DIV_WRITE;
+    wire [7:0] divide_sn_addr = divide_state == DIV_READ ? B_BASE + {5'd0, divide_k[4:3]} : RECORD_BASE + {4'd0, divide_k[4:1]};
+    wire [127:0] divide_sn_wdata = divide_k == 5'd16 ? {64'd0, record} : {record, record_even};
+    wire signed [33:0] quotient_round = divide_product + 34'sd32768;
+
+    integer response_bit;
+
+    always @(*) begin
+        response_magnitude = divide_real[36:0] ^ {37{divide_real[37]}};
+        response_magnitude = response_magnitude | (divide_imag[36:0] ^ {37{divide_imag[37]}});
+        response_bits = 6'd0;
+        energy_bits = 6'd0;
+        for (response_bit = 0; response_bit < 36; response_bit = response_bit + 1) begin
+            if (response_magnitude[response_bit])
+                response_bits = response_bit[5:0] + 6'd1;
+            if (divide_energy[response_bit])
+                energy_bits = response_bit[5:0] + 6'd1;
+        end
+    end
+
+    wire signed [37:0] shifted_real = response_shift[6] ? divide_real <<< (-response_shift) : divide_real >>> response_shift;
+    wire signed [37:0] shifted_imag = response_shift[6] ? divide_imag <<< (-response_shift) : divide_imag >>> response_shift;
+    wire [35:0] shifted_energy = divide_energy >> energy_shift;
+    wire [16:0] denominator_half_next = {denominator_lane, 1'b0} >> denominator_align;
+    wire [16:0] lambda_half_next = {lambda_mant, 1'b0} >> lambda_align;
+    wire [16:0] total_next = ((denominator_half + 17'd1) >> 1) + ((lambda_half + 17'd1) >> 1);
+    reg [4:0] total_bits;
+
+    integer total_bit;
+
+    always @(*) begin
+        total_bits = 5'd0;
+        for (total_bit = 0; total_bit < 17; total_bit = total_bit + 1)
+            if (denominator_total[total_bit])
+                total_bits = total_bit[4:0];
+    end
+
+    always @(posedge clk) begin
+        if (stop || state == IDLE) begin
+            divide_state <= DIV_IDLE;
+            divide_busy <= 1'b0;
+            divide_count <= 5'd0;
+            b_valid <= 1'b0;
+            quotient_exp_max <= -8'sd128;
+            energy_shift_max <= 6'd0;
+        end else begin
+            case (divide_state)
+                DIV_IDLE: begin
+                    if (divide_launch) begin
+                        divide_state <= DIV_READ;
+                        divide_busy <= 1'b1;
+                        divide_k <= work_k;
+                        divide_real <= response_real;
+                        divide_imag <= response_imag;
+                        divide_energy <= energy[35:0];
+                    end
+                end
+                DIV_READ: begin
+                    divide_step <= 4'd0;
+                    response_shift <= {1'b0, response_bits} - 7'sd15;
+                    energy_shift <= energy_bits > 6'd16 ? energy_bits - 6'd16 : 6'd0;
+                    if (!bin_sn_req)
+                        divide_state <= DIV_PREPARE;
+                end
+                DIV_PREPARE: begin
+                    divide_step <= divide_step + 4'd1;
+                    case (divide_step)
+                        4'd0: begin
+                            normal_real <= shifted_real[15:0];
+                            normal_imag <= shifted_imag[15:0];
+                            energy_mant <= shifted_energy[15:0];
+                        end
+                        4'd1: denominator_lane <= frame_init ? 16'd0 : sn_rdata[16*divide_k[2:0] +: 16];
+                        4'd2: begin
+                            denominator_half <= denominator_half_next;
+                            lambda_half <= lambda_half_next;
+                        end
+                        4'd3: denominator_total <= total_next == 17'd0 ? 17'd1 : total_next;
+                        default: begin
+                            total_top <= total_bits;
+                            total_mant <= total_bits == 5'd16 ? denominator_total[16:1] : denominator_total[15:0] << (5'd15 - total_bits);
+                            if (frame_init) begin
+                                reciprocal <= 17'd0;
+                                divide_state <= DIV_MULTIPLY;
+                            end else begin
+                                divide_state <= DIV_SEND;
+                            end
+                        end
+                    endcase
+                end
+                DIV_SEND: begin
+                    b_valid <= 1'b1;
+                    b_mant <= total_mant;
+                    if (b_valid && b_ready) begin
+                        b_valid <= 1'b0;
+                        divide_state <= DIV_WAIT;
+                    end
+                end
+                DIV_WAIT: begin
+                    divide_step <= 4'd0;
+                    if (b_out_valid) begin
+                        reciprocal <= b_out;
+                        divide_state <= DIV_MULTIPLY;
+                    end
+                end
+                DIV_MULTIPLY: begin
+                    divide_step <= divide_step + 4'd1;
+                    if (divide_step == 4'd3)
+                        quotient_real <= quotient_round[31:16];
+                    if (divide_step == 4'd4) begin
+                        record <= {2'b00, energy_shift, energy_mant, record_exp, quotient_round[31:16], quotient_real};
+                        if (record_exp > quotient_exp_max)
+                            quotient_exp_max <= record_exp;
+                        if (energy_shift > energy_shift_max)
+                            energy_shift_max <= energy_shift;
+                        divide_state <= DIV_WRITE;
+                    end
+                end
+                DIV_WRITE: begin
+                    if (!(divide_k[0] || divide_k == 5'd16)) begin
+                        record_even <= record;
+                        divide_state <= DIV_IDLE;
+                        divide_busy <= 1'b0;
+                        divide_count <= divide_count + 5'd1;
+                    end else if (!bin_sn_req) begin
+                        divide_state <= DIV_IDLE;
+                        divide_busy <= 1'b0;
+                        divide_count <= divide_count + 5'd1;
+                    end
+                end
+                default: divide_state <= DIV_IDLE;
+            endcase
+        end
+    end
+
+    always @(posedge clk) begin
+        record_exp <= response_shift + 8'sd15 - $signed({3'd0, total_top});
+        divide_a <= {1'b0, reciprocal};
+        divide_b <= divide_step == 4'd0 ? normal_real : normal_imag;
+    end
+
+    trk_scale_mult #(.A_WIDTH(18), .B_WIDTH(16)) mult_divide (
+        .clk(clk),
+        .a(divide_a),
+        .b(divide_b),
+        .product(divide_product)
+    );
+
+    // Inverse real DFT over the quotient records
+    reg idft_issue;
+    reg [5:0] idft_s;
+    reg [4:0] idft_k;
+    reg [5:0] idft_issue_m;
+    reg [4:0] idft_valid;
+    reg [4:0] idft_half;
+    reg [4:0] idft_first;
+    reg [4:0] idft_last;
+    reg [5:0] idft_tag_m [0:4];
+    reg [5:0] idft_tag_s [0:4];
+    reg signed [15:0] record_real;
+    reg signed [15:0] record_imag;
+    reg [4:0] record_align;
+    reg signed [16:0] idft_half_real;
+    reg signed [16:0] idft_half_imag;
+    wire [5:0] idft_m_step = idft_issue_m + idft_s;
+    wire [63:0] record_read = idft_half[1] ? sn_rdata[127:64] : sn_rdata[63:0];
+    wire signed [8:0] record_gap = quotient_exp_max - $signed(record_read[39:32]);
+
+    integer idft_stage;
+
+    always @(posedge clk) begin
+        if (stop || state != IDFT) begin
+            idft_issue <= 1'b0;
+            idft_s <= 6'd0;
+            idft_k <= 5'd0;
+            idft_issue_m <= 6'd0;
+            idft_valid <= 5'd0;
+        end else begin
+            idft_valid <= {idft_valid[3:0], idft_issue};
+            if (idft_s == 6'd0 && idft_k == 5'd0 && !idft_issue && idft_valid == 5'd0 && !idft_started)
+                idft_issue <= 1'b1;
+            if (idft_issue) begin
+                if (idft_k == 5'd16) begin
+                    idft_k <= 5'd0;
+                    idft_issue_m <= 6'd0;
+                    idft_s <= idft_s + 6'd1;
+                    if (idft_s == 6'd32)
+                        idft_issue <= 1'b0;
+                end else begin
+                    idft_k <= idft_k + 5'd1;
+                    idft_issue_m <= idft_m_step >= 6'd33 ? idft_m_step - 6'd33 : idft_m_step;
+                end
+            end
+        end
+        idft_half <= {idft_half[3:0], idft_k[0]};
+        idft_first <= {idft_first[3:0], idft_k == 5'd0};
+        idft_last <= {idft_last[3:0], idft_k == 5'd16};
+        idft_tag_m[0] <= idft_issue_m;
+        idft_tag_s[0] <= idft_s;
+        for (idft_stage = 1; idft_stage < 5; idft_stage = idft_stage + 1) begin
+            idft_tag_m[idft_stage] <= idft_tag_m[idft_stage - 1];
+            idft_tag_s[idft_stage] <= idft_tag_s[idft_stage - 1];
+        end
+    end
+
+    reg idft_started;
+
+    always @(posedge clk) begin
+        if (stop || state != IDFT)
+            idft_started <= 1'b0;
+        else if (idft_issue)
+            idft_started <= 1'b1;
+    end
+
+    // Stage 2 reads the record, 3 shifts, 4 rounds
+    always @(posedge clk) begin
+        record_real <= record_read[15:0];
+        record_imag <= record_read[31:16];
+        record_align <= record_gap > 9'sd17 ? 5'd17 : record_gap[4:0];
+        idft_half_real <= $signed({record_real, 1'b0}) >>> record_align;
+        idft_half_imag <= $signed({record_imag, 1'b0}) >>> record_align;
+        idft_real <= (idft_half_real + 17'sd1) >>> 1;
+        idft_imag <= (idft_half_imag + 17'sd1) >>> 1;
+        idft_m <= idft_tag_m[2];
+    end
+
+    // Products are ready in stage 7
+    reg [2:0] idft_product_valid;
+    reg [2:0] idft_product_first;
+    reg [2:0] idft_product_last;
+    reg [5:0] idft_product_s [0:2];
+    reg signed [32:0] idft_term;
+    reg idft_term_valid;
+    reg idft_term_first;
+    reg idft_term_last;
+    reg [5:0] idft_term_s;
+    reg signed [37:0] idft_acc;
+    reg idft_acc_valid;
+    reg [5:0] idft_acc_s;
+    wire signed [37:0] idft_addend = idft_term_first ? {{5{idft_term[32]}}, idft_term} : {{4{idft_term[32]}}, idft_term, 1'b0};
+
+    always @(posedge clk) begin
+        if (stop || state != IDFT) begin
+            idft_product_valid <= 3'd0;
+            idft_term_valid <= 1'b0;
+            idft_acc_valid <= 1'b0;
+        end else begin
+            idft_product_valid <= {idft_product_valid[1:0], idft_valid[4]};
+            idft_term_valid <= idft_product_valid[1];
+            idft_acc_valid <= idft_term_valid && idft_term_last;
+        end
+        idft_product_first <= {idft_product_first[1:0], idft_first[4]};
+        idft_product_last <= {idft_product_last[1:0], idft_last[4]};
+        idft_product_s[0] <= idft_tag_s[4];
+        idft_product_s[1] <= idft_product_s[0];
+        idft_product_s[2] <= idft_product_s[1];
+        idft_term <= product_cos - product_sin;
+        idft_term_first <= idft_product_first[1];
+        idft_term_last <= idft_product_last[1];
+        idft_term_s <= idft_product_s[1];
+        if (idft_term_valid)
+            idft_acc <= (idft_term_first ? 38'sd0 : idft_acc) + idft_addend;
+        idft_acc_s <= idft_term_s;
+    end
+
+    // Response value and peak search
+    reg signed [22:0] response_value;
+    reg response_valid;
+    reg [5:0] response_s;
+    wire signed [37:0] idft_round = idft_acc + 38'sd16384;
+    reg signed [22:0] peak_value;
+    reg signed [22:0] previous_value;
+    reg signed [22:0] left_value;
+    reg signed [22:0] right_value;
+    reg [5:0] peak_s;
+    reg want_right;
+    reg response_complete;
+
+    always @(posedge clk) begin
+        response_value <= idft_round[37:15];
+        response_s <= idft_acc_s;
+        if (stop || state != IDFT)
+            response_valid <= 1'b0;
+        else
+            response_valid <= idft_acc_valid;
+    end
+
+    always @(posedge clk) begin
+        if (stop || state != IDFT) begin
+            response_complete <= 1'b0;
+            want_right <= 1'b0;
+        end else if (response_valid) begin
+            previous_value <= response_value;
+            if (response_s == 6'd0 || response_value > peak_value) begin
+                peak_value <= response_value;
+                peak_s <= response_s;
+                left_value <= previous_value;
+                want_right <= 1'b1;
+            end else if (want_right) begin
+                right_value <= response_value;
+                want_right <= 1'b0;
+            end
+            if (response_s == 6'd32)
+                response_complete <= 1'b1;
+        end
+    end
+
+    // Parabolic step by restoring division
+    reg [3:0] subpixel_step;
+    reg signed [25:0] curvature;
+    reg signed [25:0] slope;
+    reg signed [31:0] remainder;
+    reg signed [31:0] divisor;
+    reg [4:0] quotient;
+    reg skip_step;
+    wire signed [31:0] trial = remainder - (divisor <<< (3'd4 - subpixel_step[2:0]));
+
+    always @(posedge clk) begin
+        if (stop || state != SUBPIXEL) begin
+            subpixel_step <= 4'd0;
+            detect_done <= 1'b0;
+        end else begin
+            subpixel_step <= subpixel_step + 4'd1;
+            detect_done <= 1'b0;
+            case (subpixel_step)
+                4'd0: begin
+                    curvature <= 2 * peak_value - left_value;
+                    slope <= right_value - left_value;
+                    skip_step <= peak_s == 6'd0 || peak_s == 6'd32;
+                    quotient <= 5'd0;
+                end
+                4'd1: curvature <= curvature - right_value;
+                4'd2: begin
+                    if (curvature <= 26'sd0)
+                        skip_step <= 1'b1;
+                    remainder <= (slope <<< 4) + curvature;
+                    divisor <= curvature <<< 1;
+                end
+                4'd3: begin
+                    remainder <= remainder + (curvature <<< 4);
+                    subpixel_step <= 4'd8;
+                end
+                4'd8, 4'd9, 4'd10, 4'd11, 4'd12: begin
+                    if (trial >= 32'sd0) begin
+                        remainder <= trial;
+                        quotient[3'd4 - subpixel_step[2:0]] <= 1'b1;
+                    end
+                end
+                4'd13: begin
+                    scale <= {peak_s, 4'd0} - 12'd256 + (skip_step ? 12'd0 : {7'd0, quotient} - 12'd8);
+                    detect_done <= 1'b1;
+                end
+                default: ;
+            endcase
+        end
+        if (state == IDLE && start && init)
+            scale <= 12'd0;
+    end
+
+    // Update constants
+    reg [4:0] rate_shift;
+    reg signed [9:0] spectrum_exp;
+    reg signed [9:0] new_term_exp;
+    reg signed [9:0] old_term_exp;
+    reg signed [9:0] numerator_common;
+    reg signed [9:0] energy_exp;
+    reg signed [9:0] denominator_common;
+    reg [5:0] shift_old;
+    reg [5:0] shift_new;
+    reg [5:0] shift_denominator;
+    reg signed [9:0] energy_base;
+    reg [9:0] phase_step;
+    reg [2:0] prepare_step;
+    wire signed [9:0] old_gap = numerator_common - old_term_exp;
+    wire signed [9:0] new_gap = numerator_common - new_term_exp;
+    wire signed [9:0] denominator_gap = denominator_common - denominator_exp + 10'sd16;
+
+    integer rate_bit;
+
+    always @(*) begin
+        rate_shift = 5'd0;
+        for (rate_bit = 1; rate_bit < 17; rate_bit = rate_bit + 1)
+            if (rate[rate_bit])
+                rate_shift = rate_bit[4:0];
+    end
+
+    always @(posedge clk) begin
+        if (stop || state != PREPARE) begin
+            prepare_step <= 3'd0;
+        end else begin
+            prepare_step <= prepare_step + 3'd1;
+            case (prepare_step)
+                3'd0: begin
+                    spectrum_exp <= $signed({6'd0, frame_shift}) - 10'sd15 + $signed({5'd0, spectrum_shift});
+                    old_term_exp <= numerator_exp - 10'sd16;
+                    phase_step <= scale[11] ? scale[9:0] + 10'd528 : scale[9:0];
+                end
+                3'd1: begin
+                    new_term_exp <= $signed({5'd0, rate_shift}) - 10'sd28 + spectrum_exp;
+                    energy_exp <= (spectrum_exp <<< 1) + $signed({4'd0, energy_shift_max}) - 10'sd16;
+                end
+                3'd2: begin
+                    numerator_common <= frame_init || new_term_exp > old_term_exp ? new_term_exp : old_term_exp;
+                    denominator_common <= frame_init || energy_exp > denominator_exp - 10'sd16 ? energy_exp : denominator_exp - 10'sd16;
+                end
+                3'd3: begin
+                    shift_old <= old_gap > 10'sd40 ? 6'd40 : old_gap[5:0];
+                    shift_new <= new_gap > 10'sd40 ? 6'd40 : new_gap[5:0];
+                    shift_denominator <= denominator_gap > 10'sd40 ? 6'd40 : denominator_gap[5:0];
+                    energy_base <= denominator_common - (spectrum_exp <<< 1) + 10'sd16;
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    // Label: H[k] = rate * conj(Gs[k]) * exp(+j 2 pi k scale / 528) into the
+    // spare feature words
+    reg signed [15:0] gauss_real;
+    reg signed [15:0] gauss_imag;
+    reg [4:0] label_k;
+    reg label_issue;
+    reg [9:0] label_phase;
+    reg [9:0] label_phase_next;
+    reg [10:0] label_valid;
+    reg [4:0] label_tag [0:10];
+    wire signed [15:0] phase_cos;
+    wire signed [15:0] phase_sin;
+    reg signed [32:0] label_sum_real;
+    reg signed [32:0] label_sum_imag;
+    reg signed [15:0] label_q_real;
+    reg signed [15:0] label_q_imag;
+    reg signed [15:0] label_q_real_delay;
+    reg signed [17:0] update_a [0:5];
+    reg signed [15:0] update_b [0:5];
+    wire signed [33:0] update_p [0:5];
+    reg signed [34:0] label_half_real;
+    reg signed [34:0] label_half_imag;
+    reg signed [15:0] label_real;
+    reg signed [15:0] label_imag;
+    wire signed [32:0] label_round_real = label_sum_real + 33'sd16384;
+    wire signed [32:0] label_round_imag = label_sum_imag + 33'sd16384;
+    wire signed [34:0] label_real_next = (label_half_real + 35'sd1) >>> 1;
+    wire signed [34:0] label_imag_next = (label_half_imag + 35'sd1) >>> 1;
+    reg label_done;
+
+    always @(*) begin
+        case (label_k)
+            5'd0: begin gauss_real = 16'sd14745; gauss_imag = 16'sd0; end
+            5'd1: begin gauss_real = -16'sd14140; gauss_imag = -16'sd1350; end
+            5'd2: begin gauss_real = 16'sd12468; gauss_imag = 16'sd2403; end
+            5'd3: begin gauss_real = -16'sd10106; gauss_imag = -16'sd2967; end
+            5'd4: begin gauss_real = 16'sd7526; gauss_imag = 16'sd3013; end
+            5'd5: begin gauss_real = -16'sd5147; gauss_imag = -16'sd2654; end
+            5'd6: begin gauss_real = 16'sd3229; gauss_imag = 16'sd2075; end
+            5'd7: begin gauss_real = -16'sd1856; gauss_imag = -16'sd1459; end
+            5'd8: begin gauss_real = 16'sd975; gauss_imag = 16'sd930; end
+            5'd9: begin gauss_real = -16'sd467; gauss_imag = -16'sd539; end
+            5'd10: begin gauss_real = 16'sd203; gauss_imag = 16'sd286; end
+            5'd11: begin gauss_real = -16'sd80; gauss_imag = -16'sd139; end
+            5'd12: begin gauss_real = 16'sd28; gauss_imag = 16'sd62; end
+            5'd13: begin gauss_real = -16'sd9; gauss_imag = -16'sd25; end
+            5'd14: begin gauss_real = 16'sd2; gauss_imag = 16'sd9; end
+            5'd15: begin gauss_real = 16'sd0; gauss_imag = -16'sd3; end
+            default: begin gauss_real = 16'sd0; gauss_imag = 16'sd1; end
+        endcase
+    end
+
+    trk_scale_phase label_table (
+        .index(label_phase),
+        .cos(phase_cos),
+        .sin(phase_sin)
+    );
+
+    wire [10:0] label_phase_sum = {1'b0, label_phase} + {1'b0, phase_step};
+
+    always @(*) begin
+        if (label_phase_sum >= 11'd528)
+            label_phase_next = label_phase_sum[9:0] - 10'd528;
+        else
+            label_phase_next = label_phase_sum[9:0];
+    end
+
+    integer label_stage;
+
+    always @(posedge clk) begin
+        if (stop || state != LABEL) begin
+            label_issue <= 1'b0;
+            label_k <= 5'd0;
+            label_phase <= 10'd0;
+            label_valid <= 11'd0;
+            label_done <= 1'b0;
+        end else begin
+            label_issue <= label_k != 5'd17;
+            if (label_issue) begin
+                label_k <= label_k + 5'd1;
+                label_phase <= label_phase_next;
+                if (label_k == 5'd16)
+                    label_issue <= 1'b0;
+            end
+            label_valid <= {label_valid[9:0], label_issue};
+            if (label_valid[10] && label_tag[10] == 5'd16)
+                label_done <= 1'b1;
+        end
+        label_tag[0] <= label_k;
+        for (label_stage = 1; label_stage < 11; label_stage = label_stage + 1)
+            label_tag[label_stage] <= label_tag[label_stage - 1];
+    end
+
+    // The imaginary part of Q leaves the multipliers a cycle after the real
+    // part, so the real part waits a cycle before the rate multiply.
+    always @(posedge clk) begin
+        label_cos <= phase_cos;
+        label_sin <= phase_sin;
+        gauss_real_q <= gauss_real;
+        gauss_imag_q <= gauss_imag;
+        label_sum_real <= product_cos + product_sin;
+        label_sum_imag <= update_p[2] - update_p[3];
+        label_q_real <= label_round_real[30:15];
+        label_q_real_delay <= label_q_real;
+        label_q_imag <= label_round_imag[30:15];
+        label_half_real <= $signed({update_p[0], 1'b0}) >>> rate_shift;
+        label_half_imag <= $signed({update_p[1], 1'b0}) >>> rate_shift;
+        label_real <= label_real_next[15:0];
+        label_imag <= label_imag_next[15:0];
+    end
+
+    // Denominator update, two passes over k
+    reg denominator_active;
+    reg denominator_pass;
+    reg [4:0] denominator_k;
+    reg [1:0] denominator_slot;
+    reg [9:0] denominator_delay;
+    reg [4:0] denominator_tag [0:8];
+    reg signed [17:0] old_denominator_a;
+    reg signed [16:0] old_denominator_b;
+    reg signed [16:0] energy_b;
+    reg [5:0] energy_align;
+    wire signed [34:0] old_denominator_p;
+    wire signed [34:0] energy_p;
+    reg [15:0] held_denominator;
+    reg [35:0] denominator_half_old;
+    reg [35:0] denominator_half_new;
+    reg [34:0] denominator_sum;
+    reg [34:0] denominator_or;
+    reg [35:0] denominator_out_half;
+    reg [15:0] denominator_out;
+    reg [127:0] denominator_word;
+    reg denominator_pending;
+    reg [7:0] denominator_pending_addr;
+    reg [127:0] denominator_pending_word;
+    reg signed [9:0] denominator_shift;
+    reg denominator_done;
+    reg [5:0] denominator_bits;
+    wire signed [9:0] denominator_raw_shift = denominator_bits == 6'd0 ? 10'sd0 : $signed({4'd0, denominator_bits}) - 10'sd16;
+    wire signed [9:0] denominator_floor = -10'sd128 - denominator_common;
+    wire signed [9:0] denominator_final_shift = denominator_raw_shift < denominator_floor ? denominator_floor : denominator_raw_shift;
+    wire [35:0] denominator_sum_next = ((denominator_half_old + 36'd1) >> 1) + ((denominator_half_new + 36'd1) >> 1);
+    wire [35:0] denominator_left = {1'b0, denominator_sum} << (-denominator_shift);
+    wire [35:0] denominator_round = (denominator_out_half + 36'd1) >> 1;
+
+    integer denominator_bit;
+
+    always @(*) begin
+        denominator_bits = 6'd0;
+        for (denominator_bit = 0; denominator_bit < 35; denominator_bit = denominator_bit + 1)
+            if (denominator_or[denominator_bit])
+                denominator_bits = denominator_bit[5:0] + 6'd1;
+    end
+
+    wire denominator_sn_req = denominator_active && denominator_issue
+                           && ((denominator_slot == 2'd0 && !frame_init) || denominator_slot == 2'd1);
+    wire denominator_sn_write = denominator_active && denominator_slot == 2'd2 && denominator_pending;
+    wire [7:0] denominator_sn_addr = denominator_slot == 2'd0 ? B_BASE + {5'd0, denominator_k[4:3]}
+                                   : (denominator_slot == 2'd1 ? RECORD_BASE + {4'd0, denominator_k[4:1]} : denominator_pending_addr);
+    reg denominator_issue;
+    wire [63:0] energy_record = denominator_tag[1][0] ? sn_rdata[127:64] : sn_rdata[63:0];
+    wire signed [9:0] energy_gap = energy_base - $signed({4'd0, energy_record[61:56]});
+
+    always @(posedge clk) begin
+        if (stop || (state != LABEL && state != PREPARE)) begin
+            denominator_active <= 1'b0;
+            denominator_issue <= 1'b0;
+            denominator_pass <= 1'b0;
+            denominator_done <= 1'b0;
+            denominator_delay <= 10'd0;
+            denominator_pending <= 1'b0;
+        end else if (state == LABEL) begin
+            if (!denominator_active && !denominator_done) begin
+                denominator_active <= 1'b1;
+                denominator_issue <= 1'b1;
+                denominator_k <= 5'd0;
+                denominator_slot <= 2'd0;
+                denominator_or <= 35'd0;
+            end else if (denominator_active) begin
+                denominator_slot <= denominator_slot == 2'd2 ? 2'd0 : denominator_slot + 2'd1;
+                denominator_delay <= {denominator_delay[8:0], denominator_issue && denominator_slot == 2'd1};
+                if (denominator_issue && denominator_slot == 2'd2) begin
+                    denominator_k <= denominator_k + 5'd1;
+                    if (denominator_k == 5'd16)
+                        denominator_issue <= 1'b0;
+                end
+                if (denominator_delay[6] && !denominator_pass)
+                    denominator_or <= denominator_or | denominator_sum;
+                if (denominator_sn_write)
+                    denominator_pending <= 1'b0;
+                if (denominator_delay[8] && denominator_pass && (denominator_tag[8][2:0] == 3'd7 || denominator_tag[8] == 5'd16)) begin
+                    denominator_pending <= 1'b1;
+                    denominator_pending_addr <= B_BASE + {5'd0, denominator_tag[8][4:3]};
+                end
+                if (!denominator_issue && denominator_delay == 10'd0 && !denominator_pending && denominator_slot == 2'd2) begin
+                    if (denominator_pass) begin
+                        denominator_active <= 1'b0;
+                        denominator_done <= 1'b1;
+                    end else begin
+                        denominator_pass <= 1'b1;
+                        denominator_issue <= 1'b1;
+                        denominator_k <= 5'd0;
+                        denominator_slot <= 2'd0;
+                    end
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (state == LABEL && denominator_active && !denominator_pass && !denominator_issue && denominator_delay == 10'd0) begin
+            denominator_shift <= denominator_final_shift;
+            denominator_exp_new <= denominator_common + denominator_final_shift;
+        end
+    end
+
+    // Stage tags: slot 1 issue is stage 0, the record arrives in stage 2
+    integer denominator_stage;
+
+    always @(posedge clk) begin
+        denominator_tag[0] <= denominator_k;
+        for (denominator_stage = 1; denominator_stage < 9; denominator_stage = denominator_stage + 1)
+            denominator_tag[denominator_stage] <= denominator_tag[denominator_stage - 1];
+        if (denominator_slot == 2'd2 && denominator_issue)
+            held_denominator <= frame_init ? 16'd0 : sn_rdata[16*denominator_k[2:0] +: 16];
+        old_denominator_a <= keep;
+        old_denominator_b <= {1'b0, held_denominator};
+        energy_b <= {1'b0, energy_record[55:40]};
+        energy_align <= energy_gap > 10'sd40 ? 6'd40 : energy_gap[5:0];
+        denominator_half_old <= {old_denominator_p, 1'b0} >> shift_denominator;
+        denominator_half_new <= {energy_p, 1'b0} >> energy_align_q[1];
+        denominator_sum <= denominator_sum_next[34:0];
+        denominator_out_half <= denominator_shift[9] ? {denominator_left[34:0], 1'b0} : {denominator_sum, 1'b0} >> denominator_shift;
+        denominator_out <= denominator_round[35:16] != 20'd0 ? 16'hFFFF : denominator_round[15:0];
+        if (denominator_delay[8])
+            denominator_word[16*denominator_tag[8][2:0] +: 16] <= denominator_out;
+        if (denominator_delay[8] && (denominator_tag[8][2:0] == 3'd7 || denominator_tag[8] == 5'd16))
+            denominator_pending_word <= denominator_tag[8] == 5'd16 ? {112'd0, denominator_out} : {denominator_out, denominator_word[111:0]};
+    end
+
+    reg [5:0] energy_align_q [0:1];
+
+    always @(posedge clk) begin
+        energy_align_q[0] <= energy_align;
+        energy_align_q[1] <= energy_align_q[0];
+    end
+
+    trk_scale_mult #(.A_WIDTH(18), .B_WIDTH(17)) mult_old_denominator (
+        .clk(clk),
+        .a(old_denominator_a),
+        .b(old_denominator_b),
+        .product(old_denominator_p)
+    );
+
+    trk_scale_mult #(.A_WIDTH(18), .B_WIDTH(17)) mult_energy (
+        .clk(clk),
+        .a(rate),
+        .b(energy_b),
+        .product(energy_p)
+    );
+
+    // Numerator update, two passes over the 119 words
+    reg numerator_active;
+    reg numerator_pass;
+    reg numerator_issue;
+    reg [6:0] numerator_word;
+    reg [1:0] numerator_slot;
+    reg [4:0] label_read_k;
+    reg [11:0] numerator_delay;
+    reg [127:0] old_word;
+    reg [127:0] spectrum_word;
+    reg [1:0] word_lane;
+    reg word_live;
+    reg signed [34:0] term_old_real;
+    reg signed [34:0] term_old_imag;
+    reg signed [34:0] term_new_real;
+    reg signed [34:0] term_new_imag;
+    reg signed [33:0] raw_new_real;
+    reg signed [33:0] raw_new_imag;
+    reg signed [33:0] raw_old_real;
+    reg signed [33:0] raw_old_imag;
+    reg signed [33:0] numerator_sum_real;
+    reg signed [33:0] numerator_sum_imag;
+    reg [32:0] numerator_or;
+    reg signed [9:0] numerator_shift;
+    reg signed [34:0] out_half_real;
+    reg signed [34:0] out_half_imag;
+    reg signed [15:0] out_real;
+    reg signed [15:0] out_imag;
+    reg [95:0] numerator_collect;
+    reg numerator_pending;
+    reg [6:0] numerator_pending_addr;
+    reg [127:0] numerator_pending_word;
+    reg numerator_done;
+    reg [5:0] numerator_bits;
+    wire signed [9:0] numerator_raw_shift = numerator_bits == 6'd0 ? 10'sd0 : $signed({4'd0, numerator_bits}) - 10'sd15;
+    wire signed [9:0] numerator_floor = -10'sd128 - numerator_common;
+    wire signed [9:0] numerator_final_shift = numerator_raw_shift < numerator_floor ? numerator_floor : numerator_raw_shift;
+    wire signed [34:0] term_old_real_next = (term_old_real + 35'sd1) >>> 1;
+    wire signed [34:0] term_old_imag_next = (term_old_imag + 35'sd1) >>> 1;
+    wire signed [34:0] term_new_real_next = (term_new_real + 35'sd1) >>> 1;
+    wire signed [34:0] term_new_imag_next = (term_new_imag + 35'sd1) >>> 1;
+    wire signed [34:0] out_real_next = (out_half_real + 35'sd1) >>> 1;
+    wire signed [34:0] out_imag_next = (out_half_imag + 35'sd1) >>> 1;
+
+    integer numerator_bit;
+
+    always @(*) begin
+        numerator_bits = 6'd0;
+        for (numerator_bit = 0; numerator_bit < 33; numerator_bit = numerator_bit + 1)
+            if (numerator_or[numerator_bit])
+                numerator_bits = numerator_bit[5:0] + 6'd1;
+    end
+
+    wire numerator_sn_req = numerator_active && ((numerator_issue && ((numerator_slot == 2'd0 && !frame_init) || numerator_slot == 2'd1))
+                                                || (numerator_slot == 2'd2 && numerator_pending));
+    wire numerator_sn_we = numerator_slot == 2'd2;
+    wire [7:0] numerator_sn_addr = numerator_slot == 2'd0 ? {1'b0, numerator_word}
+                                 : (numerator_slot == 2'd1 ? X_BASE + {1'b0, numerator_word} : {1'b0, numerator_pending_addr});
+    reg [1:0] label_read_count;
+    reg [2:0] word_arrive;
+    wire numerator_sf_req = word_arrive[1] || label_read_count != 2'd0;
+
+    always @(posedge clk) begin
+        if (stop || state != NUMERATOR) begin
+            numerator_active <= 1'b0;
+            numerator_issue <= 1'b0;
+            numerator_pass <= 1'b0;
+            numerator_done <= 1'b0;
+            numerator_delay <= 12'd0;
+            numerator_pending <= 1'b0;
+            label_read_count <= 2'd0;
+        end else begin
+            if (!numerator_active && !numerator_done) begin
+                numerator_active <= 1'b1;
+                numerator_issue <= 1'b1;
+                numerator_word <= 7'd0;
+                numerator_slot <= 2'd0;
+                label_read_k <= 5'd0;
+                numerator_or <= 33'd0;
+            end else if (numerator_active) begin
+                numerator_slot <= numerator_slot + 2'd1;
+                if (numerator_sf_req)
+                    label_read_k <= label_read_k == 5'd16 ? 5'd0 : label_read_k + 5'd1;
+                if (numerator_issue && numerator_slot == 2'd3) begin
+                    numerator_word <= numerator_word + 7'd1;
+                    if (numerator_word == 7'd118)
+                        numerator_issue <= 1'b0;
+                end
+                if (word_arrive[1])
+                    label_read_count <= 2'd3;
+                else if (label_read_count != 2'd0)
+                    label_read_count <= label_read_count - 2'd1;
+                numerator_delay <= {numerator_delay[10:0], word_live};
+                if (numerator_delay[5] && !numerator_pass) begin
+                    numerator_or <= numerator_or | (numerator_sum_real[32:0] ^ {33{numerator_sum_real[33]}})
+                                                 | (numerator_sum_imag[32:0] ^ {33{numerator_sum_imag[33]}});
+                end
+                if (numerator_sn_req && numerator_slot == 2'd2)
+                    numerator_pending <= 1'b0;
+                if (numerator_delay[7] && numerator_pass && lane_tag[7] == 2'd3) begin
+                    numerator_pending <= 1'b1;
+                    numerator_pending_addr <= word_tag[7];
+                end
+                if (numerator_idle && !numerator_pending && numerator_slot == 2'd3) begin
+                    if (numerator_pass) begin
+                        numerator_active <= 1'b0;
+                        numerator_done <= 1'b1;
+                    end else begin
+                        numerator_pass <= 1'b1;
+                        numerator_issue <= 1'b1;
+                        numerator_word <= 7'd0;
+                        numerator_slot <= 2'd0;
+                        label_read_k <= 5'd0;
+                    end
+                end
+            end
+        end
+    end
+
+    // Each label read is issued two cycles before its lane meets the
+    // spectrum, so the four reads of a word straddle the next word's slots.
+    reg [6:0] arrive_word [0:2];
+    wire numerator_idle = !numerator_issue && word_arrive == 3'd0 && label_read_count == 2'd0
+                       && numerator_delay == 12'd0 && !word_live;
+
+    always @(posedge clk) begin
+        if (stop || state != NUMERATOR) begin
+            word_arrive <= 3'd0;
+            word_live <= 1'b0;
+        end else begin
+            word_arrive <= {word_arrive[1:0], numerator_active && numerator_issue && numerator_slot == 2'd0};
+            if (word_arrive[2]) begin
+                word_live <= 1'b1;
+                word_lane <= 2'd0;
+            end else if (word_live) begin
+                word_lane <= word_lane + 2'd1;
+                if (word_lane == 2'd3)
+                    word_live <= 1'b0;
+            end
+        end
+        arrive_word[0] <= numerator_word;
+        arrive_word[1] <= arrive_word[0];
+        arrive_word[2] <= arrive_word[1];
+        if (word_arrive[1])
+            old_word <= frame_init ? 128'd0 : sn_rdata;
+        if (word_arrive[2]) begin
+            spectrum_word <= sn_rdata;
+            old_word_lanes <= old_word;
+            current_word <= arrive_word[2];
+        end else if (word_live) begin
+            spectrum_word <= spectrum_word >> 32;
+            old_word_lanes <= old_word_lanes >> 32;
+        end
+    end
+
+    reg [127:0] old_word_lanes;
+    reg [6:0] current_word;
+
+    reg [1:0] lane_tag [0:7];
+    reg [6:0] word_tag [0:7];
+
+    integer update_stage;
+
+    always @(posedge clk) begin
+        update_a[0] <= state == LABEL ? rate : keep;
+        update_b[0] <= state == LABEL ? label_q_real_delay : old_word_lanes[15:0];
+        update_a[1] <= state == LABEL ? rate : keep;
+        update_b[1] <= state == LABEL ? label_q_imag : old_word_lanes[31:16];
+        update_a[2] <= state == LABEL ? {{2{gauss_real_q[15]}}, gauss_real_q} : {{2{sf_rdata[15]}}, sf_rdata[15:0]};
+        update_b[2] <= state == LABEL ? label_sin : spectrum_word[15:0];
+        update_a[3] <= state == LABEL ? {{2{gauss_imag_q[15]}}, gauss_imag_q} : {{2{sf_rdata[31]}}, sf_rdata[31:16]};
+        update_b[3] <= state == LABEL ? label_cos : spectrum_word[31:16];
+        update_a[4] <= {{2{sf_rdata[15]}}, sf_rdata[15:0]};
+        update_b[4] <= spectrum_word[31:16];
+        update_a[5] <= {{2{sf_rdata[31]}}, sf_rdata[31:16]};
+        update_b[5] <= spectrum_word[15:0];
+        lane_tag[0] <= word_lane;
+        word_tag[0] <= current_word;
+        for (update_stage = 1; update_stage < 8; update_stage = update_stage + 1) begin
+            lane_tag[update_stage] <= lane_tag[update_stage - 1];
+            word_tag[update_stage] <= word_tag[update_stage - 1];
+        end
+    end
+
+    genvar unit;
+    generate
+        for (unit = 0; unit < 6; unit = unit + 1) begin : update_unit
+            trk_scale_mult #(.A_WIDTH(18), .B_WIDTH(16)) mult (
+                .clk(clk),
+                .a(update_a[unit]),
+                .b(update_b[unit]),
+                .product(update_p[unit])
+            );
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        raw_old_real <= update_p[0];
+        raw_old_imag <= update_p[1];
+        raw_new_real <= update_p[2] - update_p[3];
+        raw_new_imag <= update_p[4] + update_p[5];
+        term_old_real <= $signed({raw_old_real, 1'b0}) >>> shift_old;
+        term_old_imag <= $signed({raw_old_imag, 1'b0}) >>> shift_old;
+        term_new_real <= $signed({raw_new_real, 1'b0}) >>> shift_new;
+        term_new_imag <= $signed({raw_new_imag, 1'b0}) >>> shift_new;
+        numerator_sum_real <= term_old_real_next[33:0] + term_new_real_next[33:0];
+        numerator_sum_imag <= term_old_imag_next[33:0] + term_new_imag_next[33:0];
+        out_half_real <= numerator_shift[9] ? $signed({numerator_sum_real, 1'b0}) <<< (-numerator_shift)
+                                            : $signed({numerator_sum_real, 1'b0}) >>> numerator_shift;
+        out_half_imag <= numerator_shift[9] ? $signed({numerator_sum_imag, 1'b0}) <<< (-numerator_shift)
+                                            : $signed({numerator_sum_imag, 1'b0}) >>> numerator_shift;
+        out_real <= saturate(out_real_next);
+        out_imag <= saturate(out_imag_next);
+    end
+
+    function signed [15:0] saturate;
+        input signed [34:0] value;
+        begin
+            if (value > 35'sd32767)
+                saturate = 16'sd32767;
+            else if (value < -35'sd32768)
+                saturate = -16'sd32768;
+            else
+                saturate = value[15:0];
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if (numerator_delay[7] && numerator_pass) begin
+            if (lane_tag[7] == 2'd3)
+                numerator_pending_word <= {out_imag, out_real, numerator_collect};
+            else
+                numerator_collect <= {out_imag, out_real, numerator_collect[95:32]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (state == NUMERATOR && numerator_active && !numerator_pass && numerator_idle) begin
+            numerator_shift <= numerator_final_shift;
+            numerator_exp_new <= numerator_common + numerator_final_shift;
+        end
+    end
+
+    // Bank request multiplexers
+    always @(posedge clk) begin
+        if (stop || state == IDLE) begin
+            sn_ce <= 1'b0;
+            sn_we <= 1'b0;
+        end else if (bin_sn_req) begin
+            sn_ce <= 1'b1;
+            sn_we <= bin_sn_we;
+            sn_addr <= bin_sn_addr;
+            sn_wdata <= bin_sn_wdata;
+        end else if (divide_sn_req) begin
+            sn_ce <= 1'b1;
+            sn_we <= divide_sn_we;
+            sn_addr <= divide_sn_addr;
+            sn_wdata <= divide_sn_wdata;
+        end else if (idft_issue) begin
+            sn_ce <= 1'b1;
+            sn_we <= 1'b0;
+            sn_addr <= RECORD_BASE + {4'd0, idft_k[4:1]};
+        end else if (denominator_sn_req || denominator_sn_write) begin
+            sn_ce <= 1'b1;
+            sn_we <= denominator_sn_write;
+            sn_addr <= denominator_sn_addr;
+            sn_wdata <= denominator_pending_word;
+        end else if (numerator_sn_req) begin
+            sn_ce <= 1'b1;
+            sn_we <= numerator_sn_we;
+            sn_addr <= numerator_sn_addr;
+            sn_wdata <= numerator_pending_word;
+        end else begin
+            sn_ce <= 1'b0;
+            sn_we <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (stop || state == IDLE) begin
+            sf_ce <= 1'b0;
+            sf_we <= 1'b0;
+        end else if (state == LOAD) begin
+            sf_ce <= project_sf_ce;
+            sf_we <= 1'b1;
+            sf_addr <= project_sf_addr;
+            sf_wdata <= project_sf_wdata;
+        end else if (state == LABEL) begin
+            sf_ce <= label_valid[10];
+            sf_we <= 1'b1;
+            sf_addr <= LABEL_BASE + {3'd0, label_tag[10]};
+            sf_wdata <= {32'd0, label_imag, label_real};
+        end else if (state == NUMERATOR) begin
+            sf_ce <= numerator_sf_req;
+            sf_we <= 1'b0;
+            sf_addr <= LABEL_BASE + {3'd0, label_read_k};
+        end else begin
+            sf_ce <= issue_go;
+            sf_we <= 1'b0;
+            sf_addr <= issue_addr;
+        end
+    end
+
+    // Phase sequence
+    always @(posedge clk) begin
+        if (stop) begin
+            state <= IDLE;
+            busy <= 1'b0;
+            done <= 1'b0;
+        end else begin
+            done <= 1'b0;
+            case (state)
+                IDLE: begin
+                    if (start) begin
+                        state <= LOAD;
+                        busy <= 1'b1;
+                    end
+                end
+                LOAD: if (project_done) state <= PREPASS;
+                PREPASS: if (prepass_done) state <= DFT;
+                DFT: begin
+                    if (divide_count == 5'd17 && divide_state == DIV_IDLE)
+                        state <= frame_init ? PREPARE : IDFT;
+                end
+                IDFT: if (response_complete) state <= SUBPIXEL;
+                SUBPIXEL: if (detect_done) state <= PREPARE;
+                PREPARE: if (prepare_step == 3'd4) state <= LABEL;
+                LABEL: if (label_done && denominator_done) state <= NUMERATOR;
+                NUMERATOR: if (numerator_done) state <= FINISH;
+                FINISH: begin
+                    state <= IDLE;
+                    busy <= 1'b0;
+                    done <= 1'b1;
+                end
+                default: state <= IDLE;
+            endcase
+        end
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,866 @@
+`default_nettype none
+
+// Model update A' = (1 - eta) A + eta conj(G_d) Z and B' = (1 - eta) B + eta sum |Z|^2.
+// We walk the half-plane word by word, and within a word channel by channel: each
+// slot reads Z and A, pushes the word's bins through the blend pipeline and writes
+// the N word back. Once a word's last channel has been summed, a small engine does
+// the read-modify-write of B in D. The new exponents are set in a preamble from
+// e_z and from the OR of the mantissas we wrote last time, so nothing can overflow.
+module trk_update #(
+    parameter NUM_CHANNELS = 8
+) (
+    input  wire                      clk,
+    input  wire                      rst,
+    input  wire                      start,
+    input  wire                      abort,
+    output reg                       busy,
+    output reg                       done,
+    input  wire                      init,
+    input  wire [15:0]               eta,
+    input  wire [11:0]               dx,
+    input  wire [11:0]               dy,
+    input  wire [NUM_CHANNELS*8-1:0] e_z,
+    output reg  [NUM_CHANNELS-1:0]   f_ce,
+    output reg  [7:0]                f_addr,
+    output reg  [NUM_CHANNELS-1:0]   n_ce,
+    output reg                       n_we,
+    output reg  [7:0]                n_addr,
+    output reg  [127:0]              n_wdata,
+    output reg                       d_ce,
+    output reg                       d_we,
+    output reg  [7:0]                d_addr,
+    output reg  [127:0]              d_wdata,
+    output reg  [3:0]                rd_chan,
+    output wire [1:0]                rd_lane,
+    input  wire [127:0]              f_word,
+    input  wire [127:0]              n_word,
+    input  wire [31:0]               f_bin,
+    input  wire [31:0]               n_bin,
+    input  wire [127:0]              d_rdata,
+    output reg  [NUM_CHANNELS*8-1:0] e_a,
+    output reg  [7:0]                e_b
+);
+
+    localparam C = NUM_CHANNELS;
+    localparam CHANNEL_BITS = (C > 8) ? 4 : (C > 4) ? 3 : (C > 2) ? 2 : 1;
+    localparam PREAMBLE = C + 6;
+
+    localparam IDLE = 2'd0;
+    localparam PRE = 2'd1;
+    localparam RUN = 2'd2;
+    localparam DRAIN = 2'd3;
+
+    assign rd_lane = 2'd0;
+
+    function [4:0] bitrev5;
+        input [4:0] value;
+        begin
+            bitrev5 = {value[0], value[1], value[2], value[3], value[4]};
+        end
+    endfunction
+
+    // leading zeros below the sign of a one's complement magnitude
+    function [3:0] headroom15;
+        input [14:0] value;
+        integer bit_index;
+        begin
+            headroom15 = 4'd15;
+            for (bit_index = 0; bit_index < 15; bit_index = bit_index + 1)
+                if (value[bit_index])
+                    headroom15 = 4'd14 - bit_index[3:0];
+        end
+    endfunction
+
+    function [4:0] headroom16;
+        input [15:0] value;
+        integer bit_index;
+        begin
+            headroom16 = 5'd16;
+            for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1)
+                if (value[bit_index])
+                    headroom16 = 5'd15 - bit_index[4:0];
+        end
+    endfunction
+
+    function [14:0] magnitude15;
+        input [15:0] value;
+        begin
+            magnitude15 = value[14:0] ^ {15{value[15]}};
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Control
+
+    reg [1:0] state;
+    reg [4:0] pre_count;
+    reg       init_mode;
+    reg [15:0] eta_value;
+    reg [11:0] shift_x;
+    reg [11:0] shift_y;
+    reg [C*8-1:0] z_exponent;
+
+    wire any_pending;
+    wire run_done;
+
+    always @(posedge clk) begin
+        if (rst || abort) begin
+            state <= IDLE;
+            busy <= 1'b0;
+            done <= 1'b0;
+            pre_count <= 5'd0;
+        end else begin
+            done <= 1'b0;
+            if (done)
+                busy <= 1'b0;
+            case (state)
+                IDLE: begin
+                    if (start) begin
+                        state <= PRE;
+                        busy <= 1'b1;
+                        pre_count <= 5'd0;
+                    end
+                end
+                PRE: begin
+                    pre_count <= pre_count + 5'd1;
+                    if (pre_count == PREAMBLE)
+                        state <= RUN;
+                end
+                RUN: begin
+                    if (run_done)
+                        state <= DRAIN;
+                end
+                default: begin
+                    if (!any_pending) begin
+                        state <= IDLE;
+                        done <= 1'b1;
+                    end
+                end
+            endcase
+        end
+    end
+
+    always @(posedge clk) begin
+        if (state == IDLE && start) begin
+            init_mode <= init;
+            eta_value <= eta;
+            shift_x <= dx;
+            shift_y <= dy;
+            z_exponent <= e_z;
+        end
+    end
+
+    wire pre_last = (state == PRE) && (pre_count == PREAMBLE);
+
+    // ------------------------------------------------------------------
+    // Preamble: exponents and shifts
+
+    reg signed [10:0] z_max;
+    reg [C*11-1:0]    e_a_next;
+    reg [C*6-1:0]     a_shift;
+    reg [C*5-1:0]     z_shift;
+    reg [C*6-1:0]     power_shift;
+    reg [C*15-1:0]    or_a;
+    reg [15:0]        or_b;
+    reg               magnitude_valid;
+    reg [14:0]        magnitude_bits;
+    reg [3:0]         magnitude_chan;
+
+    wire signed [10:0] z_current = {{3{z_exponent[pre_count[3:0]*8+7]}}, z_exponent[pre_count[3:0]*8 +: 8]};
+
+    always @(posedge clk) begin
+        if (state == PRE && pre_count < C) begin
+            if (pre_count == 5'd0 || z_current > z_max)
+                z_max <= z_current;
+        end
+    end
+
+    genvar channel;
+    generate
+        for (channel = 0; channel < C; channel = channel + 1) begin : exponents
+            wire signed [10:0] a_old = {{3{e_a[channel*8+7]}}, e_a[channel*8 +: 8]};
+            wire signed [10:0] z_old = {{3{z_exponent[channel*8+7]}}, z_exponent[channel*8 +: 8]};
+            wire signed [10:0] a_next = e_a_next[channel*11 +: 11];
+            reg [3:0]          a_room;
+            reg signed [10:0]  a_effective;
+            reg signed [10:0]  z_plus;
+            wire signed [10:0] a_delta = a_next - a_old;
+            wire signed [10:0] z_delta = a_next - z_old;
+            wire signed [10:0] power_delta = z_max - z_old;
+
+            always @(posedge clk) begin
+                if (state == PRE) begin
+                    a_room <= headroom15(or_a[channel*15 +: 15]);
+                    a_effective <= a_old - {7'd0, a_room};
+                    z_plus <= z_old + 11'sd1;
+                    if (init_mode || z_plus > a_effective)
+                        e_a_next[channel*11 +: 11] <= z_plus;
+                    else
+                        e_a_next[channel*11 +: 11] <= a_effective;
+
+                    if (a_delta > 11'sd16)
+                        a_shift[channel*6 +: 6] <= 6'sd16;
+                    else if (a_delta < -11'sd16)
+                        a_shift[channel*6 +: 6] <= -6'sd16;
+                    else
+                        a_shift[channel*6 +: 6] <= a_delta[5:0];
+
+                    if (z_delta > 11'sd17)
+                        z_shift[channel*5 +: 5] <= 5'd17;
+                    else
+                        z_shift[channel*5 +: 5] <= z_delta[4:0];
+
+                    if (power_delta > 11'sd16)
+                        power_shift[channel*6 +: 6] <= 6'd33;
+                    else
+                        power_shift[channel*6 +: 6] <= {power_delta[4:0], 1'b0};
+                end
+            end
+
+            // magnitude OR of what we write, for the next preamble
+            always @(posedge clk) begin
+                if (pre_last)
+                    or_a[channel*15 +: 15] <= 15'd0;
+                else if (magnitude_valid && magnitude_chan == channel)
+                    or_a[channel*15 +: 15] <= or_a[channel*15 +: 15] | magnitude_bits;
+            end
+        end
+    endgenerate
+
+    wire signed [10:0] b_old = {{3{e_b[7]}}, e_b};
+    reg [4:0]          b_room;
+    reg signed [10:0]  b_effective;
+    reg signed [10:0]  e_sum;
+    reg signed [10:0]  e_b_next;
+    reg signed [5:0]   b_shift;
+    reg [5:0]          sum_shift;
+    wire signed [10:0] b_delta = e_b_next - b_old;
+    wire signed [10:0] sum_delta = e_b_next - {z_max[9:0], 1'b0};
+
+    always @(posedge clk) begin
+        if (state == PRE) begin
+            b_room <= headroom16(or_b);
+            b_effective <= b_old - {6'd0, b_room};
+            e_sum <= {z_max[9:0], 1'b0} + 11'sd15 + CHANNEL_BITS;
+            if (init_mode || e_sum > b_effective)
+                e_b_next <= e_sum;
+            else
+                e_b_next <= b_effective;
+
+            if (b_delta > 11'sd17)
+                b_shift <= 6'sd17;
+            else if (b_delta < -11'sd16)
+                b_shift <= -6'sd16;
+            else
+                b_shift <= b_delta[5:0];
+
+            if (sum_delta > 11'sd36)
+                sum_shift <= 6'd36;
+            else
+                sum_shift <= sum_delta[5:0];
+        end
+    end
+
+    // commit at the end of the update
+    always @(posedge clk) begin : commit
+        integer commit_index;
+        if (state == DRAIN && !any_pending && !rst && !abort) begin
+            for (commit_index = 0; commit_index < C; commit_index = commit_index + 1)
+                e_a[commit_index*8 +: 8] <= e_a_next[commit_index*11 +: 8];
+            e_b <= e_b_next[7:0];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Slot issue: read F and N of one channel, or write a finished N word
+
+    reg [4:0] word_p;
+    reg [2:0] word_j;
+    reg [3:0] chan;
+    reg [1:0] slot_wait;
+
+    reg        pending_valid;
+    reg [95:0] pending_word;
+    reg [3:0]  pending_chan;
+    reg [7:0]  pending_addr;
+
+    // reads keep their rhythm, a finished word goes out in the next free cycle
+    wire read_now = (state == RUN) && (slot_wait == 2'd0);
+    wire write_now = pending_valid && !read_now;
+    wire last_word = (word_p == 5'd31) && (word_j == 3'd7);
+    wire last_chan = (chan == C - 1);
+    assign run_done = read_now && last_word && last_chan;
+
+    always @(posedge clk) begin
+        if (rst || abort || state == IDLE) begin
+            word_p <= 5'd0;
+            word_j <= 3'd0;
+            chan <= 4'd0;
+            slot_wait <= 2'd0;
+        end else if (read_now) begin
+            slot_wait <= (word_j == 3'd0) ? 2'd2 : 2'd1;
+            if (last_chan) begin
+                chan <= 4'd0;
+                {word_p, word_j} <= {word_p, word_j} + 8'd1;
+            end else begin
+                chan <= chan + 4'd1;
+            end
+        end else if (slot_wait != 2'd0) begin
+            slot_wait <= slot_wait - 2'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst || abort) begin
+            f_ce <= {C{1'b0}};
+            n_ce <= {C{1'b0}};
+            n_we <= 1'b0;
+        end else if (write_now) begin
+            f_ce <= {C{1'b0}};
+            n_ce <= {{(C-1){1'b0}}, 1'b1} << pending_chan;
+            n_we <= 1'b1;
+        end else if (read_now) begin
+            f_ce <= {{(C-1){1'b0}}, 1'b1} << chan;
+            n_ce <= init_mode ? {C{1'b0}} : {{(C-1){1'b0}}, 1'b1} << chan;
+            n_we <= 1'b0;
+        end else begin
+            f_ce <= {C{1'b0}};
+            n_ce <= {C{1'b0}};
+            n_we <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (write_now) begin
+            n_addr <= pending_addr;
+        end else if (read_now) begin
+            f_addr <= {word_p, word_j};
+            n_addr <= {word_p, word_j};
+            rd_chan <= chan;
+        end
+    end
+
+    // label of the next word, computed while this one runs
+    wire       label_start = (pre_count == 5'd0 && state == PRE)
+                             || (read_now && chan == 4'd0 && !last_word);
+    wire [7:0] label_word = (state == PRE) ? 8'd0 : {word_p, word_j} + 8'd1;
+    wire       label_valid;
+    wire [1:0] label_lane;
+    wire       label_parity;
+    wire signed [15:0] label_re;
+    wire signed [15:0] label_im;
+
+    trk_update_label label_unit (
+        .clk(clk),
+        .rst(rst || abort),
+        .start(label_start),
+        .p(label_word[7:3]),
+        .j(label_word[2:0]),
+        .dx(shift_x),
+        .dy(shift_y),
+        .out_valid(label_valid),
+        .out_lane(label_lane),
+        .out_parity(label_parity),
+        .out_re(label_re),
+        .out_im(label_im)
+    );
+
+    reg [31:0] label_store [0:5];
+
+    always @(posedge clk) begin
+        if (label_valid)
+            label_store[{label_parity, label_lane} - {2'd0, label_parity}] <= {label_im, label_re};
+    end
+
+    // ------------------------------------------------------------------
+    // Read return and bin feed
+
+    // slot fields: chan, p, j, a_shift, z_shift, power_shift
+    localparam SLOT_WIDTH = 4 + 5 + 3 + 6 + 5 + 6;
+
+    reg [2:0]            slot_valid;
+    reg [SLOT_WIDTH-1:0] slot_info [0:2];
+
+    always @(posedge clk) begin
+        if (rst || abort)
+            slot_valid <= 3'd0;
+        else
+            slot_valid <= {slot_valid[1:0], read_now};
+    end
+
+    always @(posedge clk) begin
+        slot_info[0] <= {chan, word_p, word_j, a_shift[chan*6 +: 6], z_shift[chan*5 +: 5], power_shift[chan*6 +: 6]};
+        slot_info[1] <= slot_info[0];
+        slot_info[2] <= slot_info[1];
+    end
+
+    reg [95:0]           hold_z;
+    reg [95:0]           hold_a;
+    reg [SLOT_WIDTH-1:0] hold_info;
+    reg                  feed_active;
+    reg [1:0]            feed_bin;
+
+    wire [2:0] hold_j = hold_info[SLOT_WIDTH-10 -: 3];
+    wire       hold_wide = (hold_j == 3'd0);
+    wire [1:0] feed_lane = hold_wide ? feed_bin : {feed_bin[0], 1'b0};
+    wire       feed_last = hold_wide ? (feed_bin == 2'd2) : (feed_bin == 2'd1);
+
+    always @(posedge clk) begin
+        if (slot_valid[2]) begin
+            hold_z <= f_word[95:0];
+            hold_a <= n_word[95:0];
+            hold_info <= slot_info[2];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst || abort) begin
+            feed_active <= 1'b0;
+            feed_bin <= 2'd0;
+        end else if (slot_valid[2]) begin
+            feed_active <= 1'b1;
+            feed_bin <= 2'd0;
+        end else if (feed_active) begin
+            feed_bin <= feed_bin + 2'd1;
+            if (feed_last)
+                feed_active <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Blend pipeline, one bin a cycle
+
+    reg [10:0] stage_valid;
+
+    always @(posedge clk) begin
+        if (rst || abort)
+            stage_valid <= 11'd0;
+        else
+            stage_valid <= {stage_valid[9:0], feed_active};
+    end
+
+    // bin fields: chan, p, j, lane, first, last
+    localparam BIN_WIDTH = 4 + 5 + 3 + 2 + 1 + 1;
+
+    reg [BIN_WIDTH-1:0] bin_info [0:10];
+    reg signed [15:0]   z_re;
+    reg signed [15:0]   z_im;
+    reg signed [15:0]   a_re;
+    reg signed [15:0]   a_im;
+    reg signed [15:0]   l_re;
+    reg signed [15:0]   l_im;
+    reg signed [5:0]    a_shift0;
+    reg [4:0]           z_shift0 [0:5];
+    reg [5:0]           power_shift0 [0:5];
+
+    wire [31:0] feed_label = label_store[{hold_j[0], feed_lane} - {2'd0, hold_j[0]}];
+
+    always @(posedge clk) begin
+        z_re <= hold_z[feed_lane*32 +: 16];
+        z_im <= hold_z[feed_lane*32+16 +: 16];
+        a_re <= hold_a[feed_lane*32 +: 16];
+        a_im <= hold_a[feed_lane*32+16 +: 16];
+        l_re <= feed_label[15:0];
+        l_im <= feed_label[31:16];
+        a_shift0 <= hold_info[16:11];
+        z_shift0[0] <= hold_info[10:6];
+        power_shift0[0] <= hold_info[5:0];
+        bin_info[0] <= {hold_info[SLOT_WIDTH-1 -: 12], feed_lane, feed_bin == 2'd0, feed_last};
+    end
+
+    always @(posedge clk) begin : bin_shift
+        integer stage;
+        for (stage = 1; stage < 11; stage = stage + 1)
+            bin_info[stage] <= bin_info[stage-1];
+        for (stage = 1; stage < 6; stage = stage + 1) begin
+            z_shift0[stage] <= z_shift0[stage-1];
+            power_shift0[stage] <= power_shift0[stage-1];
+        end
+    end
+
+    // conj(G_d) Z and |Z|^2
+    wire signed [31:0] product_rr;
+    wire signed [31:0] product_ii;
+    wire signed [31:0] product_ri;
+    wire signed [31:0] product_ir;
+    wire signed [31:0] square_re;
+    wire signed [31:0] square_im;
+
+    trk_update_mul multiply_rr (.clk(clk), .a(l_re), .b(z_re), .product(product_rr));
+    trk_update_mul multiply_ii (.clk(clk), .a(l_im), .b(z_im), .product(product_ii));
+    trk_update_mul multiply_ri (.clk(clk), .a(l_re), .b(z_im), .product(product_ri));
+    trk_update_mul multiply_ir (.clk(clk), .a(l_im), .b(z_re), .product(product_ir));
+    trk_update_mul square_r (.clk(clk), .a(z_re), .b(z_re), .product(square_re));
+    trk_update_mul square_i (.clk(clk), .a(z_im), .b(z_im), .product(square_im));
+
+    // old A to the new exponent, in two steps
+    reg signed [15:0] a_step_re;
+    reg signed [15:0] a_step_im;
+    reg               a_round1;
+    reg signed [15:0] a_aligned_re [2:10];
+    reg signed [15:0] a_aligned_im [2:10];
+
+    wire [5:0] a_left = 6'd0 - a_shift0;
+    wire [5:0] a_right = a_shift0 - 6'd1;
+
+    always @(posedge clk) begin
+        if (a_shift0[5] || a_shift0 == 6'd0) begin
+            a_step_re <= a_re <<< a_left[4:0];
+            a_step_im <= a_im <<< a_left[4:0];
+            a_round1 <= 1'b0;
+        end else begin
+            a_step_re <= a_re >>> a_right[3:0];
+            a_step_im <= a_im >>> a_right[3:0];
+            a_round1 <= 1'b1;
+        end
+    end
+
+    wire signed [16:0] a_step_re_inc = {a_step_re[15], a_step_re} + 17'sd1;
+    wire signed [16:0] a_step_im_inc = {a_step_im[15], a_step_im} + 17'sd1;
+
+    always @(posedge clk) begin : a_align
+        integer stage;
+        a_aligned_re[2] <= a_round1 ? a_step_re_inc[16:1] : a_step_re;
+        a_aligned_im[2] <= a_round1 ? a_step_im_inc[16:1] : a_step_im;
+        for (stage = 3; stage < 11; stage = stage + 1) begin
+            a_aligned_re[stage] <= a_aligned_re[stage-1];
+            a_aligned_im[stage] <= a_aligned_im[stage-1];
+        end
+    end
+
+    // stage 4: sums of products
+    reg signed [31:0] cross_re;
+    reg signed [31:0] cross_im;
+    reg [31:0]        power;
+
+    always @(posedge clk) begin
+        cross_re <= product_rr - product_ii;
+        cross_im <= product_ri + product_ir;
+        power <= square_re + square_im;
+    end
+
+    // stage 5: shift right by (15 + z_shift - 1) and by (power_shift - 1)
+    reg signed [16:0] cross_step_re;
+    reg signed [16:0] cross_step_im;
+    reg [31:0]        power_step;
+
+    wire [4:0] cross_right = z_shift0[4] + 5'd14;
+    wire signed [31:0] cross_shifted_re = cross_re >>> cross_right;
+    wire signed [31:0] cross_shifted_im = cross_im >>> cross_right;
+    wire [5:0] power_right = power_shift0[4] - 6'd1;
+
+    always @(posedge clk) begin
+        cross_step_re <= cross_shifted_re[16:0];
+        cross_step_im <= cross_shifted_im[16:0];
+        if (power_shift0[4] == 6'd0)
+            power_step <= power;
+        else
+            power_step <= power >> power_right;
+    end
+
+    // stage 6: round
+    reg signed [15:0] cross_re_al [6:10];
+    reg signed [15:0] cross_im_al [6:10];
+    reg [31:0]        power_term;
+
+    wire signed [17:0] cross_step_re_inc = {cross_step_re[16], cross_step_re} + 18'sd1;
+    wire signed [17:0] cross_step_im_inc = {cross_step_im[16], cross_step_im} + 18'sd1;
+    wire [32:0]        power_step_inc = {1'b0, power_step} + 33'd1;
+
+    always @(posedge clk) begin : cross_round
+        integer stage;
+        cross_re_al[6] <= cross_step_re_inc[16:1];
+        cross_im_al[6] <= cross_step_im_inc[16:1];
+        if (power_shift0[5] == 6'd0)
+            power_term <= power_step;
+        else
+            power_term <= power_step_inc[32:1];
+        for (stage = 7; stage < 11; stage = stage + 1) begin
+            cross_re_al[stage] <= cross_re_al[stage-1];
+            cross_im_al[stage] <= cross_im_al[stage-1];
+        end
+    end
+
+    // stage 7: difference to blend, and the power sum over channels
+    reg signed [16:0] delta_re;
+    reg signed [16:0] delta_im;
+
+    always @(posedge clk) begin
+        delta_re <= {cross_re_al[6][15], cross_re_al[6]} - {a_aligned_re[6][15], a_aligned_re[6]};
+        delta_im <= {cross_im_al[6][15], cross_im_al[6]} - {a_aligned_im[6][15], a_aligned_im[6]};
+    end
+
+    wire signed [33:0] blend_re;
+    wire signed [33:0] blend_im;
+
+    trk_update_mul #(.A_WIDTH(17), .B_WIDTH(17)) multiply_blend_re (
+        .clk(clk), .a(delta_re), .b({1'b0, eta_value}), .product(blend_re));
+    trk_update_mul #(.A_WIDTH(17), .B_WIDTH(17)) multiply_blend_im (
+        .clk(clk), .a(delta_im), .b({1'b0, eta_value}), .product(blend_im));
+
+    // final: new A into the write word
+    wire [BIN_WIDTH-1:0] final_info = bin_info[10];
+    wire [3:0]  final_chan = final_info[BIN_WIDTH-1 -: 4];
+    wire [7:0]  final_addr = final_info[BIN_WIDTH-5 -: 8];
+    wire [1:0]  final_lane = final_info[3:2];
+    wire        final_first = final_info[1];
+    wire        final_last = final_info[0];
+
+    // A'' + round(eta (P' - A'') / 2^16) as one add, with the rounding constant below A''
+    wire signed [33:0] total_re = $signed({{2{a_aligned_re[10][15]}}, a_aligned_re[10], 16'h8000}) + blend_re;
+    wire signed [33:0] total_im = $signed({{2{a_aligned_im[10][15]}}, a_aligned_im[10], 16'h8000}) + blend_im;
+    wire [15:0] new_re = init_mode ? cross_re_al[10] : total_re[31:16];
+    wire [15:0] new_im = init_mode ? cross_im_al[10] : total_im[31:16];
+
+    // lanes 0 and 1 wait here, lane 2 is always the last bin of a slot
+    reg [63:0] word_buffer;
+    wire       final_wide = (final_info[6:4] == 3'd0);
+
+    always @(posedge clk) begin
+        if (stage_valid[10] && !final_last) begin
+            word_buffer[final_lane[0]*32 +: 32] <= {new_im, new_re};
+            if (final_first)
+                word_buffer[63:32] <= 32'd0;
+        end
+    end
+
+    wire word_done = stage_valid[10] && final_last;
+
+    // the OR of the new values is taken a cycle later, off the adder path
+    always @(posedge clk) begin
+        if (rst || abort)
+            magnitude_valid <= 1'b0;
+        else
+            magnitude_valid <= stage_valid[10];
+    end
+
+    always @(posedge clk) begin
+        magnitude_bits <= magnitude15(new_re) | magnitude15(new_im);
+        magnitude_chan <= final_chan;
+    end
+
+    always @(posedge clk) begin
+        if (word_done) begin
+            pending_word <= {new_im, new_re, final_wide ? word_buffer[63:32] : 32'd0, word_buffer[31:0]};
+            pending_chan <= final_chan;
+            pending_addr <= final_addr;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst || abort)
+            pending_valid <= 1'b0;
+        else if (word_done)
+            pending_valid <= 1'b1;
+        else if (write_now)
+            pending_valid <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (write_now)
+            n_wdata <= {32'd0, pending_word};
+    end
+
+    // ------------------------------------------------------------------
+    // Power sum per word, handed to the B engine after the last channel
+
+    reg [35:0] power_sum [0:2];
+    reg [35:0] handoff_sum [0:2];
+    reg        handoff_valid;
+    reg [4:0]  handoff_p;
+    reg [2:0]  handoff_j;
+    reg [1:0]  handoff_bin;
+    reg        take_bin;
+
+    wire [BIN_WIDTH-1:0] sum_info = bin_info[6];
+    wire [3:0]  sum_chan = sum_info[BIN_WIDTH-1 -: 4];
+    wire [1:0]  sum_lane = sum_info[3:2];
+    wire [35:0] sum_next = power_sum[sum_lane] + {4'd0, power_term};
+
+    always @(posedge clk) begin
+        if (stage_valid[6]) begin
+            if (sum_chan == 4'd0)
+                power_sum[sum_lane] <= {4'd0, power_term};
+            else
+                power_sum[sum_lane] <= sum_next;
+            if (sum_chan == C - 1)
+                handoff_sum[sum_lane] <= (C == 1) ? {4'd0, power_term} : sum_next;
+        end
+    end
+
+    wire handoff_load = stage_valid[6] && sum_chan == C - 1 && sum_info[0];
+    wire handoff_wide = (handoff_j == 3'd0);
+    wire handoff_end = handoff_wide ? (handoff_bin == 2'd2) : (handoff_bin == 2'd1);
+
+    always @(posedge clk) begin
+        if (handoff_load) begin
+            handoff_p <= sum_info[BIN_WIDTH-5 -: 5];
+            handoff_j <= sum_info[BIN_WIDTH-10 -: 3];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst || abort) begin
+            handoff_valid <= 1'b0;
+            handoff_bin <= 2'd0;
+        end else if (handoff_load) begin
+            handoff_valid <= 1'b1;
+            handoff_bin <= 2'd0;
+        end else if (take_bin) begin
+            handoff_bin <= handoff_bin + 2'd1;
+            if (handoff_end)
+                handoff_valid <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // B engine: three-cycle rounds of read, second read, write in D.
+    // We read the D word a second time just before writing it so that no full
+    // word has to wait in registers through the pipeline.
+
+    reg [1:0] phase;
+    reg [9:0] b_valid;
+
+    always @(posedge clk) begin
+        if (rst || abort || state == IDLE)
+            phase <= 2'd0;
+        else
+            phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+    end
+
+    always @(*) begin
+        take_bin = (phase == 2'd1) && handoff_valid;
+    end
+
+    always @(posedge clk) begin
+        if (rst || abort)
+            b_valid <= 10'd0;
+        else
+            b_valid <= {b_valid[8:0], take_bin};
+    end
+
+    // D word fields: address, lane, first of its group of eight
+    reg [11:0] d_info [0:9];
+    reg [35:0] sum_value;
+    reg [18:0] sum_step;
+    reg [15:0] sum_aligned [3:9];
+    reg [15:0] b_lane;
+    reg [15:0] b_step;
+    reg        b_round;
+    reg [15:0] b_aligned [5:9];
+    reg signed [16:0] b_delta_value;
+    reg [15:0] b_new;
+
+    wire [1:0] take_lane = handoff_wide ? handoff_bin : {handoff_bin[0], 1'b0};
+    wire [4:0] take_v = bitrev5({handoff_j, take_lane});
+
+    always @(posedge clk) begin : d_shift
+        integer stage;
+        d_info[0] <= {1'b0, take_v, handoff_p[4:3], handoff_p[2:0], handoff_p[2:0] == 3'd0};
+        sum_value <= handoff_sum[take_lane];
+        for (stage = 1; stage < 10; stage = stage + 1)
+            d_info[stage] <= d_info[stage-1];
+    end
+
+    // sum to e_b', saturated at the 16-bit limit
+    wire [5:0]  sum_right = sum_shift - 6'd1;
+    wire [35:0] sum_shifted = sum_value >> sum_right;
+    wire [19:0] sum_step_inc = {1'b0, sum_step} + 20'd1;
+
+    always @(posedge clk) begin : sum_align
+        integer stage;
+        sum_step <= sum_shifted[18:0];
+        if (sum_step_inc[19:17] != 3'd0)
+            sum_aligned[3] <= 16'hFFFF;
+        else
+            sum_aligned[3] <= sum_step_inc[16:1];
+        for (stage = 4; stage < 10; stage = stage + 1)
+            sum_aligned[stage] <= sum_aligned[stage-1];
+    end
+
+    // old B to e_b'
+    wire [2:0] read_lane = d_info[1][3:1];
+    wire [5:0] b_left = 6'd0 - b_shift;
+    wire [5:0] b_right = b_shift - 6'd1;
+    wire [16:0] b_step_inc = {1'b0, b_step} + 17'd1;
+
+    always @(posedge clk) begin : b_align
+        integer stage;
+        b_lane <= d_rdata[read_lane*16 +: 16];
+        if (b_shift[5] || b_shift == 6'd0) begin
+            b_step <= b_lane << b_left[4:0];
+            b_round <= 1'b0;
+        end else begin
+            b_step <= b_lane >> b_right[4:0];
+            b_round <= 1'b1;
+        end
+        b_aligned[5] <= b_round ? b_step_inc[16:1] : b_step;
+        for (stage = 6; stage < 10; stage = stage + 1)
+            b_aligned[stage] <= b_aligned[stage-1];
+        b_delta_value <= {1'b0, sum_aligned[5]} - {1'b0, b_aligned[5]};
+    end
+
+    wire signed [33:0] b_blend;
+
+    trk_update_mul #(.A_WIDTH(17), .B_WIDTH(17)) multiply_blend_b (
+        .clk(clk), .a(b_delta_value), .b({1'b0, eta_value}), .product(b_blend));
+
+    wire signed [33:0] b_total = $signed({2'b00, b_aligned[9], 16'h8000}) + b_blend;
+
+    always @(posedge clk) begin
+        b_new <= init_mode ? sum_aligned[9] : b_total[31:16];
+    end
+
+    // D port
+    wire [7:0] write_d_addr = d_info[9][11:4];
+    wire [2:0] write_d_lane = d_info[9][3:1];
+    wire       write_d_first = d_info[9][0];
+    wire [127:0] d_base = (init_mode && write_d_first) ? 128'd0 : d_rdata;
+
+    always @(posedge clk) begin
+        if (rst || abort) begin
+            d_ce <= 1'b0;
+            d_we <= 1'b0;
+        end else if (phase == 2'd1 && take_bin) begin
+            d_ce <= !init_mode;
+            d_we <= 1'b0;
+        end else if (phase == 2'd0 && b_valid[7]) begin
+            d_ce <= !(init_mode && d_info[7][0]);
+            d_we <= 1'b0;
+        end else if (phase == 2'd2 && b_valid[9]) begin
+            d_ce <= 1'b1;
+            d_we <= 1'b1;
+        end else begin
+            d_ce <= 1'b0;
+            d_we <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin : d_request
+        integer lane_index;
+        if (phase == 2'd1 && take_bin)
+            d_addr <= {1'b0, take_v, handoff_p[4:3]};
+        else if (phase == 2'd0 && b_valid[7])
+            d_addr <= d_info[7][11:4];
+        else if (phase == 2'd2 && b_valid[9])
+            d_addr <= write_d_addr;
+
+        if (phase == 2'd2 && b_valid[9]) begin
+            for (lane_index = 0; lane_index < 8; lane_index = lane_index + 1)
+                d_wdata[lane_index*16 +: 16] <= (lane_index == write_d_lane) ? b_new : d_base[lane_index*16 +: 16];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (pre_last)
+            or_b <= 16'd0;
+        else if (phase == 2'd2 && b_valid[9])
+            or_b <= or_b | b_new;
+    end
+
+    assign any_pending = (|slot_valid) || feed_active || (|stage_valid) || pending_valid || magnitude_valid
+                         || handoff_valid || (|b_valid);
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+"""Frame sequences for the trk_update bench, from the reference model."""
+
+import os
+import random
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..', '..'))
+sys.path.insert(0, os.path.join(ROOT, 'model'))
+
+from trk_model.common import CELLS, HALF, bitrev5
+from trk_model.update import update
+
+WORDS = 256
+B_WORDS = 68
+
+
+def half_plane(q):
+    return q % 2 == 0 or q == 1
+
+
+def pack(re, im):
+    return ((im & 0xFFFF) << 16) | (re & 0xFFFF)
+
+
+def random_spectrum(rng, channels, kind):
+    Z = []
+    for l in range(channels):
+        scale = 2 ** rng.randint(0, 6)
+        if kind == 'zero' and l == 1:
+            Z.append([[(0, 0)] * HALF for _ in range(CELLS)])
+            continue
+        plane = []
+        for u in range(CELLS):
+            row = []
+            for v in range(HALF):
+                if kind == 'extreme' and rng.random() < 0.3:
+                    row.append((rng.choice([-32768, 32767]), rng.choice([-32768, 32767])))
+                else:
+                    row.append((rng.randint(-32768, 32767) // scale, rng.randint(-32768, 32767) // scale))
+            plane.append(row)
+        Z.append(plane)
+    return Z
+
+
+def bank_image(planes, channels, rng, junk):
+    """F or N words; lanes outside the half-plane get junk or zero."""
+    words = []
+    for l in range(channels):
+        for w in range(WORDS):
+            p, j = w // 8, w % 8
+            word = 0
+            for lane in range(4):
+                q = 4 * j + lane
+                if half_plane(q):
+                    value = pack(*planes[l][bitrev5(p)][bitrev5(q)])
+                else:
+                    value = rng.getrandbits(32) if junk else 0
+                word |= value << (32 * lane)
+            words.append(word)
+    return words
+
+
+def denominator_image(B):
+    words = []
+    for w in range(B_WORDS):
+        v, group = w // 4, w % 4
+        word = 0
+        for lane in range(8):
+            word |= B[bitrev5(8 * group + lane)][v] << (16 * lane)
+        words.append(word)
+    return words
+
+
+def frame_plan(rng):
+    plan = [dict(init=1, eta=0x0666, kind='normal', spread=False)]
+    for eta in (0x0666, 0, 0xFFFF, 1, 0x8000, rng.getrandbits(16)):
+        plan.append(dict(init=0, eta=eta, kind=rng.choice(['normal', 'extreme', 'zero']),
+                         spread=rng.random() < 0.4))
+    plan.append(dict(init=0, eta=0x0666, kind='normal', spread=True))
+    plan.append(dict(init=1, eta=0x1234, kind='extreme', spread=False))
+    plan.append(dict(init=0, eta=0x0666, kind='normal', spread=False))
+    plan.append(dict(init=0, eta=0x0666, kind='normal', spread=False, abort=1))
+    plan.append(dict(init=1, eta=0x0666, kind='zero', spread=True))
+    plan.append(dict(init=0, eta=0x2000, kind='normal', spread=False))
+    return plan
+
+
+def main():
+    out_dir = sys.argv[1]
+    channels = int(sys.argv[2])
+    seed = int(sys.argv[3]) if len(sys.argv) > 3 else 1
+    rng = random.Random(seed * 100 + channels)
+    os.makedirs(out_dir, exist_ok=True)
+
+    A = e_a = B = e_b = None
+    lines = []
+    plan = frame_plan(rng)
+    for frame in plan:
+        init = frame['init']
+        dx = 0 if init else rng.choice([rng.randint(-2048, 2047), -2048, 2047, rng.randint(-40, 40)])
+        dy = 0 if init else rng.choice([rng.randint(-2048, 2047), -2048, 2047, rng.randint(-40, 40)])
+        e_z = [rng.randint(-12, 12) for _ in range(channels)]
+        if frame['spread']:
+            e_z[rng.randrange(channels)] = rng.randint(-60, -30)
+        Z = random_spectrum(rng, channels, frame['kind'])
+        abort = frame.get('abort', 0)
+        if not abort:
+            A, e_a, B, e_b = update(A, e_a, B, e_b, Z, e_z, dx, dy, frame['eta'], init, channels)
+
+        header = (init | (abort << 1) | (frame['eta'] << 16) | ((dx & 0xFFF) << 32) | ((dy & 0xFFF) << 44)
+                  | ((e_b & 0xFF) << 56) | (rng.randint(200, 3000) << 64))
+        lines.append(header)
+        lines.append(sum((e & 0xFF) << (8 * l) for l, e in enumerate(e_z)))
+        lines.append(sum((e & 0xFF) << (8 * l) for l, e in enumerate(e_a)))
+        lines.extend(bank_image(Z, channels, rng, junk=True))
+        lines.extend(bank_image(A, channels, rng, junk=False))
+        lines.extend(denominator_image(B))
+
+    with open(os.path.join(out_dir, 'frames.hex'), 'w') as handle:
+        for value in lines:
+            handle.write('%032x\n' % value)
+    with open(os.path.join(out_dir, 'frames.count'), 'w') as handle:
+        handle.write('%d\n' % len(plan))
+
+
+if __name__ == '__main__':
+    main()
