@@ -3,7 +3,7 @@
 `default_nettype none
 
 module wesel_trk #(
-    parameter NUM_CHANNELS = 8
+    parameter NUM_CHANNELS = 6
 ) (
     input wire core_clk,
     input wire core_rst_n,
@@ -629,7 +629,9 @@ module wesel_trk #(
         .e_b(e_b)
     );
 
-    trk_scale u_scale (
+    trk_scale #(
+        .NUM_CHANNELS(C)
+    ) u_scale (
         .clk(scale_clk),
         .rst(rst),
         .start(scale_start),

@@ -58,7 +58,7 @@ CASES = {
     "edge": (3, path_edge, lambda index: 6, {}),
 }
 
-SIZES = {8: list(CASES), 6: ["workload"], 10: ["workload"]}
+SIZES = {6: list(CASES), 8: ["workload"], 10: ["workload"]}
 
 
 def write_case(folder, name, channels):
