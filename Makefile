@@ -23,7 +23,7 @@ unit-tests:
 
 # the bench at other channel counts (LM-5); the sign-off bench cannot change a parameter
 channels:
-	$(MAKE) -f tests/channels.mk CHANNELS=6
+	$(MAKE) -f tests/channels.mk CHANNELS=8
 	$(MAKE) -f tests/channels.mk CHANNELS=10
 
 # physical flow through placement

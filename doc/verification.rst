@@ -1,0 +1,197 @@
+Verification
+============
+
+The top-level testbench (``tb/wesel_trk_tb.sv``, module ``wesel_trk_tb``)
+drives ``wesel_trk`` through its ports only, the way the SoC will. It is
+written from ``doc/interface.rst`` and checks every result beat against the
+reference model's cases in ``tests/cases``. The sign-off bench builds it with
+Verilator (``--binary --timing``) and runs it once per plusargs entry from
+the repository root, with ``+period_ns=0.8417`` appended.
+
+How the bench works
+-------------------
+
+``core_clk`` runs at ``+period_ns`` and ``fabric_clk`` at 2.5 ns. The fabric
+clock starts at an offset between 0.3 and 1.2 ns taken from the seed, so the
+two clocks meet at a different phase in every seed. Both resets are asserted
+from time 0 and released at their minimum lengths (16 core cycles for
+``core_rst_n``, 4 fabric cycles for ``fabric_rst_n``). The ID register is
+read in the first fabric cycle after the release, and bits 7:0 select the
+case folder ``tests/cases/c<N>/``.
+
+For every frame the bench writes ETA, LAMBDA, SCALE_ETA and SCALE_LAMBDA from
+``frames.hex``, then CTRL with START (and INIT for an init frame), and
+streams the frame from ``stream.hex``. ``pix_tuser`` and ``pix_tlast`` are
+made from the framing rules, since the files hold only ``pix_tdata``. The
+frame ends when ``irq`` rises with DONE_EN set. STATUS must then read exactly
+DONE, the expected CODE and MODEL_VALID with BUSY clear, and it is read again
+after DONE is cleared. Each tracking frame queues its line of
+``expected.hex``, and the result checker compares every accepted beat bit for
+bit. The ``seq`` field is compared with the bench's own count of beats since
+the last core reset, so runs that repeat frames after a reset still check
+it. In runs that play a case in order, the file's ``seq`` must agree with
+that count as well.
+
+The case files are checked before use: line counts against the frame count,
+one result line per tracking frame, and an init frame first. A missing or
+short file fails the run. All random choices come from ``$urandom`` seeded by
+``+seed``, so a run repeats exactly.
+
+Runs
+----
+
+These are the entries of ``bench.plusargs`` in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Plusargs
+     - Drives and checks
+     - Findings
+   * - ``+test=workload``
+     - Case ``workload`` at full rate (``pix_tvalid`` and ``res_tready``
+       held at 1). Every beat compared. Prints ``track_cycles`` per tracking
+       frame and fails above 130,000. Prints the power markers and idles
+       20.5 us with both clocks running.
+     - OP-2, OP-3
+   * - ``+test=stalls +seed=1``, ``+test=stalls +seed=2``
+     - Case ``motion`` with random gaps on ``pix_tvalid`` (random data while
+       invalid), random ``res_tready`` with long stalls, and random idle
+       AHB cycles. One tracking frame's beat is held back until the next
+       frame has streamed and run for as long as the held frame took to
+       finish. That frame must not end before the beat is taken.
+     - OP-2, OP-3
+   * - ``+test=ahb +seed=1``
+     - Reset values, RW registers written and read back to back, RO and WO
+       registers, sizes 0, 1, 3 to 7, misaligned and unmapped addresses,
+       IDLE, BUSY, SEQ and deselected transfers, a burst with an ERROR in
+       the middle. An init frame with a DONE clear in every fabric cycle
+       around its end (one of them meets the outcome). START followed at
+       once by an ETA write, then every locked register and CTRL written
+       while busy. IRQ_EN masking of both sources, ``irq`` level, and W1C.
+       Frames 1 and 2 must still match.
+     - LM-4, OP-3
+   * - ``+test=core_reset +seed=1``
+     - Core reset in the window, in processing, in the update, right after
+       two successive START writes (toggle at 0 and at 1), and a START
+       while CORE_RESET reads 1. ABORTED with MODEL_VALID 0 each time,
+       NO_MODEL after the reset, then an init and a tracking frame.
+     - LM-1, LM-2, LM-3, OP-3
+   * - ``+test=fabric_reset +seed=1``
+     - Fabric reset in the window (the model stays valid and frame 2 tracks
+       on), in the update (NO_MODEL follows), and right after two successive
+       START writes. A write inside the reset must have no effect, and the
+       first transfer after the release must be served.
+     - LM-1, LM-3
+   * - ``+test=both_reset +seed=1``
+     - Both resets together in the window, in processing and right after
+       START, then NO_MODEL and an init and a tracking frame.
+     - LM-1, LM-2
+   * - ``+test=random_start +seed=3 +verilator+rand+reset+2 +verilator+seed+3``
+     - Every register and memory starts random. Reset values are checked,
+       then frames 0 to 2 of ``workload`` must match.
+     - LM-2, OP-3
+   * - ``+test=malformed +seed=1``
+     - NO_MODEL after power-up. Before each good tracking frame, a corrupted
+       copy of it: early ``pix_tlast``, missing ``pix_tlast``, ``pix_tuser``
+       inside the frame, no ``pix_tuser`` on the first beat. STREAM_ERROR
+       with MODEL_VALID kept, no result beat, then the good frame must match.
+       A stream that stops early must leave BUSY set until a core reset.
+     - OP-3
+   * - ``+test=flat +seed=1``, ``+test=edge +seed=1``, ``+test=lowcontrast +seed=1``
+     - Cases ``flat``, ``edge`` (peak at the window edge) and
+       ``lowcontrast`` (low-contrast target, then a scene change), with light
+       random stalls on both streams.
+     - OP-1, OP-3
+
+OP-3 is covered by every run, because the first init frame after power-up
+trains on memories that have never been written.
+
+Checks in every run
+-------------------
+
+* ``res_tvalid`` stays high and ``res_tdata`` stable until the beat is
+  accepted. A beat with nothing expected fails.
+* ``pix_tready`` and ``res_tvalid`` are 0 at every core clock edge during the
+  core reset and 1 ps after ``core_rst_n`` falls.
+* A pixel beat accepted while no frame is open fails. The bench offers a
+  beat during and right after every reset, and between frames.
+* AHB responses are OKAY with no wait state, or the two-cycle ERROR. No
+  ERROR appears outside a data phase, which includes the fabric reset.
+* ``irq`` is 0 from the second edge of a fabric reset. Whenever three
+  STATUS reads within 12 fabric cycles return the same value, ``irq`` must
+  equal ``(DONE and DONE_EN) or (BUSY_ERR and BUSY_ERR_EN)``.
+* ``scan_out`` is 0 throughout.
+* No X on the outputs once reset has acted. Verilator simulates in two
+  states, so this only bites in a four-state simulator.
+
+Figures
+-------
+
+``FIGURE track_cycles`` is the largest count over the tracking frames of the
+``workload`` run, printed once at the end (each frame's count is printed on
+its own line before it). It counts core cycles from the edge that accepts
+beat 0 of the window to the first core edge that sees ``irq`` high. The end
+of the update is seen through ``irq``, so the figure includes the few cycles
+that the outcome takes to cross into the fabric domain and the registered
+``irq``.
+
+``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns`` bracket the
+frames of the ``workload`` run. ``FIGURE idle_start_ns`` and
+``FIGURE idle_end_ns`` bracket 20.5 us with both clocks running, no AHB
+traffic and ``pix_tvalid`` at 0.
+
+Decisions and margins
+---------------------
+
+The interface leaves a few numbers open. The bench takes these:
+
+* Reserved register bits read 0. The read masks are 0x3 for IRQ_EN, 0xFFFF
+  for ETA and SCALE_ETA and 0xFF_FFFF for LAMBDA and SCALE_LAMBDA.
+* The reset values of LAMBDA and SCALE_LAMBDA are not checked, because the
+  interface refers to the specification and the specification gives no
+  value.
+* A write to ID or STATUS bits that are read-only must have no effect. Its
+  response is not checked.
+* CORE_RESET must read 1 in a STATUS read that completes by the sixth fabric
+  edge after ``core_rst_n`` falls (three cycles to set, plus the read).
+* After a framing error, two more beats may be accepted while
+  ``pix_tready`` falls. A third one fails.
+* After a fabric reset in mid-frame, beats may be accepted for 6 core cycles
+  (4 to see the reset, then the registered ``pix_tready``).
+* An in-flight START that a reset of either domain catches may or may not
+  start the frame, but nothing may run or end after the reset.
+
+Other channel counts (LM-5)
+---------------------------
+
+The sign-off bench cannot change ``NUM_CHANNELS``, so ``make channels`` runs
+the same bench on copies of the RTL built with ``NUM_CHANNELS`` set to 6 and
+to 10. The bench reads the channel count from ID and takes the cases from
+``tests/cases/c6`` or ``tests/cases/c10``. For 6 channels the steps are:
+
+.. code-block:: sh
+
+   mkdir -p build/channels/c6
+   cp rtl/*.v build/channels/c6/
+   sed -i 's/parameter NUM_CHANNELS = 8/parameter NUM_CHANNELS = 6/' build/channels/c6/wesel_trk.v
+   verilator --binary --timing -j 2 --top-module wesel_trk_tb -Mdir build/channels/c6/obj \
+       -o wesel_trk_tb tb/wesel_trk_tb.sv build/channels/c6/*.v sim/*.v
+   build/channels/c6/obj/wesel_trk_tb +test=workload +period_ns=0.8417
+   build/channels/c6/obj/wesel_trk_tb +test=malformed +seed=1 +period_ns=0.8417
+
+Each run must end with ``BENCH PASS``. At 10 channels the patches are paced
+at one beat every 5 cycles, which is the case that LM-5 is about.
+
+Running one test by hand
+------------------------
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 2 --top-module wesel_trk_tb -Mdir build/bench/obj \
+       -o wesel_trk_tb tb/wesel_trk_tb.sv rtl/*.v sim/*.v
+   build/bench/obj/wesel_trk_tb +test=stalls +seed=2 +period_ns=0.8417
+
+``+cases=DIR`` reads the cases from another folder, and ``+timeout_us=N``
+changes the watchdog (4,000 us of simulated time by default).

@@ -1,0 +1,1607 @@
+// Self-checking top-level testbench of wesel_trk
+`timescale 1ns/1ps
+
+module wesel_trk_tb;
+
+  localparam int MAX_FRAMES = 16;
+  localparam int WINDOW_BEATS = 2048;
+  localparam int PATCH_BEATS = 32;
+  localparam int PATCHES = 33;
+  localparam int FRAME_BEATS = WINDOW_BEATS + PATCHES * PATCH_BEATS;
+  localparam int TRACK_LIMIT = 130000;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int FABRIC_RESET_CYCLES = 4;
+  localparam int OUTCOME_TIMEOUT = 160000;
+  localparam int IDLE_NS = 20500;
+
+  // register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_IRQ_EN = 12'h00C;
+  localparam logic [11:0] ADDR_ETA = 12'h010;
+  localparam logic [11:0] ADDR_LAMBDA = 12'h014;
+  localparam logic [11:0] ADDR_SCALE_ETA = 12'h018;
+  localparam logic [11:0] ADDR_SCALE_LAMBDA = 12'h01C;
+
+  localparam logic [31:0] START = 32'h001;
+  localparam logic [31:0] INIT = 32'h002;
+  localparam logic [31:0] BUSY = 32'h001;
+  localparam logic [31:0] DONE = 32'h002;
+  localparam logic [31:0] BUSY_ERR = 32'h004;
+  localparam logic [31:0] MODEL_VALID = 32'h100;
+  localparam logic [31:0] CORE_RESET = 32'h200;
+
+  localparam int CODE_NONE = 0;
+  localparam int CODE_TRACKED = 1;
+  localparam int CODE_INITIALIZED = 2;
+  localparam int CODE_STREAM_ERROR = 3;
+  localparam int CODE_NO_MODEL = 4;
+  localparam int CODE_ABORTED = 5;
+
+  // framing faults
+  localparam int FAULT_NONE = 0;
+  localparam int FAULT_EARLY_LAST = 1;
+  localparam int FAULT_MISSING_LAST = 2;
+  localparam int FAULT_USER_INSIDE = 3;
+  localparam int FAULT_NO_USER = 4;
+
+  // ports
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic fabric_rst_n = 1'b0;
+  logic [63:0] pix_tdata = 64'h0;
+  logic pix_tvalid = 1'b0;
+  logic pix_tuser = 1'b0;
+  logic pix_tlast = 1'b0;
+  wire pix_tready;
+  wire [63:0] res_tdata;
+  wire res_tvalid;
+  logic res_tready = 1'b0;
+  wire irq;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = 12'h0;
+  logic [1:0] ahb_htrans = 2'd0;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd0;
+  logic [2:0] ahb_hburst = 3'd0;
+  logic [3:0] ahb_hprot = 4'd0;
+  logic [31:0] ahb_hwdata = 32'h0;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hresp;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = 16'h0;
+  wire [15:0] scan_out;
+
+  wesel_trk dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .fabric_clk(fabric_clk),
+    .fabric_rst_n(fabric_rst_n),
+    .pix_tdata(pix_tdata),
+    .pix_tvalid(pix_tvalid),
+    .pix_tuser(pix_tuser),
+    .pix_tlast(pix_tlast),
+    .pix_tready(pix_tready),
+    .res_tdata(res_tdata),
+    .res_tvalid(res_tvalid),
+    .res_tready(res_tready),
+    .irq(irq),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  string case_root = "tests/cases";
+  int unsigned seed = 1;
+  real core_period = 0.8417;
+  real fabric_period = 2.5;
+  real fabric_offset = 0.317;
+
+  int error_count = 0;
+
+  function automatic void fail(string check, string detail);
+    error_count++;
+    $display("BENCH FAIL %s at %0.3f ns: %s", check, $realtime, detail);
+    if (error_count >= 20) begin
+      $display("BENCH FAIL after %0d errors, stopping", error_count);
+      $finish;
+    end
+  endfunction
+
+  bit clocks_running = 1'b0;
+
+  initial begin
+    wait (clocks_running);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    wait (clocks_running);
+    #(fabric_offset);
+    forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
+  end
+
+  longint core_cycle = 0;
+  longint fabric_cycle = 0;
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+  always @(posedge fabric_clk) fabric_cycle <= fabric_cycle + 1;
+
+  // case data
+  logic [127:0] frame_mem [0:MAX_FRAMES];
+  logic [63:0] result_mem [0:MAX_FRAMES];
+  logic [63:0] stream_mem [0:MAX_FRAMES * FRAME_BEATS - 1];
+  int result_of_frame [0:MAX_FRAMES - 1];
+  int frame_count = 0;
+  int result_count = 0;
+  int channels = 0;
+
+  // AHB-Lite master
+  typedef struct {
+    int id;
+    bit write;
+    bit [11:0] addr;
+    bit [2:0] size;
+    bit [1:0] trans;
+    bit sel;
+    bit [31:0] wdata;
+  } ahb_transfer;
+
+  ahb_transfer ahb_queue [$];
+  int ahb_next_id = 0;
+  int ahb_done_count = 0;
+  int ahb_error_total = 0;
+  logic [31:0] ahb_read_log [int];
+  bit ahb_error_log [int];
+  bit ahb_served_log [int];
+  longint ahb_done_cycle [int];
+  bit bus_noise = 1'b0;
+
+  logic bus_data = 1'b0;
+  ahb_transfer data_transfer;
+  int data_cycles = 0;
+  bit address_busy = 1'b0;
+  ahb_transfer address_transfer;
+
+  // The single slave drives HREADY only while it owns the data phase, as a
+  // one-slave interconnect would.
+  assign ahb_hready = bus_data ? ahb_hreadyout : 1'b1;
+
+  logic fabric_rst_seen = 1'b1;
+  bit fabric_armed = 1'b0;
+  bit irq_seen = 1'b0;
+  bit [1:0] irq_enable_model = 2'b00;
+  longint irq_enable_cycle = 0;
+
+  logic [31:0] status_history [0:2];
+  longint status_history_cycle [0:2];
+  int status_history_count = 0;
+
+  function automatic void check_irq_level(logic [31:0] status);
+    logic expected;
+    for (int index = 0; index < 2; index++) begin
+      status_history[index] = status_history[index + 1];
+      status_history_cycle[index] = status_history_cycle[index + 1];
+    end
+    status_history[2] = status;
+    status_history_cycle[2] = fabric_cycle;
+    status_history_count++;
+
+    // three equal reads close together mean STATUS held still long enough for the registered irq
+    if (status_history_count >= 3 && status_history[0] == status && status_history[1] == status
+        && fabric_cycle - status_history_cycle[0] <= 12 && fabric_cycle - irq_enable_cycle >= 10) begin
+      expected = (status[1] & irq_enable_model[0]) | (status[2] & irq_enable_model[1]);
+      if (irq !== expected) begin
+        fail("irq_level", $sformatf("irq %b with STATUS 0x%03h and IRQ_EN %0d", irq, status, irq_enable_model));
+      end
+    end
+  endfunction
+
+  function automatic void ahb_complete(ahb_transfer transfer, logic [31:0] rdata, bit error, bit served);
+    if (transfer.id != ahb_done_count) begin
+      fail("ahb_order", $sformatf("transfer %0d completed while %0d was due", transfer.id, ahb_done_count));
+    end
+    ahb_read_log[transfer.id] = rdata;
+    ahb_error_log[transfer.id] = error;
+    ahb_served_log[transfer.id] = served;
+    ahb_done_cycle[transfer.id] = fabric_cycle;
+    ahb_done_count = transfer.id + 1;
+    if (error) begin
+      ahb_error_total++;
+    end
+    if (!served) begin
+      return;
+    end
+    if (!transfer.write && !error && $isunknown(rdata)) begin
+      fail("x_output", $sformatf("ahb_hrdata has X reading 0x%03h", transfer.addr));
+    end
+    if (transfer.write && !error && transfer.addr == ADDR_IRQ_EN && transfer.size == 3'd2) begin
+      irq_enable_model = transfer.wdata[1:0];
+      irq_enable_cycle = fabric_cycle;
+    end
+    if (!transfer.write && !error && transfer.addr == ADDR_STATUS) begin
+      check_irq_level(rdata);
+    end else begin
+      status_history_count = 0;
+    end
+  endfunction
+
+  always @(posedge fabric_clk) begin
+    bit ready;
+    ready = !bus_data || ahb_hreadyout === 1'b1;
+    fabric_rst_seen <= fabric_rst_n;
+    if (irq === 1'b1) begin
+      irq_seen = 1'b1;
+    end
+    if (fabric_rst_n !== 1'b1) begin
+      irq_enable_model = 2'b00;
+      irq_enable_cycle = fabric_cycle;
+    end
+
+    // fabric outputs
+    if (fabric_rst_seen !== 1'b1 && irq !== 1'b0) begin
+      fail("irq_reset", "irq is not 0 during the fabric reset");
+    end
+    if (fabric_armed && $isunknown({irq, ahb_hreadyout, ahb_hresp})) begin
+      fail("x_output", "X on irq, ahb_hreadyout or ahb_hresp");
+    end
+
+    // data phase
+    if (bus_data) begin
+      if (ahb_hreadyout === 1'b1) begin
+        if (data_cycles == 0 && ahb_hresp !== 1'b0) begin
+          fail("ahb_error_cycles", $sformatf("one-cycle ERROR response to 0x%03h", data_transfer.addr));
+        end
+        if (data_cycles == 1 && ahb_hresp !== 1'b1) begin
+          fail("ahb_error_cycles", $sformatf("ahb_hresp fell in the second ERROR cycle (0x%03h)", data_transfer.addr));
+        end
+        ahb_complete(data_transfer, ahb_hrdata, ahb_hresp === 1'b1, 1'b1);
+      end else begin
+        if (ahb_hresp !== 1'b1) begin
+          fail("ahb_wait_state", $sformatf("wait state without ERROR on 0x%03h", data_transfer.addr));
+        end
+        if (data_cycles >= 1) begin
+          fail("ahb_error_cycles", $sformatf("ERROR response to 0x%03h longer than two cycles", data_transfer.addr));
+        end
+        if (data_cycles >= 8) begin
+          $finish;
+        end
+      end
+      data_cycles++;
+    end else if (fabric_armed && ahb_hresp !== 1'b0) begin
+      fail("ahb_hresp_idle", "ERROR with no transfer in its data phase");
+    end
+
+    // address phase
+    if (ready) begin
+      if (address_busy && fabric_rst_n === 1'b1 && address_transfer.sel && address_transfer.trans[1]) begin
+        data_transfer = address_transfer;
+        data_cycles = 0;
+        bus_data <= 1'b1;
+        ahb_hwdata <= address_transfer.write ? address_transfer.wdata : (bus_noise ? $urandom : 32'h0);
+      end else begin
+        if (address_busy) begin
+          ahb_complete(address_transfer, 32'h0, 1'b0, 1'b0);
+        end
+        bus_data <= 1'b0;
+      end
+
+      if (ahb_queue.size() > 0) begin
+        address_transfer = ahb_queue.pop_front();
+        address_busy = 1'b1;
+        ahb_hsel <= address_transfer.sel;
+        ahb_haddr <= address_transfer.addr;
+        ahb_htrans <= address_transfer.trans;
+        ahb_hwrite <= address_transfer.write;
+        ahb_hsize <= address_transfer.size;
+      end else begin
+        address_busy = 1'b0;
+        ahb_htrans <= 2'd0;
+        ahb_hsel <= bus_noise ? 1'($urandom) : 1'b0;
+        ahb_haddr <= bus_noise ? 12'($urandom) : 12'h0;
+        ahb_hwrite <= bus_noise ? 1'($urandom) : 1'b0;
+        ahb_hsize <= bus_noise ? 3'($urandom) : 3'd0;
+      end
+      ahb_hburst <= bus_noise ? 3'($urandom) : 3'd0;
+      ahb_hprot <= bus_noise ? 4'($urandom) : 4'd0;
+    end
+  end
+
+  // pixel stream
+  int gap_percent = 0;
+  int gap_longest = 1;
+  bit pix_noise = 1'b0;
+  bit hold_valid = 1'b0;
+  logic frame_open = 1'b0;
+  int offer_beat = -1;
+  bit stream_busy = 1'b0;
+  bit stream_abort = 1'b0;
+  int stream_taken = 0;
+  int stream_extra = 0;
+  longint first_beat_cycle = 0;
+  longint last_beat_cycle = 0;
+  bit core_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (pix_tvalid && pix_tready === 1'b1) begin
+      if (!frame_open) begin
+        fail("pix_idle", $sformatf("beat %0d taken while no frame runs", offer_beat));
+      end
+      if (offer_beat == 0) begin
+        first_beat_cycle <= core_cycle;
+      end
+      last_beat_cycle <= core_cycle;
+    end
+  end
+
+  // Handshakes are seen here, in a clocked block, so that the next beat is
+  // driven after exactly the edge that accepted the current one.
+  int send_frame = 0;
+  int send_beat = 0;
+  int send_stop = FRAME_BEATS;
+  int send_fault = FAULT_NONE;
+  int send_fault_beat = -1;
+  int gap_left = 0;
+  int drain_step = 0;
+  bit send_active = 1'b0;
+
+  function automatic void send_offer(int beat);
+    bit user;
+    bit last;
+    beat_flags(beat, user, last);
+    if (beat == send_fault_beat) begin
+      case (send_fault)
+        FAULT_EARLY_LAST: last = 1'b1;
+        FAULT_MISSING_LAST: last = 1'b0;
+        FAULT_USER_INSIDE: user = 1'b1;
+        FAULT_NO_USER: user = 1'b0;
+        default: ;
+      endcase
+    end
+    pix_tvalid <= 1'b1;
+    pix_tdata <= stream_mem[send_frame * FRAME_BEATS + beat];
+    pix_tuser <= user;
+    pix_tlast <= last;
+    offer_beat <= beat;
+  endfunction
+
+  // optional gap before each beat
+  function automatic void send_next(int beat);
+    int gap = 0;
+    if (gap_percent > 0 && $urandom % 100 < gap_percent) begin
+      gap = 1 + $urandom % gap_longest;
+      if ($urandom % 200 == 0) begin
+        gap = 100 + $urandom % 300;
+      end
+    end
+    if (gap == 0) begin
+      send_offer(beat);
+    end else begin
+      gap_left = gap;
+      pix_tvalid <= 1'b0;
+      if (pix_noise) begin
+        pix_tdata <= {$urandom, $urandom};
+        pix_tuser <= 1'($urandom);
+        pix_tlast <= 1'($urandom);
+      end
+    end
+  endfunction
+
+  function automatic void send_end();
+    send_active = 1'b0;
+    stream_busy = 1'b0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!send_active && stream_busy && !stream_abort) begin
+      send_active = 1'b1;
+      send_beat = 0;
+      drain_step = 0;
+      send_next(0);
+    end else if (stream_busy && stream_abort) begin
+      send_end();
+    end else if (send_active && drain_step > 0) begin
+      // after a framing error the sender goes on offering beats; two more
+      // handshakes are allowed while pix_tready falls, none after that
+      if (pix_tready === 1'b1) begin
+        if (drain_step <= 2) begin
+          stream_extra++;
+        end else begin
+          fail("pix_tready_fault", $sformatf("pix_tready still 1 %0d cycles after the framing error at beat %0d", drain_step, send_fault_beat));
+        end
+      end
+      drain_step++;
+      if (drain_step > 12) begin
+        frame_open <= 1'b0;
+        pix_tvalid <= 1'b0;
+        send_end();
+      end else if (send_fault_beat + drain_step < FRAME_BEATS) begin
+        send_offer(send_fault_beat + drain_step);
+      end
+    end else if (send_active && pix_tvalid && pix_tready === 1'b1) begin
+      stream_taken++;
+      if (send_beat == send_fault_beat) begin
+        drain_step = 1;
+        if (send_beat + 1 < FRAME_BEATS) begin
+          send_offer(send_beat + 1);
+        end
+      end else begin
+        send_beat++;
+        if (send_beat == send_stop) begin
+          if (!hold_valid || send_stop < FRAME_BEATS) begin
+            pix_tvalid <= 1'b0;
+          end
+          if (send_stop == FRAME_BEATS) begin
+            frame_open <= 1'b0;
+          end
+          send_end();
+        end else begin
+          send_next(send_beat);
+        end
+      end
+    end else if (send_active && !pix_tvalid) begin
+      if (gap_left > 1) begin
+        gap_left--;
+      end else begin
+        gap_left = 0;
+        send_offer(send_beat);
+      end
+    end
+  end
+
+  // result stream
+  logic [63:0] expected_beats [$];
+  bit check_file_seq = 1'b0;
+  int res_seq = 0;
+  int beats_received = 0;
+  logic res_waiting = 1'b0;
+  logic [63:0] res_last = 64'h0;
+  int res_ready_percent = 100;
+  int res_stall_left = 0;
+  bit res_hold = 1'b0;
+
+  function automatic string beat_text(logic [63:0] beat);
+    return $sformatf("%016h (dx %0d dy %0d scale %0d peak %0d exp %0d seq %0d)", beat,
+                     $signed(beat[11:0]), $signed(beat[23:12]), $signed(beat[35:24]), $signed(beat[59:44]),
+                     $signed(beat[43:36]), beat[63:60]);
+  endfunction
+
+  always @(posedge core_clk) begin
+    logic [63:0] expected;
+    if (core_rst_n !== 1'b1) begin
+      res_waiting <= 1'b0;
+      res_seq = 0;
+    end else if (core_armed) begin
+      if (res_waiting && res_tvalid !== 1'b1) begin
+        fail("res_tvalid_held", "res_tvalid fell before its beat was accepted");
+      end else if (res_waiting && res_tdata !== res_last) begin
+        fail("res_tdata_stable", $sformatf("res_tdata changed from %016h to %016h while waiting", res_last, res_tdata));
+      end
+      if ($isunknown({pix_tready, res_tvalid}) || (res_tvalid === 1'b1 && $isunknown(res_tdata))) begin
+        fail("x_output", "X on pix_tready, res_tvalid or res_tdata");
+      end
+      res_waiting <= res_tvalid === 1'b1 && res_tready !== 1'b1;
+      res_last <= res_tdata;
+      if (res_tvalid === 1'b1 && res_tready === 1'b1) begin
+        if (expected_beats.size() == 0) begin
+          fail("res_unexpected", $sformatf("result beat %s with none expected", beat_text(res_tdata)));
+        end else begin
+          expected = expected_beats.pop_front();
+          if (check_file_seq && expected[63:60] != 4'(res_seq)) begin
+            fail("case_seq", $sformatf("expected.hex beat has seq %0d where the bench counts %0d", expected[63:60], res_seq % 16));
+          end
+          expected[63:60] = 4'(res_seq);
+          if (res_tdata !== expected) begin
+            fail("res_beat", $sformatf("beat %0d is %s, want %s", beats_received, beat_text(res_tdata), beat_text(expected)));
+          end else begin
+            $display("result beat %0d matches: %s", beats_received, beat_text(res_tdata));
+          end
+        end
+        res_seq++;
+        beats_received++;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (res_hold) begin
+      res_tready <= 1'b0;
+    end else if (res_stall_left > 0) begin
+      res_stall_left--;
+      res_tready <= 1'b0;
+    end else if (res_ready_percent >= 100) begin
+      res_tready <= 1'b1;
+    end else begin
+      res_tready <= $urandom % 100 < res_ready_percent;
+      if ($urandom % 400 == 0) begin
+        res_stall_left = 50 + $urandom % 800;
+      end
+    end
+    if (pix_noise) begin
+      scan_in <= 16'($urandom);
+    end
+  end
+
+  // ports during core reset
+  always @(posedge core_clk or negedge core_clk) begin
+    if (core_rst_n === 1'b0 && core_armed) begin
+      if (pix_tready !== 1'b0) begin
+        fail("pix_tready_reset", "pix_tready is not 0 during the core reset");
+      end
+      if (res_tvalid !== 1'b0) begin
+        fail("res_tvalid_reset", "res_tvalid is not 0 during the core reset");
+      end
+    end
+    if (scan_out !== 16'h0) begin
+      fail("scan_out", $sformatf("scan_out 0x%04h with scan_mode 0", scan_out));
+    end
+  end
+
+  // pix_tready and res_tvalid are gated by the reset itself, not by a clock
+  always @(negedge core_rst_n) begin
+    #0.001;
+    if (core_armed && (pix_tready !== 1'b0 || res_tvalid !== 1'b0)) begin
+      fail("reset_gating", "pix_tready or res_tvalid did not fall when core_rst_n fell");
+    end
+  end
+
+  // end of update as seen on irq
+  logic irq_core = 1'b0;
+  longint irq_rise_cycle = 0;
+
+  always @(posedge core_clk) begin
+    irq_core <= irq;
+    if (irq === 1'b1 && irq_core !== 1'b1) begin
+      irq_rise_cycle <= core_cycle;
+    end
+  end
+
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic fabric_cycles(int count);
+    repeat (count) @(posedge fabric_clk);
+  endtask
+
+  function automatic bit frame_init(int frame);
+    return frame_mem[frame + 1][0];
+  endfunction
+
+  function automatic int count_data_lines(string path);
+    int fd;
+    int lines = 0;
+    string line;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return -1;
+    end
+    while ($fgets(line, fd) != 0) begin
+      if (line.len() > 1 && line.substr(0, 1) != "//") begin
+        lines++;
+      end
+    end
+    $fclose(fd);
+    return lines;
+  endfunction
+
+  task automatic load_case(string name);
+    string folder;
+    int frame_lines;
+    int result_lines;
+    int stream_lines;
+    int tracking = 0;
+    folder = $sformatf("%s/c%0d/%s", case_root, channels, name);
+    frame_lines = count_data_lines({folder, "/frames.hex"});
+    result_lines = count_data_lines({folder, "/expected.hex"});
+    stream_lines = count_data_lines({folder, "/stream.hex"});
+    if (frame_lines < 0 || result_lines < 0 || stream_lines < 0) begin
+      fail("case_files", $sformatf("cannot open frames.hex, expected.hex or stream.hex in %s", folder));
+      $finish;
+    end
+
+    for (int index = 0; index <= MAX_FRAMES; index++) begin
+      frame_mem[index] = '0;
+      result_mem[index] = '0;
+    end
+    $readmemh({folder, "/frames.hex"}, frame_mem);
+    $readmemh({folder, "/expected.hex"}, result_mem);
+    $readmemh({folder, "/stream.hex"}, stream_mem);
+    frame_count = int'(frame_mem[0]);
+    result_count = int'(result_mem[0]);
+
+    // sanity of the files themselves
+    if (frame_count < 1 || frame_count > MAX_FRAMES || frame_lines != frame_count + 1) begin
+      fail("case_files", $sformatf("%s: frames.hex gives %0d frames in %0d lines", folder, frame_count, frame_lines));
+      $finish;
+    end
+    if (stream_lines != frame_count * FRAME_BEATS) begin
+      fail("case_files", $sformatf("%s: stream.hex has %0d beats for %0d frames", folder, stream_lines, frame_count));
+      $finish;
+    end
+    for (int frame = 0; frame < frame_count; frame++) begin
+      result_of_frame[frame] = frame_init(frame) ? -1 : tracking;
+      if (!frame_init(frame)) begin
+        tracking++;
+      end
+    end
+    if (!frame_init(0) || result_count != tracking || result_lines != result_count + 1) begin
+      fail("case_files", $sformatf("%s: %0d result beats for %0d tracking frames, frame 0 init %0d", folder, result_count, tracking, frame_init(0)));
+      $finish;
+    end
+    $display("case %s: %0d frames, %0d result beats", folder, frame_count, result_count);
+  endtask
+
+  function automatic int ahb_push(bit write, bit [11:0] addr, bit [31:0] wdata, bit [2:0] size = 3'd2, bit [1:0] trans = 2'd2, bit sel = 1'b1);
+    ahb_transfer transfer;
+    transfer.id = ahb_next_id;
+    transfer.write = write;
+    transfer.addr = addr;
+    transfer.size = size;
+    transfer.trans = trans;
+    transfer.sel = sel;
+    transfer.wdata = wdata;
+    ahb_next_id++;
+    ahb_queue.push_back(transfer);
+    return transfer.id;
+  endfunction
+
+  task automatic ahb_wait(int id);
+    int cycles = 0;
+    while (ahb_done_count <= id) begin
+      @(posedge fabric_clk);
+      cycles++;
+      if (cycles > 2000) begin
+        fail("ahb_hang", $sformatf("transfer %0d never completed", id));
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic ahb_idle();
+    while (ahb_queue.size() > 0 || address_busy || bus_data) begin
+      @(posedge fabric_clk);
+    end
+  endtask
+
+  function automatic string response_name(bit error);
+    return error ? "ERROR" : "OKAY";
+  endfunction
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data, bit expect_error = 1'b0, string check = "ahb_response");
+    int id;
+    id = ahb_push(1'b1, addr, data);
+    ahb_wait(id);
+    if (ahb_error_log[id] != expect_error) begin
+      fail(check, $sformatf("write 0x%03h = 0x%08h got %s, want %s", addr, data, response_name(ahb_error_log[id]), response_name(expect_error)));
+    end
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    int id;
+    id = ahb_push(1'b0, addr, 32'h0);
+    ahb_wait(id);
+    if (ahb_error_log[id]) begin
+      fail("ahb_response", $sformatf("read 0x%03h got ERROR", addr));
+    end
+    data = ahb_read_log[id];
+  endtask
+
+  task automatic reg_check(logic [11:0] addr, logic [31:0] expected, string check);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected) begin
+      fail(check, $sformatf("0x%03h reads 0x%08h, want 0x%08h", addr, data, expected));
+    end
+  endtask
+
+  function automatic logic [31:0] status_of(int code, bit model_valid, bit done = 1'b1, bit busy = 1'b0, bit busy_error = 1'b0);
+    return (model_valid ? MODEL_VALID : 32'h0) | (32'(code) << 4) | (done ? DONE : 32'h0) | (busy ? BUSY : 32'h0) | (busy_error ? BUSY_ERR : 32'h0);
+  endfunction
+
+  function automatic string status_text(logic [31:0] status);
+    return $sformatf("0x%03h (CORE_RESET %0d MODEL_VALID %0d CODE %0d BUSY_ERR %0d DONE %0d BUSY %0d)",
+                     status, status[9], status[8], status[6:4], status[2], status[1], status[0]);
+  endfunction
+
+  task automatic status_check(logic [31:0] expected, string check);
+    logic [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    if (status !== expected) begin
+      fail(check, $sformatf("STATUS %s, want %s", status_text(status), status_text(expected)));
+    end
+  endtask
+
+  task automatic irq_check(logic expected, string check);
+    fabric_cycles(3);
+    if (irq !== expected) begin
+      fail(check, $sformatf("irq %b, want %b", irq, expected));
+    end
+  endtask
+
+  function automatic void beat_flags(int beat, output bit user, output bit last);
+    user = beat == 0;
+    if (beat < WINDOW_BEATS) begin
+      last = beat == WINDOW_BEATS - 1;
+    end else begin
+      last = (beat - WINDOW_BEATS) % PATCH_BEATS == PATCH_BEATS - 1;
+    end
+  endfunction
+
+  task automatic offer(int frame, int beat, bit user, bit last);
+    pix_tvalid <= 1'b1;
+    pix_tdata <= stream_mem[frame * FRAME_BEATS + beat];
+    pix_tuser <= user;
+    pix_tlast <= last;
+    offer_beat <= beat;
+  endtask
+
+  task automatic stream_frame(int frame, int stop_after = FRAME_BEATS, int fault = FAULT_NONE, int fault_beat = -1);
+    send_frame = frame;
+    send_stop = stop_after;
+    send_fault = fault;
+    send_fault_beat = fault == FAULT_NONE ? -1 : fault_beat;
+    stream_taken = 0;
+    stream_extra = 0;
+    stream_busy = 1'b1;
+  endtask
+
+  task automatic stream_stop();
+    stream_abort = 1'b1;
+    while (stream_busy) begin
+      @(posedge core_clk);
+    end
+    stream_abort = 1'b0;
+  endtask
+
+  task automatic wait_stream();
+    int cycles = 0;
+    while (stream_busy) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > 3 * OUTCOME_TIMEOUT) begin
+        fail("pix_stalled", $sformatf("pixel stream stuck after %0d beats", stream_taken));
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic wait_beats(string what);
+    int cycles = 0;
+    res_hold = 1'b0;
+    while (expected_beats.size() > 0) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > OUTCOME_TIMEOUT) begin
+        fail("res_missing", $sformatf("%0d result beats never came (%s)", expected_beats.size(), what));
+        expected_beats.delete();
+      end
+    end
+  endtask
+
+  // resets
+  task automatic core_reset(int cycles = CORE_RESET_CYCLES);
+    longint fabric_start;
+    #(core_period * ($urandom % 1000) / 1000.0);
+    core_rst_n = 1'b0;
+    stream_abort = 1'b1;
+    frame_open <= 1'b0;
+    offer(0, 0, 1'b1, 1'b0);
+    fabric_start = fabric_cycle;
+    core_cycles(cycles);
+    while (fabric_cycle - fabric_start < FABRIC_RESET_CYCLES + 1) begin
+      @(posedge fabric_clk);
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    expected_beats.delete();
+    while (stream_busy) begin
+      @(posedge core_clk);
+    end
+    stream_abort = 1'b0;
+  endtask
+
+  // CORE_RESET must show within three fabric cycles. Reads go back to back,
+  // and a read that completes at the sixth edge shows the state of the third.
+  task automatic watch_core_reset();
+    longint start;
+    int first_id;
+    int last_id;
+    longint seen_after = -1;
+    wait (core_rst_n === 1'b0);
+    start = fabric_cycle;
+    first_id = ahb_next_id;
+    last_id = first_id;
+    while (fabric_cycle - start < 8) begin
+      if (ahb_queue.size() < 2) begin
+        last_id = ahb_push(1'b0, ADDR_STATUS, 32'h0);
+      end
+      @(posedge fabric_clk);
+    end
+    ahb_wait(last_id);
+    for (int id = first_id; id <= last_id; id++) begin
+      if (seen_after < 0 && ahb_served_log[id] && ahb_read_log[id][9]) begin
+        seen_after = ahb_done_cycle[id] - start + 1;
+      end
+    end
+    if (seen_after < 0 || seen_after > 6) begin
+      fail("core_reset_seen", $sformatf("CORE_RESET first read 1 at fabric edge %0d after core_rst_n fell", seen_after));
+    end
+  endtask
+
+  task automatic core_reset_watched(int cycles = CORE_RESET_CYCLES);
+    fork
+      core_reset(cycles);
+      watch_core_reset();
+    join
+  endtask
+
+  task automatic wait_core_running();
+    logic [31:0] status;
+    int reads = 0;
+    status = CORE_RESET;
+    while (status[9]) begin
+      reg_read(ADDR_STATUS, status);
+      reads++;
+      if (reads > 30) begin
+        fail("core_reset_release", "CORE_RESET still 1 long after core_rst_n rose");
+        return;
+      end
+    end
+  endtask
+
+  // Asserted for exactly `cycles` rising edges. The first transfer after the
+  // release is queued so that its address phase is the first edge out of reset;
+  // the transfer placed inside the reset must leave ETA alone.
+  task automatic fabric_reset(int cycles = FABRIC_RESET_CYCLES, bit first_write = 1'b1);
+    int id_inside;
+    int id_first;
+    ahb_idle();
+    @(posedge fabric_clk);
+    fabric_rst_n <= 1'b0;
+    @(negedge fabric_clk);
+    id_inside = ahb_push(1'b1, ADDR_ETA, 32'h0000_1234);
+    fabric_cycles(cycles - 1);
+    @(negedge fabric_clk);
+    if (first_write) begin
+      id_first = ahb_push(1'b1, ADDR_IRQ_EN, 32'h1);
+    end else begin
+      id_first = ahb_push(1'b0, ADDR_ID, 32'h0);
+    end
+    @(posedge fabric_clk);
+    fabric_rst_n <= 1'b1;
+    ahb_wait(id_first);
+    if (ahb_served_log[id_inside]) begin
+      fail("ahb_in_reset", "a transfer was answered during the fabric reset");
+    end
+    if (!ahb_served_log[id_first] || ahb_error_log[id_first]) begin
+      fail("ahb_first_transfer", "the first transfer after the fabric reset was not served with OKAY");
+    end
+    if (!first_write && ahb_read_log[id_first] !== {24'h5754_01, 8'(channels)}) begin
+      fail("ahb_first_transfer", $sformatf("ID read in the first cycle gave 0x%08h", ahb_read_log[id_first]));
+    end
+    reg_check(ADDR_ETA, 32'h0000_0666, "fabric_reset_values");
+    if (first_write) begin
+      reg_check(ADDR_IRQ_EN, 32'h1, "ahb_first_transfer");
+    end
+  endtask
+
+  task automatic both_reset();
+    longint start;
+    ahb_idle();
+    @(posedge fabric_clk);
+    fabric_rst_n <= 1'b0;
+    #0.1;
+    core_rst_n = 1'b0;
+    stream_abort = 1'b1;
+    frame_open <= 1'b0;
+    offer(0, 0, 1'b1, 1'b0);
+    start = core_cycle;
+    while (core_cycle - start < CORE_RESET_CYCLES) begin
+      @(posedge core_clk);
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(posedge fabric_clk);
+    fabric_rst_n <= 1'b1;
+    expected_beats.delete();
+    while (stream_busy) begin
+      @(posedge core_clk);
+    end
+    stream_abort = 1'b0;
+    wait_core_running();
+    reg_check(ADDR_ETA, 32'h0000_0666, "fabric_reset_values");
+  endtask
+
+  // Both resets are asserted from time 0 with the minimum lengths. The ID
+  // read goes in the first fabric cycle after the release.
+  task automatic power_up();
+    logic [31:0] id;
+    int id_first;
+    fork
+      begin
+        core_cycles(2);
+        core_armed = 1'b1;
+        core_cycles(CORE_RESET_CYCLES - 2);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      begin
+        fabric_cycles(2);
+        fabric_armed = 1'b1;
+        fabric_cycles(FABRIC_RESET_CYCLES - 3);
+        @(negedge fabric_clk);
+        id_first = ahb_push(1'b0, ADDR_ID, 32'h0);
+        @(posedge fabric_clk);
+        fabric_rst_n <= 1'b1;
+      end
+    join
+    ahb_wait(id_first);
+    id = ahb_read_log[id_first];
+    if (!ahb_served_log[id_first] || ahb_error_log[id_first]) begin
+      fail("ahb_first_transfer", "ID read in the first fabric cycle after reset not served");
+    end
+    if (id[31:8] !== 24'h5754_01 || id[7:0] < 6 || id[7:0] > 10) begin
+      fail("reset_values", $sformatf("ID reads 0x%08h", id));
+      $finish;
+    end
+    channels = id[7:0];
+    $display("ID 0x%08h: %0d channels", id, channels);
+
+    wait_core_running();
+    reg_check(ADDR_CTRL, 32'h0, "reset_values");
+    status_check(32'h0, "reset_values");
+    reg_check(ADDR_IRQ_EN, 32'h0, "reset_values");
+    reg_check(ADDR_ETA, 32'h0000_0666, "reset_values");
+    reg_check(ADDR_SCALE_ETA, 32'h0000_0666, "reset_values");
+  endtask
+
+  // frames
+  task automatic configure(int frame);
+    logic [127:0] word;
+    word = frame_mem[frame + 1];
+    reg_write(ADDR_ETA, {16'h0, word[31:16]});
+    reg_write(ADDR_LAMBDA, word[63:32]);
+    reg_write(ADDR_SCALE_ETA, {16'h0, word[79:64]});
+    reg_write(ADDR_SCALE_LAMBDA, word[127:96]);
+  endtask
+
+  task automatic start_frame(int frame, bit expect_beat = 1'b1);
+    if (!frame_init(frame) && expect_beat) begin
+      expected_beats.push_back(result_mem[result_of_frame[frame] + 1]);
+    end
+    frame_open <= 1'b1;
+    reg_write(ADDR_CTRL, frame_init(frame) ? (START | INIT) : START);
+  endtask
+
+  task automatic launch_frame(int frame, int stop_after = FRAME_BEATS, int fault = FAULT_NONE, int fault_beat = -1);
+    configure(frame);
+    stream_frame(frame, stop_after, fault, fault_beat);
+    start_frame(frame, fault == FAULT_NONE);
+  endtask
+
+  task automatic wait_outcome(string what);
+    int cycles = 0;
+    while (irq !== 1'b1) begin
+      @(posedge fabric_clk);
+      cycles++;
+      if (cycles > OUTCOME_TIMEOUT) begin
+        fail("outcome_timeout", $sformatf("no outcome on irq (%s)", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic finish_frame(logic [31:0] expected, string what);
+    wait_outcome(what);
+    status_check(expected, {"status_", what});
+    reg_write(ADDR_STATUS, DONE);
+    status_check(expected & ~DONE, {"status_", what});
+    irq_check(1'b0, "irq_clear");
+  endtask
+
+  task automatic run_frame(int frame);
+    bit init;
+    init = frame_init(frame);
+    launch_frame(frame);
+    wait_outcome($sformatf("frame %0d", frame));
+    if (stream_busy) begin
+      fail("outcome_early", $sformatf("frame %0d ended with %0d beats taken", frame, stream_taken));
+    end
+    finish_frame(status_of(init ? CODE_INITIALIZED : CODE_TRACKED, 1'b1), init ? "initialized" : "tracked");
+    wait_stream();
+  endtask
+
+  task automatic run_pair();
+    run_frame(0);
+    run_frame(1);
+  endtask
+
+  // LM-1: nothing may start or end after a reset of one domain
+  task automatic check_quiet(logic [31:0] status, string what);
+    frame_open <= 1'b0;
+    offer(1, 0, 1'b1, 1'b0);
+    core_cycles(300);
+    status_check(status, {"quiet_", what});
+    pix_tvalid <= 1'b0;
+  endtask
+
+  task automatic check_no_model();
+    configure(1);
+    frame_open <= 1'b0;
+    offer(1, 0, 1'b1, 1'b0);
+    reg_write(ADDR_CTRL, START);
+    wait_outcome("no model");
+    status_check(status_of(CODE_NO_MODEL, 1'b0), "status_no_model");
+    reg_write(ADDR_STATUS, DONE);
+    core_cycles(100);
+    pix_tvalid <= 1'b0;
+  endtask
+
+  task automatic check_aborted(string what);
+    wait_core_running();
+    wait_outcome(what);
+    status_check(status_of(CODE_ABORTED, 1'b0), {"status_aborted_", what});
+    reg_write(ADDR_STATUS, DONE);
+    check_quiet(status_of(CODE_ABORTED, 1'b0, 1'b0), what);
+  endtask
+
+  task automatic set_stalls();
+    gap_percent = 10 + $urandom % 30;
+    gap_longest = 1 + $urandom % 8;
+    res_ready_percent = 40 + $urandom % 50;
+    pix_noise = 1'b1;
+    bus_noise = 1'b1;
+    $display("stalls: %0d%% pixel gaps up to %0d cycles, res_tready %0d%%", gap_percent, gap_longest, res_ready_percent);
+  endtask
+
+  // tests
+  task automatic test_workload();
+    int cycles;
+    int longest = 0;
+    load_case("workload");
+    check_file_seq = 1'b1;
+    hold_valid = 1'b1;
+    reg_write(ADDR_IRQ_EN, 32'h1);
+    $display("FIGURE workload_start_ns %0.3f", $realtime);
+    for (int frame = 0; frame < frame_count; frame++) begin
+      run_frame(frame);
+      if (!frame_init(frame)) begin
+        cycles = int'(irq_rise_cycle - first_beat_cycle);
+        $display("track_cycles frame %0d: %0d", frame, cycles);
+        if (cycles > longest) begin
+          longest = cycles;
+        end
+      end
+    end
+    wait_beats("workload");
+    hold_valid = 1'b0;
+    pix_tvalid <= 1'b0;
+    $display("FIGURE workload_end_ns %0.3f", $realtime);
+    if (longest == 0) begin
+      fail("track_cycles", "no tracking frame measured");
+    end
+    if (longest > TRACK_LIMIT) begin
+      fail("track_cycles", $sformatf("%0d core cycles, limit %0d", longest, TRACK_LIMIT));
+    end
+
+    // idle with both clocks running
+    core_cycles(20);
+    $display("FIGURE idle_start_ns %0.3f", $realtime);
+    #(IDLE_NS);
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
+    status_check(status_of(CODE_TRACKED, 1'b1, 1'b0), "status_idle");
+    $display("FIGURE track_cycles %0d", longest);
+  endtask
+
+  task automatic test_stalls();
+    int held;
+    longint wait_cycles;
+    logic [31:0] status;
+    load_case("motion");
+    check_file_seq = 1'b1;
+    set_stalls();
+    reg_write(ADDR_IRQ_EN, 32'h1);
+
+    // one tracking frame's beat is held back until the next frame must wait for it
+    if (frame_count < 3) begin
+      fail("case_files", "the stall test needs three frames");
+      return;
+    end
+    held = 1 + $urandom % (frame_count - 2);
+    for (int frame = 0; frame < frame_count; frame++) begin
+      if (frame == held) begin
+        res_hold = 1'b1;
+        run_frame(frame);
+        if (expected_beats.size() == 0) begin
+          fail("res_hold", "the held beat was taken");
+        end
+        wait_cycles = irq_rise_cycle - last_beat_cycle;
+      end else if (frame == held + 1) begin
+        launch_frame(frame);
+        wait_stream();
+        for (longint cycle = 0; cycle < wait_cycles; cycle++) begin
+          @(posedge core_clk);
+          if (irq === 1'b1) begin
+            fail("res_hold", $sformatf("frame %0d ended while the beat of frame %0d was still held", frame, held));
+            break;
+          end
+        end
+        status_check(status_of(CODE_TRACKED, 1'b1, 1'b0, 1'b1), "status_res_hold");
+        res_hold = 1'b0;
+        finish_frame(status_of(CODE_TRACKED, 1'b1), "tracked");
+      end else begin
+        run_frame(frame);
+      end
+    end
+    wait_beats("stalls");
+  endtask
+
+  task automatic test_ahb();
+    logic [11:0] rw_addr [5] = '{ADDR_IRQ_EN, ADDR_ETA, ADDR_LAMBDA, ADDR_SCALE_ETA, ADDR_SCALE_LAMBDA};
+    logic [31:0] rw_mask [5] = '{32'h0000_0003, 32'h0000_FFFF, 32'h00FF_FFFF, 32'h0000_FFFF, 32'h00FF_FFFF};
+    logic [31:0] patterns [5];
+    logic [11:0] unmapped [6] = '{12'h020, 12'h024, 12'h03C, 12'h100, 12'h800, 12'hFFC};
+    logic [2:0] bad_sizes [7] = '{3'd0, 3'd1, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7};
+    logic [31:0] value;
+    int id_write;
+    int id_read;
+    int id_start;
+    int id_config;
+    int errors_before;
+    int cycles;
+    load_case("workload");
+    check_file_seq = 1'b1;
+    bus_noise = 1'b1;
+
+    // RW registers, read straight after the write
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, $urandom};
+    for (int index = 0; index < 5; index++) begin
+      foreach (patterns[pattern]) begin
+        id_write = ahb_push(1'b1, rw_addr[index], patterns[pattern]);
+        id_read = ahb_push(1'b0, rw_addr[index], 32'h0);
+        ahb_wait(id_read);
+        if (ahb_error_log[id_write] || ahb_error_log[id_read]) begin
+          fail("ahb_response", $sformatf("ERROR on 0x%03h", rw_addr[index]));
+        end
+        if (ahb_read_log[id_read] !== (patterns[pattern] & rw_mask[index])) begin
+          fail("rw_register", $sformatf("0x%03h reads 0x%08h after writing 0x%08h", rw_addr[index], ahb_read_log[id_read], patterns[pattern]));
+        end
+      end
+    end
+    reg_write(ADDR_IRQ_EN, 32'h0);
+
+    // read-only and write-only
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    reg_check(ADDR_ID, {24'h5754_01, 8'(channels)}, "ro_register");
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    status_check(32'h0, "ro_register");
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_CTRL, INIT);
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    reg_check(ADDR_CTRL, 32'h0, "ctrl_reads_zero");
+    status_check(32'h0, "ctrl_without_start");
+
+    // sizes and alignment
+    foreach (bad_sizes[index]) begin
+      id_write = ahb_push(1'b1, ADDR_IRQ_EN, 32'h3, bad_sizes[index]);
+      id_read = ahb_push(1'b0, ADDR_IRQ_EN, 32'h0, bad_sizes[index]);
+      id_start = ahb_push(1'b1, ADDR_CTRL, START | INIT, bad_sizes[index]);
+      ahb_wait(id_start);
+      if (!ahb_error_log[id_write] || !ahb_error_log[id_read] || !ahb_error_log[id_start]) begin
+        fail("ahb_size", $sformatf("size %0d not answered with ERROR", bad_sizes[index]));
+      end
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      id_write = ahb_push(1'b1, ADDR_IRQ_EN + 12'(offset), 32'h3);
+      id_read = ahb_push(1'b0, ADDR_ETA + 12'(offset), 32'h0);
+      id_start = ahb_push(1'b1, ADDR_CTRL + 12'(offset), START | INIT);
+      ahb_wait(id_start);
+      if (!ahb_error_log[id_write] || !ahb_error_log[id_read] || !ahb_error_log[id_start]) begin
+        fail("ahb_align", $sformatf("offset %0d not answered with ERROR", offset));
+      end
+    end
+    reg_check(ADDR_IRQ_EN, 32'h0, "ahb_error_effect");
+    status_check(32'h0, "ahb_error_effect");
+
+    // unmapped addresses
+    foreach (unmapped[index]) begin
+      reg_write(unmapped[index], 32'hFFFF_FFFF);
+      reg_check(unmapped[index], 32'h0, "unmapped");
+    end
+
+    // transfer types
+    id_write = ahb_push(1'b1, ADDR_IRQ_EN, 32'h3, 3'd2, 2'd0);
+    id_write = ahb_push(1'b1, ADDR_IRQ_EN, 32'h3, 3'd2, 2'd1);
+    id_write = ahb_push(1'b1, ADDR_IRQ_EN, 32'h3, 3'd2, 2'd2, 1'b0);
+    id_start = ahb_push(1'b1, ADDR_CTRL, START, 3'd2, 2'd0);
+    ahb_wait(id_start);
+    reg_check(ADDR_IRQ_EN, 32'h0, "ahb_idle_transfer");
+    status_check(32'h0, "ahb_idle_transfer");
+    id_write = ahb_push(1'b1, ADDR_IRQ_EN, 32'h2, 3'd2, 2'd3);
+    ahb_wait(id_write);
+    reg_check(ADDR_IRQ_EN, 32'h2, "ahb_seq_transfer");
+
+    // a burst with an ERROR in the middle
+    id_write = ahb_push(1'b1, ADDR_ETA, 32'h1111, 3'd2, 2'd2);
+    id_write = ahb_push(1'b1, ADDR_LAMBDA, 32'h0022_3333, 3'd2, 2'd3);
+    id_write = ahb_push(1'b1, ADDR_ETA, 32'h4444, 3'd1, 2'd3);
+    id_read = ahb_push(1'b0, ADDR_ETA, 32'h0, 3'd2, 2'd3);
+    id_start = ahb_push(1'b0, ADDR_LAMBDA, 32'h0, 3'd2, 2'd3);
+    ahb_wait(id_start);
+    if (!ahb_error_log[id_write] || ahb_read_log[id_read] !== 32'h1111 || ahb_read_log[id_start] !== 32'h0022_3333) begin
+      fail("ahb_burst", $sformatf("ERROR %0d, ETA 0x%08h, LAMBDA 0x%08h", ahb_error_log[id_write], ahb_read_log[id_read], ahb_read_log[id_start]));
+    end
+    reg_write(ADDR_IRQ_EN, 32'h0);
+
+    // init frame with a DONE clear in every cycle, so one lands with the outcome
+    launch_frame(0);
+    wait_stream();
+    reg_write(ADDR_IRQ_EN, 32'h1);
+    errors_before = ahb_error_total;
+    irq_seen = 1'b0;
+    cycles = 0;
+    while (!irq_seen && cycles < OUTCOME_TIMEOUT) begin
+      if (ahb_queue.size() < 3) begin
+        id_write = ahb_push(1'b1, ADDR_STATUS, DONE);
+      end
+      @(posedge fabric_clk);
+      cycles++;
+    end
+    ahb_wait(id_write);
+    if (!irq_seen) begin
+      fail("done_set_wins", "DONE never seen while DONE was cleared in every cycle");
+    end
+    if (ahb_error_total != errors_before) begin
+      fail("ahb_response", "STATUS write got ERROR");
+    end
+    status_check(status_of(CODE_INITIALIZED, 1'b1, 1'b0), "status_done_set_wins");
+
+    // LM-4: configuration write in the cycle after START, then more writes while busy
+    configure(1);
+    stream_frame(1);
+    expected_beats.push_back(result_mem[result_of_frame[1] + 1]);
+    frame_open <= 1'b1;
+    id_start = ahb_push(1'b1, ADDR_CTRL, START);
+    id_config = ahb_push(1'b1, ADDR_ETA, 32'h7777);
+    ahb_wait(id_config);
+    if (ahb_error_log[id_start] || !ahb_error_log[id_config]) begin
+      fail("busy_write", $sformatf("START %s, ETA write right after it %s", response_name(ahb_error_log[id_start]), response_name(ahb_error_log[id_config])));
+    end
+    reg_write(ADDR_LAMBDA, 32'h0000_0001, 1'b1, "busy_write");
+    reg_write(ADDR_SCALE_ETA, 32'h0000_0001, 1'b1, "busy_write");
+    reg_write(ADDR_SCALE_LAMBDA, 32'h0000_0001, 1'b1, "busy_write");
+    reg_write(ADDR_CTRL, START, 1'b1, "busy_write");
+    reg_write(ADDR_CTRL, START | INIT, 1'b1, "busy_write");
+    reg_write(ADDR_CTRL, 32'h0, 1'b1, "busy_write");
+    reg_check(ADDR_ETA, {16'h0, frame_mem[2][31:16]}, "busy_write_effect");
+    reg_check(ADDR_LAMBDA, frame_mem[2][63:32], "busy_write_effect");
+    status_check(status_of(CODE_INITIALIZED, 1'b1, 1'b0, 1'b1, 1'b1), "status_busy_error");
+    irq_check(1'b0, "irq_mask");
+    reg_write(ADDR_IRQ_EN, 32'h3);
+    irq_check(1'b1, "irq_busy_error");
+    reg_write(ADDR_IRQ_EN, 32'h1);
+    irq_check(1'b0, "irq_mask");
+    reg_write(ADDR_STATUS, BUSY_ERR | 32'h0000_0371);
+    status_check(status_of(CODE_INITIALIZED, 1'b1, 1'b0, 1'b1), "status_busy_error_clear");
+
+    // outcome, then irq level behaviour
+    wait_outcome("frame 1 after busy writes");
+    status_check(status_of(CODE_TRACKED, 1'b1), "status_tracked");
+    fabric_cycles(20);
+    irq_check(1'b1, "irq_level");
+    reg_write(ADDR_IRQ_EN, 32'h2);
+    irq_check(1'b0, "irq_mask");
+    reg_write(ADDR_IRQ_EN, 32'h1);
+    irq_check(1'b1, "irq_level");
+    reg_write(ADDR_STATUS, DONE);
+    irq_check(1'b0, "irq_clear");
+    status_check(status_of(CODE_TRACKED, 1'b1, 1'b0), "status_tracked");
+    wait_stream();
+    reg_check(ADDR_ETA, {16'h0, frame_mem[2][31:16]}, "busy_write_effect");
+
+    // the model must have been updated with the frame's own ETA
+    run_frame(2);
+    wait_beats("ahb");
+  endtask
+
+  task automatic reset_in_window(int frame);
+    int beats;
+    beats = 1 + $urandom % (WINDOW_BEATS - 1);
+    launch_frame(frame);
+    while (stream_taken < beats) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic reset_in_processing(int frame);
+    launch_frame(frame);
+    wait_stream();
+    core_cycles(1 + $urandom % 1000);
+  endtask
+
+  task automatic reset_in_update(int frame);
+    int received;
+    received = beats_received;
+    launch_frame(frame);
+    wait (beats_received > received);
+    core_cycles(1 + $urandom % 200);
+  endtask
+
+  task automatic reset_after_start();
+    configure(0);
+    pix_tvalid <= 1'b0;
+    frame_open <= 1'b1;
+    reg_write(ADDR_CTRL, START | INIT);
+  endtask
+
+  task automatic test_core_reset();
+    load_case("workload");
+    reg_write(ADDR_IRQ_EN, 32'h1);
+    run_pair();
+
+    reset_in_window(2);
+    core_reset_watched();
+    check_aborted("window");
+    check_no_model();
+    run_pair();
+
+    reset_in_processing(2);
+    core_reset_watched();
+    check_aborted("processing");
+    run_pair();
+
+    reset_in_update(2);
+    core_reset_watched();
+    check_aborted("update");
+
+    // two STARTs in a row, so the command toggle is caught at 0 and at 1
+    for (int round = 0; round < 2; round++) begin
+      reset_after_start();
+      core_cycles($urandom % 4);
+      core_reset_watched();
+      check_aborted($sformatf("crossing %0d", round));
+    end
+
+    // START while the fabric sees the core in reset
+    fork
+      core_reset(3 * CORE_RESET_CYCLES);
+      begin
+        logic [31:0] status;
+        status = 32'h0;
+        wait (core_rst_n === 1'b0);
+        while (!status[9]) begin
+          reg_read(ADDR_STATUS, status);
+        end
+        reg_write(ADDR_CTRL, START | INIT);
+        status_check(status_of(CODE_ABORTED, 1'b0) | CORE_RESET, "status_start_in_reset");
+      end
+    join
+    check_aborted("start in reset");
+    run_pair();
+    wait_beats("core reset");
+  endtask
+
+  task automatic test_fabric_reset();
+    longint start;
+    load_case("workload");
+    reg_write(ADDR_IRQ_EN, 32'h1);
+    run_pair();
+
+    // in the window: the model stays valid, so frame 2 tracks on
+    reset_in_window(2);
+    fork
+      fabric_reset();
+      begin
+        start = core_cycle;
+        wait (fabric_rst_n === 1'b0);
+        core_cycles(6);
+        stream_abort = 1'b1;
+        frame_open <= 1'b0;
+      end
+    join
+    wait_stream();
+    stream_abort = 1'b0;
+    expected_beats.delete();
+    check_quiet(32'h0, "fabric window");
+    run_frame(2);
+
+    // in the update: the model is lost
+    reset_in_update(3);
+    fabric_reset(FABRIC_RESET_CYCLES, 1'b0);
+    reg_write(ADDR_IRQ_EN, 32'h1);
+    check_quiet(32'h0, "fabric update");
+    check_no_model();
+    run_pair();
+
+    // right after START, twice for both toggle values
+    for (int round = 0; round < 2; round++) begin
+      reset_after_start();
+      fork
+        fabric_reset();
+        begin
+          wait (fabric_rst_n === 1'b0);
+          core_cycles(6);
+          frame_open <= 1'b0;
+        end
+      join
+      check_quiet(32'h0, $sformatf("fabric crossing %0d", round));
+    end
+    run_pair();
+    wait_beats("fabric reset");
+  endtask
+
+  task automatic test_both_reset();
+    load_case("workload");
+    reg_write(ADDR_IRQ_EN, 32'h1);
+    run_pair();
+
+    reset_in_window(2);
+    both_reset();
+    reg_write(ADDR_IRQ_EN, 32'h1);
+    check_quiet(32'h0, "both window");
+    check_no_model();
+    run_pair();
+
+    reset_in_processing(2);
+    both_reset();
+    reg_write(ADDR_IRQ_EN, 32'h1);
+    check_quiet(32'h0, "both processing");
+
+    reset_after_start();
+    both_reset();
+    reg_write(ADDR_IRQ_EN, 32'h1);
+    check_quiet(32'h0, "both crossing");
+    check_no_model();
+    run_pair();
+    wait_beats("both resets");
+  endtask
+
+  task automatic test_random_start();
+    load_case("workload");
+    check_file_seq = 1'b1;
+    reg_write(ADDR_IRQ_EN, 32'h1);
+    run_frame(0);
+    run_frame(1);
+    run_frame(2);
+    wait_beats("random start");
+  endtask
+
+  task automatic test_malformed();
+    int fault_beat;
+    bit user;
+    bit last;
+    load_case("workload");
+    check_file_seq = 1'b1;
+    reg_write(ADDR_IRQ_EN, 32'h1);
+    check_no_model();
+    run_frame(0);
+
+    // a corrupted copy of each tracking frame goes first
+    for (int frame = 1; frame < frame_count; frame++) begin
+      int fault;
+      fault = 1 + (frame - 1) % 4;
+      case (fault)
+        FAULT_EARLY_LAST: begin
+          do begin
+            fault_beat = $urandom % FRAME_BEATS;
+            beat_flags(fault_beat, user, last);
+          end while (last);
+        end
+        FAULT_MISSING_LAST: fault_beat = ($urandom % 2) ? WINDOW_BEATS - 1 : WINDOW_BEATS + PATCH_BEATS * ($urandom % PATCHES) + PATCH_BEATS - 1;
+        FAULT_USER_INSIDE: fault_beat = 1 + $urandom % (FRAME_BEATS - 1);
+        default: fault_beat = 0;
+      endcase
+      $display("frame %0d: fault %0d at beat %0d", frame, fault, fault_beat);
+      launch_frame(frame, FRAME_BEATS, fault, fault_beat);
+      wait_stream();
+      finish_frame(status_of(CODE_STREAM_ERROR, 1'b1), "stream_error");
+      run_frame(frame);
+    end
+    wait_beats("malformed");
+
+    // a stream that stops early waits until a core reset
+    launch_frame(1, 1 + $urandom % (FRAME_BEATS - 1));
+    wait_stream();
+    core_cycles(3000);
+    status_check(status_of(CODE_TRACKED, 1'b1, 1'b0, 1'b1), "status_stopped_stream");
+    expected_beats.delete();
+    core_reset_watched();
+    check_aborted("stopped stream");
+    check_no_model();
+  endtask
+
+  task automatic test_case(string name);
+    load_case(name);
+    check_file_seq = 1'b1;
+    gap_percent = 5;
+    gap_longest = 3;
+    res_ready_percent = 80;
+    reg_write(ADDR_IRQ_EN, 32'h1);
+    for (int frame = 0; frame < frame_count; frame++) begin
+      run_frame(frame);
+    end
+    wait_beats(name);
+  endtask
+
+
+  // watchdog in simulated time
+  initial begin
+    int limit_us;
+    if (!$value$plusargs("timeout_us=%d", limit_us)) begin
+      limit_us = 4000;
+    end
+    #(limit_us * 1000.0);
+    fail("watchdog", $sformatf("test still running after %0d us", limit_us));
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($urandom(seed));
+    fabric_offset = 0.3 + 0.001 * ($urandom % 900);
+    $display("test %s, seed %0d, core_clk %0.4f ns, fabric_clk offset %0.3f ns", test_name, seed, core_period, fabric_offset);
+    for (int index = 0; index < 3; index++) begin
+      status_history[index] = 32'h0;
+      status_history_cycle[index] = 0;
+    end
+
+    clocks_running = 1'b1;
+    if (test_name != "workload") begin
+      pix_noise = 1'b1;
+    end
+    power_up();
+
+    case (test_name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "ahb": test_ahb();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "both_reset": test_both_reset();
+      "random_start": test_random_start();
+      "malformed": test_malformed();
+      "flat": test_case("flat");
+      "edge": test_case("edge");
+      "lowcontrast": test_case("lowcontrast");
+      default: fail("plusargs", $sformatf("unknown test %s", test_name));
+    endcase
+
+    ahb_idle();
+    if (expected_beats.size() != 0) begin
+      fail("res_missing", $sformatf("%0d result beats never came", expected_beats.size()));
+    end
+    if (error_count == 0) begin
+      $display("%0d result beats compared", beats_received);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL with %0d errors", error_count);
+    end
+    $finish;
+  end
+
+endmodule
