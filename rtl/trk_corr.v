@@ -278,87 +278,192 @@ module trk_corr #(
   assign tag9_column = tags[8*TAG+15:8*TAG+11];
   assign tag9_second = tags[8*TAG+16];
 
-  // products: conj(A) Z, with A from N and Z from F, sliced by 4 bits of Z
-  wire signed [15:0] a_re;
-  wire signed [15:0] a_im;
-  wire signed [15:0] z_re;
-  wire signed [15:0] z_im;
+  // radix-4 Booth digit of a 3-bit window: negative, two, one
+  function [2:0] booth_digit;
+    input [2:0] window;
+    begin
+      booth_digit = {window[2], window == 3'b100 || window == 3'b011, window[1] ^ window[0]};
+    end
+  endfunction
 
-  assign a_re = n_bin[15:0];
-  assign a_im = n_bin[31:16];
-  assign z_re = f_bin[15:0];
-  assign z_im = f_bin[31:16];
+  // rows left after a number of 3:2 levels
+  function integer rows_after;
+    input integer rows;
+    input integer levels;
+    integer level;
+    begin
+      rows_after = rows;
+      for (level = 0; level < levels; level = level + 1) begin
+        rows_after = (rows_after / 3) * 2 + rows_after % 3;
+      end
+    end
+  endfunction
 
-  reg signed [19:0] slice_rr [0:3];
-  reg signed [19:0] slice_ii [0:3];
-  reg signed [19:0] slice_ri [0:3];
-  reg signed [19:0] slice_ir [0:3];
+  function integer level_count;
+    input integer rows;
+    integer level;
+    begin
+      level_count = 0;
+      for (level = 0; level < 16; level = level + 1) begin
+        if (rows_after(rows, level) > 2) begin
+          level_count = level + 1;
+        end
+      end
+    end
+  endfunction
 
-  genvar slice;
+  // first row of a level in a flat tree
+  function integer level_base;
+    input integer rows;
+    input integer levels;
+    integer level;
+    begin
+      level_base = 0;
+      for (level = 0; level < levels; level = level + 1) begin
+        level_base = level_base + rows_after(rows, level);
+      end
+    end
+  endfunction
+
+  // cross terms conj(A) Z as two Booth trees over the digits of Z, one
+  // carry-propagate add each; A from N and Z from F
+  localparam CROSS_WIDTH = 33;
+  localparam CROSS_TERMS = 17;
+  localparam CROSS_LEVELS = level_count(CROSS_TERMS);
+  localparam CROSS_ROWS = level_base(CROSS_TERMS, CROSS_LEVELS + 1);
+  localparam CROSS_LAST = level_base(CROSS_TERMS, CROSS_LEVELS);
+
+  reg [15:0] a_re;
+  reg [15:0] a_im;
+  reg [23:0] digits_re;
+  reg [23:0] digits_im;
+
+  genvar digit;
   generate
-    for (slice = 0; slice < 4; slice = slice + 1) begin : g_slice
-      wire signed [4:0] zr_part;
-      wire signed [4:0] zi_part;
+    for (digit = 0; digit < 8; digit = digit + 1) begin : g_z_digits
+      wire [2:0] window_re;
+      wire [2:0] window_im;
 
-      if (slice == 3) begin : g_top
-        assign zr_part = {z_re[15], z_re[15:12]};
-        assign zi_part = {z_im[15], z_im[15:12]};
-      end else begin : g_low
-        assign zr_part = {1'b0, z_re[slice*4+3:slice*4]};
-        assign zi_part = {1'b0, z_im[slice*4+3:slice*4]};
+      if (digit == 0) begin : g_bottom
+        assign window_re = {f_bin[1:0], 1'b0};
+        assign window_im = {f_bin[17:16], 1'b0};
+      end else begin : g_upper
+        assign window_re = f_bin[2*digit-1 +: 3];
+        assign window_im = f_bin[16+2*digit-1 +: 3];
       end
 
       always @(posedge clk) begin
-        slice_rr[slice] <= a_re * zr_part;
-        slice_ii[slice] <= a_im * zi_part;
-        slice_ri[slice] <= a_re * zi_part;
-        slice_ir[slice] <= a_im * zr_part;
+        digits_re[3*digit +: 3] <= booth_digit(window_re);
+        digits_im[3*digit +: 3] <= booth_digit(window_im);
       end
     end
   endgenerate
 
-  function signed [23:0] pair_sum;
-    input signed [19:0] low;
-    input signed [19:0] high;
-    begin
-      pair_sum = {{4{low[19]}}, low} + {high, 4'd0};
-    end
-  endfunction
-
-  reg signed [23:0] pair_rr [0:1];
-  reg signed [23:0] pair_ii [0:1];
-  reg signed [23:0] pair_ri [0:1];
-  reg signed [23:0] pair_ir [0:1];
-
   always @(posedge clk) begin
-    for (index = 0; index < 2; index = index + 1) begin
-      pair_rr[index] <= pair_sum(slice_rr[2*index], slice_rr[2*index+1]);
-      pair_ii[index] <= pair_sum(slice_ii[2*index], slice_ii[2*index+1]);
-      pair_ri[index] <= pair_sum(slice_ri[2*index], slice_ri[2*index+1]);
-      pair_ir[index] <= pair_sum(slice_ir[2*index], slice_ir[2*index+1]);
-    end
+    a_re <= n_bin[15:0];
+    a_im <= n_bin[31:16];
   end
 
-  reg signed [31:0] product_rr;
-  reg signed [31:0] product_ii;
-  reg signed [31:0] product_ri;
-  reg signed [31:0] product_ir;
+  wire [17:0] a_re_wide;
+  wire [17:0] a_im_wide;
 
-  always @(posedge clk) begin
-    product_rr <= {{8{pair_rr[0][23]}}, pair_rr[0]} + {pair_rr[1], 8'd0};
-    product_ii <= {{8{pair_ii[0][23]}}, pair_ii[0]} + {pair_ii[1], 8'd0};
-    product_ri <= {{8{pair_ri[0][23]}}, pair_ri[0]} + {pair_ri[1], 8'd0};
-    product_ir <= {{8{pair_ir[0][23]}}, pair_ir[0]} + {pair_ir[1], 8'd0};
-  end
+  assign a_re_wide = {a_re[15], a_re, 1'b0};
+  assign a_im_wide = {a_im[15], a_im, 1'b0};
 
-  // cross terms and their alignment shift
+  reg [CROSS_WIDTH-1:0] cross_sum [0:1];
+  reg [CROSS_WIDTH-1:0] cross_carry [0:1];
+  reg [CROSS_WIDTH-1:0] cross_total [0:1];
+
+  // term_re = a_re z_re + a_im z_im, term_im = a_re z_im - a_im z_re
+  genvar part;
+  genvar tree_row;
+  genvar level;
+  genvar group;
+  generate
+    for (part = 0; part < 2; part = part + 1) begin : g_cross
+      wire [23:0] digits_first;
+      wire [23:0] digits_second;
+      wire [CROSS_ROWS*CROSS_WIDTH-1:0] tree;
+      wire first_top;
+      wire second_top;
+
+      // -z_re has the digits of z_re with the sign flipped
+      assign digits_first = part == 0 ? digits_re : digits_im;
+      assign digits_second = part == 0 ? digits_im : digits_re ^ 24'o44444444;
+
+      for (tree_row = 0; tree_row < 8; tree_row = tree_row + 1) begin : g_row
+        wire [2:0] first;
+        wire [2:0] second;
+        wire [16:0] partial_first;
+        wire [16:0] partial_second;
+        wire [CROSS_WIDTH-1:0] placed_first;
+        wire [CROSS_WIDTH-1:0] placed_second;
+
+        assign first = digits_first[3*tree_row +: 3];
+        assign second = digits_second[3*tree_row +: 3];
+        assign partial_first = (({17{first[0]}} & a_re_wide[17:1]) | ({17{first[1]}} & a_re_wide[16:0])) ^ {17{first[2]}};
+        assign partial_second = (({17{second[0]}} & a_im_wide[17:1]) | ({17{second[1]}} & a_im_wide[16:0])) ^ {17{second[2]}};
+        assign placed_first = {{(CROSS_WIDTH-17){1'b0}}, ~partial_first[16], partial_first[15:0]} << (2 * tree_row);
+        assign placed_second = {{(CROSS_WIDTH-17){1'b0}}, ~partial_second[16], partial_second[15:0]} << (2 * tree_row);
+
+        // the +1 of a negative row sits in the gap below the next row
+        if (tree_row == 0) begin : g_bottom
+          assign tree[0 +: CROSS_WIDTH] = placed_first;
+          assign tree[CROSS_WIDTH +: CROSS_WIDTH] = placed_second;
+        end else begin : g_upper
+          assign tree[2*tree_row*CROSS_WIDTH +: CROSS_WIDTH] = placed_first | ({{(CROSS_WIDTH-1){1'b0}}, digits_first[3*tree_row-1]} << (2 * tree_row - 2));
+          assign tree[(2*tree_row+1)*CROSS_WIDTH +: CROSS_WIDTH] = placed_second | ({{(CROSS_WIDTH-1){1'b0}}, digits_second[3*tree_row-1]} << (2 * tree_row - 2));
+        end
+      end
+
+      // sign corrections of the 16 rows and the +1 of both top rows
+      assign first_top = digits_first[23];
+      assign second_top = digits_second[23];
+      assign tree[16*CROSS_WIDTH +: CROSS_WIDTH] = 33'h155560000 | {first_top & second_top, first_top ^ second_top, 14'd0};
+
+      for (level = 0; level < CROSS_LEVELS; level = level + 1) begin : g_level
+        localparam IN_ROWS = rows_after(CROSS_TERMS, level);
+        localparam IN_BASE = level_base(CROSS_TERMS, level);
+        localparam OUT_BASE = level_base(CROSS_TERMS, level + 1);
+
+        for (group = 0; group < IN_ROWS / 3; group = group + 1) begin : g_compress
+          wire [CROSS_WIDTH-1:0] x;
+          wire [CROSS_WIDTH-1:0] y;
+          wire [CROSS_WIDTH-1:0] z;
+          wire [CROSS_WIDTH-1:0] majority;
+
+          assign x = tree[(IN_BASE+3*group)*CROSS_WIDTH +: CROSS_WIDTH];
+          assign y = tree[(IN_BASE+3*group+1)*CROSS_WIDTH +: CROSS_WIDTH];
+          assign z = tree[(IN_BASE+3*group+2)*CROSS_WIDTH +: CROSS_WIDTH];
+          assign majority = (x & y) | (x & z) | (y & z);
+          assign tree[(OUT_BASE+2*group)*CROSS_WIDTH +: CROSS_WIDTH] = x ^ y ^ z;
+          assign tree[(OUT_BASE+2*group+1)*CROSS_WIDTH +: CROSS_WIDTH] = {majority[CROSS_WIDTH-2:0], 1'b0};
+        end
+
+        for (group = 0; group < IN_ROWS % 3; group = group + 1) begin : g_pass
+          assign tree[(OUT_BASE+(IN_ROWS/3)*2+group)*CROSS_WIDTH +: CROSS_WIDTH] = tree[(IN_BASE+(IN_ROWS/3)*3+group)*CROSS_WIDTH +: CROSS_WIDTH];
+        end
+      end
+
+      always @(posedge clk) begin
+        cross_sum[part] <= tree[CROSS_LAST*CROSS_WIDTH +: CROSS_WIDTH];
+        cross_carry[part] <= tree[(CROSS_LAST+1)*CROSS_WIDTH +: CROSS_WIDTH];
+      end
+
+      always @(posedge clk) begin
+        cross_total[part] <= cross_sum[part] + cross_carry[part];
+      end
+    end
+  endgenerate
+
+  // the terms wait one cycle for the shift amount of their channel
   reg signed [32:0] term_re;
   reg signed [32:0] term_im;
   reg        [5:0]  term_align;
 
   always @(posedge clk) begin
-    term_re <= {product_rr[31], product_rr} + {product_ii[31], product_ii};
-    term_im <= {product_ri[31], product_ri} - {product_ir[31], product_ir};
+    term_re <= cross_total[0];
+    term_im <= cross_total[1];
     term_align <= term_shift[tag6_chan];
   end
 
@@ -513,30 +618,86 @@ module trk_corr #(
     end
   end
 
-  // R = pm / (B + lambda), pm sliced by 4 bits, and the bin exponent
+  // R = pm / (B + lambda) as pm times the Booth digits of rinv, and the bin
+  // exponent. Only the low 32 bits of the product are kept.
+  localparam QUOTIENT_WIDTH = 32;
+  localparam QUOTIENT_TERMS = 10;
+  localparam QUOTIENT_LEVELS = level_count(QUOTIENT_TERMS);
+  localparam QUOTIENT_ROWS = level_base(QUOTIENT_TERMS, QUOTIENT_LEVELS + 1);
+  localparam QUOTIENT_LAST = level_base(QUOTIENT_TERMS, QUOTIENT_LEVELS);
+
   wire [16:0] rinv;
-  reg signed [21:0] quotient_re [0:3];
-  reg signed [21:0] quotient_im [0:3];
+  wire [18:0] rinv_windows;
+  wire [26:0] rinv_digits;
+  wire [17:0] pm_re_wide;
+  wire [17:0] pm_im_wide;
+  reg  [QUOTIENT_WIDTH-1:0] quotient_sum [0:1];
+  reg  [QUOTIENT_WIDTH-1:0] quotient_carry [0:1];
   reg signed [10:0] e_bin_early;
 
   assign rinv = zero_delay[6] || !recip_out_valid ? 17'd0 : recip_out;
+  assign rinv_windows = {1'b0, rinv, 1'b0};
+  assign pm_re_wide = {pm_re[15], pm_re, 1'b0};
+  assign pm_im_wide = {pm_im[15], pm_im, 1'b0};
 
   generate
-    for (slice = 0; slice < 4; slice = slice + 1) begin : g_quotient
-      wire signed [4:0] re_part;
-      wire signed [4:0] im_part;
+    for (digit = 0; digit < 9; digit = digit + 1) begin : g_rinv_digits
+      assign rinv_digits[3*digit +: 3] = booth_digit(rinv_windows[2*digit +: 3]);
+    end
 
-      if (slice == 3) begin : g_top
-        assign re_part = {pm_re[15], pm_re[15:12]};
-        assign im_part = {pm_im[15], pm_im[15:12]};
-      end else begin : g_low
-        assign re_part = {1'b0, pm_re[slice*4+3:slice*4]};
-        assign im_part = {1'b0, pm_im[slice*4+3:slice*4]};
+    for (part = 0; part < 2; part = part + 1) begin : g_quotient
+      wire [17:0] pm_wide;
+      wire [QUOTIENT_ROWS*QUOTIENT_WIDTH-1:0] tree;
+
+      assign pm_wide = part == 0 ? pm_re_wide : pm_im_wide;
+
+      // rinv is positive, so the top digit is never negative
+      for (tree_row = 0; tree_row < 9; tree_row = tree_row + 1) begin : g_row
+        wire [2:0] digit_bits;
+        wire [16:0] partial;
+        wire [QUOTIENT_WIDTH+15:0] placed;
+
+        assign digit_bits = rinv_digits[3*tree_row +: 3];
+        assign partial = (({17{digit_bits[0]}} & pm_wide[17:1]) | ({17{digit_bits[1]}} & pm_wide[16:0])) ^ {17{digit_bits[2]}};
+        assign placed = {{(QUOTIENT_WIDTH-1){1'b0}}, ~partial[16], partial[15:0]} << (2 * tree_row);
+
+        if (tree_row == 0) begin : g_bottom
+          assign tree[0 +: QUOTIENT_WIDTH] = placed[QUOTIENT_WIDTH-1:0];
+        end else begin : g_upper
+          assign tree[tree_row*QUOTIENT_WIDTH +: QUOTIENT_WIDTH] = placed[QUOTIENT_WIDTH-1:0] | ({{(QUOTIENT_WIDTH-1){1'b0}}, rinv_digits[3*tree_row-1]} << (2 * tree_row - 2));
+        end
+      end
+
+      // sign corrections of the nine rows, modulo 2^32
+      assign tree[9*QUOTIENT_WIDTH +: QUOTIENT_WIDTH] = 32'hAAAB0000;
+
+      for (level = 0; level < QUOTIENT_LEVELS; level = level + 1) begin : g_level
+        localparam IN_ROWS = rows_after(QUOTIENT_TERMS, level);
+        localparam IN_BASE = level_base(QUOTIENT_TERMS, level);
+        localparam OUT_BASE = level_base(QUOTIENT_TERMS, level + 1);
+
+        for (group = 0; group < IN_ROWS / 3; group = group + 1) begin : g_compress
+          wire [QUOTIENT_WIDTH-1:0] x;
+          wire [QUOTIENT_WIDTH-1:0] y;
+          wire [QUOTIENT_WIDTH-1:0] z;
+          wire [QUOTIENT_WIDTH-1:0] majority;
+
+          assign x = tree[(IN_BASE+3*group)*QUOTIENT_WIDTH +: QUOTIENT_WIDTH];
+          assign y = tree[(IN_BASE+3*group+1)*QUOTIENT_WIDTH +: QUOTIENT_WIDTH];
+          assign z = tree[(IN_BASE+3*group+2)*QUOTIENT_WIDTH +: QUOTIENT_WIDTH];
+          assign majority = (x & y) | (x & z) | (y & z);
+          assign tree[(OUT_BASE+2*group)*QUOTIENT_WIDTH +: QUOTIENT_WIDTH] = x ^ y ^ z;
+          assign tree[(OUT_BASE+2*group+1)*QUOTIENT_WIDTH +: QUOTIENT_WIDTH] = {majority[QUOTIENT_WIDTH-2:0], 1'b0};
+        end
+
+        for (group = 0; group < IN_ROWS % 3; group = group + 1) begin : g_pass
+          assign tree[(OUT_BASE+(IN_ROWS/3)*2+group)*QUOTIENT_WIDTH +: QUOTIENT_WIDTH] = tree[(IN_BASE+(IN_ROWS/3)*3+group)*QUOTIENT_WIDTH +: QUOTIENT_WIDTH];
+        end
       end
 
       always @(posedge clk) begin
-        quotient_re[slice] <= re_part * $signed({1'b0, rinv});
-        quotient_im[slice] <= im_part * $signed({1'b0, rinv});
+        quotient_sum[part] <= tree[QUOTIENT_LAST*QUOTIENT_WIDTH +: QUOTIENT_WIDTH];
+        quotient_carry[part] <= tree[(QUOTIENT_LAST+1)*QUOTIENT_WIDTH +: QUOTIENT_WIDTH];
       end
     end
   endgenerate
@@ -545,19 +706,6 @@ module trk_corr #(
     e_bin_early <= {exp_base[9], exp_base} - {{2{scale_delay[6][8]}}, scale_delay[6]} - {5'd0, pm_norm};
   end
 
-  function signed [31:0] quotient_sum;
-    input signed [21:0] part0;
-    input signed [21:0] part1;
-    input signed [21:0] part2;
-    input signed [21:0] part3;
-    begin
-      quotient_sum = {{10{part0[21]}}, part0}
-                   + {{6{part1[21]}}, part1, 4'd0}
-                   + {{2{part2[21]}}, part2, 8'd0}
-                   + {part3[19:0], 12'd0};
-    end
-  endfunction
-
   reg signed [31:0] r_re;
   reg signed [31:0] r_im;
   reg signed [10:0] e_bin;
@@ -565,8 +713,8 @@ module trk_corr #(
   reg        [7:0]  e_r_reg [0:16];
 
   always @(posedge clk) begin
-    r_re <= quotient_sum(quotient_re[0], quotient_re[1], quotient_re[2], quotient_re[3]);
-    r_im <= quotient_sum(quotient_im[0], quotient_im[1], quotient_im[2], quotient_im[3]);
+    r_re <= quotient_sum[0] + quotient_carry[0];
+    r_im <= quotient_sum[1] + quotient_carry[1];
     e_bin <= e_bin_early;
     column_exp <= e_r_reg[bin_tag[12][9:5]];
   end
@@ -625,31 +773,37 @@ module trk_corr #(
 
   // second pass: scale to the column exponent, shift clamped to 0..33
   wire signed [11:0] out_gap;
+  reg         [5:0]  out_clamped;
   reg         [5:0]  out_shift;
+  reg         [33:0] round_bit;
   reg  signed [31:0] out_re;
   reg  signed [31:0] out_im;
 
   assign out_gap = {{4{column_exp[7]}}, column_exp} - {e_bin[10], e_bin};
 
-  always @(posedge clk) begin
+  // Half an output LSB is decoded here and registered, so that the biasing
+  // add below starts from a flop.
+  always @(*) begin
     if (out_gap < 12'sd0) begin
-      out_shift <= 6'd0;
+      out_clamped = 6'd0;
     end else if (out_gap > 12'sd33) begin
-      out_shift <= 6'd33;
+      out_clamped = 6'd33;
     end else begin
-      out_shift <= out_gap[5:0];
+      out_clamped = out_gap[5:0];
     end
+  end
+
+  always @(posedge clk) begin
+    out_shift <= out_clamped;
+    round_bit <= ({33'd0, 1'b1} << out_clamped) >> 1;
     out_re <= r_re;
     out_im <= r_im;
   end
 
   // round half up by adding half an output LSB before the shift
-  wire [33:0] round_bit;
   reg  signed [33:0] biased_re;
   reg  signed [33:0] biased_im;
   reg         [5:0]  biased_shift;
-
-  assign round_bit = ({33'd0, 1'b1} << out_shift) >> 1;
 
   always @(posedge clk) begin
     biased_re <= {{2{out_re[31]}}, out_re} + round_bit;

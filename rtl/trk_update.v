@@ -95,7 +95,7 @@ module trk_update #(
     reg [1:0] state;
     reg [4:0] pre_count;
     reg       init_mode;
-    reg [15:0] eta_value;
+    reg [17:0] blend_weight;
     reg [11:0] shift_x;
     reg [11:0] shift_y;
     reg [C*8-1:0] z_exponent;
@@ -143,7 +143,8 @@ module trk_update #(
     always @(posedge clk) begin
         if (state == IDLE && start) begin
             init_mode <= init;
-            eta_value <= eta;
+            // An init frame blends with weight exactly 1 against an old value of 0
+            blend_weight <= init ? 18'h10000 : {2'b00, eta};
             shift_x <= dx;
             shift_y <= dy;
             z_exponent <= e_z;
@@ -478,20 +479,17 @@ module trk_update #(
         end
     end
 
-    // conj(G_d) Z and |Z|^2
-    wire signed [31:0] product_rr;
-    wire signed [31:0] product_ii;
-    wire signed [31:0] product_ri;
-    wire signed [31:0] product_ir;
-    wire signed [31:0] square_re;
-    wire signed [31:0] square_im;
+    // conj(G_d) Z and |Z|^2, each a sum of two products in one tree
+    wire [31:0] cross_re;
+    wire [31:0] cross_im;
+    wire [31:0] power;
 
-    trk_update_mul multiply_rr (.clk(clk), .a(l_re), .b(z_re), .product(product_rr));
-    trk_update_mul multiply_ii (.clk(clk), .a(l_im), .b(z_im), .product(product_ii));
-    trk_update_mul multiply_ri (.clk(clk), .a(l_re), .b(z_im), .product(product_ri));
-    trk_update_mul multiply_ir (.clk(clk), .a(l_im), .b(z_re), .product(product_ir));
-    trk_update_mul square_r (.clk(clk), .a(z_re), .b(z_re), .product(square_re));
-    trk_update_mul square_i (.clk(clk), .a(z_im), .b(z_im), .product(square_im));
+    trk_update_mul #(.PAIR(1), .NEGATE(1), .LATENCY(4)) multiply_re (
+        .clk(clk), .a(l_re), .b(z_re), .c(l_im), .d(z_im), .product(cross_re));
+    trk_update_mul #(.PAIR(1), .LATENCY(4)) multiply_im (
+        .clk(clk), .a(l_re), .b(z_im), .c(l_im), .d(z_re), .product(cross_im));
+    trk_update_mul #(.PAIR(1), .LATENCY(4)) square (
+        .clk(clk), .a(z_re), .b(z_re), .c(z_im), .d(z_im), .product(power));
 
     // old A to the new exponent, in two steps
     reg signed [15:0] a_step_re;
@@ -520,23 +518,17 @@ module trk_update #(
 
     always @(posedge clk) begin : a_align
         integer stage;
-        a_aligned_re[2] <= a_round1 ? a_step_re_inc[16:1] : a_step_re;
-        a_aligned_im[2] <= a_round1 ? a_step_im_inc[16:1] : a_step_im;
+        if (init_mode) begin
+            a_aligned_re[2] <= 16'd0;
+            a_aligned_im[2] <= 16'd0;
+        end else begin
+            a_aligned_re[2] <= a_round1 ? a_step_re_inc[16:1] : a_step_re;
+            a_aligned_im[2] <= a_round1 ? a_step_im_inc[16:1] : a_step_im;
+        end
         for (stage = 3; stage < 11; stage = stage + 1) begin
             a_aligned_re[stage] <= a_aligned_re[stage-1];
             a_aligned_im[stage] <= a_aligned_im[stage-1];
         end
-    end
-
-    // stage 4: sums of products
-    reg signed [31:0] cross_re;
-    reg signed [31:0] cross_im;
-    reg [31:0]        power;
-
-    always @(posedge clk) begin
-        cross_re <= product_rr - product_ii;
-        cross_im <= product_ri + product_ir;
-        power <= square_re + square_im;
     end
 
     // stage 5: shift right by (15 + z_shift - 1) and by (power_shift - 1)
@@ -545,8 +537,8 @@ module trk_update #(
     reg [31:0]        power_step;
 
     wire [4:0] cross_right = z_shift0[4] + 5'd14;
-    wire signed [31:0] cross_shifted_re = cross_re >>> cross_right;
-    wire signed [31:0] cross_shifted_im = cross_im >>> cross_right;
+    wire signed [31:0] cross_shifted_re = $signed(cross_re) >>> cross_right;
+    wire signed [31:0] cross_shifted_im = $signed(cross_im) >>> cross_right;
     wire [5:0] power_right = power_shift0[4] - 6'd1;
 
     always @(posedge clk) begin
@@ -559,25 +551,24 @@ module trk_update #(
     end
 
     // stage 6: round
-    reg signed [15:0] cross_re_al [6:10];
-    reg signed [15:0] cross_im_al [6:10];
+    reg signed [15:0] cross_rounded_re;
+    reg signed [15:0] cross_rounded_im;
     reg [31:0]        power_term;
+    reg               power_round;
 
     wire signed [17:0] cross_step_re_inc = {cross_step_re[16], cross_step_re} + 18'sd1;
     wire signed [17:0] cross_step_im_inc = {cross_step_im[16], cross_step_im} + 18'sd1;
-    wire [32:0]        power_step_inc = {1'b0, power_step} + 33'd1;
 
     always @(posedge clk) begin : cross_round
         integer stage;
-        cross_re_al[6] <= cross_step_re_inc[16:1];
-        cross_im_al[6] <= cross_step_im_inc[16:1];
-        if (power_shift0[5] == 6'd0)
+        cross_rounded_re <= cross_step_re_inc[16:1];
+        cross_rounded_im <= cross_step_im_inc[16:1];
+        if (power_shift0[5] == 6'd0) begin
             power_term <= power_step;
-        else
-            power_term <= power_step_inc[32:1];
-        for (stage = 7; stage < 11; stage = stage + 1) begin
-            cross_re_al[stage] <= cross_re_al[stage-1];
-            cross_im_al[stage] <= cross_im_al[stage-1];
+            power_round <= 1'b0;
+        end else begin
+            power_term <= {1'b0, power_step[31:1]};
+            power_round <= power_step[0];
         end
     end
 
@@ -586,17 +577,17 @@ module trk_update #(
     reg signed [16:0] delta_im;
 
     always @(posedge clk) begin
-        delta_re <= {cross_re_al[6][15], cross_re_al[6]} - {a_aligned_re[6][15], a_aligned_re[6]};
-        delta_im <= {cross_im_al[6][15], cross_im_al[6]} - {a_aligned_im[6][15], a_aligned_im[6]};
+        delta_re <= {cross_rounded_re[15], cross_rounded_re} - {a_aligned_re[6][15], a_aligned_re[6]};
+        delta_im <= {cross_rounded_im[15], cross_rounded_im} - {a_aligned_im[6][15], a_aligned_im[6]};
     end
 
-    wire signed [33:0] blend_re;
-    wire signed [33:0] blend_im;
+    wire signed [34:0] blend_re;
+    wire signed [34:0] blend_im;
 
-    trk_update_mul #(.A_WIDTH(17), .B_WIDTH(17)) multiply_blend_re (
-        .clk(clk), .a(delta_re), .b({1'b0, eta_value}), .product(blend_re));
-    trk_update_mul #(.A_WIDTH(17), .B_WIDTH(17)) multiply_blend_im (
-        .clk(clk), .a(delta_im), .b({1'b0, eta_value}), .product(blend_im));
+    trk_update_mul #(.A_WIDTH(17), .B_WIDTH(18)) multiply_blend_re (
+        .clk(clk), .a(delta_re), .b(blend_weight), .c(17'd0), .d(18'd0), .product(blend_re));
+    trk_update_mul #(.A_WIDTH(17), .B_WIDTH(18)) multiply_blend_im (
+        .clk(clk), .a(delta_im), .b(blend_weight), .c(17'd0), .d(18'd0), .product(blend_im));
 
     // final: new A into the write word
     wire [BIN_WIDTH-1:0] final_info = bin_info[10];
@@ -607,10 +598,10 @@ module trk_update #(
     wire        final_last = final_info[0];
 
     // A'' + round(eta (P' - A'') / 2^16) as one add, with the rounding constant below A''
-    wire signed [33:0] total_re = $signed({{2{a_aligned_re[10][15]}}, a_aligned_re[10], 16'h8000}) + blend_re;
-    wire signed [33:0] total_im = $signed({{2{a_aligned_im[10][15]}}, a_aligned_im[10], 16'h8000}) + blend_im;
-    wire [15:0] new_re = init_mode ? cross_re_al[10] : total_re[31:16];
-    wire [15:0] new_im = init_mode ? cross_im_al[10] : total_im[31:16];
+    wire signed [33:0] total_re = $signed({{2{a_aligned_re[10][15]}}, a_aligned_re[10], 16'h8000}) + blend_re[33:0];
+    wire signed [33:0] total_im = $signed({{2{a_aligned_im[10][15]}}, a_aligned_im[10], 16'h8000}) + blend_im[33:0];
+    wire [15:0] new_re = total_re[31:16];
+    wire [15:0] new_im = total_im[31:16];
 
     // lanes 0 and 1 wait here, lane 2 is always the last bin of a slot
     reg [63:0] word_buffer;
@@ -675,16 +666,25 @@ module trk_update #(
     wire [BIN_WIDTH-1:0] sum_info = bin_info[6];
     wire [3:0]  sum_chan = sum_info[BIN_WIDTH-1 -: 4];
     wire [1:0]  sum_lane = sum_info[3:2];
-    wire [35:0] sum_next = power_sum[sum_lane] + {4'd0, power_term};
+    // The running sum of a bin is picked a stage early. Two bins in a row
+    // never share a lane, so the pick never misses a write in flight.
+    wire [BIN_WIDTH-1:0] pick_info = bin_info[5];
+    wire [3:0]  pick_chan = pick_info[BIN_WIDTH-1 -: 4];
+    wire [1:0]  pick_lane = pick_info[3:2];
+    reg  [35:0] sum_base;
+
+    always @(posedge clk) begin
+        sum_base <= (pick_chan == 4'd0) ? 36'd0 : power_sum[pick_lane];
+    end
+
+    // the rounding of the power term is the carry into the sum
+    wire [35:0] sum_next = sum_base + {4'd0, power_term} + {35'd0, power_round};
 
     always @(posedge clk) begin
         if (stage_valid[6]) begin
-            if (sum_chan == 4'd0)
-                power_sum[sum_lane] <= {4'd0, power_term};
-            else
-                power_sum[sum_lane] <= sum_next;
+            power_sum[sum_lane] <= sum_next;
             if (sum_chan == C - 1)
-                handoff_sum[sum_lane] <= (C == 1) ? {4'd0, power_term} : sum_next;
+                handoff_sum[sum_lane] <= sum_next;
         end
     end
 
@@ -743,7 +743,7 @@ module trk_update #(
     reg [11:0] d_info [0:9];
     reg [35:0] sum_value;
     reg [18:0] sum_step;
-    reg [15:0] sum_aligned [3:9];
+    reg [15:0] sum_aligned [3:5];
     reg [15:0] b_lane;
     reg [15:0] b_step;
     reg        b_round;
@@ -774,7 +774,7 @@ module trk_update #(
             sum_aligned[3] <= 16'hFFFF;
         else
             sum_aligned[3] <= sum_step_inc[16:1];
-        for (stage = 4; stage < 10; stage = stage + 1)
+        for (stage = 4; stage < 6; stage = stage + 1)
             sum_aligned[stage] <= sum_aligned[stage-1];
     end
 
@@ -794,21 +794,24 @@ module trk_update #(
             b_step <= b_lane >> b_right[4:0];
             b_round <= 1'b1;
         end
-        b_aligned[5] <= b_round ? b_step_inc[16:1] : b_step;
+        if (init_mode)
+            b_aligned[5] <= 16'd0;
+        else
+            b_aligned[5] <= b_round ? b_step_inc[16:1] : b_step;
         for (stage = 6; stage < 10; stage = stage + 1)
             b_aligned[stage] <= b_aligned[stage-1];
         b_delta_value <= {1'b0, sum_aligned[5]} - {1'b0, b_aligned[5]};
     end
 
-    wire signed [33:0] b_blend;
+    wire signed [34:0] b_blend;
 
-    trk_update_mul #(.A_WIDTH(17), .B_WIDTH(17)) multiply_blend_b (
-        .clk(clk), .a(b_delta_value), .b({1'b0, eta_value}), .product(b_blend));
+    trk_update_mul #(.A_WIDTH(17), .B_WIDTH(18)) multiply_blend_b (
+        .clk(clk), .a(b_delta_value), .b(blend_weight), .c(17'd0), .d(18'd0), .product(b_blend));
 
-    wire signed [33:0] b_total = $signed({2'b00, b_aligned[9], 16'h8000}) + b_blend;
+    wire signed [33:0] b_total = $signed({2'b00, b_aligned[9], 16'h8000}) + b_blend[33:0];
 
     always @(posedge clk) begin
-        b_new <= init_mode ? sum_aligned[9] : b_total[31:16];
+        b_new <= b_total[31:16];
     end
 
     // D port

@@ -281,12 +281,15 @@ module trk_update_label (
         parity1 <= parity0;
     end
 
-    wire signed [33:0] gain_product;
+    // both gains are below 2^15, so a signed 16 x 16 multiply holds them
+    wire signed [31:0] gain_product;
 
-    trk_update_mul #(.A_WIDTH(17), .B_WIDTH(17)) gain_multiply (
+    trk_update_mul gain_multiply (
         .clk(clk),
-        .a({1'b0, gain_u}),
-        .b({1'b0, gain_v}),
+        .a(gain_u),
+        .b(gain_v),
+        .c(16'd0),
+        .d(16'd0),
         .product(gain_product)
     );
 
@@ -358,20 +361,24 @@ module trk_update_label (
         parity5 <= parity4;
     end
 
-    wire signed [32:0] re_product;
-    wire signed [32:0] im_product;
+    wire signed [31:0] re_product;
+    wire signed [31:0] im_product;
 
-    trk_update_mul #(.A_WIDTH(17), .B_WIDTH(16)) re_multiply (
+    trk_update_mul re_multiply (
         .clk(clk),
-        .a({1'b0, gain}),
+        .a(gain),
         .b(cosine),
+        .c(16'd0),
+        .d(16'd0),
         .product(re_product)
     );
 
-    trk_update_mul #(.A_WIDTH(17), .B_WIDTH(16)) im_multiply (
+    trk_update_mul im_multiply (
         .clk(clk),
-        .a({1'b0, gain}),
+        .a(gain),
         .b(sine),
+        .c(16'd0),
+        .d(16'd0),
         .product(im_product)
     );
 
@@ -392,8 +399,8 @@ module trk_update_label (
     end
 
     // round to Q15
-    wire signed [32:0] re_rounded = re_product + 33'sd16384;
-    wire signed [32:0] im_rounded = im_product + 33'sd16384;
+    wire signed [31:0] re_rounded = re_product + 32'sd16384;
+    wire signed [31:0] im_rounded = im_product + 32'sd16384;
 
     always @(posedge clk) begin
         if (rst)

@@ -175,11 +175,12 @@ budget is ``C * 1,088 + 100``.
    * - 1
      - F and N access
    * - 3
-     - 16 partial products of 16 x 4 bits
+     - A registered, Z recoded into radix-4 Booth digits
    * - 4, 5
-     - Partial products summed in two steps
+     - Each cross term as one 3:2 tree of 16 Booth rows and a constant row,
+       then one add
    * - 6
-     - Cross terms, shift amount of the channel
+     - Cross terms held, shift amount of the channel
    * - 7
      - Alignment shift
    * - 8
@@ -187,10 +188,11 @@ budget is ``C * 1,088 + 100``.
    * - 9, 10
      - Redundant-bit count, normalization of P (last channel only)
    * - 11, 12
-     - ``pm * rinv`` in four slices, then summed, and ``e_bin``
+     - ``pm * rinv`` as a 3:2 tree over the Booth digits of ``rinv``, then
+       one add, and ``e_bin``
    * - 13, 14
-     - First pass: bit length, column maximum. Second pass: shift clamp,
-       rounding offset
+     - First pass: bit length, column maximum. Second pass: shift clamp and
+       rounding offset (registered together), then the offset added
    * - 15, 16
      - Second pass: shift, saturation and packing into the D word
 

@@ -28,7 +28,8 @@ Modules
      - One radix-2 single-delay-feedback stage, with the optional -j rotation
        after it
    * - ``trk_fft_twiddle``
-     - Complex multiply by a ROM twiddle picked from the sample's position
+     - Complex multiply by a twiddle picked from the sample's position: a
+       Booth multiplier for the first, a constant multiply for the second
    * - ``trk_bank_read``
      - One register stage after the F and N macros
 
@@ -126,9 +127,26 @@ Pipeline timing
    * - Total, first input to first output
      - 50
 
-Each 16 x 16 product is summed from four 16 x 4 slices over three stages. The
-twiddle is read from the ROM one cycle ahead, from the position of the
-sample that arrives next, so the slices start at once. Every sample carries a
+The first twiddle multiplier holds ``c`` and ``d`` in its ROM as radix-4
+Booth digits, read one cycle ahead from the position of the sample that
+arrives next. The real part ``re * c - im * d + 2^14`` is a single 3:2
+compressor tree of 16 Booth rows and a constant row, and the imaginary part
+likewise, so each part needs one carry-propagate add. The subtraction only
+flips the sign of the digits of ``d``. ``k = 0`` is taken as ``c = 32768``,
+which the digits can hold (digit 7 = +2), so no sample bypasses the
+multiplier. The tree fills the first stage, the add the second, and the
+result is then held for three cycles.
+
+The second twiddle multiplier only ever sees ``k = 0, 4, 8, 12``, so it is a
+constant multiply. A pre-add forms the operands (``re + im`` and
+``im - re`` for ``k = 4``, ``im`` and ``-re`` for ``k = 8``, ``im - re`` and
+``re + im`` for ``k = 12``, ``re`` and ``im`` for ``k = 0``), and each is
+multiplied by 23170 = 2^15 - 2^13 - 2^11 + 2^9 + 2^7 + 2^1, or by 32768 for
+``k = 0`` and ``k = 8``, with the negation for the imaginary part of
+``k = 12`` done in the rows. The rounding is the same ``+ 2^14`` and
+``>> 15`` as above, so the results equal those of the general multiplier
+bit for bit. The stages are pre-add, tree with the add of the low 15 bits,
+add of the high 16 bits, and two holding stages. Every sample carries a
 valid bit and its position through the pipeline, and a block must be 32
 consecutive samples. Blocks may follow each other directly or with any gap.
 
@@ -286,8 +304,8 @@ Implementation figures
      - Cells
      - Worst slack at 842 ps
    * - ``trk_fft`` (C = 8)
-     - 40,219
-     - +100 ps
+     - 28,407
+     - +111 ps
    * - ``trk_bank_read`` (C = 10)
      - 3,974
      - +323 ps

@@ -188,9 +188,26 @@ j = 0.
      - The N[l] word is complete and written in the next cycle that has no
        read. Lanes 1 and 3 outside the half-plane are written as 0
 
-Every multiply takes three stages. The multiplier forms four products of A
-with 4-bit slices of B, then two pair sums, then the total. The rounding of
-eta (P' - A'') is folded into the final add by placing 0x8000 below A''.
+Every multiply is a radix-4 Booth multiplier (``trk_update_mul``). Its
+Booth rows carry the sign bit inverted, so a single constant row replaces
+every sign extension, and a 3:2 compressor tree takes all rows down to two
+in the first stage. The second stage adds the two rows, and the third only
+holds the result. P_re, P_im and Z_re^2 + Z_im^2 are each one tree over the
+rows of both products (the subtraction in P_re flips the sign of the Booth
+digits of Z_im). They hold the result for two cycles, so each sum is ready
+four cycles after its operands. The blend products use 17 x 18 bits, and the label
+products 16 x 16 bits because both gains and G stay below 2^15.
+
+The rounding of eta (P' - A'') is folded into the final add by placing
+0x8000 below A''. An init frame goes through the same blend with the weight
+65536 in place of ETA and with A'' (and B'') forced to 0, which gives exactly
+A' = P' and B' = S' without a separate result path.
+
+The rounding of each power term is not a separate increment. We keep the
+term shifted by one bit less than needed and feed its low bit as the carry
+into the power sum. The running sum of the bin's lane is picked one stage
+before the add, which is safe because two consecutive bins never share a
+lane.
 
 Reads keep a fixed rhythm. A finished word waits in a one-word buffer for the
 first cycle without a read, at most two cycles, which is always before the

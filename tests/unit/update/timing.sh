@@ -14,14 +14,17 @@ set_driving_cell BUFx2_ASAP7_75t_L
 set_load 2.0
 CONSTR
 
-# abc aims at 700 ps, the clock less the margin and setup
+# Keep the Kogge-Stone adders for the liberty mapping (no abc inside synth) and
+# aim abc 350 ps below the period. abc sees neither the flops nor the
+# uncertainty, and with a 700 ps target it relaxes every 32-bit add into a
+# ripple chain that misses by 10 to 90 ps.
 yosys -q -l synth.log -p "
   read_verilog -defer $RTL;
   hierarchy -top trk_update;
-  synth -flatten -top trk_update -extra-map $FLOW_HOME/platforms/common/lcu_kogge_stone.v;
+  synth -flatten -noabc -top trk_update -extra-map $FLOW_HOME/platforms/common/lcu_kogge_stone.v;
   rename -wire;
   dfflibmap -liberty lib/SEQ.lib -dont_use *ASRHQN* -dont_use *Qx4*;
-  abc -D 700 -constr abc.constr -liberty lib/SIMPLE.lib -liberty lib/AO.lib -liberty lib/OA.lib -liberty lib/INVBUF.lib -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*;
+  abc -D 492 -constr abc.constr -liberty lib/SIMPLE.lib -liberty lib/AO.lib -liberty lib/OA.lib -liberty lib/INVBUF.lib -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*;
   hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L;
   opt_clean -purge;
   tee -o cells.txt stat -liberty lib/SEQ.lib -liberty lib/SIMPLE.lib -liberty lib/AO.lib -liberty lib/OA.lib -liberty lib/INVBUF.lib;
