@@ -32,7 +32,7 @@ Besides ``clk``, ``rst`` and the engine handshake (``start``, ``abort``,
    * - ``f_ce``, ``f_we``, ``f_addr``, ``f_wdata``
      - out
      - C, 1, 8, C x 128
-     - F bank write bundle, one word per bank per write
+     - F bank write bundle, one word for each bank whose ``ce`` is set
    * - ``feat_or``
      - out
      - C x 16
@@ -141,9 +141,11 @@ uses the 16-bit range without overflow. For example, ``v = 1,000`` at cell
 (15, 16) has weight 65,218 and gives feature 7,961.
 
 A feature is written as the real part of lane ``x mod 4`` of word
-``y * 8 + x / 4`` in F[c], imaginary part 0, all channels in the same cycle.
-Words are written in address order 0 to 255, one every second cycle while a
-cell row finishes. ``feat_or`` is cleared at ``start`` and is final when
+``y * 8 + x / 4`` in F[c], imaginary part 0. The channels are written in
+groups of ``G = ceil(C / 4)`` (2 at C = 6 and 8, 3 at C = 10). A write sets
+``ce`` for one group only, so the eight words of a cell row are written
+``ceil(C / G)`` times, once per group, and every word of every bank is written
+exactly once per frame. ``feat_or`` is cleared at ``start`` and is final when
 ``window_done`` pulses.
 
 Patches
@@ -157,39 +159,89 @@ marks the last value of each patch, and values are zero-extended to 16 bits.
 Operation
 ---------
 
-Each beat carries eight pixels, and the datapath takes one beat a cycle. Two
-line buffers of 16 beats each, in flops, hold the previous two rows, so the
-gradients of row ``y`` are formed while row ``y + 1`` arrives. In patch mode
-only the first two beats of each line buffer are used. After the last beat of
-the window or a patch, the last row is run again from the line buffers with
-``down`` clamped (16 flush beats for the window, 2 for a patch).
+Each beat carries eight pixels. Every storage ring in the unit turns over
+once a cycle and has no hold path, because a flop with an enable costs about
+three and a half cells here against one for a plain flop. A ring entry
+therefore comes back to the head every 16 cycles in the window and every
+``P = 2 ceil(C/2)`` cycles in a patch, and each beat position of a row owns
+one slot of that turn. A beat is only processed in the cycle its slot is at
+the head.
 
-The cell sums live in a ring of 16 entries, one per beat position of a row,
-each holding the two cells of a beat for all channels. The ring advances once
-per processed beat, so the entry of beat ``j`` is back at the head when the
-next row reaches beat ``j``. The first row of a cell row restarts the sums and
-the fourth row hands the finished pair on. Window pairs are weighted two cells
-a cycle and packed into F words. Patch pairs go into a two-pair queue that
-sends one value a cycle.
+.. list-table:: Storage at C channels
+   :header-rows: 1
 
-From the input pins to the F write there are 14 register stages. With the
-window sent at full rate, ``window_done`` comes 2,078 cycles after the first
-window beat.
+   * - Ring
+     - Entries
+     - Bits per entry
+     - Contents
+   * - Line buffers
+     - 2 x 16
+     - 64
+     - The two rows above the incoming row
+   * - Accumulation ring
+     - 16
+     - 2 x C x 13
+     - Running sums of the two cells of each beat position
+   * - Hold ring
+     - 16
+     - 2 x C x 13
+     - Finished cell row, kept while the next one is summed
+
+When a beat of row ``y + 1`` reaches its slot, the line buffer heads hold
+beat ``j`` of rows ``y`` and ``y - 1``. We form the gradients of row ``y``
+from them, write the new beat into the near ring and move the old near entry
+into the far ring. The left and right neighbours come from the adjacent slots
+of the same rings. After the last window beat the last row is run once more
+with ``down`` clamped (16 flush beats), and likewise after each patch (2
+flush beats).
+
+Magnitudes and bins are added per cell over the four pixels of a beat half and
+accumulated into the accumulation ring, starting from zero on the first row
+of a cell row. On the last row the finished pair is written into the hold
+ring instead. The first row of the next cell row then restarts the
+accumulation ring, while the hold ring keeps the finished row for another 64
+cycles.
+
+Window features are made from the hold ring in ``ceil(C / G)`` turns. In each
+turn every pair passes the head once, and ``2 G`` shared multipliers window
+``G`` channels of both of its cells. Two further multipliers form the 16-bit
+weights of the two cells, two cycles ahead of the pair. The even pair of a
+word fills lanes 0 and 1 and the odd pair lanes 2 and 3, so a word is written
+every second cycle of a turn. At C = 8 this takes 4 turns of 16 cycles, which
+is exactly the time the next cell row takes at full rate. At C = 10 it also
+takes 4 turns (groups of 3), and at C = 6 it takes 3.
+
+In a patch the rings use their last ``P`` entries. Beat 0 of a patch row owns
+slot 0 and beat 1 owns slot ``ceil(C/2)``. When the second pair of a patch cell
+row is finished, the first pair is loaded from a fixed hold ring tap into a
+shift register that sends one value a cycle. The second pair is loaded from a
+second fixed tap ``2 C`` cycles later. A patch cell row takes ``4 P`` cycles
+and sends ``4 C`` values, so the output keeps up without a queue.
+
+With the window sent at full rate, ``window_done`` comes 2,122 cycles after
+the first window beat at C = 6 and 2,138 cycles at C = 8 and 10. The patches start after
+``window_done``, because the final turns of the hold ring still use window
+timing. The bench measures 5,524, 6,671 and 7,802 cycles from the first
+window beat to ``done`` at C = 6, 8 and 10 with no gaps.
 
 Pixel stream
 ------------
 
-During the window ``pix_ready`` stays high, so a sender that keeps
-``pix_tvalid`` high sees no bubble. Because ``pix_ready`` is a register, it
-falls one beat early: it is cleared as soon as the beats taken plus a beat
-that may be taken in the current cycle reach 2,048.
+Because ``pix_ready`` is a register, a beat is asked for one cycle ahead, and
+only if it would arrive exactly in its slot. During the window ``pix_ready``
+stays high, so a sender that keeps ``pix_tvalid`` high sees no bubble. It is
+cleared as soon as the beats taken plus a beat that may be taken in the
+current cycle reach 2,048.
 
-During the patches ``pix_ready`` is a one-cycle pulse, and after a taken beat
-it stays low until ``ceil(C/2)`` cycles have passed. A beat that completes a
-cell pair (rows 4, 8 and 12 of a patch, and the flush beats) also waits for a
-free slot in the patch queue. Each patch therefore takes a little more than
-``32 ceil(C/2)`` cycles. The bench measures 5,983, 7,014 and 8,045 cycles
-from the first window beat to ``done`` at C = 6, 8 and 10 with no gaps.
+A gap in the window costs a whole turn. If no beat comes in a slot, the next
+beat has to wait 16 cycles for its slot to come round. The one beat that may
+still be taken in the cycle after the gap waits in a single pending register,
+and ``pix_ready`` is low until the cycle before its slot.
+
+During the patches ``pix_ready`` is a one-cycle pulse two cycles before the
+slot of the next beat, which gives exactly one beat every ``ceil(C/2)``
+cycles while the sender keeps up. A missed pulse is repeated ``P`` cycles
+later.
 
 The framing rules are those of the interface specification. The first window
 beat must have ``pix_tuser`` = 1, no other beat may, and ``pix_tlast`` must

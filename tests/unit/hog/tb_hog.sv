@@ -122,6 +122,8 @@ module tb_hog;
   integer first_accept = 0;
   integer bad_accept = -1;
   integer word_count = 0;
+  integer bank_writes = 0;
+  bit     written [0:256*C-1];
   integer cell_count = 0;
   integer window_done_count = 0;
   integer done_count = 0;
@@ -153,20 +155,24 @@ module tb_hog;
       after_error_outputs = after_error_outputs + 1;
 
     if (f_ce != 0) begin
-      check(f_we && f_ce == {C{1'b1}}, "F write with partial ce or no we");
-      check(f_addr == word_count[7:0] && word_count < 256, $sformatf("F address %0d, expected %0d", f_addr, word_count));
+      check(f_we, "F write without we");
       for (int c = 0; c < C; c = c + 1) begin
-        check(f_wdata[c*128 +: 128] == words[(frame * 256 + word_count) * C + c],
-              $sformatf("F word %0d channel %0d: %h, expected %h", word_count, c, f_wdata[c*128 +: 128], words[(frame * 256 + word_count) * C + c]));
+        if (f_ce[c]) begin
+          check(!written[f_addr * C + c], $sformatf("F word %0d channel %0d written twice", f_addr, c));
+          written[f_addr * C + c] = 1'b1;
+          check(f_wdata[c*128 +: 128] == words[(frame * 256 + f_addr) * C + c],
+                $sformatf("F word %0d channel %0d: %h, expected %h", f_addr, c, f_wdata[c*128 +: 128], words[(frame * 256 + f_addr) * C + c]));
+          bank_writes = bank_writes + 1;
+        end
       end
-      word_count = word_count + 1;
+      word_count = bank_writes / C;
     end
 
     if (window_done) begin
       window_done_count = window_done_count + 1;
       if (!gaps)
         $display("window_done %0d cycles after the first window beat", cycle - first_accept);
-      check(word_count == 256, $sformatf("window_done after %0d words", word_count));
+      check(bank_writes == 256 * C, $sformatf("window_done after %0d bank writes", bank_writes));
       for (int c = 0; c < C; c = c + 1)
         check(feat_or[c*16 +: 16] == ors[frame * C + c], $sformatf("feat_or channel %0d: %h, expected %h", c, feat_or[c*16 +: 16], ors[frame * C + c]));
     end
@@ -196,6 +202,9 @@ module tb_hog;
     accepted = 0;
     bad_accept = -1;
     word_count = 0;
+    bank_writes = 0;
+    for (int i = 0; i < 256 * C; i = i + 1)
+      written[i] = 1'b0;
     cell_count = 0;
     window_done_count = 0;
     done_count = 0;
