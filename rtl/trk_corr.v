@@ -844,7 +844,12 @@ module trk_corr #(
 
   always @(posedge clk) begin
     if (pack) begin
-      d_wdata[pack_lane*32 +: 32] <= {saturate16(result_im), saturate16(result_re)};
+      case (pack_lane)
+        2'd0: d_wdata[31:0] <= {saturate16(result_im), saturate16(result_re)};
+        2'd1: d_wdata[63:32] <= {saturate16(result_im), saturate16(result_re)};
+        2'd2: d_wdata[95:64] <= {saturate16(result_im), saturate16(result_re)};
+        default: d_wdata[127:96] <= {saturate16(result_im), saturate16(result_re)};
+      endcase
     end
   end
 

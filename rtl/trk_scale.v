@@ -316,7 +316,6 @@ module trk_scale #(
     reg selected_valid;
     reg selected_first;
     reg selected_last;
-    reg signed [15:0] selected;
     reg [5:0] rom_m;
     wire signed [15:0] rom_cos;
     wire signed [15:0] rom_sin;
@@ -337,55 +336,56 @@ module trk_scale #(
             selected_valid <= aligned_valid;
             mac_valid <= {mac_valid[0], selected_valid};
         end
-        selected <= aligned[aligned_lane];
         selected_first <= aligned_first;
         selected_last <= aligned_last;
         mac_first <= {mac_first[0], selected_first};
         mac_last <= {mac_last[0], selected_last};
     end
 
-    // Multiplier pair M0 and M1 is shared by the DFT, the inverse DFT and
-    // the label rotation.
-    reg signed [15:0] idft_real;
-    reg signed [15:0] idft_imag;
-    reg signed [15:0] label_cos;
-    reg signed [15:0] label_sin;
+    // Multiplier pair M0 and M1 is shared by the DFT, the inverse DFT, the
+    // label rotation and the numerator. Every phase presents its operands a
+    // cycle early so that the phase select ends in the operand registers.
     reg signed [15:0] gauss_real_q;
     reg signed [15:0] gauss_imag_q;
-    reg signed [15:0] rom_cos_q;
-    reg signed [15:0] rom_sin_q;
+    reg signed [15:0] gauss_real_late;
+    reg signed [15:0] gauss_imag_late;
     reg [5:0] idft_m;
+    reg signed [15:0] product_y;
+    wire signed [16:0] idft_real_next = (idft_half_real + 17'sd1) >>> 1;
+    wire signed [16:0] idft_imag_next = (idft_half_imag + 17'sd1) >>> 1;
 
     always @(*) begin
         rom_m = state == IDFT ? idft_m : aligned_m;
     end
 
     always @(posedge clk) begin
-        rom_cos_q <= rom_cos;
-        rom_sin_q <= rom_sin;
-    end
-
-    always @(*) begin
         case (state)
+            NUMERATOR: begin
+                product_x <= sf_rdata[15:0];
+                product_y <= sf_rdata[31:16];
+                product_cos_in <= spectrum_word[31:16];
+                product_sin_in <= spectrum_word[15:0];
+            end
             LABEL: begin
-                product_x = gauss_real_q;
-                product_cos_in = label_cos;
-                product_sin_in = label_sin;
+                product_x <= gauss_real_late;
+                product_y <= gauss_imag_late;
+                product_cos_in <= phase_cos;
+                product_sin_in <= phase_sin;
             end
             IDFT: begin
-                product_x = idft_real;
-                product_cos_in = rom_cos_q;
-                product_sin_in = rom_sin_q;
+                product_x <= idft_real_next[15:0];
+                product_y <= idft_imag_next[15:0];
+                product_cos_in <= rom_cos;
+                product_sin_in <= rom_sin;
             end
             default: begin
-                product_x = selected;
-                product_cos_in = rom_cos_q;
-                product_sin_in = rom_sin_q;
+                product_x <= aligned[aligned_lane];
+                product_y <= aligned[aligned_lane];
+                product_cos_in <= rom_cos;
+                product_sin_in <= rom_sin;
             end
         endcase
     end
-
-    wire signed [15:0] product_y = state == IDFT ? idft_imag : (state == LABEL ? gauss_imag_q : selected);
 
     trk_scale_mult #(.A_WIDTH(16), .B_WIDTH(16)) mult_cos (
         .clk(clk),
@@ -401,24 +401,35 @@ module trk_scale #(
         .product(product_sin)
     );
 
-    reg signed [37:0] acc_real;
-    reg signed [37:0] acc_imag;
-    reg acc_valid;
-    reg acc_last;
+    wire signed [37:0] acc_real;
+    wire signed [37:0] acc_imag;
+    reg [1:0] acc_valid;
+    reg [1:0] acc_last;
 
-    always @(posedge clk) begin
-        if (mac_valid[1]) begin
-            acc_real <= (mac_first[1] ? 38'sd0 : acc_real) + product_cos;
-            acc_imag <= (mac_first[1] ? 38'sd0 : acc_imag) - product_sin;
-        end
-        acc_last <= mac_last[1];
-    end
+    trk_scale_accumulate #(.WIDTH(38), .LOW(19), .IN_WIDTH(32)) dft_real (
+        .clk(clk),
+        .enable(mac_valid[1]),
+        .first(mac_first[1]),
+        .subtract(1'b0),
+        .addend(product_cos),
+        .sum(acc_real)
+    );
+
+    trk_scale_accumulate #(.WIDTH(38), .LOW(19), .IN_WIDTH(32)) dft_imag (
+        .clk(clk),
+        .enable(mac_valid[1]),
+        .first(mac_first[1]),
+        .subtract(1'b1),
+        .addend(product_sin),
+        .sum(acc_imag)
+    );
 
     always @(posedge clk) begin
         if (stop || state != DFT)
-            acc_valid <= 1'b0;
+            acc_valid <= 2'b00;
         else
-            acc_valid <= mac_valid[1];
+            acc_valid <= {acc_valid[0], mac_valid[1]};
+        acc_last <= {acc_last[0], mac_last[1]};
     end
 
     // Spectrum rounding
@@ -443,7 +454,7 @@ module trk_scale #(
             round_valid <= 1'b0;
             bin_valid <= 1'b0;
         end else begin
-            round_valid <= acc_valid && acc_last;
+            round_valid <= acc_valid[1] && acc_last[1];
             bin_valid <= round_valid;
         end
     end
@@ -465,9 +476,9 @@ module trk_scale #(
     reg signed [15:0] mac_a;
     reg signed [15:0] mac_b;
     wire signed [31:0] mac_product;
-    reg signed [37:0] response_real;
-    reg signed [37:0] response_imag;
-    reg signed [37:0] energy;
+    wire signed [37:0] response_real;
+    wire signed [37:0] response_imag;
+    wire signed [37:0] energy;
     reg divide_launch;
 
     always @(posedge clk) begin
@@ -499,7 +510,7 @@ module trk_scale #(
                 end
             end else if (bin_busy) begin
                 bin_step <= bin_step + 4'd1;
-                if (bin_step == 4'd11) begin
+                if (bin_step == 4'd12) begin
                     bin_busy <= 1'b0;
                     divide_launch <= work_last;
                 end
@@ -514,7 +525,12 @@ module trk_scale #(
 
     always @(*) begin
         bin_sn_wdata = sn_rdata;
-        bin_sn_wdata[32*work_n[1:0] +: 32] = {work_imag, work_real};
+        case (work_n[1:0])
+            2'd0: bin_sn_wdata[31:0] = {work_imag, work_real};
+            2'd1: bin_sn_wdata[63:32] = {work_imag, work_real};
+            2'd2: bin_sn_wdata[95:64] = {work_imag, work_real};
+            default: bin_sn_wdata[127:96] = {work_imag, work_real};
+        endcase
     end
 
     always @(posedge clk) begin
@@ -524,15 +540,25 @@ module trk_scale #(
         end
     end
 
+    // The detection multiplier also takes the label rotation and one
+    // spectrum product of the numerator update.
     always @(posedge clk) begin
-        case (bin_step)
-            4'd3: begin mac_a <= model_real; mac_b <= work_real; end
-            4'd4: begin mac_a <= model_imag; mac_b <= work_imag; end
-            4'd5: begin mac_a <= model_real; mac_b <= work_imag; end
-            4'd6: begin mac_a <= model_imag; mac_b <= work_real; end
-            4'd7: begin mac_a <= work_real; mac_b <= work_real; end
-            default: begin mac_a <= work_imag; mac_b <= work_imag; end
-        endcase
+        if (state == LABEL) begin
+            mac_a <= gauss_real_late;
+            mac_b <= phase_sin;
+        end else if (state == NUMERATOR) begin
+            mac_a <= sf_rdata[15:0];
+            mac_b <= spectrum_word[15:0];
+        end else begin
+            case (bin_step)
+                4'd3: begin mac_a <= model_real; mac_b <= work_real; end
+                4'd4: begin mac_a <= model_imag; mac_b <= work_imag; end
+                4'd5: begin mac_a <= model_real; mac_b <= work_imag; end
+                4'd6: begin mac_a <= model_imag; mac_b <= work_real; end
+                4'd7: begin mac_a <= work_real; mac_b <= work_real; end
+                default: begin mac_a <= work_imag; mac_b <= work_imag; end
+            endcase
+        end
     end
 
     trk_scale_mult #(.A_WIDTH(16), .B_WIDTH(16)) mult_detect (
@@ -542,19 +568,49 @@ module trk_scale #(
         .product(mac_product)
     );
 
+    // Products of steps 6 and 7 go to the real response, 8 and 9 to the
+    // imaginary response, 10 and 11 to the energy. The selects are
+    // registered a step ahead.
+    reg [2:0] detect_enable;
+    reg [2:0] detect_first;
+    reg detect_subtract;
+
     always @(posedge clk) begin
-        if (bin_busy) begin
-            case (bin_step)
-                4'd6: response_real <= (work_first ? 38'sd0 : response_real) + mac_product;
-                4'd7: response_real <= response_real + mac_product;
-                4'd8: response_imag <= (work_first ? 38'sd0 : response_imag) + mac_product;
-                4'd9: response_imag <= response_imag - mac_product;
-                4'd10: energy <= (work_first ? 38'sd0 : energy) + mac_product;
-                4'd11: energy <= energy + mac_product;
-                default: ;
-            endcase
-        end
+        detect_enable[0] <= bin_busy && (bin_step == 4'd5 || bin_step == 4'd6);
+        detect_enable[1] <= bin_busy && (bin_step == 4'd7 || bin_step == 4'd8);
+        detect_enable[2] <= bin_busy && (bin_step == 4'd9 || bin_step == 4'd10);
+        detect_first[0] <= work_first && bin_step == 4'd5;
+        detect_first[1] <= work_first && bin_step == 4'd7;
+        detect_first[2] <= work_first && bin_step == 4'd9;
+        detect_subtract <= bin_step == 4'd8;
     end
+
+    trk_scale_accumulate #(.WIDTH(38), .LOW(19), .IN_WIDTH(32)) detect_real (
+        .clk(clk),
+        .enable(detect_enable[0]),
+        .first(detect_first[0]),
+        .subtract(1'b0),
+        .addend(mac_product),
+        .sum(response_real)
+    );
+
+    trk_scale_accumulate #(.WIDTH(38), .LOW(19), .IN_WIDTH(32)) detect_imag (
+        .clk(clk),
+        .enable(detect_enable[1]),
+        .first(detect_first[1]),
+        .subtract(detect_subtract),
+        .addend(mac_product),
+        .sum(response_imag)
+    );
+
+    trk_scale_accumulate #(.WIDTH(38), .LOW(19), .IN_WIDTH(32)) detect_energy (
+        .clk(clk),
+        .enable(detect_enable[2]),
+        .first(detect_first[2]),
+        .subtract(1'b0),
+        .addend(mac_product),
+        .sum(energy)
+    );
 
     // Division by the regularized denominator, one bin k at a time
     localparam DIV_IDLE = 3'd0;
@@ -753,8 +809,16 @@ module trk_scale #(
 
     always @(posedge clk) begin
         record_exp <= response_shift + 8'sd15 - $signed({3'd0, total_top});
-        divide_a <= {1'b0, reciprocal};
-        divide_b <= divide_step == 4'd0 ? normal_real : normal_imag;
+        if (state == LABEL) begin
+            divide_a <= {{2{gauss_imag_late[15]}}, gauss_imag_late};
+            divide_b <= phase_cos;
+        end else if (state == NUMERATOR) begin
+            divide_a <= {{2{sf_rdata[31]}}, sf_rdata[31:16]};
+            divide_b <= spectrum_word[31:16];
+        end else begin
+            divide_a <= {1'b0, reciprocal};
+            divide_b <= divide_step == 4'd0 ? normal_real : normal_imag;
+        end
     end
 
     trk_scale_mult #(.A_WIDTH(18), .B_WIDTH(16)) mult_divide (
@@ -837,8 +901,6 @@ module trk_scale #(
         record_align <= record_gap > 9'sd17 ? 5'd17 : record_gap[4:0];
         idft_half_real <= $signed({record_real, 1'b0}) >>> record_align;
         idft_half_imag <= $signed({record_imag, 1'b0}) >>> record_align;
-        idft_real <= (idft_half_real + 17'sd1) >>> 1;
-        idft_imag <= (idft_half_imag + 17'sd1) >>> 1;
         idft_m <= idft_tag_m[2];
     end
 
@@ -847,45 +909,61 @@ module trk_scale #(
     reg [2:0] idft_product_first;
     reg [2:0] idft_product_last;
     reg [5:0] idft_product_s [0:2];
-    reg signed [32:0] idft_term;
+    wire signed [32:0] idft_term;
     reg idft_term_valid;
     reg idft_term_first;
     reg idft_term_last;
     reg [5:0] idft_term_s;
-    reg signed [37:0] idft_acc;
-    reg idft_acc_valid;
-    reg [5:0] idft_acc_s;
+    wire signed [37:0] idft_acc;
+    reg [1:0] idft_acc_valid;
+    reg [5:0] idft_acc_s [0:1];
     wire signed [37:0] idft_addend = idft_term_first ? {{5{idft_term[32]}}, idft_term} : {{4{idft_term[32]}}, idft_term, 1'b0};
 
     always @(posedge clk) begin
         if (stop || state != IDFT) begin
             idft_product_valid <= 3'd0;
             idft_term_valid <= 1'b0;
-            idft_acc_valid <= 1'b0;
+            idft_acc_valid <= 2'b00;
         end else begin
             idft_product_valid <= {idft_product_valid[1:0], idft_valid[4]};
-            idft_term_valid <= idft_product_valid[1];
-            idft_acc_valid <= idft_term_valid && idft_term_last;
+            idft_term_valid <= idft_product_valid[2];
+            idft_acc_valid <= {idft_acc_valid[0], idft_term_valid && idft_term_last};
         end
         idft_product_first <= {idft_product_first[1:0], idft_first[4]};
         idft_product_last <= {idft_product_last[1:0], idft_last[4]};
         idft_product_s[0] <= idft_tag_s[4];
         idft_product_s[1] <= idft_product_s[0];
         idft_product_s[2] <= idft_product_s[1];
-        idft_term <= product_cos - product_sin;
-        idft_term_first <= idft_product_first[1];
-        idft_term_last <= idft_product_last[1];
-        idft_term_s <= idft_product_s[1];
-        if (idft_term_valid)
-            idft_acc <= (idft_term_first ? 38'sd0 : idft_acc) + idft_addend;
-        idft_acc_s <= idft_term_s;
+        idft_term_first <= idft_product_first[2];
+        idft_term_last <= idft_product_last[2];
+        idft_term_s <= idft_product_s[2];
+        idft_acc_s[0] <= idft_term_s;
+        idft_acc_s[1] <= idft_acc_s[0];
     end
+
+    trk_scale_add #(.WIDTH(32), .LOW(16)) idft_difference (
+        .clk(clk),
+        .a(product_cos),
+        .b(~product_sin),
+        .carry_a(1'b1),
+        .carry_b(1'b0),
+        .sum(idft_term)
+    );
+
+    // The sum starts from 2^14, which rounds the response for free
+    trk_scale_accumulate #(.WIDTH(38), .LOW(19), .IN_WIDTH(38), .INITIAL(16384)) idft_sum (
+        .clk(clk),
+        .enable(idft_term_valid),
+        .first(idft_term_first),
+        .subtract(1'b0),
+        .addend(idft_addend),
+        .sum(idft_acc)
+    );
 
     // Response value and peak search
     reg signed [22:0] response_value;
     reg response_valid;
     reg [5:0] response_s;
-    wire signed [37:0] idft_round = idft_acc + 38'sd16384;
     reg signed [22:0] peak_value;
     reg signed [22:0] previous_value;
     reg signed [22:0] left_value;
@@ -895,12 +973,12 @@ module trk_scale #(
     reg response_complete;
 
     always @(posedge clk) begin
-        response_value <= idft_round[37:15];
-        response_s <= idft_acc_s;
+        response_value <= idft_acc[37:15];
+        response_s <= idft_acc_s[1];
         if (stop || state != IDFT)
             response_valid <= 1'b0;
         else
-            response_valid <= idft_acc_valid;
+            response_valid <= idft_acc_valid[1];
     end
 
     always @(posedge clk) begin
@@ -923,50 +1001,69 @@ module trk_scale #(
         end
     end
 
-    // Parabolic step by restoring division
+    // Parabolic step by restoring division. The numerator
+    // 16 (y[s*+1] - y[s*-1]) + 17 den equals 32 (y[s*] - y[s*-1]) + den. Each
+    // quotient bit takes two cycles, with the borrow of the low half
+    // registered in between.
     reg [3:0] subpixel_step;
-    reg signed [25:0] curvature;
-    reg signed [25:0] slope;
-    reg signed [31:0] remainder;
-    reg signed [31:0] divisor;
+    reg signed [23:0] left_gap;
+    reg signed [23:0] right_gap;
+    reg signed [24:0] curvature;
+    reg [31:0] remainder;
+    reg [31:0] divisor;
+    reg [16:0] low_difference;
     reg [4:0] quotient;
+    reg [4:0] quotient_bit;
+    reg division_high;
     reg skip_step;
-    wire signed [31:0] trial = remainder - (divisor <<< (3'd4 - subpixel_step[2:0]));
+    wire [16:0] high_difference = {1'b0, remainder[31:16]} - {1'b0, divisor[31:16]} - {16'd0, low_difference[16]};
 
     always @(posedge clk) begin
         if (stop || state != SUBPIXEL) begin
             subpixel_step <= 4'd0;
             detect_done <= 1'b0;
         end else begin
-            subpixel_step <= subpixel_step + 4'd1;
             detect_done <= 1'b0;
             case (subpixel_step)
                 4'd0: begin
-                    curvature <= 2 * peak_value - left_value;
-                    slope <= right_value - left_value;
+                    left_gap <= peak_value - left_value;
+                    right_gap <= peak_value - right_value;
                     skip_step <= peak_s == 6'd0 || peak_s == 6'd32;
                     quotient <= 5'd0;
+                    quotient_bit <= 5'b10000;
+                    division_high <= 1'b0;
+                    subpixel_step <= 4'd1;
                 end
-                4'd1: curvature <= curvature - right_value;
+                4'd1: begin
+                    curvature <= left_gap + right_gap;
+                    subpixel_step <= 4'd2;
+                end
                 4'd2: begin
-                    if (curvature <= 26'sd0)
+                    if (curvature <= 25'sd0)
                         skip_step <= 1'b1;
-                    remainder <= (slope <<< 4) + curvature;
-                    divisor <= curvature <<< 1;
+                    remainder <= {{3{left_gap[23]}}, left_gap, 5'd0} + {{7{curvature[24]}}, curvature};
+                    divisor <= {{2{curvature[24]}}, curvature, 5'd0};
+                    subpixel_step <= 4'd3;
                 end
                 4'd3: begin
-                    remainder <= remainder + (curvature <<< 4);
-                    subpixel_step <= 4'd8;
-                end
-                4'd8, 4'd9, 4'd10, 4'd11, 4'd12: begin
-                    if (trial >= 32'sd0) begin
-                        remainder <= trial;
-                        quotient[3'd4 - subpixel_step[2:0]] <= 1'b1;
+                    division_high <= !division_high;
+                    if (!division_high) begin
+                        low_difference <= {1'b0, remainder[15:0]} - {1'b0, divisor[15:0]};
+                    end else begin
+                        if (!high_difference[16]) begin
+                            remainder <= {high_difference[15:0], low_difference[15:0]};
+                            quotient <= quotient | quotient_bit;
+                        end
+                        divisor <= divisor >> 1;
+                        quotient_bit <= quotient_bit >> 1;
+                        if (quotient_bit[0])
+                            subpixel_step <= 4'd4;
                     end
                 end
-                4'd13: begin
+                4'd4: begin
                     scale <= {peak_s, 4'd0} - 12'd256 + (skip_step ? 12'd0 : {7'd0, quotient} - 12'd8);
                     detect_done <= 1'b1;
+                    subpixel_step <= 4'd5;
                 end
                 default: ;
             endcase
@@ -1040,24 +1137,19 @@ module trk_scale #(
     reg label_issue;
     reg [9:0] label_phase;
     reg [9:0] label_phase_next;
-    reg [10:0] label_valid;
-    reg [4:0] label_tag [0:10];
+    reg [11:0] label_valid;
+    reg [4:0] label_tag [0:11];
     wire signed [15:0] phase_cos;
     wire signed [15:0] phase_sin;
-    reg signed [32:0] label_sum_real;
-    reg signed [32:0] label_sum_imag;
-    reg signed [15:0] label_q_real;
-    reg signed [15:0] label_q_imag;
-    reg signed [15:0] label_q_real_delay;
-    reg signed [17:0] update_a [0:5];
-    reg signed [15:0] update_b [0:5];
+    wire signed [32:0] label_sum_real;
+    wire signed [34:0] label_sum_imag;
+    wire signed [15:0] label_q_real = label_sum_real[30:15];
+    wire signed [15:0] label_q_imag = label_sum_imag[30:15];
     wire signed [33:0] update_p [0:5];
     reg signed [34:0] label_half_real;
     reg signed [34:0] label_half_imag;
     reg signed [15:0] label_real;
     reg signed [15:0] label_imag;
-    wire signed [32:0] label_round_real = label_sum_real + 33'sd16384;
-    wire signed [32:0] label_round_imag = label_sum_imag + 33'sd16384;
     wire signed [34:0] label_real_next = (label_half_real + 35'sd1) >>> 1;
     wire signed [34:0] label_imag_next = (label_half_imag + 35'sd1) >>> 1;
     reg label_done;
@@ -1085,6 +1177,7 @@ module trk_scale #(
     end
 
     trk_scale_phase label_table (
+        .clk(clk),
         .index(label_phase),
         .cos(phase_cos),
         .sin(phase_sin)
@@ -1106,7 +1199,7 @@ module trk_scale #(
             label_issue <= 1'b0;
             label_k <= 5'd0;
             label_phase <= 10'd0;
-            label_valid <= 11'd0;
+            label_valid <= 12'd0;
             label_done <= 1'b0;
         end else begin
             label_issue <= label_k != 5'd17;
@@ -1116,27 +1209,41 @@ module trk_scale #(
                 if (label_k == 5'd16)
                     label_issue <= 1'b0;
             end
-            label_valid <= {label_valid[9:0], label_issue};
-            if (label_valid[10] && label_tag[10] == 5'd16)
+            label_valid <= {label_valid[10:0], label_issue};
+            if (label_valid[11] && label_tag[11] == 5'd16)
                 label_done <= 1'b1;
         end
         label_tag[0] <= label_k;
-        for (label_stage = 1; label_stage < 11; label_stage = label_stage + 1)
+        for (label_stage = 1; label_stage < 12; label_stage = label_stage + 1)
             label_tag[label_stage] <= label_tag[label_stage - 1];
     end
 
-    // The imaginary part of Q leaves the multipliers a cycle after the real
-    // part, so the real part waits a cycle before the rate multiply.
+    // Q = sr(conj(G) (cos, sin), 15) with the rounding bias added in the
+    // low half
+    trk_scale_add #(.WIDTH(32), .LOW(17), .BIAS(16384)) label_rotate_real (
+        .clk(clk),
+        .a(product_cos),
+        .b(product_sin),
+        .carry_a(1'b0),
+        .carry_b(1'b0),
+        .sum(label_sum_real)
+    );
+
+    trk_scale_add #(.WIDTH(34), .LOW(17), .BIAS(16384)) label_rotate_imag (
+        .clk(clk),
+        .a(update_p[2]),
+        .b(~update_p[3]),
+        .carry_a(1'b1),
+        .carry_b(1'b0),
+        .sum(label_sum_imag)
+    );
+
+    // Gauss values wait two cycles for the phase table
     always @(posedge clk) begin
-        label_cos <= phase_cos;
-        label_sin <= phase_sin;
         gauss_real_q <= gauss_real;
         gauss_imag_q <= gauss_imag;
-        label_sum_real <= product_cos + product_sin;
-        label_sum_imag <= update_p[2] - update_p[3];
-        label_q_real <= label_round_real[30:15];
-        label_q_real_delay <= label_q_real;
-        label_q_imag <= label_round_imag[30:15];
+        gauss_real_late <= gauss_real_q;
+        gauss_imag_late <= gauss_imag_q;
         label_half_real <= $signed({update_p[0], 1'b0}) >>> rate_shift;
         label_half_imag <= $signed({update_p[1], 1'b0}) >>> rate_shift;
         label_real <= label_real_next[15:0];
@@ -1149,17 +1256,20 @@ module trk_scale #(
     reg [4:0] denominator_k;
     reg [1:0] denominator_slot;
     reg [9:0] denominator_delay;
-    reg [4:0] denominator_tag [0:8];
+    reg [4:0] denominator_tag [0:9];
     reg signed [17:0] old_denominator_a;
     reg signed [16:0] old_denominator_b;
     reg signed [16:0] energy_b;
+    reg signed [17:0] energy_a;
+    wire label_busy = state == LABEL && !label_done;
     reg [5:0] energy_align;
     wire signed [34:0] old_denominator_p;
     wire signed [34:0] energy_p;
     reg [15:0] held_denominator;
     reg [35:0] denominator_half_old;
     reg [35:0] denominator_half_new;
-    reg [34:0] denominator_sum;
+    wire [36:0] denominator_sum_full;
+    wire [34:0] denominator_sum = denominator_sum_full[34:0];
     reg [34:0] denominator_or;
     reg [35:0] denominator_out_half;
     reg [15:0] denominator_out;
@@ -1173,7 +1283,6 @@ module trk_scale #(
     wire signed [9:0] denominator_raw_shift = denominator_bits == 6'd0 ? 10'sd0 : $signed({4'd0, denominator_bits}) - 10'sd16;
     wire signed [9:0] denominator_floor = -10'sd128 - denominator_common;
     wire signed [9:0] denominator_final_shift = denominator_raw_shift < denominator_floor ? denominator_floor : denominator_raw_shift;
-    wire [35:0] denominator_sum_next = ((denominator_half_old + 36'd1) >> 1) + ((denominator_half_new + 36'd1) >> 1);
     wire [35:0] denominator_left = {1'b0, denominator_sum} << (-denominator_shift);
     wire [35:0] denominator_round = (denominator_out_half + 36'd1) >> 1;
 
@@ -1204,7 +1313,7 @@ module trk_scale #(
             denominator_delay <= 10'd0;
             denominator_pending <= 1'b0;
         end else if (state == LABEL) begin
-            if (!denominator_active && !denominator_done) begin
+            if (!denominator_active && !denominator_done && label_done) begin
                 denominator_active <= 1'b1;
                 denominator_issue <= 1'b1;
                 denominator_k <= 5'd0;
@@ -1218,13 +1327,13 @@ module trk_scale #(
                     if (denominator_k == 5'd16)
                         denominator_issue <= 1'b0;
                 end
-                if (denominator_delay[6] && !denominator_pass)
+                if (denominator_delay[7] && !denominator_pass)
                     denominator_or <= denominator_or | denominator_sum;
                 if (denominator_sn_write)
                     denominator_pending <= 1'b0;
-                if (denominator_delay[8] && denominator_pass && (denominator_tag[8][2:0] == 3'd7 || denominator_tag[8] == 5'd16)) begin
+                if (denominator_delay[9] && denominator_pass && (denominator_tag[9][2:0] == 3'd7 || denominator_tag[9] == 5'd16)) begin
                     denominator_pending <= 1'b1;
-                    denominator_pending_addr <= B_BASE + {5'd0, denominator_tag[8][4:3]};
+                    denominator_pending_addr <= B_BASE + {5'd0, denominator_tag[9][4:3]};
                 end
                 if (!denominator_issue && denominator_delay == 10'd0 && !denominator_pending && denominator_slot == 2'd2) begin
                     if (denominator_pass) begin
@@ -1253,26 +1362,53 @@ module trk_scale #(
 
     always @(posedge clk) begin
         denominator_tag[0] <= denominator_k;
-        for (denominator_stage = 1; denominator_stage < 9; denominator_stage = denominator_stage + 1)
+        for (denominator_stage = 1; denominator_stage < 10; denominator_stage = denominator_stage + 1)
             denominator_tag[denominator_stage] <= denominator_tag[denominator_stage - 1];
         if (denominator_slot == 2'd2 && denominator_issue)
             held_denominator <= frame_init ? 16'd0 : sn_rdata[16*denominator_k[2:0] +: 16];
-        old_denominator_a <= keep;
-        old_denominator_b <= {1'b0, held_denominator};
-        energy_b <= {1'b0, energy_record[55:40]};
+        old_denominator_a <= label_busy ? rate : keep;
+        energy_a <= state == NUMERATOR ? keep : rate;
+        if (state == NUMERATOR) begin
+            old_denominator_b <= {old_word_lanes[15], old_word_lanes[15:0]};
+            energy_b <= {old_word_lanes[31], old_word_lanes[31:16]};
+        end else if (label_busy) begin
+            old_denominator_b <= {label_q_real[15], label_q_real};
+            energy_b <= {label_q_imag[15], label_q_imag};
+        end else begin
+            old_denominator_b <= {1'b0, held_denominator};
+            energy_b <= {1'b0, energy_record[55:40]};
+        end
         energy_align <= energy_gap > 10'sd40 ? 6'd40 : energy_gap[5:0];
         denominator_half_old <= {old_denominator_p, 1'b0} >> shift_denominator;
         denominator_half_new <= {energy_p, 1'b0} >> energy_align_q[1];
-        denominator_sum <= denominator_sum_next[34:0];
         denominator_out_half <= denominator_shift[9] ? {denominator_left[34:0], 1'b0} : {denominator_sum, 1'b0} >> denominator_shift;
         denominator_out <= denominator_round[35:16] != 20'd0 ? 16'hFFFF : denominator_round[15:0];
-        if (denominator_delay[8])
-            denominator_word[16*denominator_tag[8][2:0] +: 16] <= denominator_out;
-        if (denominator_delay[8] && (denominator_tag[8][2:0] == 3'd7 || denominator_tag[8] == 5'd16))
-            denominator_pending_word <= denominator_tag[8] == 5'd16 ? {112'd0, denominator_out} : {denominator_out, denominator_word[111:0]};
+        if (denominator_delay[9]) begin
+            case (denominator_tag[9][2:0])
+                3'd0: denominator_word[15:0] <= denominator_out;
+                3'd1: denominator_word[31:16] <= denominator_out;
+                3'd2: denominator_word[47:32] <= denominator_out;
+                3'd3: denominator_word[63:48] <= denominator_out;
+                3'd4: denominator_word[79:64] <= denominator_out;
+                3'd5: denominator_word[95:80] <= denominator_out;
+                3'd6: denominator_word[111:96] <= denominator_out;
+                default: denominator_word[127:112] <= denominator_out;
+            endcase
+        end
+        if (denominator_delay[9] && (denominator_tag[9][2:0] == 3'd7 || denominator_tag[9] == 5'd16))
+            denominator_pending_word <= denominator_tag[9] == 5'd16 ? {112'd0, denominator_out} : {denominator_out, denominator_word[111:0]};
     end
 
     reg [5:0] energy_align_q [0:1];
+
+    trk_scale_add #(.WIDTH(36), .LOW(18)) denominator_add (
+        .clk(clk),
+        .a({1'b0, denominator_half_old[35:1]}),
+        .b({1'b0, denominator_half_new[35:1]}),
+        .carry_a(denominator_half_old[0]),
+        .carry_b(denominator_half_new[0]),
+        .sum(denominator_sum_full)
+    );
 
     always @(posedge clk) begin
         energy_align_q[0] <= energy_align;
@@ -1288,7 +1424,7 @@ module trk_scale #(
 
     trk_scale_mult #(.A_WIDTH(18), .B_WIDTH(17)) mult_energy (
         .clk(clk),
-        .a(rate),
+        .a(energy_a),
         .b(energy_b),
         .product(energy_p)
     );
@@ -1309,12 +1445,16 @@ module trk_scale #(
     reg signed [34:0] term_old_imag;
     reg signed [34:0] term_new_real;
     reg signed [34:0] term_new_imag;
-    reg signed [33:0] raw_new_real;
-    reg signed [33:0] raw_new_imag;
+    wire signed [34:0] raw_new_real;
+    wire signed [32:0] raw_new_imag;
     reg signed [33:0] raw_old_real;
     reg signed [33:0] raw_old_imag;
-    reg signed [33:0] numerator_sum_real;
-    reg signed [33:0] numerator_sum_imag;
+    reg signed [33:0] raw_old_real_late;
+    reg signed [33:0] raw_old_imag_late;
+    wire signed [34:0] numerator_sum_real_full;
+    wire signed [34:0] numerator_sum_imag_full;
+    wire signed [33:0] numerator_sum_real = numerator_sum_real_full[33:0];
+    wire signed [33:0] numerator_sum_imag = numerator_sum_imag_full[33:0];
     reg [32:0] numerator_or;
     reg signed [9:0] numerator_shift;
     reg signed [34:0] out_half_real;
@@ -1330,10 +1470,6 @@ module trk_scale #(
     wire signed [9:0] numerator_raw_shift = numerator_bits == 6'd0 ? 10'sd0 : $signed({4'd0, numerator_bits}) - 10'sd15;
     wire signed [9:0] numerator_floor = -10'sd128 - numerator_common;
     wire signed [9:0] numerator_final_shift = numerator_raw_shift < numerator_floor ? numerator_floor : numerator_raw_shift;
-    wire signed [34:0] term_old_real_next = (term_old_real + 35'sd1) >>> 1;
-    wire signed [34:0] term_old_imag_next = (term_old_imag + 35'sd1) >>> 1;
-    wire signed [34:0] term_new_real_next = (term_new_real + 35'sd1) >>> 1;
-    wire signed [34:0] term_new_imag_next = (term_new_imag + 35'sd1) >>> 1;
     wire signed [34:0] out_real_next = (out_half_real + 35'sd1) >>> 1;
     wire signed [34:0] out_imag_next = (out_half_imag + 35'sd1) >>> 1;
 
@@ -1386,15 +1522,15 @@ module trk_scale #(
                 else if (label_read_count != 2'd0)
                     label_read_count <= label_read_count - 2'd1;
                 numerator_delay <= {numerator_delay[10:0], word_live};
-                if (numerator_delay[5] && !numerator_pass) begin
+                if (numerator_delay[7] && !numerator_pass) begin
                     numerator_or <= numerator_or | (numerator_sum_real[32:0] ^ {33{numerator_sum_real[33]}})
                                                  | (numerator_sum_imag[32:0] ^ {33{numerator_sum_imag[33]}});
                 end
                 if (numerator_sn_req && numerator_slot == 2'd2)
                     numerator_pending <= 1'b0;
-                if (numerator_delay[7] && numerator_pass && lane_tag[7] == 2'd3) begin
+                if (numerator_delay[9] && numerator_pass && lane_tag[9] == 2'd3) begin
                     numerator_pending <= 1'b1;
-                    numerator_pending_addr <= word_tag[7];
+                    numerator_pending_addr <= word_tag[9];
                 end
                 if (numerator_idle && !numerator_pending && numerator_slot == 2'd3) begin
                     if (numerator_pass) begin
@@ -1451,55 +1587,38 @@ module trk_scale #(
     reg [127:0] old_word_lanes;
     reg [6:0] current_word;
 
-    reg [1:0] lane_tag [0:7];
-    reg [6:0] word_tag [0:7];
+    reg [1:0] lane_tag [0:9];
+    reg [6:0] word_tag [0:9];
 
     integer update_stage;
 
     always @(posedge clk) begin
-        update_a[0] <= state == LABEL ? rate : keep;
-        update_b[0] <= state == LABEL ? label_q_real_delay : old_word_lanes[15:0];
-        update_a[1] <= state == LABEL ? rate : keep;
-        update_b[1] <= state == LABEL ? label_q_imag : old_word_lanes[31:16];
-        update_a[2] <= state == LABEL ? {{2{gauss_real_q[15]}}, gauss_real_q} : {{2{sf_rdata[15]}}, sf_rdata[15:0]};
-        update_b[2] <= state == LABEL ? label_sin : spectrum_word[15:0];
-        update_a[3] <= state == LABEL ? {{2{gauss_imag_q[15]}}, gauss_imag_q} : {{2{sf_rdata[31]}}, sf_rdata[31:16]};
-        update_b[3] <= state == LABEL ? label_cos : spectrum_word[31:16];
-        update_a[4] <= {{2{sf_rdata[15]}}, sf_rdata[15:0]};
-        update_b[4] <= spectrum_word[31:16];
-        update_a[5] <= {{2{sf_rdata[31]}}, sf_rdata[31:16]};
-        update_b[5] <= spectrum_word[15:0];
         lane_tag[0] <= word_lane;
         word_tag[0] <= current_word;
-        for (update_stage = 1; update_stage < 8; update_stage = update_stage + 1) begin
+        for (update_stage = 1; update_stage < 10; update_stage = update_stage + 1) begin
             lane_tag[update_stage] <= lane_tag[update_stage - 1];
             word_tag[update_stage] <= word_tag[update_stage - 1];
         end
     end
 
-    genvar unit;
-    generate
-        for (unit = 0; unit < 6; unit = unit + 1) begin : update_unit
-            trk_scale_mult #(.A_WIDTH(18), .B_WIDTH(16)) mult (
-                .clk(clk),
-                .a(update_a[unit]),
-                .b(update_b[unit]),
-                .product(update_p[unit])
-            );
-        end
-    endgenerate
+    // The update borrows the multipliers of the denominator, the detection,
+    // the division and the DFT.
+    assign update_p[0] = old_denominator_p[33:0];
+    assign update_p[1] = energy_p[33:0];
+    assign update_p[2] = {{2{mac_product[31]}}, mac_product};
+    assign update_p[3] = divide_product;
+    assign update_p[4] = {{2{product_cos[31]}}, product_cos};
+    assign update_p[5] = {{2{product_sin[31]}}, product_sin};
 
     always @(posedge clk) begin
         raw_old_real <= update_p[0];
         raw_old_imag <= update_p[1];
-        raw_new_real <= update_p[2] - update_p[3];
-        raw_new_imag <= update_p[4] + update_p[5];
-        term_old_real <= $signed({raw_old_real, 1'b0}) >>> shift_old;
-        term_old_imag <= $signed({raw_old_imag, 1'b0}) >>> shift_old;
-        term_new_real <= $signed({raw_new_real, 1'b0}) >>> shift_new;
-        term_new_imag <= $signed({raw_new_imag, 1'b0}) >>> shift_new;
-        numerator_sum_real <= term_old_real_next[33:0] + term_new_real_next[33:0];
-        numerator_sum_imag <= term_old_imag_next[33:0] + term_new_imag_next[33:0];
+        raw_old_real_late <= raw_old_real;
+        raw_old_imag_late <= raw_old_imag;
+        term_old_real <= $signed({raw_old_real_late, 1'b0}) >>> shift_old;
+        term_old_imag <= $signed({raw_old_imag_late, 1'b0}) >>> shift_old;
+        term_new_real <= $signed({raw_new_real[33:0], 1'b0}) >>> shift_new;
+        term_new_imag <= $signed({raw_new_imag[32], raw_new_imag, 1'b0}) >>> shift_new;
         out_half_real <= numerator_shift[9] ? $signed({numerator_sum_real, 1'b0}) <<< (-numerator_shift)
                                             : $signed({numerator_sum_real, 1'b0}) >>> numerator_shift;
         out_half_imag <= numerator_shift[9] ? $signed({numerator_sum_imag, 1'b0}) <<< (-numerator_shift)
@@ -1507,6 +1626,44 @@ module trk_scale #(
         out_real <= saturate(out_real_next);
         out_imag <= saturate(out_imag_next);
     end
+
+    // New terms and sums use two-stage adders. The last bit of every
+    // shifted term is its rounding carry.
+    trk_scale_add #(.WIDTH(34), .LOW(17)) new_term_real (
+        .clk(clk),
+        .a(update_p[2]),
+        .b(~update_p[3]),
+        .carry_a(1'b1),
+        .carry_b(1'b0),
+        .sum(raw_new_real)
+    );
+
+    trk_scale_add #(.WIDTH(32), .LOW(16)) new_term_imag (
+        .clk(clk),
+        .a(product_cos),
+        .b(product_sin),
+        .carry_a(1'b0),
+        .carry_b(1'b0),
+        .sum(raw_new_imag)
+    );
+
+    trk_scale_add #(.WIDTH(34), .LOW(17)) numerator_add_real (
+        .clk(clk),
+        .a(term_old_real[34:1]),
+        .b(term_new_real[34:1]),
+        .carry_a(term_old_real[0]),
+        .carry_b(term_new_real[0]),
+        .sum(numerator_sum_real_full)
+    );
+
+    trk_scale_add #(.WIDTH(34), .LOW(17)) numerator_add_imag (
+        .clk(clk),
+        .a(term_old_imag[34:1]),
+        .b(term_new_imag[34:1]),
+        .carry_a(term_old_imag[0]),
+        .carry_b(term_new_imag[0]),
+        .sum(numerator_sum_imag_full)
+    );
 
     function signed [15:0] saturate;
         input signed [34:0] value;
@@ -1521,8 +1678,8 @@ module trk_scale #(
     endfunction
 
     always @(posedge clk) begin
-        if (numerator_delay[7] && numerator_pass) begin
-            if (lane_tag[7] == 2'd3)
+        if (numerator_delay[9] && numerator_pass) begin
+            if (lane_tag[9] == 2'd3)
                 numerator_pending_word <= {out_imag, out_real, numerator_collect};
             else
                 numerator_collect <= {out_imag, out_real, numerator_collect[95:32]};
@@ -1581,9 +1738,9 @@ module trk_scale #(
             sf_addr <= project_sf_addr;
             sf_wdata <= project_sf_wdata;
         end else if (state == LABEL) begin
-            sf_ce <= label_valid[10];
+            sf_ce <= label_valid[11];
             sf_we <= 1'b1;
-            sf_addr <= LABEL_BASE + {3'd0, label_tag[10]};
+            sf_addr <= LABEL_BASE + {3'd0, label_tag[11]};
             sf_wdata <= {32'd0, label_imag, label_real};
         end else if (state == NUMERATOR) begin
             sf_ce <= numerator_sf_req;

@@ -609,9 +609,13 @@ module trk_update #(
 
     always @(posedge clk) begin
         if (stage_valid[10] && !final_last) begin
-            word_buffer[final_lane[0]*32 +: 32] <= {new_im, new_re};
-            if (final_first)
-                word_buffer[63:32] <= 32'd0;
+            if (final_lane[0]) begin
+                word_buffer[63:32] <= {new_im, new_re};
+            end else begin
+                word_buffer[31:0] <= {new_im, new_re};
+                if (final_first)
+                    word_buffer[63:32] <= 32'd0;
+            end
         end
     end
 

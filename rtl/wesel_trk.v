@@ -740,17 +740,17 @@ module wesel_trk #(
         .rdata(sf_rdata)
     );
 
-    // Scan chain tails, 14 on core_clk and 2 on fabric_clk. Each holds its
+    // Scan chain tails, 15 on core_clk and 1 on fabric_clk. Each holds its
     // chain input until the chains are stitched after placement.
-    reg [13:0] core_scan_tail;
-    reg [1:0] fabric_scan_tail;
+    reg [14:0] core_scan_tail;
+    reg fabric_scan_tail;
 
     always @(posedge core_clk) begin
-        core_scan_tail <= scan_in[13:0];
+        core_scan_tail <= scan_in[14:0];
     end
 
     always @(posedge fabric_clk) begin
-        fabric_scan_tail <= scan_in[15:14];
+        fabric_scan_tail <= scan_in[15];
     end
 
     assign scan_out = {16{scan_mode}} & {fabric_scan_tail, core_scan_tail};

@@ -31,3 +31,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after floorplan and the chains are stitched after global placement"
+
+# the clock gate wraps a kit ICG cell and is simulated as written
+[[mutants.keep]]
+module = "trk_clock_gate"
+reason = "a wrapper of one kit ICG cell; mutating its pins only stops or frees a unit's clock, which the engines' own mutants cover"

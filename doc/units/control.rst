@@ -310,8 +310,8 @@ that also resets the count.
 Scan
 ----
 
-Chains 0 to 13 end in a core_clk flop and chains 14 and 15 in a fabric_clk
-flop, each loading ``scan_in[k]`` until the chains are stitched after
+Chains 0 to 14 end in a core_clk flop and chain 15 in a fabric_clk flop,
+ each loading ``scan_in[k]`` until the chains are stitched after
 placement. ``scan_out`` is those flops ANDed with ``scan_mode``.
 
 Verification
