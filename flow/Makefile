@@ -1,0 +1,118 @@
+# Wesel-TRK physical flow through placement: make synth floorplan pdn scan place
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+export NUM_CORES
+
+include config.mk
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+include $(PLATFORM_DIR)/config.mk
+
+BUILD := $(FLOW_BUILD)
+ORFS_WORK := $(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
+SCRIPTS := $(CURDIR)/scripts
+
+# settings for the openroad stages
+export PROJECT_ROOT FLOW_BUILD NUM_CHANNELS
+export FLOW_TECH_LEF := $(TECH_LEF)
+export FLOW_LEFS := $(SC_LEF) $(ADDITIONAL_LEFS)
+export FLOW_SLOW_LIBS := $(SLOW_LIB_FILES)
+export FLOW_FAST_LIBS := $(FAST_LIB_FILES)
+export FLOW_DONT_USE
+export FLOW_SITE := $(PLACE_SITE)
+export FLOW_TAP_CELL := $(TAP_CELL_NAME)
+export FLOW_TIEHI := $(TIEHI_CELL_AND_PORT)
+export FLOW_TIELO := $(TIELO_CELL_AND_PORT)
+export FLOW_FUNC_SDC := $(PROJECT_ROOT)/constraints/func.sdc
+export FLOW_SHIFT_SDC := $(PROJECT_ROOT)/constraints/shift.sdc
+export FLOW_RC_TCL := $(SET_RC_TCL)
+export FLOW_MAX_ROUTING_LAYER := $(MAX_ROUTING_LAYER)
+
+# plan figures
+export PLAN_UTILIZATION ?= 0.52
+export PLAN_ASPECT ?= 1.6
+export PLAN_CHANNEL ?= 18.0
+export PLAN_SPINE ?= 40.0
+export PLAN_HALO ?= 2.0
+export PLAN_DENSITY ?= 0.65
+export PLAN_REGIONS ?= 0
+export PLAN_UTILIZATION_TOLERANCE ?= 0.01
+
+SDC_FILES := $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
+COMMON := $(SCRIPTS)/common.tcl config.mk Makefile
+
+INPUTS_synth := $(RTL_FILES) config.mk $(SCRIPTS)/synth_keep.tcl
+INPUTS_floorplan := $(BUILD)/synth.v $(SDC_FILES) $(SCRIPTS)/floorplan.tcl $(COMMON)
+INPUTS_pdn := $(BUILD)/floorplan.odb $(SCRIPTS)/pdn.tcl $(COMMON)
+INPUTS_scan := $(BUILD)/pdn.odb $(SCRIPTS)/scan_replace.tcl $(COMMON)
+INPUTS_global := $(BUILD)/scan.odb $(SDC_FILES) $(SCRIPTS)/global.tcl $(COMMON)
+INPUTS_place := $(BUILD)/global.odb $(SDC_FILES) $(SCRIPTS)/place.tcl $(COMMON)
+SETTINGS := $(NUM_CHANNELS) $(PLAN_UTILIZATION) $(PLAN_ASPECT) $(PLAN_CHANNEL) $(PLAN_SPINE) $(PLAN_HALO) $(PLAN_DENSITY) $(PLAN_REGIONS) $(FLOW_DONT_USE) $(RTL_FILES)
+
+.PHONY: all synth floorplan pdn scan global place check check-bad run clean FORCE
+all: place
+
+synth: $(BUILD)/synth.odb
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+scan: $(BUILD)/scan.odb
+global: $(BUILD)/global.odb
+place: $(BUILD)/place.odb
+
+# A stage's hash file is rewritten only when the content of its inputs
+# changes, so file dates alone never start a stage again.
+$(BUILD)/%.hash: FORCE
+	@mkdir -p $(BUILD)
+	@{ sha256sum $(INPUTS_$*); echo '$(SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/orfs_func.sdc: $(BUILD)/synth.hash
+	echo 'source $(FLOW_FUNC_SDC)' > $@
+
+$(BUILD)/synth.odb $(BUILD)/synth.v: $(BUILD)/synth.hash $(BUILD)/orfs_func.sdc
+	@test -n "$(RTL_FILES)" || { echo "no RTL files"; exit 1; }
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(ORFS_WORK) \
+	  DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_synth
+	/usr/bin/time -f 'synthesis wall time %e s' -o $(BUILD)/synth.time \
+	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(ORFS_WORK) \
+	  DONT_USE_CELLS='$(FLOW_DONT_USE)' synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/synth.odb
+	cat $(BUILD)/synth.time
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.odb $(BUILD)/floorplan.hash
+	cd $(PROJECT_ROOT) && $(OPENROAD) $(SCRIPTS)/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(BUILD)/pdn.hash
+	cd $(PROJECT_ROOT) && $(OPENROAD) $(SCRIPTS)/pdn.tcl 2>&1 | tee $(BUILD)/pdn.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/scan.odb: $(BUILD)/pdn.odb $(BUILD)/scan.hash
+	cd $(PROJECT_ROOT) && $(OPENROAD) $(SCRIPTS)/scan_replace.tcl 2>&1 | tee $(BUILD)/scan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/global.odb: $(BUILD)/scan.odb $(BUILD)/global.hash
+	cd $(PROJECT_ROOT) && $(OPENROAD) $(SCRIPTS)/global.tcl 2>&1 | tee $(BUILD)/global.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/place.odb: $(BUILD)/global.odb $(BUILD)/place.hash
+	cd $(PROJECT_ROOT) && $(OPENROAD) $(SCRIPTS)/place.tcl 2>&1 | tee $(BUILD)/place.log; test $${PIPESTATUS[0]} -eq 0
+
+# floorplan check on the placed database, and on a copy with one macro flipped
+CHECK_STAGE ?= place
+check: $(BUILD)/$(CHECK_STAGE).odb
+	cd $(PROJECT_ROOT) && CHECK_DB=$(BUILD)/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_floorplan.tcl
+
+check-bad: $(BUILD)/$(CHECK_STAGE).odb
+	cd $(PROJECT_ROOT) && CHECK_DB=$(BUILD)/$(CHECK_STAGE).odb $(OPENROAD) $(SCRIPTS)/flip_macro.tcl
+	cd $(PROJECT_ROOT) && if CHECK_DB=$(BUILD)/flipped.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
+	  echo "floorplan check passed a flipped macro"; exit 1; else echo "floorplan check failed the flipped macro as it should"; fi
+
+# any openroad script with the flow's settings: make run SCRIPT=file.tcl
+run:
+	cd $(PROJECT_ROOT) && $(OPENROAD) $(abspath $(SCRIPT))
+
+clean:
+	rm -rf $(BUILD)
+
+SHELL := /bin/bash

@@ -1,0 +1,38 @@
+# Wesel-TRK placement: repair and legalization at SS and FF after global placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries
+read_db $build/global.odb
+source $::env(FLOW_RC_TCL)
+read_constraints $::env(FLOW_FUNC_SDC)
+set_flow_dont_use
+estimate_parasitics -placement
+
+# electrical repair and legalization
+repair_design
+detailed_placement
+check_placement -verbose
+
+# timing repair, both corners loaded; hold margin against the tree still to come
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+  fail "illegal placement: $message"
+}
+global_connect
+check_supply_pins
+
+estimate_parasitics -placement
+puts "timing after placement (func, ideal clocks)"
+puts [format "slow corner: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
+puts [format "fast corner: hold WNS %.1f ps" [sta::worst_slack -min -corner fast]]
+report_checks -path_delay max -scenes slow -format end -group_path_count 5
+report_checks -path_delay min -scenes fast -format end -group_path_count 5
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
+report_design_area
+
+write_db $build/place.odb
