@@ -70,17 +70,17 @@ set_output_delay {*}$core_ref -min 0 $core_scan_out
 set_output_delay {*}$fabric_ref -max 1250 [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric_ref -min 0 [get_ports {scan_out[15]}]
 
-# In functional mode scan_in reaches only scan-in pins that scan_en keeps
-# deselected, so it gets no budget of its own (a delay of 0).
+# Scan inputs. Functional mode holds them at 0, as the interface specifies,
+# because they reach only the chain tails and scan-in pins that scan_en keeps
+# deselected; shift mode gives them the scan budget.
 if {$scan_shift} {
-  set scan_in_delay 1250
+  set_input_delay {*}$core_ref -max 1250 $core_scan_in
+  set_input_delay {*}$core_ref -min 0 $core_scan_in
+  set_input_delay {*}$fabric_ref -max 1250 [get_ports {scan_in[15]}]
+  set_input_delay {*}$fabric_ref -min 0 [get_ports {scan_in[15]}]
 } else {
-  set scan_in_delay 0
+  set_case_analysis 0 [get_ports {scan_in[*]}]
 }
-set_input_delay {*}$core_ref -max $scan_in_delay $core_scan_in
-set_input_delay {*}$core_ref -min 0 $core_scan_in
-set_input_delay {*}$fabric_ref -max $scan_in_delay [get_ports {scan_in[15]}]
-set_input_delay {*}$fabric_ref -min 0 [get_ports {scan_in[15]}]
 
 # scan_en shifts the chains of both clocks.
 if {$scan_shift} {

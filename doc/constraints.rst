@@ -69,9 +69,9 @@ stays.
 
 Chains 0 to 14 shift on ``core_clk`` and chain 15 on ``fabric_clk``. The
 stitching must keep that split. ``scan_en`` reaches the chains of both
-clocks and has a delay against each. In functional mode ``scan_in`` has a
-delay of 0, because it reaches only scan-in pins that ``scan_en`` keeps
-deselected, and ``scan_out`` is held at 0.
+clocks and has a delay against each. In functional mode ``scan_in`` is held
+at 0 by case analysis, because it reaches only the chain tails and scan-in
+pins that ``scan_en`` keeps deselected, and ``scan_out`` is held at 0.
 
 The SDC can be sourced again after the clock tree is built, with
 ``set ::clock_tree_built 1``, and the port delays then refer to the register
@@ -90,6 +90,9 @@ Case analysis
      - 0
      - 1
    * - ``scan_en``
+     - 0
+     - timed as an input
+   * - ``scan_in[15:0]``
      - 0
      - timed as an input
 

@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-Wesel-TRK is one flat ASAP7 block with 19 single-port SRAMs at
-``NUM_CHANNELS`` = 8. The SRAMs stand upright in two rows along the north and
+Wesel-TRK is one flat ASAP7 block with ``2 C + 3`` single-port SRAMs, 19 at
+the planned ``NUM_CHANNELS`` of 8 and 15 at the built setting of 6. The SRAMs stand upright in two rows along the north and
 south core edges, and the logic lives in the band between the rows, in the
 channels between the SRAMs and at both ends of the rows. A spine crosses the
 band at the die centre and carries the AHB, clock, reset and scan pins in

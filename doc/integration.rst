@@ -2,8 +2,8 @@ Integration notes
 =================
 
 These notes are for the team that places Wesel-TRK in the camera SoC. The
-block is one flat hard macro with its own power grid up to M9, 19 SRAM
-macros inside, and every signal pin on M1 to M7 at the die edge.
+block is one flat hard macro with its own power grid up to M9, 15 SRAM
+macros inside (at ``NUM_CHANNELS`` = 6), and every signal pin on M1 to M7 at the die edge.
 
 Placement in the SoC
 --------------------

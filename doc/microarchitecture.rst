@@ -9,7 +9,7 @@ module's ports. The arithmetic of each unit is defined in its own section
 Conventions
 -----------
 
-``C`` is ``NUM_CHANNELS`` (6 to 10, default 8). Channel indices are 4 bits
+``C`` is ``NUM_CHANNELS`` (6 to 10; the block is built at 6). Channel indices are 4 bits
 wide.
 
 A complex sample is 32 bits: real part in bits 15:0, imaginary part in bits
@@ -104,7 +104,7 @@ Memory access
 Every macro is single-port: one access a cycle, whole-word writes, read data
 valid only in the cycle after the access. ``trk_sram_256x128`` and
 ``trk_sram_256x64`` wrap the macros and hold ``ce`` at 0 while ``rst`` is 1.
-All 19 wrappers are instantiated in ``wesel_trk``.
+All ``2 C + 3`` wrappers (15 at C = 6) are instantiated in ``wesel_trk``.
 
 An engine that uses a bank drives a request bundle: ``ce``, ``we``, ``addr``
 (8 bits), ``wdata``. ``trk_seq`` grants each bank to one engine at a time by

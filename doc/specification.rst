@@ -6,7 +6,8 @@ ISP's crop-and-scale engine streams a 128 x 128 luma search window and 33
 resampled scale patches into the block. The block finds how far the target
 has moved and how much its scale has changed, sends one 64-bit result beat to
 the gimbal controller, and then trains its filters on the same window. It is
-one flat ASAP7 block around 19 single-port SRAM macros, clocked at 1.188 GHz,
+one flat ASAP7 block around single-port SRAM macros (15 at the chosen
+``NUM_CHANNELS`` of 6, 19 at the planned 8), clocked at 1.188 GHz,
 with an AHB-Lite slave on a 400 MHz fabric clock.
 
 The ports, registers and the rules at the ports are in the interface
@@ -181,6 +182,8 @@ Memories
        words)
 
 At 8 channels that is 18 macros of 256 x 128 and one of 256 x 64, 19 in all.
+The block is built at 6 channels, the setting nearest the cell estimate
+(see the run record of the first synthesis), which gives 15 macros.
 The macros are single-port, with one address and no write mask, so every
 word is written whole and each bank serves one access a cycle. Read data is
 valid only in the cycle after the access. The kit's simulation models OR each

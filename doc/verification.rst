@@ -166,20 +166,13 @@ The interface leaves a few numbers open. The bench takes these:
 Other channel counts (LM-5)
 ---------------------------
 
-The sign-off bench cannot change ``NUM_CHANNELS``, so ``make channels`` runs
-the same bench on copies of the RTL built with ``NUM_CHANNELS`` set to 6 and
-to 10. The bench reads the channel count from ID and takes the cases from
-``tests/cases/c6`` or ``tests/cases/c10``. For 6 channels the steps are:
-
-.. code-block:: sh
-
-   mkdir -p build/channels/c6
-   cp rtl/*.v build/channels/c6/
-   sed -i 's/parameter NUM_CHANNELS = 8/parameter NUM_CHANNELS = 6/' build/channels/c6/wesel_trk.v
-   verilator --binary --timing -j 2 --top-module wesel_trk_tb -Mdir build/channels/c6/obj \
-       -o wesel_trk_tb tb/wesel_trk_tb.sv build/channels/c6/*.v sim/*.v
-   build/channels/c6/obj/wesel_trk_tb +test=workload +period_ns=0.8417
-   build/channels/c6/obj/wesel_trk_tb +test=malformed +seed=1 +period_ns=0.8417
+The block is built at ``NUM_CHANNELS`` = 6, so the sign-off bench runs at 6.
+``make channels`` (``tests/channels.mk``) runs the same bench on copies of the
+RTL whose ``NUM_CHANNELS`` default is changed to 8 and to 10, because the
+sign-off bench may not override a parameter. The bench reads the channel
+count from ID and takes the cases from ``tests/cases/c8`` or
+``tests/cases/c10``, which hold the ``workload`` case; the make target runs
+``+test=workload`` and ``+test=malformed``.
 
 Each run must end with ``BENCH PASS``. At 10 channels the patches are paced
 at one beat every 5 cycles, which is the case that LM-5 is about.

@@ -60,6 +60,24 @@ module trk_scale #(
     reg [3:0] state;
     wire stop = rst || abort;
 
+    // Signals used ahead of their stage
+    reg denominator_issue;
+    reg [5:0] energy_align_q [0:3];
+    reg signed [16:0] idft_half_imag;
+    reg signed [16:0] idft_half_real;
+    reg idft_started;
+    reg [1:0] lane_tag [0:11];
+    reg [127:0] old_word_lanes;
+    wire signed [15:0] phase_cos;
+    wire signed [15:0] phase_sin;
+    reg prepass_done;
+    reg [127:0] spectrum_word;
+    wire numerator_idle;
+    reg [6:0] current_word;
+    wire [4:0] issue_d_next;
+    reg magnitude_valid;
+    reg [6:0] word_tag [0:11];
+
     // Frame configuration
     reg frame_init;
     reg [17:0] rate;
@@ -171,7 +189,7 @@ module trk_scale #(
         end
     end
 
-    wire [4:0] issue_d_next = issue_d + 5'd1;
+    assign issue_d_next = issue_d + 5'd1;
 
     // Feature pipeline tags
     reg [1:0] feature_valid;
@@ -231,9 +249,11 @@ module trk_scale #(
         if (stop) begin
             half_valid <= 1'b0;
             aligned_valid <= 1'b0;
+            magnitude_valid <= 1'b0;
         end else begin
             half_valid <= feature_valid[1];
             aligned_valid <= half_valid;
+            magnitude_valid <= aligned_valid && state == PREPASS;
         end
     end
 
@@ -244,18 +264,27 @@ module trk_scale #(
     reg [2:0] compare_count;
     reg [2:0] group_count;
     reg sums_ready;
-    reg prepass_done;
     reg [4:0] output_shift;
+
+    // A magnitude is kept as its ones' complement and the sign, which is
+    // added as a carry
+    reg [14:0] magnitude [0:3];
+    reg [3:0] magnitude_sign;
+    reg magnitude_first;
+    reg magnitude_last;
 
     integer sum_lane;
 
     always @(posedge clk) begin
         for (sum_lane = 0; sum_lane < 4; sum_lane = sum_lane + 1) begin
-            if (aligned_valid && state == PREPASS)
-                lane_sum[sum_lane] <= (aligned_first ? 21'd0 : lane_sum[sum_lane])
-                                + ({{5{aligned[sum_lane][15]}}, aligned[sum_lane]} ^ {21{aligned[sum_lane][15]}})
-                                + {20'd0, aligned[sum_lane][15]};
+            magnitude[sum_lane] <= aligned[sum_lane][14:0] ^ {15{aligned[sum_lane][15]}};
+            magnitude_sign[sum_lane] <= aligned[sum_lane][15];
+            if (magnitude_valid)
+                lane_sum[sum_lane] <= (magnitude_first ? 21'd0 : lane_sum[sum_lane])
+                                + {6'd0, magnitude[sum_lane]} + {20'd0, magnitude_sign[sum_lane]};
         end
+        magnitude_first <= aligned_first;
+        magnitude_last <= aligned_last;
     end
 
     integer compare_lane;
@@ -268,7 +297,7 @@ module trk_scale #(
             prepass_done <= 1'b0;
             bound <= 21'd0;
         end else begin
-            sums_ready <= aligned_valid && aligned_last;
+            sums_ready <= magnitude_valid && magnitude_last;
             prepass_done <= 1'b0;
             if (sums_ready) begin
                 for (compare_lane = 0; compare_lane < 4; compare_lane = compare_lane + 1)
@@ -310,9 +339,9 @@ module trk_scale #(
     reg signed [15:0] product_x;
     reg signed [15:0] product_cos_in;
     reg signed [15:0] product_sin_in;
-    reg [1:0] mac_valid;
-    reg [1:0] mac_first;
-    reg [1:0] mac_last;
+    reg [3:0] mac_valid;
+    reg [3:0] mac_first;
+    reg [3:0] mac_last;
     reg selected_valid;
     reg selected_first;
     reg selected_last;
@@ -331,15 +360,15 @@ module trk_scale #(
     always @(posedge clk) begin
         if (stop || state != DFT) begin
             selected_valid <= 1'b0;
-            mac_valid <= 2'b00;
+            mac_valid <= 4'b0000;
         end else begin
             selected_valid <= aligned_valid;
-            mac_valid <= {mac_valid[0], selected_valid};
+            mac_valid <= {mac_valid[2:0], selected_valid};
         end
         selected_first <= aligned_first;
         selected_last <= aligned_last;
-        mac_first <= {mac_first[0], selected_first};
-        mac_last <= {mac_last[0], selected_last};
+        mac_first <= {mac_first[2:0], selected_first};
+        mac_last <= {mac_last[2:0], selected_last};
     end
 
     // Multiplier pair M0 and M1 is shared by the DFT, the inverse DFT, the
@@ -408,8 +437,8 @@ module trk_scale #(
 
     trk_scale_accumulate #(.WIDTH(38), .LOW(19), .IN_WIDTH(32)) dft_real (
         .clk(clk),
-        .enable(mac_valid[1]),
-        .first(mac_first[1]),
+        .enable(mac_valid[3]),
+        .first(mac_first[3]),
         .subtract(1'b0),
         .addend(product_cos),
         .sum(acc_real)
@@ -417,8 +446,8 @@ module trk_scale #(
 
     trk_scale_accumulate #(.WIDTH(38), .LOW(19), .IN_WIDTH(32)) dft_imag (
         .clk(clk),
-        .enable(mac_valid[1]),
-        .first(mac_first[1]),
+        .enable(mac_valid[3]),
+        .first(mac_first[3]),
         .subtract(1'b1),
         .addend(product_sin),
         .sum(acc_imag)
@@ -428,8 +457,8 @@ module trk_scale #(
         if (stop || state != DFT)
             acc_valid <= 2'b00;
         else
-            acc_valid <= {acc_valid[0], mac_valid[1]};
-        acc_last <= {acc_last[0], mac_last[1]};
+            acc_valid <= {acc_valid[0], mac_valid[3]};
+        acc_last <= {acc_last[0], mac_last[3]};
     end
 
     // Spectrum rounding
@@ -510,7 +539,7 @@ module trk_scale #(
                 end
             end else if (bin_busy) begin
                 bin_step <= bin_step + 4'd1;
-                if (bin_step == 4'd12) begin
+                if (bin_step == 4'd14) begin
                     bin_busy <= 1'b0;
                     divide_launch <= work_last;
                 end
@@ -568,21 +597,21 @@ module trk_scale #(
         .product(mac_product)
     );
 
-    // Products of steps 6 and 7 go to the real response, 8 and 9 to the
-    // imaginary response, 10 and 11 to the energy. The selects are
+    // Products of steps 8 and 9 go to the real response, 10 and 11 to the
+    // imaginary response, 12 and 13 to the energy. The selects are
     // registered a step ahead.
     reg [2:0] detect_enable;
     reg [2:0] detect_first;
     reg detect_subtract;
 
     always @(posedge clk) begin
-        detect_enable[0] <= bin_busy && (bin_step == 4'd5 || bin_step == 4'd6);
-        detect_enable[1] <= bin_busy && (bin_step == 4'd7 || bin_step == 4'd8);
-        detect_enable[2] <= bin_busy && (bin_step == 4'd9 || bin_step == 4'd10);
-        detect_first[0] <= work_first && bin_step == 4'd5;
-        detect_first[1] <= work_first && bin_step == 4'd7;
-        detect_first[2] <= work_first && bin_step == 4'd9;
-        detect_subtract <= bin_step == 4'd8;
+        detect_enable[0] <= bin_busy && (bin_step == 4'd7 || bin_step == 4'd8);
+        detect_enable[1] <= bin_busy && (bin_step == 4'd9 || bin_step == 4'd10);
+        detect_enable[2] <= bin_busy && (bin_step == 4'd11 || bin_step == 4'd12);
+        detect_first[0] <= work_first && bin_step == 4'd7;
+        detect_first[1] <= work_first && bin_step == 4'd9;
+        detect_first[2] <= work_first && bin_step == 4'd11;
+        detect_subtract <= bin_step == 4'd10;
     end
 
     trk_scale_accumulate #(.WIDTH(38), .LOW(19), .IN_WIDTH(32)) detect_real (
@@ -779,9 +808,9 @@ module trk_scale #(
                 end
                 DIV_MULTIPLY: begin
                     divide_step <= divide_step + 4'd1;
-                    if (divide_step == 4'd3)
+                    if (divide_step == 4'd5)
                         quotient_real <= quotient_round[31:16];
-                    if (divide_step == 4'd4) begin
+                    if (divide_step == 4'd6) begin
                         record <= {2'b00, energy_shift, energy_mant, record_exp, quotient_round[31:16], quotient_real};
                         if (record_exp > quotient_exp_max)
                             quotient_exp_max <= record_exp;
@@ -842,8 +871,6 @@ module trk_scale #(
     reg signed [15:0] record_real;
     reg signed [15:0] record_imag;
     reg [4:0] record_align;
-    reg signed [16:0] idft_half_real;
-    reg signed [16:0] idft_half_imag;
     wire [5:0] idft_m_step = idft_issue_m + idft_s;
     wire [63:0] record_read = idft_half[1] ? sn_rdata[127:64] : sn_rdata[63:0];
     wire signed [8:0] record_gap = quotient_exp_max - $signed(record_read[39:32]);
@@ -885,7 +912,6 @@ module trk_scale #(
         end
     end
 
-    reg idft_started;
 
     always @(posedge clk) begin
         if (stop || state != IDFT)
@@ -905,11 +931,11 @@ module trk_scale #(
     end
 
     // Products are ready in stage 7
-    reg [2:0] idft_product_valid;
-    reg [2:0] idft_product_first;
-    reg [2:0] idft_product_last;
-    reg [5:0] idft_product_s [0:2];
-    wire signed [32:0] idft_term;
+    reg [4:0] idft_product_valid;
+    reg [4:0] idft_product_first;
+    reg [4:0] idft_product_last;
+    reg [5:0] idft_product_s [0:4];
+    wire signed [33:0] idft_term;
     reg idft_term_valid;
     reg idft_term_first;
     reg idft_term_last;
@@ -917,34 +943,42 @@ module trk_scale #(
     wire signed [37:0] idft_acc;
     reg [1:0] idft_acc_valid;
     reg [5:0] idft_acc_s [0:1];
-    wire signed [37:0] idft_addend = idft_term_first ? {{5{idft_term[32]}}, idft_term} : {{4{idft_term[32]}}, idft_term, 1'b0};
+    wire signed [37:0] idft_addend = {{4{idft_term[33]}}, idft_term};
 
     always @(posedge clk) begin
         if (stop || state != IDFT) begin
-            idft_product_valid <= 3'd0;
+            idft_product_valid <= 5'd0;
             idft_term_valid <= 1'b0;
             idft_acc_valid <= 2'b00;
         end else begin
-            idft_product_valid <= {idft_product_valid[1:0], idft_valid[4]};
-            idft_term_valid <= idft_product_valid[2];
+            idft_product_valid <= {idft_product_valid[3:0], idft_valid[4]};
+            idft_term_valid <= idft_product_valid[4];
             idft_acc_valid <= {idft_acc_valid[0], idft_term_valid && idft_term_last};
         end
-        idft_product_first <= {idft_product_first[1:0], idft_first[4]};
-        idft_product_last <= {idft_product_last[1:0], idft_last[4]};
+        idft_product_first <= {idft_product_first[3:0], idft_first[4]};
+        idft_product_last <= {idft_product_last[3:0], idft_last[4]};
         idft_product_s[0] <= idft_tag_s[4];
         idft_product_s[1] <= idft_product_s[0];
         idft_product_s[2] <= idft_product_s[1];
-        idft_term_first <= idft_product_first[2];
-        idft_term_last <= idft_product_last[2];
-        idft_term_s <= idft_product_s[2];
+        idft_product_s[3] <= idft_product_s[2];
+        idft_product_s[4] <= idft_product_s[3];
+        idft_term_first <= idft_product_first[4];
+        idft_term_last <= idft_product_last[4];
+        idft_term_s <= idft_product_s[4];
         idft_acc_s[0] <= idft_term_s;
         idft_acc_s[1] <= idft_acc_s[0];
     end
 
-    trk_scale_add #(.WIDTH(32), .LOW(16)) idft_difference (
+    // Terms of k > 0 count twice, so both products are doubled before the
+    // difference
+    wire idft_double = !idft_product_first[3];
+    wire signed [32:0] idft_cos = idft_double ? {product_cos, 1'b0} : {product_cos[31], product_cos};
+    wire signed [32:0] idft_sin = idft_double ? {product_sin, 1'b0} : {product_sin[31], product_sin};
+
+    trk_scale_add #(.WIDTH(33), .LOW(17)) idft_difference (
         .clk(clk),
-        .a(product_cos),
-        .b(~product_sin),
+        .a(idft_cos),
+        .b(~idft_sin),
         .carry_a(1'b1),
         .carry_b(1'b0),
         .sum(idft_term)
@@ -972,22 +1006,37 @@ module trk_scale #(
     reg want_right;
     reg response_complete;
 
+    // Values arrive 17 cycles apart, so the compare with the running peak
+    // gets a cycle of its own
+    reg response_greater;
+    reg compare_valid;
+
     always @(posedge clk) begin
-        response_value <= idft_acc[37:15];
-        response_s <= idft_acc_s[1];
-        if (stop || state != IDFT)
+        if (idft_acc_valid[1]) begin
+            response_value <= idft_acc[37:15];
+            response_s <= idft_acc_s[1];
+        end
+        if (stop || state != IDFT) begin
             response_valid <= 1'b0;
-        else
+            compare_valid <= 1'b0;
+        end else begin
             response_valid <= idft_acc_valid[1];
+            compare_valid <= response_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (response_valid)
+            response_greater <= response_s == 6'd0 || response_value > peak_value;
     end
 
     always @(posedge clk) begin
         if (stop || state != IDFT) begin
             response_complete <= 1'b0;
             want_right <= 1'b0;
-        end else if (response_valid) begin
+        end else if (compare_valid) begin
             previous_value <= response_value;
-            if (response_s == 6'd0 || response_value > peak_value) begin
+            if (response_greater) begin
                 peak_value <= response_value;
                 peak_s <= response_s;
                 left_value <= previous_value;
@@ -1002,13 +1051,15 @@ module trk_scale #(
     end
 
     // Parabolic step by restoring division. The numerator
-    // 16 (y[s*+1] - y[s*-1]) + 17 den equals 32 (y[s*] - y[s*-1]) + den. Each
-    // quotient bit takes two cycles, with the borrow of the low half
-    // registered in between.
+    // 16 (y[s*+1] - y[s*-1]) + 17 den equals 32 (y[s*] - y[s*-1]) + den, and
+    // both come from two-stage adders that settle while the first steps
+    // wait. Each quotient bit takes two cycles, with the borrow of the low
+    // half registered in between.
     reg [3:0] subpixel_step;
-    reg signed [23:0] left_gap;
-    reg signed [23:0] right_gap;
-    reg signed [24:0] curvature;
+    wire signed [23:0] left_gap;
+    wire signed [23:0] right_gap;
+    wire signed [24:0] curvature;
+    wire [31:0] remainder_start;
     reg [31:0] remainder;
     reg [31:0] divisor;
     reg [16:0] low_difference;
@@ -1016,7 +1067,44 @@ module trk_scale #(
     reg [4:0] quotient_bit;
     reg division_high;
     reg skip_step;
-    wire [16:0] high_difference = {1'b0, remainder[31:16]} - {1'b0, divisor[31:16]} - {16'd0, low_difference[16]};
+    wire [17:0] high_borrow = {1'b0, remainder[31:16], 1'b1} + {1'b1, ~divisor[31:16], ~low_difference[16]};
+    wire [16:0] high_difference = high_borrow[17:1];
+
+    trk_scale_add #(.WIDTH(23), .LOW(12)) subpixel_left (
+        .clk(clk),
+        .a(peak_value),
+        .b(~left_value),
+        .carry_a(1'b1),
+        .carry_b(1'b0),
+        .sum(left_gap)
+    );
+
+    trk_scale_add #(.WIDTH(23), .LOW(12)) subpixel_right (
+        .clk(clk),
+        .a(peak_value),
+        .b(~right_value),
+        .carry_a(1'b1),
+        .carry_b(1'b0),
+        .sum(right_gap)
+    );
+
+    trk_scale_add #(.WIDTH(24), .LOW(12)) subpixel_curvature (
+        .clk(clk),
+        .a(left_gap),
+        .b(right_gap),
+        .carry_a(1'b0),
+        .carry_b(1'b0),
+        .sum(curvature)
+    );
+
+    trk_scale_add #(.WIDTH(31), .LOW(16)) subpixel_numerator (
+        .clk(clk),
+        .a({{2{left_gap[23]}}, left_gap, 5'd0}),
+        .b({{6{curvature[24]}}, curvature}),
+        .carry_a(1'b0),
+        .carry_b(1'b0),
+        .sum(remainder_start)
+    );
 
     always @(posedge clk) begin
         if (stop || state != SUBPIXEL) begin
@@ -1025,27 +1113,16 @@ module trk_scale #(
         end else begin
             detect_done <= 1'b0;
             case (subpixel_step)
-                4'd0: begin
-                    left_gap <= peak_value - left_value;
-                    right_gap <= peak_value - right_value;
-                    skip_step <= peak_s == 6'd0 || peak_s == 6'd32;
+                4'd8: begin
+                    skip_step <= peak_s == 6'd0 || peak_s == 6'd32 || curvature <= 25'sd0;
+                    remainder <= remainder_start;
+                    divisor <= {{2{curvature[24]}}, curvature, 5'd0};
                     quotient <= 5'd0;
                     quotient_bit <= 5'b10000;
                     division_high <= 1'b0;
-                    subpixel_step <= 4'd1;
+                    subpixel_step <= 4'd9;
                 end
-                4'd1: begin
-                    curvature <= left_gap + right_gap;
-                    subpixel_step <= 4'd2;
-                end
-                4'd2: begin
-                    if (curvature <= 25'sd0)
-                        skip_step <= 1'b1;
-                    remainder <= {{3{left_gap[23]}}, left_gap, 5'd0} + {{7{curvature[24]}}, curvature};
-                    divisor <= {{2{curvature[24]}}, curvature, 5'd0};
-                    subpixel_step <= 4'd3;
-                end
-                4'd3: begin
+                4'd9: begin
                     division_high <= !division_high;
                     if (!division_high) begin
                         low_difference <= {1'b0, remainder[15:0]} - {1'b0, divisor[15:0]};
@@ -1057,15 +1134,16 @@ module trk_scale #(
                         divisor <= divisor >> 1;
                         quotient_bit <= quotient_bit >> 1;
                         if (quotient_bit[0])
-                            subpixel_step <= 4'd4;
+                            subpixel_step <= 4'd10;
                     end
                 end
-                4'd4: begin
+                4'd10: begin
                     scale <= {peak_s, 4'd0} - 12'd256 + (skip_step ? 12'd0 : {7'd0, quotient} - 12'd8);
                     detect_done <= 1'b1;
-                    subpixel_step <= 4'd5;
+                    subpixel_step <= 4'd11;
                 end
-                default: ;
+                4'd11: ;
+                default: subpixel_step <= subpixel_step + 4'd1;
             endcase
         end
         if (state == IDLE && start && init)
@@ -1137,10 +1215,8 @@ module trk_scale #(
     reg label_issue;
     reg [9:0] label_phase;
     reg [9:0] label_phase_next;
-    reg [11:0] label_valid;
-    reg [4:0] label_tag [0:11];
-    wire signed [15:0] phase_cos;
-    wire signed [15:0] phase_sin;
+    reg [15:0] label_valid;
+    reg [4:0] label_tag [0:15];
     wire signed [32:0] label_sum_real;
     wire signed [34:0] label_sum_imag;
     wire signed [15:0] label_q_real = label_sum_real[30:15];
@@ -1199,7 +1275,7 @@ module trk_scale #(
             label_issue <= 1'b0;
             label_k <= 5'd0;
             label_phase <= 10'd0;
-            label_valid <= 12'd0;
+            label_valid <= 16'd0;
             label_done <= 1'b0;
         end else begin
             label_issue <= label_k != 5'd17;
@@ -1209,12 +1285,12 @@ module trk_scale #(
                 if (label_k == 5'd16)
                     label_issue <= 1'b0;
             end
-            label_valid <= {label_valid[10:0], label_issue};
-            if (label_valid[11] && label_tag[11] == 5'd16)
+            label_valid <= {label_valid[14:0], label_issue};
+            if (label_valid[15] && label_tag[15] == 5'd16)
                 label_done <= 1'b1;
         end
         label_tag[0] <= label_k;
-        for (label_stage = 1; label_stage < 12; label_stage = label_stage + 1)
+        for (label_stage = 1; label_stage < 16; label_stage = label_stage + 1)
             label_tag[label_stage] <= label_tag[label_stage - 1];
     end
 
@@ -1255,8 +1331,8 @@ module trk_scale #(
     reg denominator_pass;
     reg [4:0] denominator_k;
     reg [1:0] denominator_slot;
-    reg [9:0] denominator_delay;
-    reg [4:0] denominator_tag [0:9];
+    reg [11:0] denominator_delay;
+    reg [4:0] denominator_tag [0:11];
     reg signed [17:0] old_denominator_a;
     reg signed [16:0] old_denominator_b;
     reg signed [16:0] energy_b;
@@ -1277,13 +1353,13 @@ module trk_scale #(
     reg denominator_pending;
     reg [7:0] denominator_pending_addr;
     reg [127:0] denominator_pending_word;
-    reg signed [9:0] denominator_shift;
+    reg [4:0] denominator_left;
+    reg [5:0] denominator_right;
     reg denominator_done;
     reg [5:0] denominator_bits;
     wire signed [9:0] denominator_raw_shift = denominator_bits == 6'd0 ? 10'sd0 : $signed({4'd0, denominator_bits}) - 10'sd16;
     wire signed [9:0] denominator_floor = -10'sd128 - denominator_common;
     wire signed [9:0] denominator_final_shift = denominator_raw_shift < denominator_floor ? denominator_floor : denominator_raw_shift;
-    wire [35:0] denominator_left = {1'b0, denominator_sum} << (-denominator_shift);
     wire [35:0] denominator_round = (denominator_out_half + 36'd1) >> 1;
 
     integer denominator_bit;
@@ -1300,7 +1376,6 @@ module trk_scale #(
     wire denominator_sn_write = denominator_active && denominator_slot == 2'd2 && denominator_pending;
     wire [7:0] denominator_sn_addr = denominator_slot == 2'd0 ? B_BASE + {5'd0, denominator_k[4:3]}
                                    : (denominator_slot == 2'd1 ? RECORD_BASE + {4'd0, denominator_k[4:1]} : denominator_pending_addr);
-    reg denominator_issue;
     wire [63:0] energy_record = denominator_tag[1][0] ? sn_rdata[127:64] : sn_rdata[63:0];
     wire signed [9:0] energy_gap = energy_base - $signed({4'd0, energy_record[61:56]});
 
@@ -1310,7 +1385,7 @@ module trk_scale #(
             denominator_issue <= 1'b0;
             denominator_pass <= 1'b0;
             denominator_done <= 1'b0;
-            denominator_delay <= 10'd0;
+            denominator_delay <= 12'd0;
             denominator_pending <= 1'b0;
         end else if (state == LABEL) begin
             if (!denominator_active && !denominator_done && label_done) begin
@@ -1321,21 +1396,21 @@ module trk_scale #(
                 denominator_or <= 35'd0;
             end else if (denominator_active) begin
                 denominator_slot <= denominator_slot == 2'd2 ? 2'd0 : denominator_slot + 2'd1;
-                denominator_delay <= {denominator_delay[8:0], denominator_issue && denominator_slot == 2'd1};
+                denominator_delay <= {denominator_delay[10:0], denominator_issue && denominator_slot == 2'd1};
                 if (denominator_issue && denominator_slot == 2'd2) begin
                     denominator_k <= denominator_k + 5'd1;
                     if (denominator_k == 5'd16)
                         denominator_issue <= 1'b0;
                 end
-                if (denominator_delay[7] && !denominator_pass)
+                if (denominator_delay[9] && !denominator_pass)
                     denominator_or <= denominator_or | denominator_sum;
                 if (denominator_sn_write)
                     denominator_pending <= 1'b0;
-                if (denominator_delay[9] && denominator_pass && (denominator_tag[9][2:0] == 3'd7 || denominator_tag[9] == 5'd16)) begin
+                if (denominator_delay[11] && denominator_pass && (denominator_tag[11][2:0] == 3'd7 || denominator_tag[11] == 5'd16)) begin
                     denominator_pending <= 1'b1;
-                    denominator_pending_addr <= B_BASE + {5'd0, denominator_tag[9][4:3]};
+                    denominator_pending_addr <= B_BASE + {5'd0, denominator_tag[11][4:3]};
                 end
-                if (!denominator_issue && denominator_delay == 10'd0 && !denominator_pending && denominator_slot == 2'd2) begin
+                if (!denominator_issue && denominator_delay == 12'd0 && !denominator_pending && denominator_slot == 2'd2) begin
                     if (denominator_pass) begin
                         denominator_active <= 1'b0;
                         denominator_done <= 1'b1;
@@ -1351,8 +1426,10 @@ module trk_scale #(
     end
 
     always @(posedge clk) begin
-        if (state == LABEL && denominator_active && !denominator_pass && !denominator_issue && denominator_delay == 10'd0) begin
-            denominator_shift <= denominator_final_shift;
+        if (state == LABEL && denominator_active && !denominator_pass && !denominator_issue && denominator_delay == 12'd0) begin
+            denominator_left <= denominator_final_shift[9] ? 5'd0 - denominator_final_shift[4:0] : 5'd0;
+            denominator_right <= denominator_final_shift[9] ? 6'd0
+                               : (denominator_final_shift > 10'sd63 ? 6'd63 : denominator_final_shift[5:0]);
             denominator_exp_new <= denominator_common + denominator_final_shift;
         end
     end
@@ -1362,7 +1439,7 @@ module trk_scale #(
 
     always @(posedge clk) begin
         denominator_tag[0] <= denominator_k;
-        for (denominator_stage = 1; denominator_stage < 10; denominator_stage = denominator_stage + 1)
+        for (denominator_stage = 1; denominator_stage < 12; denominator_stage = denominator_stage + 1)
             denominator_tag[denominator_stage] <= denominator_tag[denominator_stage - 1];
         if (denominator_slot == 2'd2 && denominator_issue)
             held_denominator <= frame_init ? 16'd0 : sn_rdata[16*denominator_k[2:0] +: 16];
@@ -1380,11 +1457,11 @@ module trk_scale #(
         end
         energy_align <= energy_gap > 10'sd40 ? 6'd40 : energy_gap[5:0];
         denominator_half_old <= {old_denominator_p, 1'b0} >> shift_denominator;
-        denominator_half_new <= {energy_p, 1'b0} >> energy_align_q[1];
-        denominator_out_half <= denominator_shift[9] ? {denominator_left[34:0], 1'b0} : {denominator_sum, 1'b0} >> denominator_shift;
+        denominator_half_new <= {energy_p, 1'b0} >> energy_align_q[3];
+        denominator_out_half <= ({denominator_sum, 1'b0} << denominator_left) >> denominator_right;
         denominator_out <= denominator_round[35:16] != 20'd0 ? 16'hFFFF : denominator_round[15:0];
-        if (denominator_delay[9]) begin
-            case (denominator_tag[9][2:0])
+        if (denominator_delay[11]) begin
+            case (denominator_tag[11][2:0])
                 3'd0: denominator_word[15:0] <= denominator_out;
                 3'd1: denominator_word[31:16] <= denominator_out;
                 3'd2: denominator_word[47:32] <= denominator_out;
@@ -1395,11 +1472,10 @@ module trk_scale #(
                 default: denominator_word[127:112] <= denominator_out;
             endcase
         end
-        if (denominator_delay[9] && (denominator_tag[9][2:0] == 3'd7 || denominator_tag[9] == 5'd16))
-            denominator_pending_word <= denominator_tag[9] == 5'd16 ? {112'd0, denominator_out} : {denominator_out, denominator_word[111:0]};
+        if (denominator_delay[11] && (denominator_tag[11][2:0] == 3'd7 || denominator_tag[11] == 5'd16))
+            denominator_pending_word <= denominator_tag[11] == 5'd16 ? {112'd0, denominator_out} : {denominator_out, denominator_word[111:0]};
     end
 
-    reg [5:0] energy_align_q [0:1];
 
     trk_scale_add #(.WIDTH(36), .LOW(18)) denominator_add (
         .clk(clk),
@@ -1413,6 +1489,8 @@ module trk_scale #(
     always @(posedge clk) begin
         energy_align_q[0] <= energy_align;
         energy_align_q[1] <= energy_align_q[0];
+        energy_align_q[2] <= energy_align_q[1];
+        energy_align_q[3] <= energy_align_q[2];
     end
 
     trk_scale_mult #(.A_WIDTH(18), .B_WIDTH(17)) mult_old_denominator (
@@ -1438,7 +1516,6 @@ module trk_scale #(
     reg [4:0] label_read_k;
     reg [11:0] numerator_delay;
     reg [127:0] old_word;
-    reg [127:0] spectrum_word;
     reg [1:0] word_lane;
     reg word_live;
     reg signed [34:0] term_old_real;
@@ -1456,7 +1533,8 @@ module trk_scale #(
     wire signed [33:0] numerator_sum_real = numerator_sum_real_full[33:0];
     wire signed [33:0] numerator_sum_imag = numerator_sum_imag_full[33:0];
     reg [32:0] numerator_or;
-    reg signed [9:0] numerator_shift;
+    reg [3:0] numerator_left;
+    reg [5:0] numerator_right;
     reg signed [34:0] out_half_real;
     reg signed [34:0] out_half_imag;
     reg signed [15:0] out_real;
@@ -1522,15 +1600,15 @@ module trk_scale #(
                 else if (label_read_count != 2'd0)
                     label_read_count <= label_read_count - 2'd1;
                 numerator_delay <= {numerator_delay[10:0], word_live};
-                if (numerator_delay[7] && !numerator_pass) begin
+                if (numerator_delay[9] && !numerator_pass) begin
                     numerator_or <= numerator_or | (numerator_sum_real[32:0] ^ {33{numerator_sum_real[33]}})
                                                  | (numerator_sum_imag[32:0] ^ {33{numerator_sum_imag[33]}});
                 end
                 if (numerator_sn_req && numerator_slot == 2'd2)
                     numerator_pending <= 1'b0;
-                if (numerator_delay[9] && numerator_pass && lane_tag[9] == 2'd3) begin
+                if (numerator_delay[11] && numerator_pass && lane_tag[11] == 2'd3) begin
                     numerator_pending <= 1'b1;
-                    numerator_pending_addr <= word_tag[9];
+                    numerator_pending_addr <= word_tag[11];
                 end
                 if (numerator_idle && !numerator_pending && numerator_slot == 2'd3) begin
                     if (numerator_pass) begin
@@ -1551,7 +1629,7 @@ module trk_scale #(
     // Each label read is issued two cycles before its lane meets the
     // spectrum, so the four reads of a word straddle the next word's slots.
     reg [6:0] arrive_word [0:2];
-    wire numerator_idle = !numerator_issue && word_arrive == 3'd0 && label_read_count == 2'd0
+    assign numerator_idle = !numerator_issue && word_arrive == 3'd0 && label_read_count == 2'd0
                        && numerator_delay == 12'd0 && !word_live;
 
     always @(posedge clk) begin
@@ -1584,18 +1662,14 @@ module trk_scale #(
         end
     end
 
-    reg [127:0] old_word_lanes;
-    reg [6:0] current_word;
 
-    reg [1:0] lane_tag [0:9];
-    reg [6:0] word_tag [0:9];
 
     integer update_stage;
 
     always @(posedge clk) begin
         lane_tag[0] <= word_lane;
         word_tag[0] <= current_word;
-        for (update_stage = 1; update_stage < 10; update_stage = update_stage + 1) begin
+        for (update_stage = 1; update_stage < 12; update_stage = update_stage + 1) begin
             lane_tag[update_stage] <= lane_tag[update_stage - 1];
             word_tag[update_stage] <= word_tag[update_stage - 1];
         end
@@ -1619,10 +1693,8 @@ module trk_scale #(
         term_old_imag <= $signed({raw_old_imag_late, 1'b0}) >>> shift_old;
         term_new_real <= $signed({raw_new_real[33:0], 1'b0}) >>> shift_new;
         term_new_imag <= $signed({raw_new_imag[32], raw_new_imag, 1'b0}) >>> shift_new;
-        out_half_real <= numerator_shift[9] ? $signed({numerator_sum_real, 1'b0}) <<< (-numerator_shift)
-                                            : $signed({numerator_sum_real, 1'b0}) >>> numerator_shift;
-        out_half_imag <= numerator_shift[9] ? $signed({numerator_sum_imag, 1'b0}) <<< (-numerator_shift)
-                                            : $signed({numerator_sum_imag, 1'b0}) >>> numerator_shift;
+        out_half_real <= ($signed({numerator_sum_real, 1'b0}) <<< numerator_left) >>> numerator_right;
+        out_half_imag <= ($signed({numerator_sum_imag, 1'b0}) <<< numerator_left) >>> numerator_right;
         out_real <= saturate(out_real_next);
         out_imag <= saturate(out_imag_next);
     end
@@ -1678,8 +1750,8 @@ module trk_scale #(
     endfunction
 
     always @(posedge clk) begin
-        if (numerator_delay[9] && numerator_pass) begin
-            if (lane_tag[9] == 2'd3)
+        if (numerator_delay[11] && numerator_pass) begin
+            if (lane_tag[11] == 2'd3)
                 numerator_pending_word <= {out_imag, out_real, numerator_collect};
             else
                 numerator_collect <= {out_imag, out_real, numerator_collect[95:32]};
@@ -1688,7 +1760,9 @@ module trk_scale #(
 
     always @(posedge clk) begin
         if (state == NUMERATOR && numerator_active && !numerator_pass && numerator_idle) begin
-            numerator_shift <= numerator_final_shift;
+            numerator_left <= numerator_final_shift[9] ? 4'd0 - numerator_final_shift[3:0] : 4'd0;
+            numerator_right <= numerator_final_shift[9] ? 6'd0
+                             : (numerator_final_shift > 10'sd63 ? 6'd63 : numerator_final_shift[5:0]);
             numerator_exp_new <= numerator_common + numerator_final_shift;
         end
     end
@@ -1738,9 +1812,9 @@ module trk_scale #(
             sf_addr <= project_sf_addr;
             sf_wdata <= project_sf_wdata;
         end else if (state == LABEL) begin
-            sf_ce <= label_valid[11];
+            sf_ce <= label_valid[15];
             sf_we <= 1'b1;
-            sf_addr <= LABEL_BASE + {3'd0, label_tag[11]};
+            sf_addr <= LABEL_BASE + {3'd0, label_tag[15]};
             sf_wdata <= {32'd0, label_imag, label_real};
         end else if (state == NUMERATOR) begin
             sf_ce <= numerator_sf_req;

@@ -1,30 +1,65 @@
 `default_nettype none
 
-// Two-stage signed multiplier: the B operand is split in halves so that each
-// stage holds about half of the partial-product tree.
+// Four-stage signed multiplier. The B operand is cut into six slices of
+// three bits (the top slice holds the rest), so that no stage ends in an
+// adder of more than about 25 bits: six slice products, three pair sums, the
+// low four slices, then the final sum.
 module trk_scale_mult #(
     parameter A_WIDTH = 18,
     parameter B_WIDTH = 16
 ) (
-    input  wire                           clk,
-    input  wire signed [A_WIDTH-1:0]      a,
-    input  wire signed [B_WIDTH-1:0]      b,
+    input  wire                              clk,
+    input  wire signed [A_WIDTH-1:0]         a,
+    input  wire signed [B_WIDTH-1:0]         b,
     output reg  signed [A_WIDTH+B_WIDTH-1:0] product
 );
 
-    localparam LOW = B_WIDTH / 2;
-    localparam HIGH = B_WIDTH - LOW;
+    localparam SLICE = (B_WIDTH + 5) / 6;
+    localparam TOP = B_WIDTH - 5 * SLICE;
+    localparam PART = A_WIDTH + SLICE + 1;
+    localparam PAIR = A_WIDTH + 2 * SLICE + 1;
 
-    wire signed [LOW:0] b_low = {1'b0, b[LOW-1:0]};
-    wire signed [HIGH-1:0] b_high = b[B_WIDTH-1:LOW];
+    // Slice products
+    reg signed [PART-1:0] partial [0:4];
+    reg signed [A_WIDTH+TOP-1:0] partial_top;
 
-    reg signed [A_WIDTH+LOW:0] partial_low;
-    reg signed [A_WIDTH+HIGH-1:0] partial_high;
+    integer slice;
 
     always @(posedge clk) begin
-        partial_low <= a * b_low;
-        partial_high <= a * b_high;
-        product <= (partial_high <<< LOW) + partial_low;
+        for (slice = 0; slice < 5; slice = slice + 1)
+            partial[slice] <= a * $signed({1'b0, b[SLICE*slice +: SLICE]});
+        partial_top <= a * $signed(b[B_WIDTH-1:5*SLICE]);
+    end
+
+    // Pair sums
+    reg signed [PAIR-1:0] pair_0;
+    reg signed [PAIR-1:0] pair_1;
+    reg signed [A_WIDTH+TOP+SLICE+1:0] pair_2;
+    wire signed [PART-1:0] pair_0_high = (partial[0] >>> SLICE) + partial[1];
+    wire signed [PART-1:0] pair_1_high = (partial[2] >>> SLICE) + partial[3];
+    wire signed [A_WIDTH+TOP+1:0] pair_2_high = (partial[4] >>> SLICE) + partial_top;
+
+    always @(posedge clk) begin
+        pair_0 <= {pair_0_high, partial[0][SLICE-1:0]};
+        pair_1 <= {pair_1_high, partial[2][SLICE-1:0]};
+        pair_2 <= {pair_2_high, partial[4][SLICE-1:0]};
+    end
+
+    // Low four slices
+    reg signed [A_WIDTH+4*SLICE:0] lower;
+    reg signed [A_WIDTH+TOP+SLICE+1:0] upper;
+    wire signed [PAIR-1:0] lower_high = (pair_0 >>> (2 * SLICE)) + pair_1;
+
+    always @(posedge clk) begin
+        lower <= {lower_high, pair_0[2*SLICE-1:0]};
+        upper <= pair_2;
+    end
+
+    // Final sum
+    wire signed [A_WIDTH+B_WIDTH-4*SLICE-1:0] product_high = (lower >>> (4 * SLICE)) + upper;
+
+    always @(posedge clk) begin
+        product <= {product_high, lower[4*SLICE-1:0]};
     end
 
 endmodule

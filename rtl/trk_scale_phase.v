@@ -1,7 +1,9 @@
 `default_nettype none
 
-// cos and sin of 2 pi index / 528 in Q15 from a quarter-wave table
+// cos and sin of 2 pi index / 528 in Q15 from a quarter-wave table, two
+// register stages from index to the table values
 module trk_scale_phase (
+    input  wire               clk,
     input  wire [9:0]         index,
     output reg  signed [15:0] cos,
     output reg  signed [15:0] sin
@@ -9,10 +11,6 @@ module trk_scale_phase (
 
     reg [1:0] quadrant;
     reg [7:0] offset;
-    reg [7:0] near_index;
-    reg [7:0] far_index;
-    reg [14:0] near;
-    reg [14:0] far;
 
     always @(*) begin
         if (index >= 10'd396) begin
@@ -28,14 +26,32 @@ module trk_scale_phase (
             quadrant = 2'd0;
             offset = index[7:0];
         end
-        near_index = offset;
-        far_index = 8'd132 - offset;
+    end
+
+    // Stage 1: table positions
+    reg [1:0] quadrant_q;
+    reg [7:0] near_index;
+    reg [7:0] far_index;
+
+    always @(posedge clk) begin
+        quadrant_q <= quadrant;
+        near_index <= offset;
+        far_index <= 8'd132 - offset;
+    end
+
+    // Stage 2: table values
+    reg [1:0] quadrant_late;
+    reg [14:0] near;
+    reg [14:0] far;
+
+    always @(posedge clk) begin
+        quadrant_late <= quadrant_q;
+        near <= lookup(near_index);
+        far <= lookup(far_index);
     end
 
     always @(*) begin
-        near = lookup(near_index);
-        far = lookup(far_index);
-        case (quadrant)
+        case (quadrant_late)
             2'd0: begin cos = {1'b0, near}; sin = {1'b0, far}; end
             2'd1: begin cos = -$signed({1'b0, far}); sin = {1'b0, near}; end
             2'd2: begin cos = -$signed({1'b0, near}); sin = -$signed({1'b0, far}); end

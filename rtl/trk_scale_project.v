@@ -1,10 +1,12 @@
 `default_nettype none
 
 // Projects each scale patch onto 28 dimensions with fixed +-1 signs and
-// writes the windowed result to the scale-feature buffer. The 28 sums are
-// accumulated as the cells arrive, copied to a hold register at the last
-// value of a patch, and then drained one dimension a cycle through the
-// per-patch normalizing shift and the window multiply.
+// writes the windowed result to the scale-feature buffer. The sign of a
+// dimension splits into a channel part and a cell part, so four channel sums
+// are accumulated per cell and then added into the 28 patch sums, which
+// circulate in five rings past five adders. The rings are copied to shadow
+// rings at the last cell, from where they drain one dimension a cycle
+// through the per-patch normalizing shift and the window multiply.
 module trk_scale_project #(
     parameter NUM_CHANNELS = 8
 ) (
@@ -25,6 +27,8 @@ module trk_scale_project #(
 
     localparam DIMS = 28;
     localparam WIDTH = 25;
+    localparam CHANNEL_WIDTH = 21;
+    localparam RINGS = 5;
 
     function [3:0] cell_mask;
         input integer a;
@@ -41,46 +45,25 @@ module trk_scale_project #(
         end
     endfunction
 
-    function [3:0] channel_mask;
-        input integer b;
-        begin
-            case (b)
-                0: channel_mask = 4'd0;
-                1: channel_mask = 4'd1;
-                2: channel_mask = 4'd2;
-                default: channel_mask = 4'd4;
-            endcase
-        end
-    endfunction
-
     // Input capture
     reg [3:0] cell_count;
     reg [3:0] channel_count;
-    reg patch_open;
     reg in_valid;
-    reg in_first;
+    reg in_cell_first;
+    reg in_cell_end;
     reg in_last;
+    reg [3:0] in_cell;
+    reg [2:0] in_negative;
     reg [15:0] in_data;
-    reg [DIMS-1:0] in_negative;
-    wire [DIMS-1:0] negative;
-
-    genvar g;
-    generate
-        for (g = 0; g < DIMS; g = g + 1) begin : sign
-            assign negative[g] = (^(cell_mask(g % 7) & cell_count)) ^ (^(channel_mask(g / 7) & channel_count));
-        end
-    endgenerate
 
     always @(posedge clk) begin
         if (rst || !enable) begin
             cell_count <= 4'd0;
             channel_count <= 4'd0;
-            patch_open <= 1'b0;
             in_valid <= 1'b0;
         end else begin
             in_valid <= cell_valid;
             if (cell_valid) begin
-                patch_open <= !cell_last;
                 if (cell_last) begin
                     cell_count <= 4'd0;
                     channel_count <= 4'd0;
@@ -95,55 +78,198 @@ module trk_scale_project #(
     end
 
     always @(posedge clk) begin
-        in_first <= !patch_open;
+        in_cell_first <= channel_count == 4'd0;
+        in_cell_end <= cell_last || channel_count == NUM_CHANNELS - 1;
         in_last <= cell_last;
+        in_cell <= cell_count;
+        in_negative <= channel_count[2:0];
         in_data <= cell_data;
-        in_negative <= negative;
     end
 
-    // Accumulators
-    reg signed [WIDTH-1:0] sum [0:DIMS-1];
-    reg patch_end;
+    // Channel sums, one per channel mask (all, bit 0, bit 1, bit 2)
+    reg signed [CHANNEL_WIDTH-1:0] channel_sum [0:3];
+    reg signed [CHANNEL_WIDTH-1:0] channel_hold [0:3];
+    wire [3:0] channel_negative = {in_negative, 1'b0};
+
+    integer b;
 
     always @(posedge clk) begin
-        if (rst || !enable)
-            patch_end <= 1'b0;
-        else
-            patch_end <= in_valid && in_last;
-    end
-
-    integer dim;
-
-    always @(posedge clk) begin
-        for (dim = 0; dim < DIMS; dim = dim + 1) begin
+        for (b = 0; b < 4; b = b + 1) begin
             if (in_valid)
-                sum[dim] <= (in_first ? {WIDTH{1'b0}} : sum[dim]) + ({WIDTH{in_negative[dim]}} ^ {9'd0, in_data}) + in_negative[dim];
+                channel_sum[b] <= (in_cell_first ? {CHANNEL_WIDTH{1'b0}} : channel_sum[b])
+                                + (channel_negative[b] ? -$signed({5'd0, in_data}) : $signed({5'd0, in_data}));
         end
     end
 
-    // Hold and patch magnitude
-    reg signed [WIDTH-1:0] hold [0:DIMS-1];
+    // Cell window: six cycles in which every patch sum passes its adder once
+    reg cell_done;
+    reg cell_done_first;
+    reg cell_done_last;
+    reg [3:0] cell_done_index;
+    reg window_active;
+    reg [2:0] window_step;
+    reg window_first;
+    reg window_last;
+    reg [3:0] window_cell;
+
+    integer c;
+
+    always @(posedge clk) begin
+        if (rst || !enable) begin
+            cell_done <= 1'b0;
+            window_active <= 1'b0;
+        end else begin
+            cell_done <= in_valid && in_cell_end;
+            if (cell_done) begin
+                window_active <= 1'b1;
+                window_step <= 3'd0;
+            end else if (window_active) begin
+                window_step <= window_step + 3'd1;
+                if (window_step == 3'd5)
+                    window_active <= 1'b0;
+            end
+        end
+        cell_done_first <= in_cell == 4'd0;
+        cell_done_last <= in_last;
+        cell_done_index <= in_cell;
+        if (cell_done) begin
+            window_first <= cell_done_first;
+            window_last <= cell_done_last;
+            window_cell <= cell_done_index;
+            for (c = 0; c < 4; c = c + 1)
+                channel_hold[c] <= channel_sum[c];
+        end
+    end
+
+    // Ring slot counters, free running so that a slot number always names
+    // the same dimension. Rings 0 to 3 hold d = 6 r + slot, ring 4 d = 24 + slot.
+    reg [2:0] slot_six;
+    reg [1:0] slot_four;
+    wire [2:0] slot_six_next = slot_six == 3'd5 ? 3'd0 : slot_six + 3'd1;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            slot_six <= 3'd0;
+            slot_four <= 2'd0;
+        end else begin
+            slot_six <= slot_six_next;
+            slot_four <= slot_four + 2'd1;
+        end
+    end
+
+    // Patch sum rings with their shadow copies
+    wire signed [WIDTH-1:0] ring_head [0:RINGS-1];
+    wire signed [WIDTH-1:0] shadow_tail [0:RINGS-1];
+    wire [RINGS-1:0] copied;
+
+    genvar r;
+    generate
+        for (r = 0; r < RINGS; r = r + 1) begin : lane
+            localparam LENGTH = r < 4 ? 6 : 4;
+            localparam FIRST = 6 * r;
+
+            reg [2:0] slot;
+            reg [1:0] group;
+            reg negative;
+            reg apply;
+            reg [CHANNEL_WIDTH:0] operand;
+            reg operand_carry;
+            reg clear;
+            reg copy;
+            reg copy_late;
+            reg signed [WIDTH-1:0] sum [0:LENGTH-1];
+            reg signed [WIDTH-1:0] shadow [0:LENGTH-1];
+
+            integer j;
+
+            // Operand for the slot that reaches the adder next cycle
+            always @(*) begin
+                slot = r < 4 ? slot_six_next : {1'b0, slot_four + 2'd1};
+                group = 2'd0;
+                negative = 1'b0;
+                for (j = 0; j < LENGTH; j = j + 1) begin
+                    if (slot == j) begin
+                        group = (FIRST + j) / 7;
+                        negative = ^(cell_mask((FIRST + j) % 7) & window_cell);
+                    end
+                end
+                apply = window_active && window_step < LENGTH;
+            end
+
+            // A negative operand is inverted here and gets its +1 as the
+            // carry into the ring adder
+            always @(posedge clk) begin
+                if (!apply)
+                    operand <= {(CHANNEL_WIDTH+1){1'b0}};
+                else if (negative)
+                    operand <= ~{channel_hold[group][CHANNEL_WIDTH-1], channel_hold[group]};
+                else
+                    operand <= {channel_hold[group][CHANNEL_WIDTH-1], channel_hold[group]};
+                operand_carry <= apply && negative;
+                clear <= apply && window_first;
+                copy <= apply && window_last;
+                copy_late <= copy;
+            end
+
+            // The carry enters below an extra low bit, so that the sum is a
+            // single adder
+            wire [WIDTH:0] ring_sum = {clear ? {WIDTH{1'b0}} : sum[LENGTH-1], 1'b1}
+                                    + {{(WIDTH-CHANNEL_WIDTH-1){operand[CHANNEL_WIDTH]}}, operand, operand_carry};
+
+            integer i;
+
+            always @(posedge clk) begin
+                sum[0] <= ring_sum[WIDTH:1];
+                shadow[0] <= shadow[LENGTH-1];
+                shadow[1] <= copy_late ? sum[0] : shadow[0];
+                for (i = 1; i < LENGTH; i = i + 1)
+                    sum[i] <= sum[i - 1];
+                for (i = 2; i < LENGTH; i = i + 1)
+                    shadow[i] <= shadow[i - 1];
+            end
+
+            assign ring_head[r] = sum[0];
+            assign shadow_tail[r] = shadow[LENGTH-1];
+            assign copied[r] = copy_late;
+        end
+    endgenerate
+
+    // Patch magnitude over the final sums
     reg [WIDTH-2:0] magnitude;
     reg [WIDTH-2:0] magnitude_next;
 
-    integer dim_or;
+    integer m;
 
     always @(*) begin
-        magnitude_next = {(WIDTH-1){1'b0}};
-        for (dim_or = 0; dim_or < DIMS; dim_or = dim_or + 1)
-            magnitude_next = magnitude_next | (sum[dim_or][WIDTH-2:0] ^ {(WIDTH-1){sum[dim_or][WIDTH-1]}});
+        magnitude_next = magnitude;
+        for (m = 0; m < RINGS; m = m + 1)
+            if (copied[m])
+                magnitude_next = magnitude_next | (ring_head[m][WIDTH-2:0] ^ {(WIDTH-1){ring_head[m][WIDTH-1]}});
+    end
+
+    always @(posedge clk) begin
+        if (cell_done && cell_done_last)
+            magnitude <= {(WIDTH-1){1'b0}};
+        else
+            magnitude <= magnitude_next;
     end
 
     // Drain control
-    reg [5:0] patch;
-    reg [7:0] patch_base;
-    reg draining;
-    reg setup;
-    reg [4:0] drain_index;
     reg [3:0] shift;
     reg [3:0] patch_shift [0:32];
     reg [14:0] weight;
     reg [14:0] window_weight;
+    reg [5:0] patch;
+    reg [7:0] patch_base;
+    reg [2:0] finish_delay;
+    reg setup;
+    reg waiting;
+    reg draining;
+    reg [4:0] drain_index;
+    reg [2:0] drain_ring;
+    reg [2:0] drain_slot;
+    reg [3:0] drain_shift;
+    reg signed [WIDTH-1:0] drain_value;
 
     always @(*) begin
         case (patch)
@@ -209,31 +335,42 @@ module trk_scale_project #(
 
     assign shift_value = patch_shift[shift_index];
 
-    reg [3:0] drain_shift;
-
+    // The drain starts when both slot counters are at zero, so that drain
+    // step n finds dimension n at the end of its shadow ring.
     always @(posedge clk) begin
         if (rst || !enable) begin
             patch <= 6'd0;
             patch_base <= 8'd0;
+            finish_delay <= 3'd0;
             setup <= 1'b0;
+            waiting <= 1'b0;
             draining <= 1'b0;
-            drain_index <= 5'd0;
         end else begin
-            setup <= patch_end;
+            finish_delay <= {finish_delay[1:0], window_active && window_last && window_step == 3'd5};
+            setup <= finish_delay[2];
             if (setup) begin
-                draining <= 1'b1;
-                drain_index <= 5'd0;
+                waiting <= 1'b1;
                 drain_shift <= shift;
                 window_weight <= weight;
                 if (patch == 6'd0 || shift > frame_shift)
                     frame_shift <= shift;
+            end
+            if (waiting && slot_six == 3'd5 && slot_four == 2'd3) begin
+                waiting <= 1'b0;
+                draining <= 1'b1;
+                drain_index <= 5'd0;
+                drain_ring <= 3'd0;
+                drain_slot <= 3'd0;
             end else if (draining) begin
+                drain_index <= drain_index + 5'd1;
+                drain_slot <= drain_slot == 3'd5 ? 3'd0 : drain_slot + 3'd1;
+                if (drain_slot == 3'd5)
+                    drain_ring <= drain_ring + 3'd1;
                 if (drain_index == DIMS - 1) begin
                     draining <= 1'b0;
                     patch <= patch + 6'd1;
                     patch_base <= patch_base + 8'd7;
                 end
-                drain_index <= drain_index + 5'd1;
             end
         end
     end
@@ -243,38 +380,38 @@ module trk_scale_project #(
             patch_shift[patch] <= shift;
     end
 
-    integer dim_hold;
-
     always @(posedge clk) begin
-        if (patch_end) begin
-            magnitude <= magnitude_next;
-            for (dim_hold = 0; dim_hold < DIMS; dim_hold = dim_hold + 1)
-                hold[dim_hold] <= sum[dim_hold];
-        end else if (draining) begin
-            for (dim_hold = 0; dim_hold < DIMS - 1; dim_hold = dim_hold + 1)
-                hold[dim_hold] <= hold[dim_hold + 1];
-        end
+        drain_value <= shadow_tail[drain_ring];
     end
 
     // Normalize, window, round
+    reg drain_valid;
+    reg [4:0] value_index;
+    reg [7:0] value_base;
     reg scaled_valid;
     reg [4:0] scaled_index;
     reg signed [15:0] scaled;
-    wire signed [WIDTH-1:0] shifted = hold[0] >>> drain_shift;
+    wire signed [WIDTH-1:0] shifted = drain_value >>> drain_shift;
     wire signed [31:0] product;
-    reg [1:0] product_valid;
-    reg [4:0] product_index [0:1];
-    reg [7:0] product_base [0:1];
+    reg [3:0] product_valid;
+    reg [4:0] product_index [0:3];
+    reg [7:0] product_base [0:3];
     reg [7:0] scaled_base;
 
     always @(posedge clk) begin
+        value_index <= drain_index;
+        value_base <= patch_base;
         scaled <= shifted[15:0];
-        scaled_index <= drain_index;
-        scaled_base <= patch_base;
+        scaled_index <= value_index;
+        scaled_base <= value_base;
         product_index[0] <= scaled_index;
         product_index[1] <= product_index[0];
+        product_index[2] <= product_index[1];
+        product_index[3] <= product_index[2];
         product_base[0] <= scaled_base;
         product_base[1] <= product_base[0];
+        product_base[2] <= product_base[1];
+        product_base[3] <= product_base[2];
     end
 
     trk_scale_mult #(.A_WIDTH(16), .B_WIDTH(16)) window_mult (
@@ -292,17 +429,19 @@ module trk_scale_project #(
 
     always @(posedge clk) begin
         if (rst || !enable) begin
+            drain_valid <= 1'b0;
             scaled_valid <= 1'b0;
-            product_valid <= 2'b00;
+            product_valid <= 4'b0000;
             feature_valid <= 1'b0;
         end else begin
-            scaled_valid <= draining && !setup;
-            product_valid <= {product_valid[0], scaled_valid};
-            feature_valid <= product_valid[1];
+            drain_valid <= draining;
+            scaled_valid <= drain_valid;
+            product_valid <= {product_valid[2:0], scaled_valid};
+            feature_valid <= product_valid[3];
         end
         feature <= rounded[30:15];
-        feature_index <= product_index[1];
-        feature_base <= product_base[1];
+        feature_index <= product_index[3];
+        feature_base <= product_base[3];
     end
 
     // Pack four lanes and write

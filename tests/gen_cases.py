@@ -54,7 +54,7 @@ CASES = {
     "workload": (5, path_workload, lambda index: 1, {}),
     "motion": (5, path_motion, lambda index: 2, {}),
     "lowcontrast": (5, path_still, lambda index: 3 if index < 3 else 4, {"contrast": 8.0, "background": 6.0}),
-    "flat": (2, path_still, lambda index: 5, {"flat": True}),
+    "flat": (4, path_still, lambda index: 5, {"flat": True}),
     "edge": (3, path_edge, lambda index: 6, {}),
 }
 
@@ -69,10 +69,12 @@ def write_case(folder, name, channels):
     frames, beats, results = [], [], []
     for index in range(count):
         scene = scenes.Scene(scene_of(index), **options)
+        if name == "flat" and index >= 2:
+            scene = scenes.Scene(5, checker=5)
         target_x, target_y, radius = path(index)
         window = scene.window(CENTRE, CENTRE, target_x, target_y, radius)
         patches = scene.patches(CENTRE, CENTRE, target_x, target_y, radius, 4.0 * radius)
-        init = 1 if index == 0 else 0
+        init = 1 if index == 0 or (name == "flat" and index == 2) else 0
         code, beat = tracker.frame(window, patches, init, ETA, lambda_reg, SCALE_ETA, scale_lambda)
         frames.append(frame_word(init, ETA, lambda_reg, SCALE_ETA, scale_lambda))
         beats.extend(frame.stream_beats(window, patches))

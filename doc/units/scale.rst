@@ -34,8 +34,8 @@ We did not use ``(d + 1) & i`` because d + 1 < 32 only reaches the low five
 bits of i, which at C = 8 would add up the four cell rows.
 
 Each patch gives 28 sums ``h[d]`` of up to 160 unsigned 16-bit values, so
-``|h| < 2^24`` and a 25-bit accumulator cannot overflow. At the last value of
-the patch the sums move to a hold register and the patch shift is found:
+``|h| < 2^24``, so 25 bits are enough for every sum. At the end of the patch
+the patch shift is found:
 
 ``p_s = max(0, bitlen(OR over d of mag(h[d])) - 15)``
 
@@ -48,9 +48,27 @@ where ``W[s] = round(32767 * 0.5 * (1 - cos(2 pi (s + 1) / 34)))`` is the
 ``|h >> p_s| <= 32768`` and ``W <= 32767``, ``|x| <= 32767``. The 33 shifts
 p_s (0 to 9) are kept in a small register file next to the buffer.
 
-A patch arrives over at least 96 cycles (C = 6, one value a cycle at most)
-and its 28 values drain in 28 cycles, so the drain of one patch always ends
-before the next patch ends.
+Because the sign is a product of a cell part and a channel part, we do not
+keep 28 adders busy on every value. Four channel sums
+``g[b] = sum over channels of (-1)^popcount(V[b] & channel) * value`` are
+accumulated for each cell (21 bits, since ``|g| <= 10 * 65535``), and at the
+end of the cell they are added into the patch sums as
+``h[7 b + a] += (-1)^popcount(U[a] & cell) * g[b]``. The 28 patch sums
+circulate in five rings of registers (d = 0 to 23 in four rings of six,
+d = 24 to 27 in a ring of four) with one adder per ring. The rings turn every
+cycle and the add is enabled for the first six (or four) cycles after a cell
+ends, so every sum passes its adder exactly once per cell. A cell takes at
+least C >= 6 cycles, so the cell windows never overlap. The first cell of a
+patch writes instead of adding.
+
+The window of the last cell also copies every final sum into a shadow ring of
+the same shape and ORs its magnitude into the patch magnitude. The next patch
+can then start in the main rings while the shadow drains one dimension a
+cycle through the shift and the window multiply. The drain starts when both
+ring counters are at zero (at most 11 cycles of wait), so drain step n finds
+dimension n at the end of its shadow ring. The shadow holds its values for at
+least 96 cycles (one patch at C = 6), and the drain ends about 50 cycles after
+the last value of the patch.
 
 Forward DFT
 -----------
@@ -112,8 +130,9 @@ first strict maximum in s order. The step f is 0 when s* is 0 or 32 or when
 
 which is ``8 (y[s*+1] - y[s*-1]) / den`` rounded half up. Because y[s*] is a
 maximum, ``|y[s*+1] - y[s*-1]| <= den`` and f stays within +-8 (the clamp to
-[-8, 8] never acts). It is found with a 5-step restoring division of a
-number below 33 den. The output is ``scale = 16 (s* - 16) + f`` with
+[-8, 8] never acts). The numerator equals ``32 (y[s*] - y[s*-1]) + den``,
+which is below 33 den, and the quotient comes from a 5-step restoring
+division by 2 den with two cycles a step. The output is ``scale = 16 (s* - 16) + f`` with
 ``detect_done``. For example, y[15..17] = (100, 120, 110) gives den = 30 and
 ``floor((160 + 510) / 60) - 8 = 3``, so scale = 3 (about 0.19 step up).
 
@@ -167,6 +186,60 @@ frames. The upper end is bounded by the data (``|X| < 2^30`` units, so
 ``e_A < 20`` and ``e_B < 52``). Alignment shifts above 40 give 0 and are
 clamped in hardware.
 
+Multipliers
+-----------
+
+Six multipliers serve the whole frame, because the phases that need them
+never overlap. The denominator starts only when the label is written, which
+costs about 30 cycles. Every phase loads its operands into registers in front
+of the multipliers, and each multiplier has four register stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Multiplier
+     - DFT
+     - Inverse DFT
+     - Label
+     - Denominator
+     - Numerator
+   * - ``mult_cos``
+     - xa c[m]
+     - Yr c
+     - Gr cos
+     - idle
+     - Hr Xi
+   * - ``mult_sin``
+     - xa s[m]
+     - Yi s
+     - Gi sin
+     - idle
+     - Hi Xr
+   * - ``mult_detect``
+     - conj(As) X, P
+     - idle
+     - Gr sin
+     - idle
+     - Hr Xr
+   * - ``mult_divide``
+     - Ym R
+     - idle
+     - Gi cos
+     - idle
+     - Hi Xi
+   * - ``mult_old_denominator``
+     - idle
+     - idle
+     - rate Qr
+     - keep Bs
+     - keep Asr
+   * - ``mult_energy``
+     - idle
+     - idle
+     - rate Qi
+     - rate P_m
+     - keep Asi
+
 Memory use
 ----------
 
@@ -190,6 +263,43 @@ The remaining words hold frame scratch data that is never part of the model.
 
 Word 242 holds Bs[16] in lane 0 and zeros in lanes 1 to 7.
 
+Pipelining
+----------
+
+The unit is synthesized with ripple-carry adders, so we keep every stage to
+one adder of at most about 25 bits, or a wider one split in halves with the
+carry registered in between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Used for
+     - Stages
+   * - Multiplier
+     - All six, and the window multiply of the projection
+     - Products with five 3-bit slices of B and its remaining top bits,
+       then three pair sums, then the low four slices, then the final sum
+   * - Split accumulator
+     - DFT sums, Y, P and the inverse DFT sum
+     - 19-bit halves, the upper half one cycle behind, so the sum is complete
+       two cycles after the last addend
+   * - Two-stage adder
+     - Inverse DFT term, label rotation, new numerator terms, numerator and
+       denominator sums, subpixel numerator
+     - Low half and its carry, then the high half
+   * - Phase table
+     - Label
+     - Quadrant and offsets, then the table, then the sign
+   * - Shifter with a signed amount
+     - Final numerator and denominator shifts
+     - The left and the right amounts are registered apart, so no amount is
+       negated in the data path
+
+The inverse DFT sum starts from 2^14 instead of 0, so y is rounded without
+an extra adder. The rounding of two shifted terms enters the two-stage adder
+as its two carries.
+
 Timing
 ------
 
@@ -199,22 +309,22 @@ Timing
    * - Phase
      - Cycles at C = 8
    * - Drain of the last patch
-     - about 35
+     - about 60
    * - Prepass
      - about 245
    * - DFT, including the last division
      - about 15,750
    * - Inverse DFT, peak and step
      - about 600
-   * - Label and denominator (in parallel)
-     - about 120
+   * - Label, then denominator
+     - about 150
    * - Numerator, two passes of 119 words
      - about 990
 
-The unit bench measures at most 17,744 cycles from the last cell to ``done``
+The unit bench measures at most 17,827 cycles from the last cell to ``done``
 for a tracking frame (with port A of ``trk_recip`` busy at random) and
-17,161 for an init frame. With the 4,224 cycles of patch input that gives
-about 21,970 cycles after the last window beat. The DFT
+17,207 for an init frame. With the 4,224 cycles of patch input that gives
+about 22,050 cycles after the last window beat. The DFT
 pauses at the start of bin k if the division of bin k - 2 is still waiting
 for the reciprocal port, which can only happen when port A is held for more
 than about 900 cycles.

@@ -31,16 +31,20 @@ class Texture:
 class Scene:
     """Target of radius `radius` (pixels) at (x, y) over a background; `contrast` scales the target's texture."""
 
-    def __init__(self, seed, contrast=60.0, background=20.0, flat=False):
+    def __init__(self, seed, contrast=60.0, background=20.0, flat=False, checker=0):
         self.target = Texture(seed * 2 + 1, 12, 6.0, 20.0)
         self.ground = Texture(seed * 2 + 2, 10, 10.0, 60.0)
         self.contrast = contrast
         self.background = background
         self.flat = flat
+        self.checker = checker
 
     def pixel(self, x, y, target_x, target_y, radius):
         if self.flat:
             return 128
+        if self.checker:
+            # full-swing squares drive every gradient and cell sum to its largest values
+            return 255 if (int((x - target_x) // self.checker) + int((y - target_y) // self.checker)) % 2 else 0
         value = 110.0 + self.background * self.ground.at(x, y)
         dx = (x - target_x) / radius
         dy = (y - target_y) / radius

@@ -3,7 +3,8 @@ yosys -import
 
 set out $::env(OUT)
 set seq [glob $out/lib/*SEQ_LVT_SS*.lib]
-set combinational [lsearch -all -inline -not [glob $out/lib/*.lib] *SEQ*]
+# Sort the libraries because ABC crashes in &nf with INVBUF merged ahead of AO
+set combinational [lsort [lsearch -all -inline -not [glob $out/lib/*.lib] *SEQ*]]
 
 foreach file [glob $::env(RTL)/trk_scale*.v] {
     read_verilog $file
