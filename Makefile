@@ -5,18 +5,23 @@ JOBS ?= 8
 PYTHON ?= python3
 UNITS := hog fft corr recip peak update scale control
 
-.PHONY: all test cases unit-tests bench-checks channels flow synth floorplan pdn scan place early floorplan-check signoff clean
+.PHONY: all test cases unit-tests bench-checks channels flow synth floorplan pdn scan global place early floorplan-check model-drift signoff clean
 
 all: test
 
-# what CI runs
-test: bench-checks flow early floorplan-check
+# what CI runs: function checks, the flow through placement, early sign-off and the floorplan check
+test: bench-checks place early floorplan-check
 
 bench-checks:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
 
 cases:
 	$(PYTHON) tests/gen_cases.py
+
+# 600 frames of the model in closed loop, with the interpolated and the integer label (OP-2)
+model-drift:
+	$(PYTHON) tests/model_drift.py
+	$(PYTHON) tests/model_drift.py --integer-label
 
 unit-tests:
 	for unit in $(UNITS); do $(MAKE) -C tests/unit/$$unit || exit 1; done
@@ -26,17 +31,18 @@ channels:
 	$(MAKE) -f tests/channels.mk CHANNELS=8
 	$(MAKE) -f tests/channels.mk CHANNELS=10
 
-# physical flow through placement
+# physical flow
 flow: place
 
-synth floorplan pdn scan place:
+synth floorplan pdn scan global place:
 	$(MAKE) -C flow $@
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/place.odb -j $(JOBS) --out build/signoff/early
 
+# the check on the placed design, then on a copy with one macro flipped, which it must fail
 floorplan-check: place
-	openroad -exit -no_init scripts/check_floorplan.tcl
+	$(MAKE) -C flow check check-bad
 
 signoff:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
