@@ -102,7 +102,8 @@ exist yet or fails, the README's open items say so.
        beat per 4 cycles and drops cell values.
      - serious
      - The patches are paced at ``ceil(C / 2)`` cycles a beat.
-     - ``make channels`` (bench at 6 and 10 channels), outside the sign-off
+     - ``make channels`` (bench at 8 and 10 channels; the block itself is
+       built at 6, which the sign-off bench runs), outside the sign-off
        bench, which cannot change a parameter
    * - BU-1
      - The 30 um band held 135 to 160% of its row area once scan, taps and
