@@ -16,8 +16,11 @@ There is no clock tree, routing or GDS yet. See the open items below.
 
 ## Targets and results
 
-Each row names the run record in `runs/` that gives the commit, the command
-and the report lines behind its figure.
+Each row names the run record in `runs/` that gives the command and the
+report lines behind its figure. The bench and mutant figures are from commit
+47eea9a, the placement figures from 335b34e with part of the scale unit's
+later pipelining (runs/004), and the cell counts of the first synthesis from
+c6d504e.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
