@@ -50,6 +50,9 @@
       "+test=malformed +seed=1",
       "+test=scenes +seed=1",
       "+test=config +seed=1"
+    ],
+    "defines": [
+      "TRK_SYNC_JITTER"
     ]
   },
   "spec": "doc/specification.rst",

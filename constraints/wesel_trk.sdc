@@ -90,10 +90,10 @@ if {$scan_shift} {
   set_input_delay {*}$fabric_ref -min 0 [get_ports scan_en] -add_delay
 }
 
-# core_rst_n is asserted asynchronously and released through
-# u_core_rst_sync, so it has no clock. Its paths are bounded by one core_clk
-# period so that assertion reaches the synchronizer within a cycle, and have
-# no hold requirement.
+# core_rst_n has no clock. In func it reaches only the first flop of
+# u_core_rst_sync, which takes both edges, and in shift scan_mode sends it
+# straight to the core registers. Its paths are bounded by one core_clk
+# period and have no hold requirement.
 set_max_delay $core_clk_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 

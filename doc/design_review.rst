@@ -2,9 +2,12 @@ Design review findings
 ======================
 
 The plan was reviewed from the requirements and the plan alone, by working
-concrete cases through it. Every finding below changed the plan. The last
-column names the test or run that shows the fix; where that test does not
-exist yet or fails, the README's open items say so.
+concrete cases through it. Every finding of the first review (OP, LM, BU)
+changed the plan. A second review (SR) came after the RTL was written; each
+of its cases got a directed test that was run on the design as it stood,
+and the table says which ones the design already handled. The last column
+names the test or run that shows the fix; where that test does not exist
+yet or fails, the README's open items say so.
 
 .. list-table::
    :header-rows: 1
@@ -135,6 +138,49 @@ exist yet or fails, the README's open items say so.
      - Scale-feature buffer moved to the north row; the macros beside the
        spine face it; both halves about 120 um.
      - CI floorplan check (pin sides, macro orientation, gap position)
+   * - SR-1
+     - B kept 16 bits a bin under one block exponent set by the DC bin, so
+       most bins held about 36 LSB. At eta = 0.025 a step in a bin's power
+       from 36 to 54 LSB added 0.45 LSB an update, which rounded away, and B
+       never moved. The model shared the format, so the bench agreed.
+     - serious
+     - B has 24 bits a bin. The 8 low bits sit in D words 68 to 101 and
+       take part in the update; the correlator still reads the high 16
+       bits. The B engine takes a bin every six cycles.
+     - Update unit test ``denominator_step`` (fails the 16-bit model by
+       17.9 LSB, ``make -C tests/unit/update step-bad``)
+   * - SR-2
+     - The reset synchronizer's asynchronous clear dropped ``pix_tready``
+       and ``res_tvalid`` at any point in the cycle, inside the
+       neighbours' setup windows.
+     - serious
+     - ``core_rst_n`` is synchronized at both edges. Both handshakes come
+       straight from registers that the synchronized reset clears on the
+       same edge as the logic behind them.
+     - Bench run ``core_reset``: the handshakes may change only at a
+       ``core_clk`` edge (failed before the fix with 6 errors)
+   * - SR-3
+     - A fabric reset in mid-frame clears BUSY, so a new START could reach a
+       core that is still running and get the old frame's outcome.
+     - none for the design
+     - Already handled. The core abandons the frame about 4 ns after it
+       sees the fabric reset, within the minimum fabric reset length, and
+       reports nothing for it. The specification now says so, and that a
+       START after the release is served.
+     - Bench run ``fabric_reset`` (reset in the window, in processing and
+       in the update, then a new init frame)
+   * - SR-4
+     - The toggle and the sender's reset state cross in separate
+       synchronizers. If the toggle arrives a cycle earlier, the receiver
+       could take a reset's toggle change as a command or an outcome.
+     - none for the design
+     - Already handled. The command toggle is cleared one fabric cycle
+       after the reset state changes, and the done toggle four core cycles
+       after, which covers a cycle of difference. The bench's
+       synchronizers now add a random cycle of latency, as a metastable
+       first stage can.
+     - Bench runs ``core_reset`` and ``fabric_reset`` with the
+       ``TRK_SYNC_JITTER`` model (16 and 8 rounds)
 
 Two further points were folded into the findings above: the model-valid flag
 after a core reset in mid-update (OP-3), and the shift-mode budget of the

@@ -27,8 +27,8 @@ Ports
      - in
      - 1
      - async
-     - Core reset, active low, asserted asynchronously, released through an
-       internal two-stage synchronizer
+     - Core reset, active low, asynchronous, taken through an internal
+       two-flop synchronizer at both edges
    * - ``fabric_clk``
      - in
      - 1
@@ -168,10 +168,8 @@ Ports
      - Scan chain outputs, held at 0 while ``scan_mode`` is 0
 
 Every input goes straight into a register or into the next-state logic of one
-register, and every output comes straight from a register. The only gates
-between a register and a pin are the reset gating of ``pix_tready`` and
-``res_tvalid`` (both forced to 0 while the core reset is asserted) and the
-``scan_mode`` gating of ``scan_out``.
+register, and every output comes straight from a register. The only gate
+between a register and a pin is the ``scan_mode`` gating of ``scan_out``.
 
 Frame operation
 ---------------
@@ -386,27 +384,40 @@ Resets
      - 16 ``core_clk`` cycles and 4 ``fabric_clk`` cycles, whichever is
        longer, with both clocks running
      - Every core register returns to its reset state and any frame in
-       progress is abandoned. ``pix_tready`` and ``res_tvalid`` fall at
-       once, and an unsent result beat is lost. The model-valid flag is
-       cleared; model memories keep their contents but are not used until
-       an init frame. The fabric sees CORE_RESET = 1 within 3 fabric
-       cycles; a frame in progress then ends with ABORTED, and so does any
-       START written while CORE_RESET = 1.
+       progress is abandoned. ``pix_tready`` and ``res_tvalid`` fall right
+       after the third rising edge of ``core_clk`` that follows the fall of
+       ``core_rst_n`` (the fourth if the synchronizer goes metastable), and
+       an unsent result beat is lost. The model-valid flag is cleared;
+       model memories keep their contents but are not used until an init
+       frame. The fabric sees CORE_RESET = 1 within 3 core cycles and 3
+       fabric cycles (10.1 ns); a frame in progress then ends with ABORTED,
+       and so does any START written while CORE_RESET = 1.
    * - ``fabric_rst_n``
      - 4 ``fabric_clk`` cycles, with both clocks running
      - Every register of the AHB slave returns to its reset value, ``irq``
        falls, and the first transfer after the release is served. The core
        sees the fabric reset within 4 core cycles and abandons any frame in
-       progress; if the model update had started, the model-valid flag is
-       cleared. An outcome that the core sends during the reset is dropped.
+       progress with no outcome; if the model update had started, the
+       model-valid flag is cleared. An outcome that the core sends during
+       the reset is dropped.
    * - Both
      - The longer of the two
      - Both of the above
 
 A reset of one domain alone never creates a START or an outcome in the
-other. No port accepts a transfer while the logic behind it is in reset:
-``pix_tready`` and ``res_tvalid`` are 0 while the core is in reset, and the AHB
-slave answers no transfer in a cycle where ``fabric_rst_n`` is 0.
+other. No port accepts a transfer while the logic behind it is in reset.
+``pix_tready`` and ``res_tvalid`` change only right after a rising edge of
+``core_clk``, also when ``core_rst_n`` falls. A beat taken up to the edge at
+which they fall is an ordinary transfer (a pixel beat then belongs to the
+abandoned frame). After that both stay 0 through the reset. The AHB slave
+answers no transfer in a cycle where ``fabric_rst_n`` is 0.
+
+A fabric reset in mid-frame ends the frame in the core well before a
+reset of the minimum length is released. BUSY is 0 after the release, and
+a START written right away is served with OKAY and runs a new frame. The
+abandoned frame reports nothing, and the ISP must drop the rest of it:
+``pix_tready`` falls within 5 core cycles of the first fabric edge at which
+``fabric_rst_n`` is 0.
 
 Scan
 ----

@@ -59,10 +59,14 @@ With ``p = bitrev5(u)`` and ``q = bitrev5(v)``:
      - N[c]
      - ``p * 8 + q / 4``
      - ``q mod 4``
-   * - Denominator B (u, v), 16-bit unsigned
+   * - Denominator B (u, v), high 16 bits
      - D
      - ``v * 4 + p / 8``
      - 16-bit lane ``p mod 8`` (bits ``16 l + 15 : 16 l``)
+   * - Denominator B (u, v), low 8 bits
+     - D
+     - ``68 + v * 2 + p / 16``
+     - 8-bit lane ``p mod 16`` (bits ``8 l + 7 : 8 l``)
    * - Response R (u, v), half-plane
      - D
      - ``120 + v * 8 + p / 4``
@@ -74,8 +78,14 @@ With ``p = bitrev5(u)`` and ``q = bitrev5(v)``:
 
 Half-plane positions have ``q`` even or ``q = 1``, so a word of F[c] or N[c]
 holds two half-plane bins (three in word column 0). Lanes outside the
-half-plane are written with any value and never read. D words 68 to 119 are
-spare.
+half-plane are written with any value and never read.
+
+B is a 24-bit unsigned mantissa with the exponent e_b of its high 16 bits,
+so its value is ``B * 2^(e_b - 8)``. The high and low parts sit in
+different words so that ``trk_corr`` reads the high part in the same layout
+and with the same exponent as a plain 16-bit denominator. The 8 extra bits
+only keep the small steps of the update from rounding away. Only
+``trk_update`` reads and writes the low part. D words 102 to 119 are spare.
 
 Scale memories (owned by ``trk_scale``):
 

@@ -170,7 +170,8 @@ Memories
        channel c (full plane, in place)
    * - 1 denominator bank D
      - fakeram_256x128
-     - B (words 0 to 67), response spectrum and the inverse transform's
+     - B with 24 bits a bin (high 16 bits in words 0 to 67, low 8 bits in
+       words 68 to 101), response spectrum and the inverse transform's
        store (words 120 to 255)
    * - 1 scale numerator
      - fakeram_256x128
@@ -193,6 +194,13 @@ write into the old word, so the project simulates its own models
 The denominator bank holds the response spectrum because the update needs
 every A and Z after the shift is known, so no feature bank is free for the
 inverse transform.
+
+B keeps 24 bits a bin because 16 are too few for the update. A block
+exponent set by the DC bin leaves most other bins near 36 LSB, and a step in
+such a bin's power from 36 to 54 LSB adds only 0.025 x 18 = 0.45 LSB per
+update at eta = 0.025, which rounds away, so B would never follow it. With
+8 more bits the same step is 115 LSB. ``trk_corr`` reads only the high 16
+bits, which follow B to within one LSB.
 
 Clocks, resets and modes
 ------------------------
@@ -222,24 +230,38 @@ fabric while busy and copied by the core when the toggle arrives. The outcome
 returns the same way, as held data and a toggle. Each domain sees the other's
 reset state through a synchronizer, and each toggle receiver follows its
 synchronizer output while either side is in reset, so a reset of one side
-never creates a command or an outcome.
+never creates a command or an outcome. The reset state and the toggle cross
+in separate synchronizers, whose latencies can differ by one receiver cycle.
+A reset therefore clears a toggle only after the reset state has led it by
+more than one receiver cycle: one fabric cycle (2.5 ns, three core cycles)
+for the command toggle, and four core cycles (3.4 ns, more than one fabric
+cycle) for the done toggle.
 
-``core_rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer of flops with an asynchronous clear, which stays off the scan
-chains and is bypassed by ``scan_mode``. Its output resets the core
-registers synchronously, opens every unit clock gate, holds every SRAM's chip
-enable low, and gates ``pix_tready`` and ``res_tvalid`` directly.
-``fabric_rst_n`` follows the AHB convention and is used directly as a
-synchronous reset of ``trk_regs``. Datapath registers have no reset.
+``core_rst_n`` is asynchronous to both clocks and passes through a two-flop
+synchronizer on both edges, so the core enters and leaves reset on a
+``core_clk`` edge, two cycles after the pin (three when the first flop goes
+metastable). The synchronizer stays off the scan chains and is bypassed by
+``scan_mode``. Its output resets the core registers synchronously, opens
+every unit clock gate and holds every SRAM's chip enable low. ``pix_tready``
+and ``res_tvalid`` come straight from registers that this reset clears on
+the same edge as the logic behind them. We synchronize the assertion as
+well, because an asynchronous assertion would change both handshakes at any
+point in the cycle, inside the ISP's or the gimbal controller's setup
+window. ``fabric_rst_n`` follows the AHB convention and is used directly as
+a synchronous reset of ``trk_regs``. Datapath registers have no reset.
 
 The minimum reset lengths in the interface specification come from the
-longest chain each reset must clear. For the core reset that is the
-synchronizer release (2 cycles), the clock gate latch (1 cycle), one cycle of
-synchronous reset in every unit, and the fabric's view of the reset through
-its own synchronizer (3 fabric cycles, 7.5 ns, or 9 core cycles). Sixteen
-core cycles and four fabric cycles cover both with margin. The fabric reset
-needs 1 cycle in ``trk_regs``, and the core must see it through its
-synchronizer for at least one core cycle; four fabric cycles cover that.
+longest chain each reset must clear. The core synchronizer delays both edges
+alike, so it shortens the internal reset by at most one cycle. Inside that
+reset we need the clock gate latch (1 cycle), one cycle of synchronous reset
+in every unit, the four cycles before the done toggle is cleared, and the
+fabric's view of the reset through its own synchronizer (3 fabric cycles,
+7.5 ns, or 9 core cycles). Sixteen core cycles and four fabric cycles cover
+these with margin. The fabric reset needs 2 cycles in ``trk_regs`` for the
+command toggle, and the core must see it and leave any running frame before
+the release. The core sees it within 3 core cycles of the first reset edge
+and is idle 2 cycles later (about 4.2 ns), so four fabric cycles (10 ns)
+cover that as well.
 
 The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift``
 (``scan_mode`` = 1, ``scan_en`` timed as an input, both clocks at 200 MHz).

@@ -37,6 +37,15 @@ one result line per tracking frame, and an init frame first. A missing or
 short file fails the run. All random choices come from ``$urandom`` seeded by
 ``+seed``, so a run repeats exactly.
 
+The bench is built with the define ``TRK_SYNC_JITTER``, which turns on a
+metastability model in every ``trk_sync``, the core reset synchronizer
+included. A first stage that samples a change keeps the old value for one
+more receiver cycle whenever its LFSR says so, never twice in a row. Two
+synchronizers in the same direction therefore differ by a cycle now and
+then, as they can in silicon, and the crossings must still order
+correctly. The model is simulation only (see Crossings in the control
+unit section).
+
 Runs
 ----
 
@@ -76,16 +85,27 @@ These are the entries of ``bench.plusargs`` in ``design.json``.
      - Core reset in the window, in processing, in the update, right after
        two successive START writes (toggle at 0 and at 1), and a START
        while CORE_RESET reads 1. ABORTED with MODEL_VALID 0 each time,
-       NO_MODEL after the reset, then an init and a tracking frame. One more
-       core reset while idle with ``scan_mode`` at 1, which bypasses the
-       synchronizer: CORE_RESET must still rise and fall with
+       NO_MODEL after the reset, then an init and a tracking frame. 16
+       rounds of a NO_MODEL outcome (done toggle at 1) followed by a core
+       reset while an init frame waits for pixels: ABORTED, never the old
+       NO_MODEL. Three rounds with frame 2's beat held and frame 3's window
+       streaming when ``core_rst_n`` falls at a random point in the cycle;
+       the controller takes the beat up 0, 1 or 2 to 5 edges after the
+       fall. One more core reset while idle with ``scan_mode`` at 1, which
+       bypasses the synchronizer: CORE_RESET must still rise and fall with
        ``core_rst_n``.
      - LM-1, LM-2, LM-3, OP-3
    * - ``+test=fabric_reset +seed=1``
      - Fabric reset in the window (the model stays valid and frame 2 tracks
        on), in the update (NO_MODEL follows), and right after two successive
        START writes. A write inside the reset must have no effect, and the
-       first transfer after the release must be served.
+       first transfer after the release must be served. Fabric reset in the
+       window, in processing and in the update of frame 2, with the
+       registers and START with INIT of frame 0 as the first transfers after
+       the release: all OKAY, no outcome before the new stream is in,
+       INITIALIZED, then frame 1 must match. Eight rounds of an init frame
+       (command toggle at 1, model valid, core idle) followed by a fabric
+       reset alone: no frame may start, then frame 1 must match.
      - LM-1, LM-3
    * - ``+test=both_reset +seed=1``
      - Both resets together in the window, in processing and right after
@@ -124,13 +144,20 @@ These are the entries of ``bench.plusargs`` in ``design.json``.
 OP-3 is covered by every run, because the first init frame after power-up
 trains on memories that have never been written.
 
+The 24-bit denominator is checked by the update unit test rather than the
+bench, because it takes 700 updates: a bin whose power steps from 36 to 54
+LSB must be followed to within 1 LSB (see Denominator step in the Model
+update section).
+
 Checks in every run
 -------------------
 
 * ``res_tvalid`` stays high and ``res_tdata`` stable until the beat is
   accepted. A beat with nothing expected fails.
-* ``pix_tready`` and ``res_tvalid`` are 0 at every core clock edge during the
-  core reset and 1 ps after ``core_rst_n`` falls.
+* ``pix_tready`` and ``res_tvalid`` change only at the time of a rising
+  ``core_clk`` edge, and are 0 from the fourth rising edge after
+  ``core_rst_n`` falls until the reset ends. A beat accepted before that
+  edge is still compared.
 * A pixel beat accepted while no frame is open fails. The bench offers a
   beat during and right after every reset, and between frames.
 * AHB responses are OKAY with no wait state, or the two-cycle ERROR. No
@@ -171,12 +198,13 @@ The interface leaves a few numbers open. The bench takes these:
   value.
 * A write to ID or STATUS bits that are read-only must have no effect. Its
   response is not checked.
-* CORE_RESET must read 1 in a STATUS read that completes by the sixth fabric
-  edge after ``core_rst_n`` falls (three cycles to set, plus the read).
+* CORE_RESET must read 1 in a STATUS read that completes by the eighth
+  fabric edge after ``core_rst_n`` falls (five edges to set, plus the read).
 * After a framing error, two more beats may be accepted while
   ``pix_tready`` falls. A third one fails.
-* After a fabric reset in mid-frame, beats may be accepted for 6 core cycles
-  (4 to see the reset, then the registered ``pix_tready``).
+* After a fabric reset in mid-frame, beats may be accepted for 8 core cycles
+  from the fabric edge that drives ``fabric_rst_n`` low (one fabric cycle
+  until it is sampled, then 5).
 * An in-flight START that a reset of either domain catches may or may not
   start the frame, but nothing may run or end after the reset.
 

@@ -1,4 +1,4 @@
-// Reset synchronizer, asynchronous assertion and synchronous release
+// Core reset synchronizer, both edges taken on the clock
 
 `default_nettype none
 
@@ -9,21 +9,19 @@ module trk_reset_sync (
     output wire rst_out
 );
 
-    reg stage1;
-    reg stage2;
+    // Assertion is synchronized as well as release, so that the stream
+    // handshake registers and the logic behind them enter reset on the same
+    // clock edge and no port changes between edges.
+    wire released;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage1 <= 1'b0;
-            stage2 <= 1'b0;
-        end else begin
-            stage1 <= 1'b1;
-            stage2 <= stage1;
-        end
-    end
+    trk_sync #(.WIDTH(1)) u_sync (
+        .clk(clk),
+        .d(rst_n),
+        .q(released)
+    );
 
     // scan bypass
-    assign rst_out = scan_mode ? ~rst_n : ~stage2;
+    assign rst_out = scan_mode ? ~rst_n : ~released;
 
 endmodule
 

@@ -4,8 +4,9 @@
 // We walk the half-plane word by word, and within a word channel by channel: each
 // slot reads Z and A, pushes the word's bins through the blend pipeline and writes
 // the N word back. Once a word's last channel has been summed, a small engine does
-// the read-modify-write of B in D. The new exponents are set in a preamble from
-// e_z and from the OR of the mantissas we wrote last time, so nothing can overflow.
+// the read-modify-write of the 24-bit B, whose 16 high bits and 8 low bits sit in
+// separate D words. The new exponents are set in a preamble from e_z and from the
+// OR of the mantissas we wrote last time, so nothing can overflow.
 module trk_update #(
     parameter NUM_CHANNELS = 8
 ) (
@@ -236,7 +237,7 @@ module trk_update #(
     reg signed [5:0]   b_shift;
     reg [5:0]          sum_shift;
     wire signed [10:0] b_delta = e_b_next - b_old;
-    wire signed [10:0] sum_delta = e_b_next - {z_max[9:0], 1'b0};
+    wire signed [10:0] sum_delta = e_b_next - {z_max[9:0], 1'b0} - 11'sd8;
 
     always @(posedge clk) begin
         if (state == PRE) begin
@@ -248,8 +249,8 @@ module trk_update #(
             else
                 e_b_next <= b_effective;
 
-            if (b_delta > 11'sd17)
-                b_shift <= 6'sd17;
+            if (b_delta > 11'sd25)
+                b_shift <= 6'sd25;
             else if (b_delta < -11'sd16)
                 b_shift <= -6'sd16;
             else
@@ -299,7 +300,9 @@ module trk_update #(
             chan <= 4'd0;
             slot_wait <= 2'd0;
         end else if (read_now) begin
-            slot_wait <= (word_j == 3'd0) ? 2'd2 : 2'd1;
+            // Words 0 and 1 of a row get three-cycle slots. The three bins of word 0
+            // need 18 cycles of the B engine, which must be done before word 1 hands over.
+            slot_wait <= (word_j[2:1] == 2'd0) ? 2'd2 : 2'd1;
             if (last_chan) begin
                 chan <= 4'd0;
                 {word_p, word_j} <= {word_p, word_j} + 8'd1;
@@ -718,123 +721,146 @@ module trk_update #(
     end
 
     // ------------------------------------------------------------------
-    // B engine: three-cycle rounds of read, second read, write in D.
-    // We read the D word a second time just before writing it so that no full
-    // word has to wait in registers through the pipeline.
+    // B engine, one bin per six-cycle round. A bin at take cycle t reads its high
+    // word at t and its low word at t + 1. It reads the high word again at t + 9
+    // and writes it at t + 11, and the low word at t + 14 and t + 16. Rounds start
+    // only on phase 1, so the six accesses of three bins in flight never meet.
+    // We read each word a second time just before writing it so that no full word
+    // has to wait in registers through the pipeline.
 
-    reg [1:0] phase;
-    reg [9:0] b_valid;
+    localparam LOW_BASE = 8'd68;
+
+    reg [2:0]  phase;
+    reg [15:0] b_valid;
 
     always @(posedge clk) begin
         if (rst || abort || state == IDLE)
-            phase <= 2'd0;
+            phase <= 3'd0;
         else
-            phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+            phase <= (phase == 3'd5) ? 3'd0 : phase + 3'd1;
     end
 
     always @(*) begin
-        take_bin = (phase == 2'd1) && handoff_valid;
+        take_bin = (phase == 3'd1) && handoff_valid;
     end
 
     always @(posedge clk) begin
         if (rst || abort)
-            b_valid <= 10'd0;
+            b_valid <= 16'd0;
         else
-            b_valid <= {b_valid[8:0], take_bin};
+            b_valid <= {b_valid[14:0], take_bin};
     end
 
-    // D word fields: address, lane, first of its group of eight
-    reg [11:0] d_info [0:9];
+    // bin position: v, p
+    reg [9:0]  d_info [0:15];
     reg [35:0] sum_value;
-    reg [18:0] sum_step;
-    reg [15:0] sum_aligned [3:5];
-    reg [15:0] b_lane;
-    reg [15:0] b_step;
+    reg [26:0] sum_step;
+    reg [23:0] sum_aligned [3:6];
+    reg [15:0] b_high;
+    reg [23:0] b_stored;
+    reg [23:0] b_step;
     reg        b_round;
-    reg [15:0] b_aligned [5:9];
-    reg signed [16:0] b_delta_value;
-    reg [15:0] b_new;
+    reg [23:0] b_aligned [6:10];
+    reg signed [24:0] b_delta_value;
+    reg [23:0] b_new;
 
     wire [1:0] take_lane = handoff_wide ? handoff_bin : {handoff_bin[0], 1'b0};
     wire [4:0] take_v = bitrev5({handoff_j, take_lane});
 
     always @(posedge clk) begin : d_shift
         integer stage;
-        d_info[0] <= {1'b0, take_v, handoff_p[4:3], handoff_p[2:0], handoff_p[2:0] == 3'd0};
+        d_info[0] <= {take_v, handoff_p};
         sum_value <= handoff_sum[take_lane];
-        for (stage = 1; stage < 10; stage = stage + 1)
+        for (stage = 1; stage < 16; stage = stage + 1)
             d_info[stage] <= d_info[stage-1];
     end
 
-    // sum to e_b', saturated at the 16-bit limit
+    // sum to e_b' - 8, saturated at the 24-bit limit
     wire [5:0]  sum_right = sum_shift - 6'd1;
     wire [35:0] sum_shifted = sum_value >> sum_right;
-    wire [19:0] sum_step_inc = {1'b0, sum_step} + 20'd1;
+    wire [27:0] sum_step_inc = {1'b0, sum_step} + 28'd1;
 
     always @(posedge clk) begin : sum_align
         integer stage;
-        sum_step <= sum_shifted[18:0];
-        if (sum_step_inc[19:17] != 3'd0)
-            sum_aligned[3] <= 16'hFFFF;
+        sum_step <= sum_shifted[26:0];
+        if (sum_step_inc[27:25] != 3'd0)
+            sum_aligned[3] <= 24'hFFFFFF;
         else
-            sum_aligned[3] <= sum_step_inc[16:1];
-        for (stage = 4; stage < 6; stage = stage + 1)
+            sum_aligned[3] <= sum_step_inc[24:1];
+        for (stage = 4; stage < 7; stage = stage + 1)
             sum_aligned[stage] <= sum_aligned[stage-1];
     end
 
-    // old B to e_b'
-    wire [2:0] read_lane = d_info[1][3:1];
-    wire [5:0] b_left = 6'd0 - b_shift;
-    wire [5:0] b_right = b_shift - 6'd1;
-    wire [16:0] b_step_inc = {1'b0, b_step} + 17'd1;
+    // old B to e_b', high part from the first read, low part from the second
+    wire [2:0]  high_lane = d_info[1][2:0];
+    wire [3:0]  low_lane = d_info[2][3:0];
+    wire [5:0]  b_left = 6'd0 - b_shift;
+    wire [5:0]  b_right = b_shift - 6'd1;
+    wire [24:0] b_step_inc = {1'b0, b_step} + 25'd1;
 
     always @(posedge clk) begin : b_align
         integer stage;
-        b_lane <= d_rdata[read_lane*16 +: 16];
+        b_high <= d_rdata[high_lane*16 +: 16];
+        b_stored <= {b_high, d_rdata[low_lane*8 +: 8]};
         if (b_shift[5] || b_shift == 6'd0) begin
-            b_step <= b_lane << b_left[4:0];
+            b_step <= b_stored << b_left[4:0];
             b_round <= 1'b0;
         end else begin
-            b_step <= b_lane >> b_right[4:0];
+            b_step <= b_stored >> b_right[4:0];
             b_round <= 1'b1;
         end
         if (init_mode)
-            b_aligned[5] <= 16'd0;
+            b_aligned[6] <= 24'd0;
         else
-            b_aligned[5] <= b_round ? b_step_inc[16:1] : b_step;
-        for (stage = 6; stage < 10; stage = stage + 1)
+            b_aligned[6] <= b_round ? b_step_inc[24:1] : b_step;
+        for (stage = 7; stage < 11; stage = stage + 1)
             b_aligned[stage] <= b_aligned[stage-1];
-        b_delta_value <= {1'b0, sum_aligned[5]} - {1'b0, b_aligned[5]};
+        b_delta_value <= {1'b0, sum_aligned[6]} - {1'b0, b_aligned[6]};
     end
 
-    wire signed [34:0] b_blend;
+    wire signed [42:0] b_blend;
 
-    trk_update_mul #(.A_WIDTH(17), .B_WIDTH(18)) multiply_blend_b (
-        .clk(clk), .a(b_delta_value), .b(blend_weight), .c(17'd0), .d(18'd0), .product(b_blend));
+    trk_update_mul #(.A_WIDTH(25), .B_WIDTH(18)) multiply_blend_b (
+        .clk(clk), .a(b_delta_value), .b(blend_weight), .c(25'd0), .d(18'd0), .product(b_blend));
 
-    wire signed [33:0] b_total = $signed({2'b00, b_aligned[9], 16'h8000}) + b_blend[33:0];
+    wire signed [41:0] b_total = $signed({2'b00, b_aligned[10], 16'h8000}) + b_blend[41:0];
 
+    // held for the low write five cycles later
     always @(posedge clk) begin
-        b_new <= b_total[31:16];
+        if (b_valid[9])
+            b_new <= b_total[39:16];
     end
 
     // D port
-    wire [7:0] write_d_addr = d_info[9][11:4];
-    wire [2:0] write_d_lane = d_info[9][3:1];
-    wire       write_d_first = d_info[9][0];
-    wire [127:0] d_base = (init_mode && write_d_first) ? 128'd0 : d_rdata;
+    wire [4:0]   high_v = d_info[10][9:5];
+    wire [4:0]   high_p = d_info[10][4:0];
+    wire [4:0]   low_v = d_info[15][9:5];
+    wire [4:0]   low_p = d_info[15][4:0];
+    wire         read_high_again = b_valid[8];
+    wire         write_high = b_valid[10];
+    wire         read_low_again = b_valid[13];
+    wire         write_low = b_valid[15];
+
+    // In an init frame the first bin of each word writes the other lanes as 0
+    wire         high_first = init_mode && high_p[2:0] == 3'd0;
+    wire         low_first = init_mode && low_p[3:0] == 4'd0;
+    wire [127:0] high_base = high_first ? 128'd0 : d_rdata;
+    wire [127:0] low_base = low_first ? 128'd0 : d_rdata;
 
     always @(posedge clk) begin
         if (rst || abort) begin
             d_ce <= 1'b0;
             d_we <= 1'b0;
-        end else if (phase == 2'd1 && take_bin) begin
+        end else if (take_bin || b_valid[0]) begin
             d_ce <= !init_mode;
             d_we <= 1'b0;
-        end else if (phase == 2'd0 && b_valid[7]) begin
-            d_ce <= !(init_mode && d_info[7][0]);
+        end else if (read_high_again) begin
+            d_ce <= !(init_mode && d_info[8][2:0] == 3'd0);
             d_we <= 1'b0;
-        end else if (phase == 2'd2 && b_valid[9]) begin
+        end else if (read_low_again) begin
+            d_ce <= !(init_mode && d_info[13][3:0] == 4'd0);
+            d_we <= 1'b0;
+        end else if (write_high || write_low) begin
             d_ce <= 1'b1;
             d_we <= 1'b1;
         end else begin
@@ -845,24 +871,33 @@ module trk_update #(
 
     always @(posedge clk) begin : d_request
         integer lane_index;
-        if (phase == 2'd1 && take_bin)
+        if (take_bin)
             d_addr <= {1'b0, take_v, handoff_p[4:3]};
-        else if (phase == 2'd0 && b_valid[7])
-            d_addr <= d_info[7][11:4];
-        else if (phase == 2'd2 && b_valid[9])
-            d_addr <= write_d_addr;
+        else if (b_valid[0])
+            d_addr <= LOW_BASE + {2'd0, d_info[0][9:5], d_info[0][4]};
+        else if (read_high_again)
+            d_addr <= {1'b0, d_info[8][9:5], d_info[8][4:3]};
+        else if (write_high)
+            d_addr <= {1'b0, high_v, high_p[4:3]};
+        else if (read_low_again)
+            d_addr <= LOW_BASE + {2'd0, d_info[13][9:5], d_info[13][4]};
+        else if (write_low)
+            d_addr <= LOW_BASE + {2'd0, low_v, low_p[4]};
 
-        if (phase == 2'd2 && b_valid[9]) begin
+        if (write_high) begin
             for (lane_index = 0; lane_index < 8; lane_index = lane_index + 1)
-                d_wdata[lane_index*16 +: 16] <= (lane_index == write_d_lane) ? b_new : d_base[lane_index*16 +: 16];
+                d_wdata[lane_index*16 +: 16] <= (lane_index == high_p[2:0]) ? b_new[23:8] : high_base[lane_index*16 +: 16];
+        end else if (write_low) begin
+            for (lane_index = 0; lane_index < 16; lane_index = lane_index + 1)
+                d_wdata[lane_index*8 +: 8] <= (lane_index == low_p[3:0]) ? b_new[7:0] : low_base[lane_index*8 +: 8];
         end
     end
 
     always @(posedge clk) begin
         if (pre_last)
             or_b <= 16'd0;
-        else if (phase == 2'd2 && b_valid[9])
-            or_b <= or_b | b_new;
+        else if (write_high)
+            or_b <= or_b | b_new[23:8];
     end
 
     assign any_pending = (|slot_valid) || feed_active || (|stage_valid) || pending_valid || magnitude_valid

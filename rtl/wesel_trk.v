@@ -678,9 +678,10 @@ module wesel_trk #(
         .empty(result_empty)
     );
 
-    // Stream handshakes are held low through core reset
-    assign pix_tready = hog_pix_ready & ~rst;
-    assign res_tvalid = result_valid & ~rst;
+    // Both handshakes come straight from registers that the synchronized
+    // reset clears
+    assign pix_tready = hog_pix_ready;
+    assign res_tvalid = result_valid;
 
     // Translation banks, F and N per channel
     genvar c;

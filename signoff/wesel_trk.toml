@@ -61,13 +61,13 @@ reason = "the start command and the done event cross as toggles through two-flop
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_rst_sync.stage1", "u_core_rst_sync.stage2"]
+to = ["u_core_rst_sync.u_sync.stage1", "u_core_rst_sync.u_sync.stage2"]
 modes = ["func"]
-reason = "core_rst_n is asserted asynchronously and released through the two-stage reset synchronizer"
+reason = "core_rst_n is taken at both edges through the two-flop synchronizer, so the core and its stream handshakes enter and leave reset on a core_clk edge"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_rst_sync.stage2", "u_regs.fabric_in_reset"]
+from = ["u_core_rst_sync.u_sync.stage2", "u_regs.fabric_in_reset"]
 modes = ["func"]
 reason = "each domain sees the other's reset state through a two-flop synchronizer"
 

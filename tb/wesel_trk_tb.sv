@@ -11,6 +11,11 @@ module wesel_trk_tb;
   localparam int TRACK_LIMIT = 130000;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 4;
+  // pix_tready and res_tvalid are 0 after this many core_clk edges of core_rst_n low
+  localparam int CORE_RESET_TAKEN = 4;
+  // core edges from the fabric edge that drives fabric_rst_n low until pix_tready has fallen:
+  // one fabric cycle before the reset is sampled, then 5
+  localparam int FABRIC_RESET_TAKEN = 8;
   localparam int OUTCOME_TIMEOUT = 160000;
   localparam int IDLE_NS = 20500;
 
@@ -143,6 +148,8 @@ module wesel_trk_tb;
 
   longint core_cycle = 0;
   longint fabric_cycle = 0;
+  int core_reset_edges = 0;
+  realtime core_rise_time = 0.0;
 
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
   always @(posedge fabric_clk) fabric_cycle <= fabric_cycle + 1;
@@ -494,11 +501,11 @@ module wesel_trk_tb;
 
   always @(posedge core_clk) begin
     logic [63:0] expected;
-    if (core_rst_n !== 1'b1) begin
+    if (core_rst_n !== 1'b1 && core_reset_edges >= CORE_RESET_TAKEN) begin
       res_waiting <= 1'b0;
       res_seq = 0;
     end else if (core_armed) begin
-      if (res_waiting && res_tvalid !== 1'b1) begin
+      if (res_waiting && res_tvalid !== 1'b1 && core_rst_n === 1'b1) begin
         fail("res_tvalid_held", "res_tvalid fell before its beat was accepted");
       end else if (res_waiting && res_tdata !== res_last) begin
         fail("res_tdata_stable", $sformatf("res_tdata changed from %016h to %016h while waiting", res_last, res_tdata));
@@ -549,8 +556,13 @@ module wesel_trk_tb;
   end
 
   // ports during core reset
-  always @(posedge core_clk or negedge core_clk) begin
-    if (core_rst_n === 1'b0 && core_armed) begin
+  always @(posedge core_clk) begin
+    core_rise_time = $realtime;
+    core_reset_edges <= core_rst_n === 1'b0 ? core_reset_edges + 1 : 0;
+  end
+
+  always @(negedge core_clk) begin
+    if (core_rst_n === 1'b0 && core_armed && core_reset_edges >= CORE_RESET_TAKEN) begin
       if (pix_tready !== 1'b0) begin
         fail("pix_tready_reset", "pix_tready is not 0 during the core reset");
       end
@@ -563,11 +575,12 @@ module wesel_trk_tb;
     end
   end
 
-  // pix_tready and res_tvalid are gated by the reset itself, not by a clock
-  always @(negedge core_rst_n) begin
-    #0.001;
-    if (core_armed && (pix_tready !== 1'b0 || res_tvalid !== 1'b0)) begin
-      fail("reset_gating", "pix_tready or res_tvalid did not fall when core_rst_n fell");
+  // The neighbours sample pix_tready and res_tvalid on core_clk, so they may
+  // only change right after a rising edge, also when core_rst_n falls.
+  always @(pix_tready or res_tvalid) begin
+    if (core_armed && $realtime != core_rise_time) begin
+      fail("port_edge", $sformatf("pix_tready %b res_tvalid %b changed %0.3f ns after a core_clk edge",
+                                  pix_tready, res_tvalid, $realtime - core_rise_time));
     end
   end
 
@@ -807,15 +820,26 @@ module wesel_trk_tb;
   endtask
 
   // resets
+
+  // Beats of the abandoned frame may still pass until the synchronized reset
+  // reaches the port registers. After that a new first beat is offered and
+  // must not be taken. The change is made at a falling edge, clear of the
+  // rising edge that takes the last beat.
+  task automatic reset_reaches_ports();
+    core_cycles(CORE_RESET_TAKEN);
+    @(negedge core_clk);
+    frame_open <= 1'b0;
+    offer(0, 0, 1'b1, 1'b0);
+  endtask
+
   task automatic core_reset(int cycles = CORE_RESET_CYCLES);
     longint fabric_start;
     #(core_period * ($urandom % 1000) / 1000.0);
     core_rst_n = 1'b0;
     stream_abort = 1'b1;
-    frame_open <= 1'b0;
-    offer(0, 0, 1'b1, 1'b0);
     fabric_start = fabric_cycle;
-    core_cycles(cycles);
+    reset_reaches_ports();
+    core_cycles(cycles - CORE_RESET_TAKEN);
     while (fabric_cycle - fabric_start < FABRIC_RESET_CYCLES + 1) begin
       @(posedge fabric_clk);
     end
@@ -828,8 +852,9 @@ module wesel_trk_tb;
     stream_abort = 1'b0;
   endtask
 
-  // CORE_RESET must show within three fabric cycles. Reads go back to back,
-  // and a read that completes at the sixth edge shows the state of the third.
+  // CORE_RESET must show within three core and three fabric cycles, which is
+  // by the fifth fabric edge. Reads go back to back, and a read that completes
+  // at the eighth edge shows the state of the fifth.
   task automatic watch_core_reset();
     longint start;
     int first_id;
@@ -839,7 +864,7 @@ module wesel_trk_tb;
     start = fabric_cycle;
     first_id = ahb_next_id;
     last_id = first_id;
-    while (fabric_cycle - start < 8) begin
+    while (fabric_cycle - start < 10) begin
       if (ahb_queue.size() < 2) begin
         last_id = ahb_push(1'b0, ADDR_STATUS, 32'h0);
       end
@@ -851,7 +876,7 @@ module wesel_trk_tb;
         seen_after = ahb_done_cycle[id] - start + 1;
       end
     end
-    if (seen_after < 0 || seen_after > 6) begin
+    if (seen_after < 0 || seen_after > 8) begin
       fail("core_reset_seen", $sformatf("CORE_RESET first read 1 at fabric edge %0d after core_rst_n fell", seen_after));
     end
   endtask
@@ -921,9 +946,8 @@ module wesel_trk_tb;
     #0.1;
     core_rst_n = 1'b0;
     stream_abort = 1'b1;
-    frame_open <= 1'b0;
-    offer(0, 0, 1'b1, 1'b0);
     start = core_cycle;
+    reset_reaches_ports();
     while (core_cycle - start < CORE_RESET_CYCLES) begin
       @(posedge core_clk);
     end
@@ -1362,6 +1386,47 @@ module wesel_trk_tb;
     reg_write(ADDR_CTRL, START | INIT);
   endtask
 
+  // Frame 2's beat is held by the gimbal controller while frame 3's window
+  // streams in, so both handshakes are high when core_rst_n falls. The
+  // controller takes the beat up again `ready_delay` edges after the fall.
+  task automatic reset_with_streams(int ready_delay);
+    int beats;
+    run_pair();
+    res_hold = 1'b1;
+    launch_frame(2);
+    wait_outcome("frame 2 with its beat held");
+    finish_frame(status_of(CODE_TRACKED, 1'b1), "tracked");
+    wait_stream();
+    launch_frame(3);
+    beats = 1 + $urandom % (WINDOW_BEATS - 1);
+    while (stream_taken < beats) begin
+      @(posedge core_clk);
+    end
+    if (res_tvalid !== 1'b1) begin
+      fail("reset_streams", "the held result beat is gone before the reset");
+    end
+    fork
+      core_reset_watched();
+      begin
+        wait (core_rst_n === 1'b0);
+        core_cycles(ready_delay);
+        res_hold = 1'b0;
+      end
+    join
+    check_aborted($sformatf("streams %0d", ready_delay));
+  endtask
+
+  // The done toggle stands at 1 after a NO_MODEL outcome, and an init frame
+  // waits for pixels when core_rst_n falls. The toggle's clear must not pass
+  // for that frame's outcome.
+  task automatic reset_done_toggle();
+    check_no_model();
+    reset_after_start();
+    core_cycles($urandom % 40);
+    core_reset_watched();
+    check_aborted("done toggle");
+  endtask
+
   task automatic test_core_reset();
     load_case("workload");
     reg_write(ADDR_IRQ_EN, 32'h1);
@@ -1390,6 +1455,10 @@ module wesel_trk_tb;
       check_aborted($sformatf("crossing %0d", round));
     end
 
+    for (int round = 0; round < 16; round++) begin
+      reset_done_toggle();
+    end
+
     // START while the fabric sees the core in reset
     fork
       core_reset(3 * CORE_RESET_CYCLES);
@@ -1406,6 +1475,11 @@ module wesel_trk_tb;
     join
     check_aborted("start in reset");
 
+    // pixel window and held result beat at the fall
+    reset_with_streams(0);
+    reset_with_streams(1);
+    reset_with_streams(2 + $urandom % 4);
+
     // In scan mode the core takes its reset straight from the pin, so it
     // must still enter and leave reset with core_rst_n.
     scan_mode = 1'b1;
@@ -1417,6 +1491,65 @@ module wesel_trk_tb;
 
     run_pair();
     wait_beats("core reset");
+  endtask
+
+  // Fabric reset in the middle of a frame, with an init frame's registers and
+  // START as the first transfers after the release. The core must have left
+  // the old frame by then: every transfer gets OKAY, the new frame takes a
+  // whole stream from its first beat, and the old frame reports nothing.
+  task automatic fabric_reset_restart(string what);
+    logic [127:0] word;
+    int ids [$];
+    word = frame_mem[1];
+    ahb_idle();
+    @(posedge fabric_clk);
+    fabric_rst_n <= 1'b0;
+    fork
+      begin
+        core_cycles(FABRIC_RESET_TAKEN);
+        @(negedge core_clk);
+        frame_open <= 1'b0;
+        stream_stop();
+        pix_tvalid <= 1'b0;
+      end
+      begin
+        fabric_cycles(FABRIC_RESET_CYCLES - 1);
+        @(negedge fabric_clk);
+        ids.push_back(ahb_push(1'b1, ADDR_IRQ_EN, 32'h1));
+        ids.push_back(ahb_push(1'b1, ADDR_ETA, {16'h0, word[31:16]}));
+        ids.push_back(ahb_push(1'b1, ADDR_LAMBDA, word[63:32]));
+        ids.push_back(ahb_push(1'b1, ADDR_SCALE_ETA, {16'h0, word[79:64]}));
+        ids.push_back(ahb_push(1'b1, ADDR_SCALE_LAMBDA, word[127:96]));
+        ids.push_back(ahb_push(1'b1, ADDR_CTRL, START | INIT));
+        @(posedge fabric_clk);
+        fabric_rst_n <= 1'b1;
+      end
+    join
+    expected_beats.delete();
+    stream_frame(0);
+    frame_open <= 1'b1;
+    ahb_wait(ids[ids.size() - 1]);
+    foreach (ids[index]) begin
+      if (!ahb_served_log[ids[index]] || ahb_error_log[ids[index]]) begin
+        fail("restart_after_reset", $sformatf("transfer %0d after the fabric reset (%s) not served with OKAY", index, what));
+      end
+    end
+    wait_outcome({"restart ", what});
+    if (stream_busy) begin
+      fail("restart_after_reset", $sformatf("outcome after the fabric reset (%s) with %0d beats of the new frame taken", what, stream_taken));
+    end
+    finish_frame(status_of(CODE_INITIALIZED, 1'b1), "initialized");
+    wait_stream();
+    run_frame(1);
+  endtask
+
+  // An idle core with a valid model and the command toggle at 1. A fabric
+  // reset alone clears the toggle, which must not be taken as a START.
+  task automatic fabric_reset_idle_toggle();
+    run_frame(0);
+    core_cycles($urandom % 50);
+    fabric_reset();
+    check_quiet(32'h0, "idle toggle");
   endtask
 
   task automatic test_fabric_reset();
@@ -1432,7 +1565,7 @@ module wesel_trk_tb;
       begin
         start = core_cycle;
         wait (fabric_rst_n === 1'b0);
-        core_cycles(6);
+        core_cycles(FABRIC_RESET_TAKEN);
         stream_abort = 1'b1;
         frame_open <= 1'b0;
       end
@@ -1458,13 +1591,30 @@ module wesel_trk_tb;
         fabric_reset();
         begin
           wait (fabric_rst_n === 1'b0);
-          core_cycles(6);
+          core_cycles(FABRIC_RESET_TAKEN);
           frame_open <= 1'b0;
         end
       join
       check_quiet(32'h0, $sformatf("fabric crossing %0d", round));
     end
     run_pair();
+
+    // mid-frame, with the next frame set up right behind the release
+    reset_in_window(2);
+    fabric_reset_restart("window");
+    reset_in_processing(2);
+    fabric_reset_restart("processing");
+    reset_in_update(2);
+    fabric_reset_restart("update");
+
+    // the command toggle falls while the core is idle; a reset first, so
+    // that each round's init frame leaves the toggle at 1
+    fabric_reset();
+    check_quiet(32'h0, "idle");
+    for (int round = 0; round < 8; round++) begin
+      fabric_reset_idle_toggle();
+    end
+    run_frame(1);
     wait_beats("fabric reset");
   endtask
 

@@ -33,8 +33,8 @@ Modules
      - Two flops (``stage1``, ``stage2``) without reset
    * - ``trk_reset_sync``
      - ``core_clk``
-     - Two flops with asynchronous clear, output ``rst`` active high,
-       bypassed by ``scan_mode``
+     - One ``trk_sync`` (``u_sync``) on ``core_rst_n``, output ``rst``
+       active high, bypassed by ``scan_mode``
    * - ``trk_clock_gate``
      - ``core_clk``
      - One ``ICGx4_ASAP7_75t_SL``, enable ``en``, test enable ``scan_en``
@@ -109,15 +109,26 @@ outcome, as long as the receiver sees the other side's reset before it sees
 the toggle move. We make sure of that ordering on both sides:
 
 * ``trk_regs`` sets ``fabric_in_reset`` in the first reset cycle but clears
-  ``start_toggle`` only in the second. The core samples ``fabric_in_reset``
-  within two core cycles (1.7 ns) and the toggle moves 2.5 ns later. After
-  the release, ``fabric_in_reset`` falls at least one fabric cycle after the
-  toggle has moved.
+  ``start_toggle`` only in the second. The core has ``fabric_in_reset``
+  within three core cycles (2.5 ns, with a metastable first stage) and the
+  toggle moves 2.5 ns after it, so the toggle arrives at least one core
+  cycle later even when its own synchronizer is quick. After the release
+  the toggle moves at the earliest one fabric cycle after
+  ``fabric_in_reset`` falls, because a START needs its address phase first.
 * ``trk_seq`` clears ``done_toggle`` only after ``rst`` has been 1 for four
   core cycles (the ``reset_age`` shift register). That is more than 3.3 ns,
-  so the fabric synchronizer has certainly caught ``rst`` one fabric edge
-  before it can catch the toggle. With a 16-cycle reset, ``rst`` falls
-  another 12 cycles later, well after the toggle has arrived.
+  more than one fabric cycle, so a fabric synchronizer that is one cycle
+  slow on ``rst`` still has it no later than the edge that could first
+  catch the toggle. At that edge both arrive together, and the receiver
+  follows the toggle. With a 16-cycle reset, ``rst`` falls another 12
+  cycles later, well after the toggle has arrived.
+
+The bench checks this ordering with a metastability model in ``trk_sync``.
+Under the define ``TRK_SYNC_JITTER``, which only the bench sets, a first
+stage that samples a change keeps the old value for one more cycle at random
+(a 16-bit LFSR per instance), never twice in a row. Every bench run has the
+model on. Synthesis never sees it, which ``tests/unit/control/sync_synth_view.sh``
+shows for ``read_verilog`` and ``read_slang``.
 
 A reset shorter than these delays simply leaves the toggle where it was,
 which is harmless because the receivers track it anyway.
@@ -132,12 +143,14 @@ Resets
      - Core
      - Fabric
    * - ``core_rst_n`` low
-     - ``rst`` rises at once, every gate opens, every SRAM ``ce`` is held at
-       0, ``pix_tready`` and ``res_tvalid`` fall, the frame and any held
-       result beat are dropped, model-valid is cleared
-     - CORE_RESET = 1 within 3 fabric cycles, a running frame ends with
-       ABORTED and DONE, MODEL_VALID is cleared, a START written now ends at
-       once with ABORTED
+     - ``rst`` rises after 2 core cycles (3 if metastable), every gate
+       opens, every SRAM ``ce`` is held at 0, ``pix_tready`` and
+       ``res_tvalid`` fall one edge later together with the logic behind
+       them, the frame and any held result beat are dropped, model-valid is
+       cleared
+     - CORE_RESET = 1 within 3 core and 3 fabric cycles, a running frame
+       ends with ABORTED and DONE, MODEL_VALID is cleared, a START written
+       now ends at once with ABORTED
    * - ``fabric_rst_n`` low
      - Seen within 3 core cycles of the first reset edge. A running frame is
        aborted with no outcome, and model-valid is cleared if either model
@@ -150,21 +163,31 @@ already 0 after that reset and the outcome would only be dropped. A frame
 that finishes at the very moment the fabric reset starts may still flip
 ``done_toggle``, and the fabric then ignores it because BUSY is 0.
 
-The core reset is asserted asynchronously, so the OR of ``rst`` into the gate
-enables can change while ``core_clk`` is low and cut one clock pulse short.
-This happens only at the start of a reset, where every register it could
-upset is being reset anyway. The SRAM contents are safe because the same
-``rst`` holds every ``ce`` at 0.
+The core reset is synchronized at both edges, so ``rst`` changes only right
+after a ``core_clk`` edge. The OR of ``rst`` into the gate enables and the
+``ce`` hold of the SRAM wrappers are timed like any other path. An
+asynchronous assertion would let ``pix_tready`` and ``res_tvalid`` change at
+any point in the cycle, where the ISP or the gimbal controller might see a
+handshake half taken.
+
+A frame that the fabric reset aborts is over in the core about 4.2 ns after
+the first reset edge, long before a 4-cycle fabric reset ends. BUSY does not
+need to follow the core through the reset, because the first START after the
+release always meets an idle core.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-The figures of the interface specification are enough for this design. The
-core reset must cover the release of ``u_core_rst_sync`` (2 cycles), the gate
-latch (1 cycle), one cycle of synchronous reset in every unit, the four cycles
-before ``done_toggle`` is cleared, and the fabric's view through its
-synchronizer (3 fabric cycles, 7.5 ns or 9 core cycles). The longest of these
-chains is 9 core cycles, so 16 core cycles and 4 fabric cycles leave margin.
+The figures of the interface specification are enough for this design.
+``u_core_rst_sync`` delays both edges of the core reset by 2 cycles, or 3
+when metastable, so ``rst`` can be one cycle shorter than the pin's pulse.
+It must cover the gate latch (1 cycle), one cycle of synchronous reset in
+every unit, the four cycles before ``done_toggle`` is cleared, and the
+fabric's view through its synchronizer (3 fabric cycles, 7.5 ns or 9 core
+cycles). The longest of these chains is 9 core cycles. The done toggle also
+has to reach the fabric before CORE_RESET falls there, which needs ``rst``
+for about 11 core cycles (4.2 ns to the clear plus 7.5 ns, less one fabric
+cycle). The 15 cycles left of a 16-cycle pulse cover all of these.
 The fabric reset needs 2 cycles for the toggle order above and must last long
 enough for the core to see it, which 4 fabric cycles (12 core cycles) cover
 easily. Note that an engine with a reset pipeline longer than one cycle
@@ -295,8 +318,8 @@ START into ERROR. Decisions that the interface leaves open:
 * An outcome that arrives while BUSY is 0 is dropped.
 * ``irq`` is registered from the current DONE, BUSY_ERR and IRQ_EN, so it
   follows them one fabric cycle later.
-* The LAMBDA and SCALE_LAMBDA reset value is the placeholder ``24'h18_0001``
-  in ``LAMBDA_RESET`` of ``trk_regs``, until the detection value is fixed.
+* LAMBDA and SCALE_LAMBDA reset to 0x0C_8000 (``LAMBDA_RESET`` of
+  ``trk_regs``), the value that the correlator section derives.
 
 Result beat
 -----------

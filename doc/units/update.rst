@@ -32,8 +32,9 @@ Formats
      - 16-bit complex, N[l]
      - e_a[l], one per channel
    * - B
-     - 16-bit unsigned, D
-     - e_b, one for the block
+     - 24-bit unsigned, D (high 16 bits in words 0 to 67, low 8 bits in
+       words 68 to 101)
+     - e_b - 8, one for the block
    * - conj(G_d)
      - 16-bit complex, Q15
      - none (G(0, 0) is just below 1)
@@ -42,7 +43,9 @@ Formats
      - none
 
 Exponents are absolute, as everywhere in the core. e_a and e_b are registers
-of ``trk_update`` and change only at ``done``.
+of ``trk_update`` and change only at ``done``. e_b belongs to the high 16 bits
+of B, which are all that ``trk_corr`` reads. The low 8 bits are seen only by
+this unit.
 
 The label
 ---------
@@ -97,7 +100,8 @@ While we write A_l we keep the OR of the one's complement magnitudes
 At the next update, the number of leading zeros of that OR within 15 bits is
 the headroom h_a[l], the left shift that every mantissa of the channel
 survives. In the same way h_b is the number of leading zeros of the OR of
-all B mantissas within 16 bits. The reference model derives both from the
+the high 16 bits of every B within 16 bits. It is also the left shift that
+the full 24-bit B survives. The reference model derives both from the
 stored A and B themselves, which gives the same numbers.
 
 .. list-table::
@@ -140,9 +144,18 @@ z = e_a' - e_z and eta the ETA register:
 The power sum for the bin is
 
 5. S = sum_l round((Z_re^2 + Z_im^2) / 2^(2 (max e_z - e_z[l]))),
-6. S' = min(round(S / 2^(e_b' - 2 max e_z)), 65535),
-7. B'' = round(B / 2^(e_b' - e_b)), again a left shift when negative,
+6. S' = min(round(S / 2^(e_b' - 8 - 2 max e_z)), 2^24 - 1),
+7. B'' = round(B / 2^(e_b' - e_b)) on the 24-bit B, again a left shift
+   when negative,
 8. B' = B'' + round(eta (S' - B'') / 2^16). For an init frame B' = S'.
+
+The high 16 bits of B' are written to words 0 to 67 and the low 8 bits to
+words 68 to 101. The low bits matter for small bins at small eta. Take a bin
+at 36 LSB of the high part (B = 9,216) whose power rises to 54 LSB
+(S' = 13,821) at ETA = 0x0666. One update gives
+B' = 9,216 + round(1,638 x 4,605 / 2^16) = 9,331, and B follows the power
+at the rate eta. With a 16-bit B the same update adds round(0.45) = 0, and B
+stays at 36 for good.
 
 Shifts beyond the width of the value give 0 (or the rounded carry), exactly
 as the formulas say, so the hardware clamps them to the first shift that does.
@@ -157,10 +170,10 @@ A' lies between A'' and P' because 0 <= eta < 1, so A' always fits 16 bits
 and never saturates.
 
 Each power term is at most 2^31, so S < C 2^31 < 2^35. The shift
-e_b' - 2 max e_z is at least 15 + ceil(log2 C), so S' <= 65536. It reaches
-65536 only when every channel holds -32768 in both parts of the same bin
-with equal exponents at C = 8, and that single value saturates to 65535.
-B' lies between B'' and S' and fits 16 bits.
+e_b' - 8 - 2 max e_z is at least 7 + ceil(log2 C), so S' <= 2^24. It
+reaches 2^24 only when every channel holds -32768 in both parts of the same
+bin with equal exponents at C = 8, and that single value saturates to
+2^24 - 1. B' lies between B'' and S' and fits 24 bits.
 
 Schedule
 --------
@@ -169,7 +182,8 @@ The update walks the 256 words w = p 8 + j of the half-plane layout, and
 within a word the C channels. The word's bins are the lanes with
 q = 4j + lane even or q = 1: lanes 0 and 2, plus lane 1 when j = 0 (three
 bins). Each (word, channel) pair is a slot of two cycles, or three when
-j = 0.
+j = 0 or 1. Word 0 needs three-cycle slots for its three bins. Word 1 gets
+them only for the B engine, as explained below.
 
 .. list-table::
    :header-rows: 1
@@ -216,18 +230,48 @@ and kept in a double buffer.
 
 B is updated by a separate engine. When the last channel of a word has added
 its power terms, the sums of the word's 2 or 3 bins are handed over. The
-engine works in rounds of three D accesses: the first read of a new bin
-(at D word v 4 + p / 8, 16-bit lane p mod 8), the second read of the bin that
-entered three rounds earlier, and the write of that bin. We read the D word a
-second time just before writing it so that no 128-bit word has to be held
-through the pipeline. The D word of a bin is touched again only eight words
-later, so the two reads always see the same contents.
+engine takes one bin per round of six cycles, and every cycle of the round
+is a D access. Counted from the cycle t in which the engine takes a bin,
+the accesses are:
 
-In an init frame the first read is skipped. The second read is skipped for
-p mod 8 = 0 and the other lanes are written as 0, so every D word is written
+.. list-table::
+   :header-rows: 1
+
+   * - Request cycle
+     - Access
+     - D word
+   * - t
+     - First read, high part
+     - v 4 + p / 8, 16-bit lane p mod 8
+   * - t + 1
+     - First read, low part
+     - 68 + v 2 + p / 16, 8-bit lane p mod 16
+   * - t + 9, t + 11
+     - Second read and write, high part
+     - as above
+   * - t + 14, t + 16
+     - Second read and write, low part
+     - as above
+
+The new B is ready at t + 11. Rounds start only in one cycle of a free-running
+count to six, so the accesses of the three bins in flight fall in different
+cycles of the round. We read each word a second time just before writing it
+so that no 128-bit word has to be held through the pipeline. The words of a
+bin are touched again only eight words (17 bins) later, so the two reads
+always see the same contents.
+
+The sums of a word must all be taken before the next word hands over its
+own. At C = 6 the engine needs exactly the 2 C cycles of a two-bin word, but
+word 0 brings three bins (18 cycles) and the next word used to hand over 11
+cycles after it. Three-cycle slots on word 1 give the engine the time it
+needs. This costs 32 C cycles per update.
+
+In an init frame the first reads are skipped. The second read of a high
+word is skipped for p mod 8 = 0 and that of a low word for p mod 16 = 0, and
+the other lanes are then written as 0. Every D word is therefore written
 before it is read, and old contents are never read.
 
-The measured cycle count from ``start`` to ``done`` is 544 C plus a fixed
+The measured cycle count from ``start`` to ``done`` is 576 C plus a fixed
 overhead:
 
 .. list-table::
@@ -237,13 +281,13 @@ overhead:
      - Cycles
      - Budget C x 680
    * - 6
-     - 3,305
+     - 3,506
      - 4,080
    * - 8
-     - 4,394
+     - 4,664
      - 5,440
    * - 10
-     - 5,486
+     - 5,816
      - 6,800
 
 Interface
@@ -270,7 +314,7 @@ document, with these details.
      - One channel at a time, read or write
    * - ``d_ce``, ``d_we``, ``d_addr[7:0]``, ``d_wdata[127:0]``
      - out
-     - D words 0 to 67 only
+     - D words 0 to 101 only
    * - ``rd_chan[3:0]``, ``rd_lane[1:0]``
      - out
      - ``rd_lane`` is always 0; only the words are used
@@ -295,7 +339,21 @@ model. Each sequence has init frames, tracking frames with eta of 0, 1,
 exponent spreads that reach the shift clamps, a channel with Z = 0 and
 spectra full of -32768 and 32767. It compares every half-plane lane of N,
 all of D, e_a and e_b after each frame, and checks that an init frame never
-reads N or an unwritten D word, that every N word and D bin is written
-exactly once, that D words above 67 are left alone and that the cycle count
-stays within C x 680 + 64. One frame is aborted midway to check the return to
-idle.
+reads N or an unwritten D word, that N gets C x 256 writes and D 1,088 (two
+per bin), that D words above 101 are left alone, that no word's power sums
+are handed to the B engine before the last word's are taken, and that the
+cycle count stays within C x 680 + 64. One frame is aborted midway to check
+the return to idle.
+
+Denominator step
+~~~~~~~~~~~~~~~~
+
+After the random sequences, one bin's power steps from about 36 to about
+54 LSB and stays there, while a strong DC bin holds the exponent. After 200
+updates at ETA = 0x0666 and 500 at ETA = 0x028F, the high 16 bits of that
+bin must lie within 1 LSB of the exact value
+B_n = P_1 + (P_0 - P_1) (1 - eta)^n, which is 53.87 to 53.89 LSB. The RTL
+reads 53 in all six runs (6, 8 and 10 channels), and the whole D image must
+still match the model. ``make step`` checks the model alone against the
+same figures, and ``make step-bad`` passes only if that check fails on the
+model with a 16-bit B (commit 2246a61), where B stays at 36.

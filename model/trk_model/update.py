@@ -7,6 +7,10 @@ from .common import CELLS, HALF, shift_round
 LABEL_SIGMA = 1.0
 PHASE_STEPS = 512
 
+# B is kept with 8 bits below the 16 that trk_corr reads; e_b is the exponent of those 16
+B_LOW_BITS = 8
+B_MAX = (1 << (16 + B_LOW_BITS)) - 1
+
 
 def _label_row_table():
     # DFT of a periodic Gaussian over 32 cells, normalized to 32767 at DC
@@ -104,7 +108,7 @@ def denominator_exponent(B, e_b, e_z, init, channels):
     e_sum = 2 * z_max + 15 + channel_bits(channels)
     if init:
         return e_sum, None, z_max
-    e_eff = e_b - headroom_unsigned([B[u][v] for u in range(CELLS) for v in range(HALF)])
+    e_eff = e_b - headroom_unsigned([B[u][v] >> B_LOW_BITS for u in range(CELLS) for v in range(HALF)])
     exponent = max(e_eff, e_sum)
     return exponent, exponent - e_b, z_max
 
@@ -140,7 +144,7 @@ def update(A, e_a, B, e_b, Z, e_z, dx, dy, eta, init, channels):
 
                 power += shift_round(zr * zr + zi * zi, 2 * (z_max - e_z[l]))
 
-            power = min(shift_round(power, e_b_new - 2 * z_max), 0xFFFF)
+            power = min(shift_round(power, e_b_new - B_LOW_BITS - 2 * z_max), B_MAX)
             if init:
                 B_new[u][v] = power
             else:
@@ -148,3 +152,8 @@ def update(A, e_a, B, e_b, Z, e_z, dx, dy, eta, init, channels):
 
     e_a_out = [wrap_exponent(exponent) for exponent in e_a_new]
     return A_new, e_a_out, B_new, wrap_exponent(e_b_new)
+
+
+def denominator_high(B):
+    """The 16 bits of every B that trk_corr reads."""
+    return [[value >> B_LOW_BITS for value in row] for row in B]

@@ -696,11 +696,11 @@ module tb_control;
         ahb_read(ADDR_ETA, value);
         check(value == 32'h0666, "ETA reset value");
         ahb_read(ADDR_LAMBDA, value);
-        check(value == 32'h18_0001, "LAMBDA reset value");
+        check(value == 32'h0C_8000, "LAMBDA reset value");
         ahb_read(ADDR_SCALE_ETA, value);
         check(value == 32'h0666, "SCALE_ETA reset value");
         ahb_read(ADDR_SCALE_LAMBDA, value);
-        check(value == 32'h18_0001, "SCALE_LAMBDA reset value");
+        check(value == 32'h0C_8000, "SCALE_LAMBDA reset value");
 
         // read and write every RW register, with the unused bits dropped
         ahb_write(ADDR_ETA, 32'hffff_1234);

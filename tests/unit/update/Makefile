@@ -1,17 +1,17 @@
 ROOT := $(abspath ../../..)
-BUILD := $(ROOT)/build/unit/update
+BUILD ?= $(ROOT)/build/unit/update
 HERE := $(ROOT)/tests/unit/update
 RTL := $(ROOT)/rtl/trk_update.v $(ROOT)/rtl/trk_update_label.v $(ROOT)/rtl/trk_update_mul.v
 BENCH := $(HERE)/tb_update.sv
 CHANNELS := 6 8 10
 
-.PHONY: all vectors test timing clean
+.PHONY: all vectors test step step-bad timing clean
 
-all: test
+all: step test
 
 vectors: $(foreach c,$(CHANNELS),$(BUILD)/c$(c)/frames.hex)
 
-$(BUILD)/c%/frames.hex: $(HERE)/gen_vectors.py $(ROOT)/model/trk_model/update.py $(ROOT)/model/trk_model/common.py
+$(BUILD)/c%/frames.hex: $(HERE)/gen_vectors.py $(HERE)/denominator_step.py $(ROOT)/model/trk_model/update.py $(ROOT)/model/trk_model/common.py
 	python3 $(HERE)/gen_vectors.py $(BUILD)/c$* $*
 
 $(BUILD)/c%/obj/Vtb_update: $(RTL) $(BENCH)
@@ -24,7 +24,7 @@ test: vectors $(foreach c,$(CHANNELS),$(BUILD)/c$(c)/obj/Vtb_update)
 	@status=0; passed=0; failed=0; \
 	for c in $(CHANNELS); do \
 	  cd $(BUILD)/c$$c; \
-	  timeout 60 ./obj/Vtb_update +frames=$$(cat frames.count) > run.log 2>&1 || status=1; \
+	  timeout 300 ./obj/Vtb_update +frames=$$(cat frames.count) +steps=2 > run.log 2>&1 || status=1; \
 	  echo "NUM_CHANNELS=$$c:"; grep -v "unit test:\|^- " run.log | sed 's/^/  /'; \
 	  line=$$(grep "update unit test:" run.log | tail -1); \
 	  if [ -z "$$line" ]; then failed=$$((failed + 1)); status=1; \
@@ -36,6 +36,21 @@ test: vectors $(foreach c,$(CHANNELS),$(BUILD)/c$(c)/obj/Vtb_update)
 	[ $$failed -eq 0 ] || status=1; \
 	echo "update unit test: $$passed passed, $$failed failed"; \
 	exit $$status
+
+# The model against the exact update of one bin whose power steps up
+step:
+	python3 $(HERE)/denominator_step.py
+
+# The same check on the model with a 16-bit denominator (commit 2246a61), which it must fail
+OLD_MODEL := $(BUILD)/model_16bit
+step-bad:
+	@rm -rf $(OLD_MODEL) && mkdir -p $(OLD_MODEL)/trk_model
+	@for file in __init__ common update; do \
+	  git -C $(ROOT) show 2246a61:model/trk_model/$$file.py > $(OLD_MODEL)/trk_model/$$file.py || exit 1; \
+	done
+	@if python3 $(HERE)/denominator_step.py --model $(OLD_MODEL) --channels 6; then \
+	  echo "step-bad: the check passed a 16-bit denominator"; exit 1; \
+	else echo "step-bad: the check fails the 16-bit denominator, as it must"; fi
 
 timing:
 	@mkdir -p $(BUILD)/timing

@@ -4,15 +4,21 @@
 import os
 import random
 import sys
+from fractions import Fraction
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..', '..'))
 sys.path.insert(0, os.path.join(ROOT, 'model'))
 
-from trk_model.common import CELLS, HALF, bitrev5
-from trk_model.update import update
+from trk_model import update as update_module  # noqa: E402
+from trk_model.common import CELLS, HALF, bitrev5  # noqa: E402
+from trk_model.update import update  # noqa: E402
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import denominator_step  # noqa: E402
 
 WORDS = 256
-B_WORDS = 68
+HIGH_WORDS = 68
+LOW_WORDS = 34
 
 
 def half_plane(q):
@@ -62,12 +68,19 @@ def bank_image(planes, channels, rng, junk):
 
 
 def denominator_image(B):
+    """D words 0 to 101: the high 16 bits of B at v 4 + p / 8, then the low 8 bits at 68 + v 2 + p / 16."""
     words = []
-    for w in range(B_WORDS):
+    for w in range(HIGH_WORDS):
         v, group = w // 4, w % 4
         word = 0
         for lane in range(8):
-            word |= B[bitrev5(8 * group + lane)][v] << (16 * lane)
+            word |= (B[bitrev5(8 * group + lane)][v] >> update_module.B_LOW_BITS) << (16 * lane)
+        words.append(word)
+    for w in range(LOW_WORDS):
+        v, group = w // 2, w % 2
+        word = 0
+        for lane in range(16):
+            word |= (B[bitrev5(16 * group + lane)][v] & 0xFF) << (8 * lane)
         words.append(word)
     return words
 
@@ -84,6 +97,33 @@ def frame_plan(rng):
     plan.append(dict(init=1, eta=0x0666, kind='zero', spread=True))
     plan.append(dict(init=0, eta=0x2000, kind='normal', spread=False))
     return plan
+
+
+def frame_lines(header, e_z, e_a, Z, A, B, channels, rng):
+    lines = [header, sum((e & 0xFF) << (8 * l) for l, e in enumerate(e_z)),
+             sum((e & 0xFF) << (8 * l) for l, e in enumerate(e_a))]
+    lines.extend(bank_image(Z, channels, rng, junk=True))
+    lines.extend(bank_image(A, channels, rng, junk=False))
+    lines.extend(denominator_image(B))
+    return lines
+
+
+def step_lines(channels, rng):
+    """Per run: a check line, the init frame and the stepped frame with its repeat count."""
+    lines = []
+    for eta, updates in denominator_step.RUNS:
+        step = denominator_step.Step(update_module, channels, eta, updates)
+        u, v = denominator_step.TARGET
+        p = bitrev5(u)
+        expected = int(step.expected * 256 + Fraction(1, 2))
+        lines.append((v * 4 + p // 8) | ((p % 8) << 8) | (expected << 16) | (denominator_step.TOLERANCE << 48))
+        A, e_a, B, e_b = step.init_state
+        lines.extend(frame_lines(1 | (eta << 16) | ((e_b & 0xFF) << 56), step.e_z, e_a, step.before, A, B,
+                                 channels, rng))
+        A, e_a, B, e_b = step.final_state
+        lines.extend(frame_lines((eta << 16) | ((e_b & 0xFF) << 56) | (updates << 96), step.e_z, e_a, step.after,
+                                 A, B, channels, rng))
+    return lines
 
 
 def main():
@@ -110,18 +150,16 @@ def main():
 
         header = (init | (abort << 1) | (frame['eta'] << 16) | ((dx & 0xFFF) << 32) | ((dy & 0xFFF) << 44)
                   | ((e_b & 0xFF) << 56) | (rng.randint(200, 3000) << 64))
-        lines.append(header)
-        lines.append(sum((e & 0xFF) << (8 * l) for l, e in enumerate(e_z)))
-        lines.append(sum((e & 0xFF) << (8 * l) for l, e in enumerate(e_a)))
-        lines.extend(bank_image(Z, channels, rng, junk=True))
-        lines.extend(bank_image(A, channels, rng, junk=False))
-        lines.extend(denominator_image(B))
+        lines.extend(frame_lines(header, e_z, e_a, Z, A, B, channels, rng))
 
     with open(os.path.join(out_dir, 'frames.hex'), 'w') as handle:
         for value in lines:
             handle.write('%032x\n' % value)
     with open(os.path.join(out_dir, 'frames.count'), 'w') as handle:
         handle.write('%d\n' % len(plan))
+    with open(os.path.join(out_dir, 'steps.hex'), 'w') as handle:
+        for value in step_lines(channels, rng):
+            handle.write('%032x\n' % value)
 
 
 if __name__ == '__main__':

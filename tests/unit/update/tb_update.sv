@@ -6,9 +6,11 @@ module tb_update;
     parameter NUM_CHANNELS = 8;
     localparam C = NUM_CHANNELS;
     localparam WORDS = 256;
-    localparam B_WORDS = 68;
+    localparam B_WORDS = 102;
     localparam FRAME_LINES = 3 + 2 * C * WORDS + B_WORDS;
+    localparam D_WRITES = 2 * 544;
     localparam MAX_FRAMES = 16;
+    localparam MAX_STEPS = 2;
     localparam BUDGET = C * 680 + 64;
 
     logic clk = 1'b0;
@@ -54,6 +56,7 @@ module tb_update;
     );
 
     logic [127:0] vectors [0:MAX_FRAMES*FRAME_LINES-1];
+    logic [127:0] steps [0:MAX_STEPS*(1+2*FRAME_LINES)-1];
     logic [127:0] f_mem [0:C-1][0:WORDS-1];
     logic [127:0] n_mem [0:C-1][0:WORDS-1];
     logic [127:0] d_mem [0:WORDS-1];
@@ -130,6 +133,10 @@ module tb_update;
                 d_written[d_addr] = 1'b1;
                 d_writes++;
             end
+            if (dut.handoff_load && dut.handoff_valid && !(dut.take_bin && dut.handoff_end)) begin
+                $display("ERROR: power sums of a word handed to the B engine before the last word was taken");
+                protocol_errors++;
+            end
         end
     end
 
@@ -149,63 +156,43 @@ module tb_update;
         return (lane == 0) || (lane == 2) || (lane == 1 && word % 8 == 0);
     endfunction
 
-    initial begin
-        int frames;
-        int base;
+    // one frame of `source` at `base`; a frame with a repeat count runs that many times before the check
+    task automatic run_frame(input int source, input int base, input int frame);
+        logic [127:0] header;
+        int repeats;
         int cycles;
         int mismatches;
         bit aborting;
         int abort_at;
 
-        if (!$value$plusargs("frames=%d", frames))
-            frames = 0;
-        $readmemh("frames.hex", vectors);
-
-        rst = 1'b1;
-        start = 1'b0;
-        abort = 1'b0;
-        init = 1'b0;
-        eta = 16'd0;
-        dx = 12'd0;
-        dy = 12'd0;
-        e_z = '0;
-        protocol_errors = 0;
+        header = (source == 0) ? vectors[base] : steps[base];
+        aborting = header[1];
+        abort_at = int'(header[95:64]);
+        repeats = (header[111:96] == 0) ? 1 : int'(header[111:96]);
         for (int c = 0; c < C; c++)
             for (int w = 0; w < WORDS; w++)
-                n_mem[c][w] = junk();
+                f_mem[c][w] = line(source, base + 3 + c * WORDS + w);
         for (int w = 0; w < WORDS; w++)
-            d_mem[w] = junk();
-        repeat (4) @(posedge clk);
-        rst <= 1'b0;
-        repeat (2) @(posedge clk);
+            d_keep[w] = d_mem[w];
+        init_frame = header[0];
 
-        check(frames > 0, "vectors present");
-
-        for (int frame = 0; frame < frames; frame++) begin
-            base = frame * FRAME_LINES;
-            aborting = vectors[base][1];
-            abort_at = int'(vectors[base][95:64]);
+        for (int repeat_index = 0; repeat_index < repeats; repeat_index++) begin
             for (int c = 0; c < C; c++)
-                for (int w = 0; w < WORDS; w++) begin
-                    f_mem[c][w] = vectors[base + 3 + c * WORDS + w];
+                for (int w = 0; w < WORDS; w++)
                     n_written[c][w] = 1'b0;
-                end
-            for (int w = 0; w < WORDS; w++) begin
-                d_keep[w] = d_mem[w];
+            for (int w = 0; w < WORDS; w++)
                 d_written[w] = 1'b0;
-            end
             n_writes = 0;
             d_writes = 0;
-            init_frame = vectors[base][0];
 
             // start
             @(negedge clk);
             start = 1'b1;
-            init = vectors[base][0];
-            eta = vectors[base][31:16];
-            dx = vectors[base][43:32];
-            dy = vectors[base][55:44];
-            e_z = vectors[base + 1][C*8-1:0];
+            init = header[0];
+            eta = header[31:16];
+            dx = header[43:32];
+            dy = header[55:44];
+            e_z = line(source, base + 1);
             @(negedge clk);
             start = 1'b0;
             init = 1'bx;
@@ -233,50 +220,119 @@ module tb_update;
                         protocol_errors++;
                 end
                 check(protocol_errors == 0, $sformatf("frame %0d: access rules", frame));
-                continue;
+                return;
             end
 
-            check(done, $sformatf("frame %0d: done within watchdog", frame));
-            check(cycles <= BUDGET, $sformatf("frame %0d: %0d cycles, budget %0d", frame, cycles, BUDGET));
-            $display("frame %0d: init %0d, %0d cycles", frame, init_frame, cycles);
+            // a repeated frame is counted once, unless one of its updates goes wrong
+            if (!done || cycles > BUDGET || n_writes != C * WORDS || d_writes != D_WRITES
+                || repeat_index == repeats - 1) begin
+                check(done, $sformatf("frame %0d: done within watchdog", frame));
+                check(cycles <= BUDGET, $sformatf("frame %0d: %0d cycles, budget %0d", frame, cycles, BUDGET));
+                check(n_writes == C * WORDS && d_writes == D_WRITES,
+                      $sformatf("frame %0d: %0d N writes, %0d D writes", frame, n_writes, d_writes));
+            end
+            if (repeat_index == 0 || repeat_index == repeats - 1)
+                $display("frame %0d: init %0d, %0d cycles%s", frame, init_frame, cycles,
+                         repeats > 1 ? $sformatf(", update %0d of %0d", repeat_index + 1, repeats) : "");
             @(negedge clk);
-            check(!busy, $sformatf("frame %0d: busy falls after done", frame));
+            if (busy || repeat_index == repeats - 1)
+                check(!busy, $sformatf("frame %0d: busy falls after done", frame));
+        end
 
-            // numerator words, half-plane lanes only
-            mismatches = 0;
-            for (int c = 0; c < C; c++)
-                for (int w = 0; w < WORDS; w++) begin
-                    logic [127:0] want;
-                    want = vectors[base + 3 + C * WORDS + c * WORDS + w];
-                    for (int lane = 0; lane < 4; lane++)
-                        if (half_plane_lane(w, lane) && n_mem[c][w][32*lane +: 32] !== want[32*lane +: 32]) begin
-                            if (mismatches < 5)
-                                $display("  N[%0d] word %0d lane %0d: got %08x want %08x", c, w, lane,
-                                         n_mem[c][w][32*lane +: 32], want[32*lane +: 32]);
-                            mismatches++;
-                        end
-                end
-            check(mismatches == 0, $sformatf("frame %0d: numerator, %0d bins differ", frame, mismatches));
-
-            mismatches = 0;
+        // numerator words, half-plane lanes only
+        mismatches = 0;
+        for (int c = 0; c < C; c++)
             for (int w = 0; w < WORDS; w++) begin
                 logic [127:0] want;
-                want = (w < B_WORDS) ? vectors[base + 3 + 2 * C * WORDS + w] : d_keep[w];
-                if (d_mem[w] !== want) begin
-                    if (mismatches < 5)
-                        $display("  D word %0d: got %032x want %032x", w, d_mem[w], want);
-                    mismatches++;
-                end
+                want = line(source, base + 3 + C * WORDS + c * WORDS + w);
+                for (int lane = 0; lane < 4; lane++)
+                    if (half_plane_lane(w, lane) && n_mem[c][w][32*lane +: 32] !== want[32*lane +: 32]) begin
+                        if (mismatches < 5)
+                            $display("  N[%0d] word %0d lane %0d: got %08x want %08x", c, w, lane,
+                                     n_mem[c][w][32*lane +: 32], want[32*lane +: 32]);
+                        mismatches++;
+                    end
             end
-            check(mismatches == 0, $sformatf("frame %0d: denominator, %0d words differ", frame, mismatches));
+        check(mismatches == 0, $sformatf("frame %0d: numerator, %0d bins differ", frame, mismatches));
 
-            check(e_a === vectors[base + 2][C*8-1:0],
-                  $sformatf("frame %0d: e_a %h, want %h", frame, e_a, vectors[base + 2][C*8-1:0]));
-            check(e_b === vectors[base][63:56],
-                  $sformatf("frame %0d: e_b %h, want %h", frame, e_b, vectors[base][63:56]));
-            check(n_writes == C * WORDS && d_writes == 544,
-                  $sformatf("frame %0d: %0d N writes, %0d D writes", frame, n_writes, d_writes));
-            check(protocol_errors == 0, $sformatf("frame %0d: access rules", frame));
+        mismatches = 0;
+        for (int w = 0; w < WORDS; w++) begin
+            logic [127:0] want;
+            want = (w < B_WORDS) ? line(source, base + 3 + 2 * C * WORDS + w) : d_keep[w];
+            if (d_mem[w] !== want) begin
+                if (mismatches < 5)
+                    $display("  D word %0d: got %032x want %032x", w, d_mem[w], want);
+                mismatches++;
+            end
+        end
+        check(mismatches == 0, $sformatf("frame %0d: denominator, %0d words differ", frame, mismatches));
+
+        check(e_a === line(source, base + 2)[C*8-1:0],
+              $sformatf("frame %0d: e_a %h, want %h", frame, e_a, line(source, base + 2)[C*8-1:0]));
+        check(e_b === header[63:56], $sformatf("frame %0d: e_b %h, want %h", frame, e_b, header[63:56]));
+        check(protocol_errors == 0, $sformatf("frame %0d: access rules", frame));
+    endtask
+
+    function automatic logic [127:0] line(input int source, input int index);
+        return (source == 0) ? vectors[index] : steps[index];
+    endfunction
+
+    initial begin
+        int frames;
+        int step_runs;
+
+        if (!$value$plusargs("frames=%d", frames))
+            frames = 0;
+        if (!$value$plusargs("steps=%d", step_runs))
+            step_runs = 0;
+        $readmemh("frames.hex", vectors);
+        if (step_runs > 0)
+            $readmemh("steps.hex", steps);
+
+        rst = 1'b1;
+        start = 1'b0;
+        abort = 1'b0;
+        init = 1'b0;
+        eta = 16'd0;
+        dx = 12'd0;
+        dy = 12'd0;
+        e_z = '0;
+        protocol_errors = 0;
+        for (int c = 0; c < C; c++)
+            for (int w = 0; w < WORDS; w++)
+                n_mem[c][w] = junk();
+        for (int w = 0; w < WORDS; w++)
+            d_mem[w] = junk();
+        repeat (4) @(posedge clk);
+        rst <= 1'b0;
+        repeat (2) @(posedge clk);
+
+        check(frames > 0, "vectors present");
+
+        for (int frame = 0; frame < frames; frame++)
+            run_frame(0, frame * FRAME_LINES, frame);
+
+        // Denominator step: the target bin's 16 high bits, as trk_corr reads them, must be
+        // within the tolerance of the exact value of B after the repeated updates.
+        for (int run = 0; run < step_runs; run++) begin
+            int base;
+            logic [127:0] settings;
+            int got;
+            int want;
+            int tolerance;
+
+            base = run * (1 + 2 * FRAME_LINES);
+            settings = steps[base];
+            run_frame(1, base + 1, frames + 2 * run);
+            run_frame(1, base + 1 + FRAME_LINES, frames + 2 * run + 1);
+            got = int'(d_mem[settings[7:0]][16*settings[10:8] +: 16]);
+            want = int'(settings[47:16]);
+            tolerance = int'(settings[55:48]);
+            check(got * 256 - want <= tolerance * 256 && want - got * 256 <= tolerance * 256,
+                  $sformatf("denominator step %0d (ETA 0x%04x, %0d updates): B %0d, exact %.2f, tolerance %0d",
+                            run, steps[base + 1][31:16], steps[base + 1 + FRAME_LINES][111:96], got,
+                            want / 256.0, tolerance));
+            $display("denominator step %0d: B %0d, exact %.2f", run, got, want / 256.0);
         end
 
         $display("update unit test: %0d passed, %0d failed", passed, failed);
@@ -285,9 +341,14 @@ module tb_update;
         $finish;
     end
 
-    // watchdog
+    // watchdog, restarted by every start
     initial begin
-        #(2 * 30 * BUDGET * MAX_FRAMES);
+        int idle;
+        idle = 0;
+        while (idle < 30 * BUDGET) begin
+            @(posedge clk);
+            idle = (start || abort) ? 0 : idle + 1;
+        end
         $display("ERROR: watchdog time-out");
         $display("update unit test: %0d passed, %0d failed", passed, failed + 1);
         $fatal(1);

@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+"""Denominator step: one bin's power steps from about 36 to 54 LSB and B must follow it."""
+
+import argparse
+import math
+import os
+import sys
+from fractions import Fraction
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..', '..'))
+
+# (ETA, updates) of each run, with eta = ETA / 65536
+RUNS = [(0x0666, 200), (0x028F, 500)]
+TOLERANCE = 1
+TARGET = (3, 5)
+DC_VALUE = 30000
+
+
+def channel_bits(channels):
+    return (channels - 1).bit_length()
+
+
+def spectrum(channels, target_power):
+    """Z with a strong DC bin in every channel and the target bin in channel 0 at about target_power LSB."""
+    amplitude = int(round(math.sqrt(target_power * 2 ** (15 + channel_bits(channels)))))
+    Z = []
+    for l in range(channels):
+        plane = [[(0, 0)] * 17 for _ in range(32)]
+        plane[0][0] = (DC_VALUE, 0)
+        if l == 0:
+            plane[TARGET[0]][TARGET[1]] = (amplitude, 0)
+        Z.append(plane)
+    return Z
+
+
+def exact_power(Z, e_b):
+    """The target bin's power in units of the 16-bit LSB of B at exponent e_b, without rounding."""
+    re, im = Z[0][TARGET[0]][TARGET[1]]
+    return Fraction(re * re + im * im, 2 ** e_b)
+
+
+def exact_after(start, target, eta, updates):
+    return target + (start - target) * (1 - eta) ** updates
+
+
+class Step:
+    """The init frame, then `updates` tracking frames of the stepped spectrum, through the model."""
+
+    def __init__(self, update_module, channels, eta_reg, updates):
+        # models before the 24-bit denominator have no B_LOW_BITS
+        low_bits = getattr(update_module, 'B_LOW_BITS', 0)
+        self.e_z = [0] * channels
+        self.before = spectrum(channels, 36)
+        self.after = spectrum(channels, 54)
+
+        self.init_state = update_module.update(None, None, None, None, self.before, self.e_z, 0, 0, eta_reg, 1,
+                                               channels)
+        A, e_a, B, e_b = self.init_state
+        self.start = exact_power(self.before, e_b)
+        self.target = exact_power(self.after, e_b)
+        for _ in range(updates):
+            A, e_a, B, e_b = update_module.update(A, e_a, B, e_b, self.after, self.e_z, 0, 0, eta_reg, 0, channels)
+        if e_b != self.init_state[3]:
+            raise SystemExit('denominator step: e_b moved from %d to %d' % (self.init_state[3], e_b))
+        self.final_state = A, e_a, B, e_b
+
+        stored = B[TARGET[0]][TARGET[1]]
+        self.high = stored >> low_bits
+        self.value = Fraction(stored, 2 ** low_bits)
+        self.expected = exact_after(self.start, self.target, Fraction(eta_reg, 65536), updates)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--model', default=os.path.join(ROOT, 'model'),
+                        help='folder that holds the trk_model package')
+    parser.add_argument('--channels', type=int, nargs='*', default=[6, 8, 10])
+    arguments = parser.parse_args()
+
+    sys.path.insert(0, arguments.model)
+    from trk_model import update as update_module
+
+    failed = 0
+    for channels in arguments.channels:
+        for eta_reg, updates in RUNS:
+            step = Step(update_module, channels, eta_reg, updates)
+            error = float(step.high - step.expected)
+            ok = abs(error) <= TOLERANCE
+            failed += not ok
+            print('C=%d ETA=0x%04x: power %.2f -> %.2f LSB, after %d updates B = %d (%.3f), exact %.3f, error %+.2f LSB: %s'
+                  % (channels, eta_reg, float(step.start), float(step.target), updates, step.high,
+                     float(step.value), float(step.expected), error, 'pass' if ok else 'FAIL'))
+    print('denominator step: %d passed, %d failed' % (len(arguments.channels) * len(RUNS) - failed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
