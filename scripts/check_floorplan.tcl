@@ -68,17 +68,31 @@ if {$cell_area eq ""} {
       [expr {100 * $utilization}] [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
 }
 
-# macros: rows, orientation, pin sides
+# macros: rows, orientation, pin sides, pins on the M4 tracks; a macro
+# counts as flush when it lies less than one M4 pitch from the edge
+set m4_y [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY]
+set m4_origin [lindex $m4_y 0]
+set m4_pitch [expr {[lindex $m4_y 1] - $m4_origin}]
 set rows [dict create north {} south {}]
 set bad_edge {}
 set bad_orientation {}
+set off_track {}
 foreach inst $macros {
   set box [$inst getBBox]
   set orientation [$inst getOrient]
-  if {[$box yMax] == [$core yMax]} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {(([$pin yMin] + [$pin yMax]) / 2 - $m4_origin) % $m4_pitch != 0} {
+      lappend off_track "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[$core yMax] - [$box yMax] < $m4_pitch && [$box yMax] <= [$core yMax]} {
     set row north
     set allowed {MX R180}
-  } elseif {[$box yMin] == [$core yMin]} {
+  } elseif {[$box yMin] - [$core yMin] < $m4_pitch && [$box yMin] >= [$core yMin]} {
     set row south
     set allowed {R0 MY}
   } else {
@@ -96,6 +110,8 @@ result [expr {[llength $macros] > 0 && ![llength $bad_edge]}] "macro rows" \
     [llength [dict get $rows north]] [llength [dict get $rows south]] [expr {[llength $bad_edge] ? $bad_edge : "none"}]]
 result [expr {![llength $bad_orientation]}] "macro orientation" \
   [expr {[llength $bad_orientation] ? "pins away from the band: $bad_orientation" : "clock and address pins face the band"}]
+result [expr {[llength $macros] > 0 && ![llength $off_track]}] "macro pins on tracks" \
+  [expr {[llength $off_track] ? "[llength $off_track] pins between M4 tracks: [lrange $off_track 0 4]" : "every signal pin centred on an M4 track"}]
 
 set overlaps {}
 for {set i 0} {$i < [llength $macros]} {incr i} {

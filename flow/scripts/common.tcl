@@ -140,7 +140,7 @@ proc clock_pin {inst} {
   return "NULL"
 }
 
-proc clock_source {iterm} {
+proc clock_source_traced {iterm} {
   for {set depth 0} {$depth < 64 && $iterm ne "NULL"} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -175,6 +175,20 @@ proc clock_source {iterm} {
     set iterm $next
   }
   return ""
+}
+
+# Clock nets have thousands of pins before the tree is built, so the trace
+# is kept per net; a script that rewires a clock net must clear the cache.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set key [$net getName]
+  if {![info exists ::clock_source_of($key)]} {
+    set ::clock_source_of($key) [clock_source_traced $iterm]
+  }
+  return $::clock_source_of($key)
 }
 
 proc is_repeater {master} {

@@ -91,7 +91,7 @@ foreach {name net} $touched_nets {
 }
 puts "ECO: [dict size $touched_nets] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 check_antennas -report_file $build/eco_antennas.rpt
 
 extract eco_after

@@ -150,6 +150,33 @@ if {$band < 20.0} {
   fail [format "the band between the macro rows is %.1f um, under 20 um" $band]
 }
 
+# The macro pins are 24 nm squares on M4. Between two M4 tracks the router
+# finds no access to them, so each macro moves inward by less than a track
+# pitch until its pins sit on the tracks.
+set m4_tracks [[block] findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+set m4_y [$m4_tracks getGridY]
+set m4_origin [lindex $m4_y 0]
+set m4_pitch [expr {[lindex $m4_y 1] - $m4_origin}]
+
+proc signal_pin_y {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      return [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  fail "[$inst getName] has no signal pin"
+}
+
+proc track_shift {inst direction} {
+  global m4_origin m4_pitch
+  set offset [expr {([signal_pin_y $inst] - $m4_origin) % $m4_pitch}]
+  if {$offset == 0} {
+    return 0
+  }
+  return [expr {$direction > 0 ? $m4_pitch - $offset : -$offset}]
+}
+
 foreach placement $placements {
   lassign $placement role row side x
   set inst [dict get $roles $role]
@@ -164,8 +191,10 @@ foreach placement $placements {
   }
   $inst setOrient $orientation
   $inst setLocation [dbu $x] [dbu $y]
+  set shift [track_shift $inst [expr {$row eq "north" ? -1 : 1}]]
+  $inst setLocation [dbu $x] [expr {[dbu $y] + $shift}]
   $inst setPlacementStatus FIRM
-  puts [format "%-4s %-36s %-5s x %8.3f y %8.3f pins %s" $role [$inst getName] $orientation $x $y $side]
+  puts [format "%-4s %-36s %-5s x %8.3f y %8.3f pins %s" $role [$inst getName] $orientation $x [expr {$y + [um $shift]}] $side]
 }
 
 # Macro legality: inside the core, on the grid, no overlap, flush with an edge
@@ -176,7 +205,7 @@ foreach inst [macro_instances] {
   if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
     fail "[$inst getName] lies outside the core"
   }
-  if {[$box yMin] != [$core yMin] && [$box yMax] != [$core yMax]} {
+  if {[$box yMin] - [$core yMin] >= $m4_pitch && [$core yMax] - [$box yMax] >= $m4_pitch} {
     fail "[$inst getName] is not flush with the north or south core edge"
   }
   foreach {name other} $boxes {

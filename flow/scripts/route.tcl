@@ -12,7 +12,7 @@ if {![grt::have_routes]} {
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set route_args [list -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log \
-  -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 -drc_report_iter_step 10]
+  -verbose 1 -drc_report_iter_step 10]
 detailed_route {*}$route_args
 write_db $build/route.odb
 

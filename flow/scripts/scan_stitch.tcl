@@ -5,21 +5,6 @@ source [file join [file dirname [info script]] common.tcl]
 read_libraries
 read_db $build/global.odb
 
-# Clock nets have thousands of pins before the tree is built, so the trace
-# from each flop is kept per net; without it the stage runs for half an hour.
-rename clock_source clock_source_traced
-proc clock_source {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  set key [$net getName]
-  if {![info exists ::clock_source_of($key)]} {
-    set ::clock_source_of($key) [clock_source_traced $iterm]
-  }
-  return $::clock_source_of($key)
-}
-
 set core_chains 15
 set chain_count [expr {$core_chains + 1}]
 
