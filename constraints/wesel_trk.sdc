@@ -93,7 +93,10 @@ if {$scan_shift} {
 # core_rst_n has no clock. In func it reaches only the first flop of
 # u_core_rst_sync, which takes both edges, and in shift scan_mode sends it
 # straight to the core registers. Its paths are bounded by one core_clk
-# period and have no hold requirement.
+# period and have no hold requirement. The input delay of 0 on core_clk only
+# gives the timer an arrival to bound; without it a synchronizer's D pin
+# reads as an unconstrained endpoint.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_max_delay $core_clk_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
