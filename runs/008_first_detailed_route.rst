@@ -58,5 +58,5 @@ layers come from ``set_routing_layers`` alone now.
 Not learned
 -----------
 
-The router's time and memory on this design with reachable pins are still
-unknown, and so is its DRC count.
+The DRC count. With reachable pins the router still ran out of memory
+(runs/011).

@@ -76,3 +76,39 @@ Runs
      -
      - not routed
      - 50,172 (cells and macros)
+   * - 008 first detailed route (pins between M4 tracks)
+     - 2246a61
+     - detailed route, stopped at 10% (out of memory)
+     - not judged
+     -
+     -
+     - 0
+     - not reached
+     - 50,172 (cells and macros)
+   * - 009 clock tree attempt 5
+     - 2246a61
+     - clock tree, stopped in hold repair
+     - -73.6 after the tree (before repair)
+     - -26,214
+     - -102.1 before repair
+     - not routed
+     - not routed
+     -
+   * - 010 proof against the RTL, FSM recoding off
+     - 0263830 (2246a61 RTL)
+     - synthesis, rtl check
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 011 second-review RTL through global route
+     - b7ab1a9
+     - global route; trial netlist detailed route stopped at 20% (memory)
+     - +2.9 after the tree; -347.7 at global route before repair
+     - 0 after the tree; -169,323 at global route
+     - +0.5 after the tree; -249.8 at global route
+     - 0
+     - not reached
+     - 27,873.2 cells as floorplanned, 20,365.0 macros

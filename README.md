@@ -7,18 +7,16 @@ scale change on a 64-bit result stream, and trains its filters on the same
 window. It is one flat ASAP7 block at 1.188 GHz with an AHB-Lite slave on a
 400 MHz fabric clock and 15 SRAM macros at the chosen channel count of 6.
 
-![placement after the clock tree, cells coloured by unit, macros grey](runs/pictures/006_cts_small.png)
+![placement after the clock tree, cells coloured by unit, macros grey](runs/pictures/011_cts_layout.png)
 
-The design is **not signed off**. The RTL passes its testbench with 94.7%
-line and 91.1% branch coverage and its netlists pass the gate-level bench.
-The flow runs through scan stitching, the clock tree and global routing.
-Detailed routing, the ECO stage, the GDS and a sign-off run on a routed
-database have not been reached yet. A first full `signoff run` on the
-database after the clock tree passes bench, coverage, mutants, the
-gate-level bench, equivalence with synthesis, structure and crossings and
-the placement, macro and grid checks. The proof against the RTL fails and
-is not yet diagnosed; the timing, routing, power and deck checks wait for a
-routed database. Skew, insertion
+The design is **not signed off**. The figures below come from commits
+b03d8dd to b7ab1a9 unless a row says otherwise. The RTL passes its
+testbench with 94.7% line and 91.2% branch coverage, and the flow meets
+timing after the clock tree with placement parasitics. Global routing has
+no overflow, but detailed routing of the flat block runs out of the
+machine's 47 GB of memory in its first iteration (runs/011), so there is no
+routed database, GDS or sign-off run on a routed design yet. The proof
+against the RTL fails for reasons not yet found (runs/010). Skew, insertion
 delay and the cell count miss their targets. See the open items below and
 `signoff/pending`.
 
@@ -29,77 +27,89 @@ that made it.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Track-and-update cycles (workload) | 130,000 at 8 channels | 25,506 at 6 | d84f2a9, `signoff --only bench` |
-| Bench on RTL, every result beat against the model | all runs pass | 11 of 11 pass | d84f2a9, runs/003 |
-| Coverage (lines, branches) | 90% | 94.68%, 91.07% | d84f2a9, `signoff --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | d84f2a9, `signoff --only mutants` |
-| Gate-level bench (synthesised netlist and the netlist after the tree) | all pass | 22 of 22 items | f14de29, `signoff run -D stage=cts` |
-| Equivalence, netlist after the tree against synthesis | proved | 6 of 6 items | f14de29, `signoff run -D stage=cts` |
-| Crossings, structure (netlist after the tree) | pass | 10 of 10, 7 of 7 items | f14de29, `signoff run -D stage=cts` |
-| Scan shift simulation, all 16 chains | flush passes | passes on the stitched and tree databases | bd76578, `make scan-shift` |
-| Four-state check of control outputs after reset | no X | 0 unknown samples | d84f2a9, `make xcheck` |
+| Track-and-update cycles (workload) | 130,000 at 8 channels | 25,710 at 6 | b03d8dd, `signoff --only bench` |
+| Bench on RTL, every result beat against the model | all runs pass | 11 of 11 pass | b03d8dd, `signoff --only bench` |
+| Coverage (lines, branches) | 90% | 94.73%, 91.17% | b03d8dd, `signoff --only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | b03d8dd, `signoff --only mutants` |
+| Gate-level bench (synthesised netlist and the netlist after the tree) | all pass | 22 of 22 items | f14de29 (older RTL), runs/007 |
+| Equivalence, netlist after the tree against synthesis | proved | 6 of 6 items | f14de29 (older RTL), runs/007 |
+| Proof against the RTL | proved | fails: 9,850 of 33,619 next states, 4 outputs | 0263830 (2246a61 RTL), runs/010 |
+| Crossings, structure (netlist after the tree) | pass | 10 of 10, 7 of 7 items | f14de29 (older RTL), runs/007 |
+| Early sign-off on the stitched database | pass | placement, exceptions, constrained, sdc pass | b7ab1a9, runs/011 |
+| Scan shift simulation, all 16 chains | flush passes | passes on the stitched and tree databases | bd76578 (older RTL), `make scan-shift` |
+| Four-state check of control outputs after reset | no X | 0 unknown samples after reset | b03d8dd, `make xcheck` |
 | Cells (buffers and ties aside) | 150,000 (1.5 x plan) | 177,560 | e3f80f0, `signoff --only size`, runs/001 |
-| Core period at SS after the tree (placement parasitics) | WNS >= 0 | WNS -34.0 ps, TNS -1,723 ps | f14de29, runs/005 |
-| Hold at FF after the tree (placement parasitics) | >= 0 | -28.9 ps (SS -3.3 ps) | f14de29, runs/005 |
-| Global routing on M2 to M7 | no overflow | 0 overflow, 21.3% usage | f14de29, runs/006 |
-| SLVT share of cells | at most 28% | 13.10% | f14de29, `make metrics`, runs/006 |
-| Core skew, flops and macro clock pins | 80 ps | 182 ps SS, 176 ps FF | f14de29, `make metrics`, runs/006 |
-| Core insertion delay | 350 ps | 492 ps SS, 403 ps FF | f14de29, `make metrics`, runs/006 |
-| Hold buffers | under 10% of cell area | 2.44% (9,875 cells) | f14de29, `make metrics`, runs/006 |
-| Utilization at floorplan, aspect | 52% at 1.6:1 | 52.00% at 1.599:1 | f14de29, `make metrics` |
-| Standard-cell idle over full-load power | at most 15% | 10.2% (SS, placement parasitics) | f14de29, `make power-ratio`, runs/006 |
+| Core period at SS after the tree (placement parasitics) | WNS >= 0 | +2.9 ps | b7ab1a9, runs/011 |
+| Hold after the tree (placement parasitics) | >= 0 | +0.5 ps FF, +7.1 ps SS | b7ab1a9, runs/011 |
+| Global routing on M2 to M7 | no overflow | 0 overflow, 21.2% usage | b7ab1a9, runs/011 |
+| Timing at global route, before repair | WNS >= 0 | -347.7 ps setup, -249.8 ps hold | b7ab1a9, runs/011 |
+| Detailed routing | no violation | not finished: out of memory at 20% of the first iteration | 2246a61 trial netlist, runs/011 |
+| SLVT share of cells | at most 28% | 12.31% | b7ab1a9, `make metrics`, runs/011 |
+| Core skew, flops and macro clock pins | 80 ps | 158 ps SS, 159 ps FF | b7ab1a9, `make metrics`, runs/011 |
+| Core insertion delay | 350 ps | 475 ps SS, 388 ps FF | b7ab1a9, `make metrics`, runs/011 |
+| Hold buffers | under 10% of cell area | 2.21% (8,972 cells) | b7ab1a9, `make metrics`, runs/011 |
+| Utilization at floorplan, aspect | 52% at 1.6:1 | 52.00% at 1.599:1 | b7ab1a9, `make metrics`, runs/011 |
+| Standard-cell idle over full-load power | at most 15% | 10.2% (SS, placement parasitics) | f14de29 (older RTL), `make power-ratio`, runs/006 |
 | Static IR drop | 3% per rail | not measured (no routed database) | |
 
 The figures after the tree use parasitics estimated from placement, not
 extraction, so they are estimates. The SRAM timing comes from a
 typical-only abstract with a 10% derate, so every path through a macro is
-an estimate too.
+an estimate too. Rows marked "older RTL" were measured before the changes
+of b03d8dd and have not been repeated on the current RTL.
 
 ## What is closed and what is open
 
 Closed: the specification, interface, microarchitecture and hand-off
-documents; the design review table; the bit-exact reference model; the RTL
-of every unit at full size with unit tests against the model; the top-level
-bench from the specification (eleven runs) with 94.7% line and 91.1% branch
-coverage; the four-state check after reset; constraints for `func` and
-`shift`; the flow through global routing; scan replacement and stitching
-into 16 chains; crossings listed for sign-off; the own scripts for SLVT
-share, skew, insertion, hold buffers, utilization and idle power, each shown
-failing on a bad input; the hand-off targets (tried on a placed database).
+documents; the design review table with both reviews (OP, LM, BU and SR);
+the bit-exact reference model; the RTL of every unit at full size with
+unit tests against the model; the top-level bench from the specification
+(eleven runs, every synchronizer with a random extra cycle of latency)
+with 94.7% line and 91.2% branch coverage; the four-state check after
+reset; constraints for `func` and `shift`; the flow through the clock tree
+and global routing, with macros on the M4 track grid; scan replacement and
+stitching into 16 chains; crossings listed for sign-off; the own scripts
+for SLVT share, skew, insertion, hold buffers, utilization and idle power,
+each shown failing on a bad input; the hand-off targets (tried on a placed
+database).
 
 Open (rows in `signoff/pending`):
 
+- **Detailed routing.** The router reaches every SRAM pin now (runs/008),
+  but its memory grows by about 13 GB per tenth of the first iteration, so
+  the flat block of 200,000 instances does not route on this 47 GB machine
+  (runs/011). The ECO stage, GDS, IR drop, DRC, LVS, the scan shift on the
+  final netlist and a sign-off run on a routed design all wait for it.
+  A smaller netlist, hardened partitions for the largest engines, and
+  router settings that bound memory are the next attempts.
 - **Size.** 177,560 cells against at most 150,000, about four times the
   estimate of 50,000 at every channel count from 6 to 10 (runs/001).
   `NUM_CHANNELS` is therefore 6, which gives 15 macros instead of the
   planned 19.
-- **Skew and insertion delay.** 182 ps and 492 ps at SS against 80 and 350.
-  Each unit's registers spread over much of the die, so its gated branch is
-  long (the FFT branch averages 175 um from buffer to sink), and the tree
-  builder balances every branch to the longest (runs/005).
-- **Timing after the tree.** Setup -34 ps at SS and hold -29 ps at FF with
-  placement parasitics (runs/006).
-- **Proof against the RTL** (`rtl`): 4 of 101 outputs, 9,678 of 33,613
-  register next states and 24 macro inputs differ, while the same netlist
-  is proved equal to synthesis (runs/007). Not yet diagnosed.
-- **Detailed routing, ECO, GDS, IR drop, DRC and LVS** have not been run.
-  The stages are written (`flow/scripts/route.tcl`, `eco.tcl`, `final.tcl`).
-- **Scan shift simulation** on the final netlist waits for that netlist.
-  Shift-mode hold on scan-in pins is not repaired by the flow yet: a probe
-  on the tree database found 1,624 of 33,539 flop-to-SI paths short at FF
-  in `shift` (worst -90.6 ps), and the shift SDC leaves two endpoints
-  behind `core_rst_n` unconstrained.
-- **Repair at global route** takes most of an hour at this size; the
-  estimate before repair read -506 ps of setup and -221 ps of hold, after
-  setup repair -3.7 ps (runs/006). Hold repair there had not ended when
-  these figures were written.
-- 120 flops of `u_corr` hold a 32-entry array for 17 used entries, found by
-  the power script's name matching; the RTL is unchanged so far.
+- **Skew and insertion delay.** 158 ps and 475 ps at SS against 80 and 350
+  (runs/011). Each unit's registers spread over much of the die and the
+  spread inside one branch is as large as between branches. Gates held at
+  the centre with smaller clusters made both worse (runs/009).
+- **Timing at global route.** -348 ps of setup and -250 ps of hold with
+  global-route parasitics before repair; repair at that stage has taken
+  over an hour at this size and has not yet finished on the current RTL.
+- **Proof against the RTL** (`rtl`): 4 outputs, 9,850 register next states
+  and 27 macro inputs unproved, with FSM recoding on or off. Synthesis
+  merges four equal read-data registers, and registers of equal name such
+  as `u_hog.state` stay unpaired; the cause is not found (runs/010).
+- **Shift-mode hold** on scan-in pins is not repaired by the flow yet: a
+  probe on an older tree database found 1,624 of 33,539 flop-to-SI paths
+  short at FF in `shift` (worst -90.6 ps).
+- Outputs are unknown in simulation for the first core cycles of a reset
+  from power-up, since the reset now asserts synchronously; the four-state
+  check passes because it judges them after reset.
+- 120 flops of `u_corr` hold a 32-entry array for 17 used entries; the RTL
+  is unchanged so far.
 
-RTL freeze has not been declared, because the routed runs still have to
-show which RTL changes they call for. The netlist as floorplanned (after
-scan replacement) holds 27,656.0 um2 of standard cells, from which the
-outline is derived at 52% and 1.6:1.
+RTL freeze has not been declared: the proof against the RTL fails and no
+routed run exists to show which RTL changes it calls for. The netlist as
+floorplanned (after scan replacement) holds 27,873.2 um2 of standard cells
+at b7ab1a9, from which the outline is derived at 52% and 1.6:1.
 
 ## Using it
 
@@ -110,7 +120,7 @@ Verilog, Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: `signoff run --only lock,design,bench,coverage,mutants`, the four-state check and its failing case, the flow through global placement and scan stitching, `signoff run --early` on that database, and the floorplan and scan-chain check with its failing case |
+| `make test` | The CI test: `signoff run --only lock,design,bench,coverage,mutants`, the four-state check and its failing case, the flow through global placement and scan stitching, `signoff run --early` on that database, and the floorplan, macro-track and scan-chain check with its failing case |
 | `make signoff` | The flow to GDS, the hand-off views, `signoff run` on every check, and the own scripts (hours) |
 | `make final` | The flow to the final database and GDS: `synth floorplan pdn scan global stitch place cts grt route eco final` |
 | `make -C flow handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin table and macro power table in `build/handoff/` |
@@ -118,6 +128,8 @@ Verilog, Python 3.
 | `make power-ratio` | Idle over full-load standard-cell power on `POWER_DB` |
 | `make xcheck` | Four-state check of the control outputs after reset |
 | `make unit-tests` | Unit tests of every engine against the model |
+| `make -C tests/unit/update step-bad` | The denominator-step test on the 16-bit model of 2246a61, which it must fail |
+| `tests/unit/control/crossing_faults.sh` | The bench on copies of the RTL with a crossing or reset fault, each of which it must catch |
 | `make cases` | Regenerates `tests/cases/` from the model |
 | `make channels` | The bench at 8 and 10 channels (LM-5) |
 | `make model-drift` | 600-frame closed-loop model runs (OP-2) |
