@@ -180,7 +180,10 @@ yet or fails, the README's open items say so.
        synchronizers now add a random cycle of latency, as a metastable
        first stage can.
      - Bench runs ``core_reset`` and ``fabric_reset`` with the
-       ``TRK_SYNC_JITTER`` model (16 and 8 rounds)
+       ``TRK_SYNC_JITTER`` model (16 and 8 rounds). A fault that clears
+       the command toggle at once (``start_clear`` in
+       ``crossing_faults.sh``) is not caught, because the fabric reset
+       aborts the false start a cycle later and nothing shows at the ports
 
 Two further points were folded into the findings above: the model-valid flag
 after a core reset in mid-update (OP-3), and the shift-mode budget of the

@@ -129,7 +129,7 @@ Verilog, Python 3.
 | `make xcheck` | Four-state check of the control outputs after reset |
 | `make unit-tests` | Unit tests of every engine against the model |
 | `make -C tests/unit/update step-bad` | The denominator-step test on the 16-bit model of 2246a61, which it must fail |
-| `tests/unit/control/crossing_faults.sh` | The bench on copies of the RTL with a crossing or reset fault, each of which it must catch |
+| `tests/unit/control/crossing_faults.sh` | The bench on copies of the RTL with a crossing or reset fault; it must catch each default fault (one more, `start_clear`, is not caught, see SR-4 in the design review) |
 | `make cases` | Regenerates `tests/cases/` from the model |
 | `make channels` | The bench at 8 and 10 channels (LM-5) |
 | `make model-drift` | 600-frame closed-loop model runs (OP-2) |
