@@ -61,7 +61,7 @@ reason = "the start command and the done event cross as toggles through two-flop
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_rst_sync.u_sync.stage1", "u_core_rst_sync.u_sync.stage2"]
+to = ["u_core_rst_sync.u_sync.stage1"]
 modes = ["func"]
 reason = "core_rst_n is taken at both edges through the two-flop synchronizer, so the core and its stream handshakes enter and leave reset on a core_clk edge"
 
