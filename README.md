@@ -34,7 +34,7 @@ that made it.
 | Gate-level bench (synthesised netlist and the netlist after the tree) | all pass | 22 of 22 items | f14de29 (older RTL), runs/007 |
 | Equivalence, netlist after the tree against synthesis | proved | 6 of 6 items | f14de29 (older RTL), runs/007 |
 | Proof against the RTL | proved | fails: 9,850 of 33,619 next states, 4 outputs | 0263830 (2246a61 RTL), runs/010 |
-| Crossings, structure (netlist after the tree) | pass | 10 of 10, 7 of 7 items | f14de29 (older RTL), runs/007 |
+| Crossings, structure (netlist after the tree) | pass | 10 of 10, 7 of 7 items | a7e43e3 on the b7ab1a9 tree database, `signoff --only crossings,structure -D stage=cts` |
 | Early sign-off on the stitched database | pass | placement, exceptions, constrained, sdc pass | b7ab1a9, runs/011 |
 | Scan shift simulation, all 16 chains | flush passes | passes on the stitched and tree databases | bd76578 (older RTL), `make scan-shift` |
 | Four-state check of control outputs after reset | no X | 0 unknown samples after reset | b03d8dd, `make xcheck` |
