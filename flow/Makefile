@@ -32,6 +32,8 @@ export FLOW_RC_TCL := $(SET_RC_TCL)
 export FLOW_MAX_ROUTING_LAYER := $(MAX_ROUTING_LAYER)
 export FLOW_FILL_CELLS := $(FILL_CELLS)
 export FLOW_RCX_RULES := $(RCX_RULES)
+# memory and swap that detailed routing needs free before it starts (runs/012)
+export FLOW_ROUTE_MEMORY_GB ?= 64
 
 # plan figures
 export PLAN_UTILIZATION ?= 0.52
@@ -55,8 +57,8 @@ INPUTS_stitch := $(BUILD)/global.odb $(SCRIPTS)/scan_stitch.tcl $(COMMON)
 INPUTS_place := $(BUILD)/stitch.odb $(SDC_FILES) $(SCRIPTS)/place.tcl $(COMMON)
 INPUTS_cts := $(BUILD)/place.odb $(SDC_FILES) $(SCRIPTS)/cts.tcl $(COMMON)
 INPUTS_grt := $(BUILD)/cts.odb $(SDC_FILES) $(SCRIPTS)/grt.tcl $(COMMON)
-INPUTS_route := $(BUILD)/grt.odb $(SCRIPTS)/route.tcl $(COMMON)
-INPUTS_eco := $(BUILD)/route.odb $(SDC_FILES) $(SCRIPTS)/eco.tcl $(COMMON)
+INPUTS_route := $(BUILD)/grt.odb $(SCRIPTS)/route.tcl $(SCRIPTS)/memory.tcl $(COMMON)
+INPUTS_eco := $(BUILD)/route.odb $(SDC_FILES) $(SCRIPTS)/eco.tcl $(SCRIPTS)/memory.tcl $(COMMON)
 INPUTS_final := $(BUILD)/eco.odb $(SCRIPTS)/final.tcl $(COMMON)
 SETTINGS := $(NUM_CHANNELS) $(PLAN_UTILIZATION) $(PLAN_ASPECT) $(PLAN_CHANNEL) $(PLAN_SPINE) $(PLAN_HALO) $(PLAN_DENSITY) $(PLAN_REGIONS) $(FLOW_DONT_USE) $(RTL_FILES)
 

@@ -91,6 +91,8 @@ foreach {name net} $touched_nets {
 }
 puts "ECO: [dict size $touched_nets] nets routed again"
 global_route -end_incremental
+source [file join [file dirname [info script]] memory.tcl]
+require_router_memory
 detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 check_antennas -report_file $build/eco_antennas.rpt
 

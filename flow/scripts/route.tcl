@@ -9,10 +9,15 @@ source $::env(FLOW_RC_TCL)
 if {![grt::have_routes]} {
   fail "the database has no global routes"
 }
+
+source [file join [file dirname [info script]] memory.tcl]
+require_router_memory
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-set route_args [list -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log \
-  -verbose 1 -drc_report_iter_step 10]
+# At most 20 iterations: later ones only reroute single markers, and the
+# ECO stage follows.
+set route_args [list -output_drc $build/route_drc.rpt \
+  -verbose 1 -drc_report_iter_step 5 -droute_end_iter 20]
 detailed_route {*}$route_args
 write_db $build/route.odb
 
