@@ -45,8 +45,9 @@ global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
-# as after the tree, hold repair may not cost setup
-repair_timing -hold -hold_margin 5
+# Hold is repaired in the ECO stage with extracted parasitics. Here, with
+# global-route parasitics, hold repair of 2,007 endpoints printed no progress
+# in 32 minutes (runs/012), since each inserted buffer routes its nets again.
 global_route -start_incremental
 detailed_placement
 file delete -force $congestion_report
