@@ -5,7 +5,7 @@ JOBS ?= 8
 PYTHON ?= python3
 UNITS := hog fft corr recip peak update scale control
 
-.PHONY: signoff-run own-checks all test cases unit-tests bench-checks channels flow synth floorplan pdn scan global stitch place cts grt route eco final early floorplan-check model-drift signoff clean
+.PHONY: signoff-run own-checks all test cases unit-tests bench-checks channels flow synth floorplan pdn scan global stitch place cts grt route eco final early floorplan-check model-drift signoff layout-picture clean
 
 all: test
 
@@ -56,6 +56,17 @@ signoff-run: final
 
 own-checks: final
 	$(MAKE) -k xcheck xcheck-bad metrics scan-shift scan-shift-bad power-ratio
+
+# layout picture of a database, wires without the supply nets
+PICTURE_DB ?= build/flow/final.odb
+PICTURE_PNG ?= build/pictures/$(notdir $(basename $(PICTURE_DB)))_layout.png
+layout-picture:
+	@test -s $(PICTURE_DB) || { echo "ERROR: $(PICTURE_DB) is missing"; exit 1; }
+	mkdir -p $(dir $(PICTURE_PNG))
+	rm -f $(PICTURE_PNG)
+	PICTURE_DB=$(abspath $(PICTURE_DB)) PICTURE_PNG=$(abspath $(PICTURE_PNG)) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl
+	@test -s $(PICTURE_PNG) || { echo "ERROR: no picture written"; exit 1; }
 
 clean:
 	rm -rf build/*
