@@ -129,10 +129,75 @@ free), and the first iteration ran as on the trial netlist, now to its end:
    Short                0      1   6731    217   8260     29    220     30    131     23     96      0      1
    eolKeepOut           0      0  20610      0   2162      0   1198      0    100      0     80      0      0
 
-About 6 GB went to swap at the peak. The machine's CPU use stayed between
+The second iteration took as long again and brought the count down to
+16,643, now mostly shorts and spacing on M3 and end-of-line keep-out on M2,
+with a peak of 46.1 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 16643.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0    154      0     85      0     17      0      3
+   EOL                  0    875      0    186      0    101      0     13      0      2      0
+   Metal Spacing      122    190      0   1478      0     42      0     35      0      6      0
+   Recheck             42    985      0    734      0     79      0      0      0      0      0
+   Short                0    565     15   6062      5     53      2      7      0      3      0
+   eolKeepOut           0   3729      0    540      0    456      0     47      0     10      0
+   [INFO DRT-0267] cpu time = 11:42:59, elapsed time = 01:02:58, memory = 41065.58 (MB), peak = 46084.02 (MB)
+
+About 6 GB went to swap at the first peak, and up to 20 GB while the
+global-route trials below ran beside the second iteration. The machine's CPU use stayed between
 a quarter and a half (a clean-clone CI run was going on beside it, at low
 priority), so the router did not keep 14 threads busy. The 1,435,581 um of
 wire and 2,282,911 vias of the first iteration sit mostly on M2 and M3 (330
 and 440 mm), and so do 73,407 of the 80,140 violations. Global routing had M2 at 37% and M3 at 30% of their
 capacity with the platform's uniform adjustment of 0.25 on M2 to M7, which
 leaves the detailed router too little room between the dense cell rows.
+
+Room on M2 and M3 at global route
+---------------------------------
+
+To give the detailed router more room on the two crowded layers, the same
+tree database was routed globally with larger adjustments on M2 and M3
+(M4 to M7 kept at 0.25), without repair, 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustment M2, M3
+     - Overflow
+     - M2 demand, usage
+     - M3 demand, usage
+     - M4 usage
+     - Wire
+   * - 0.25, 0.25 (flow)
+     - 0
+     - 684,387, 37.3%
+     - 719,726, 30.0%
+     - 18.9%
+     - 1,775,638 um
+   * - 0.5, 0.4
+     - 0
+     - 525,656, 43.2%
+     - 642,967, 35.1%
+     - 25.2%
+     - 1,796,561 um
+   * - 0.6, 0.5
+     - 0
+     - 418,346, 46.4%
+     - 606,440, 38.1%
+     - 29.8%
+     - 1,827,340 um
+
+Both settings route without overflow and move a quarter to a third of the
+M2 demand up to M4 to M6, for 1% and 3% more wire. Whether that brings the
+detailed router's violations down is not known yet; the next route is to
+be started from a global route with such a setting.
+
+What was not run
+----------------
+
+The route did not finish before this record was written, so there is no
+routed database, DRC count at the end, extracted timing or layout picture
+of the routed design. The ECO stage, the final stage, the GDS, IR drop,
+DRC, LVS and a sign-off run on a routed design were not reached.

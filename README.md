@@ -45,7 +45,7 @@ that made it.
 | Global routing on M2 to M7 | no overflow | 0 overflow, 21.2% usage | b7ab1a9, runs/011 |
 | Timing at global route, before repair | WNS >= 0 | -347.7 ps setup, -249.8 ps hold | b7ab1a9, runs/011 |
 | Timing at global route, after repair (hold left to the ECO) | WNS >= 0 | -43.9 ps setup (TNS -501 ps), -125.4 ps hold at FF | b7ab1a9, runs/012 |
-| Detailed routing | no violation | 80,140 violations after the first of at most 20 iterations (64 minutes, 44.4 GB peak with swap); the run did not finish | b7ab1a9, runs/012 |
+| Detailed routing | no violation | 80,140 violations after the first of at most 20 iterations and 16,643 after the second (about an hour each, 46.1 GB peak with swap); the run did not finish | b7ab1a9, runs/012 |
 | SLVT share of cells | at most 28% | 12.31% | b7ab1a9, `make metrics`, runs/011 |
 | Core skew, flops and macro clock pins | 80 ps | 158 ps SS, 159 ps FF | b7ab1a9, `make metrics`, runs/011 |
 | Core insertion delay | 350 ps | 475 ps SS, 388 ps FF | b7ab1a9, `make metrics`, runs/011 |
@@ -83,7 +83,8 @@ Open (rows in `signoff/pending`):
   on this 47 GB machine (runs/012). The route and ECO stages refuse to
   start with less than 64 GB of free memory and swap. The first iteration
   on the current netlist took 64 minutes and left 80,140 violations, over
-  90% of them on M2 and M3, and the run did not reach its end (runs/012).
+  90% of them on M2 and M3; the second left 16,643, and the run did not
+  reach its end (runs/012).
   Global routing with more room reserved on M2 and M3 is the next attempt,
   judged at global route before the router starts. The ECO stage, GDS, IR
   drop, DRC, LVS, the scan shift on the final netlist and a sign-off run on
@@ -108,9 +109,15 @@ Open (rows in `signoff/pending`):
   what the ports do before the synchronizer has seen the reset, and the
   RTL has to follow.
 - **Proof against the RTL** (`rtl`): 4 outputs, 9,850 register next states
-  and 27 macro inputs unproved, with FSM recoding on or off. Synthesis
-  merges four equal read-data registers, and registers of equal name such
-  as `u_hog.state` stay unpaired; the cause is not found (runs/010).
+  and 27 macro inputs unproved, with FSM recoding on or off (runs/010).
+  Most unpaired registers are equal registers that synthesis merges, and
+  a group with the same name on both sides (`u_hog.state`, `u_fft.chan`,
+  `bin_select`) stays unpaired for a reason not found. A trial patch in
+  `runs/patches/` removes some causes and cuts the failing next states to
+  8,967, not enough to pass (runs/013).
+- The fanout copies of `acc_patch`, `hold_patch` and `line_patch` in the
+  HOG engine are marked `keep` but merged by synthesis (runs/013); the
+  timing they were meant to help has not been looked at.
 - **Shift-mode hold** on scan-in pins is not repaired by the flow yet: a
   probe on an older tree database found 1,624 of 33,539 flop-to-SI paths
   short at FF in `shift` (worst -90.6 ps).
