@@ -145,6 +145,10 @@ with a peak of 46.1 GB:
    eolKeepOut           0   3729      0    540      0    456      0     47      0     10      0
    [INFO DRT-0267] cpu time = 11:42:59, elapsed time = 01:02:58, memory = 41065.58 (MB), peak = 46084.02 (MB)
 
+The third iteration took 35 minutes and left 14,299, so the count falls
+slowly from here. The run was still in its fourth iteration when this
+record was written and was not kept.
+
 About 6 GB went to swap at the first peak, and up to 20 GB while the
 global-route trials below ran beside the second iteration. The machine's CPU use stayed between
 a quarter and a half (a clean-clone CI run was going on beside it, at low

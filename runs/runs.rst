@@ -114,12 +114,12 @@ Runs
      - 27,873.2 cells as floorplanned, 20,365.0 macros
    * - 012 router memory and first detailed route
      - b7ab1a9 databases, flow scripts of 56d225f
-     - detailed route, two iterations complete (peak 46.1 GB with swap)
+     - detailed route, three iterations complete (peak 46.1 GB with swap)
      - -43.9 at global route after repair
      - -501.1 at global route after repair
      - -125.4 at global route (hold repair moved to the ECO)
      - 0
-     - 80,140 after the first iteration, 16,643 after the second
+     - 80,140 after the first iteration, 16,643 after the second, 14,299 after the third
      - 50,475 at global route (cells and macros)
    * - 013 register pairing in the proof against the RTL
      - b7ab1a9 RTL and a trial patch

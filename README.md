@@ -45,7 +45,7 @@ that made it.
 | Global routing on M2 to M7 | no overflow | 0 overflow, 21.2% usage | b7ab1a9, runs/011 |
 | Timing at global route, before repair | WNS >= 0 | -347.7 ps setup, -249.8 ps hold | b7ab1a9, runs/011 |
 | Timing at global route, after repair (hold left to the ECO) | WNS >= 0 | -43.9 ps setup (TNS -501 ps), -125.4 ps hold at FF | b7ab1a9, runs/012 |
-| Detailed routing | no violation | 80,140 violations after the first of at most 20 iterations and 16,643 after the second (about an hour each, 46.1 GB peak with swap); the run did not finish | b7ab1a9, runs/012 |
+| Detailed routing | no violation | 80,140 violations after the first of at most 20 iterations 16,643 after the second and 14,299 after the third (64, 63 and 35 minutes, 46.1 GB peak with swap); the run did not finish | b7ab1a9, runs/012 |
 | SLVT share of cells | at most 28% | 12.31% | b7ab1a9, `make metrics`, runs/011 |
 | Core skew, flops and macro clock pins | 80 ps | 158 ps SS, 159 ps FF | b7ab1a9, `make metrics`, runs/011 |
 | Core insertion delay | 350 ps | 475 ps SS, 388 ps FF | b7ab1a9, `make metrics`, runs/011 |
@@ -83,8 +83,8 @@ Open (rows in `signoff/pending`):
   on this 47 GB machine (runs/012). The route and ECO stages refuse to
   start with less than 64 GB of free memory and swap. The first iteration
   on the current netlist took 64 minutes and left 80,140 violations, over
-  90% of them on M2 and M3; the second left 16,643, and the run did not
-  reach its end (runs/012).
+  90% of them on M2 and M3; the second left 16,643 and the third 14,299,
+  and the run did not reach its end (runs/012).
   Global routing with more room reserved on M2 and M3 is the next attempt,
   judged at global route before the router starts. The ECO stage, GDS, IR
   drop, DRC, LVS, the scan shift on the final netlist and a sign-off run on
