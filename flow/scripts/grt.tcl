@@ -13,7 +13,12 @@ set_flow_dont_use
 
 # Signals on M2 to M7, the clock from M4 up; M1 holds the rails and pins.
 set_routing_layers -signal M2-M7 -clock M4-M7
+# M2 and M3 carry most of the detailed router's violations (runs/012): with
+# half of M2 and 40% of M3 held back, the global route leaves no overflow and
+# M2 demand falls from 684k to 526k for 1% more wire (runs/012 trials).
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
 pin_access
 
 # gcells over capacity, from the router's congestion report
