@@ -392,6 +392,12 @@ Resets
        frame. The fabric sees CORE_RESET = 1 within 3 core cycles and 3
        fabric cycles (10.1 ns); a frame in progress then ends with ABORTED,
        and so does any START written while CORE_RESET = 1.
+       At power-up every register holds an arbitrary value until the
+       reset reaches it, so ``pix_tready`` and ``res_tvalid`` are undefined
+       until that third (or fourth) rising edge of ``core_clk`` with
+       ``core_rst_n`` low. The system holds both stream neighbours in reset,
+       or ignores both ports, over those edges; the minimum length covers
+       them.
    * - ``fabric_rst_n``
      - 4 ``fabric_clk`` cycles, with both clocks running
      - Every register of the AHB slave returns to its reset value, ``irq``

@@ -965,15 +965,20 @@ module wesel_trk_tb;
   endtask
 
   // Both resets are asserted from time 0 with the minimum lengths. The ID
-  // read goes in the first fabric cycle after the release.
+  // read goes in the first fabric cycle after the release. The stream ports
+  // are undefined at power-up until the reset has reached their registers
+  // (interface, Resets): the neighbours count as held in reset over the
+  // first CORE_RESET_TAKEN core_clk edges, and the port checks start on the
+  // falling edge after them, where both ports must be 0.
   task automatic power_up();
     logic [31:0] id;
     int id_first;
     fork
       begin
-        core_cycles(2);
+        core_cycles(CORE_RESET_TAKEN);
+        @(negedge core_clk);
         core_armed = 1'b1;
-        core_cycles(CORE_RESET_CYCLES - 2);
+        core_cycles(CORE_RESET_CYCLES - CORE_RESET_TAKEN);
         @(negedge core_clk);
         core_rst_n = 1'b1;
       end
