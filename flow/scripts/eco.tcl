@@ -93,7 +93,12 @@ puts "ECO: [dict size $touched_nets] nets routed again"
 global_route -end_incremental
 source [file join [file dirname [info script]] memory.tcl]
 require_router_memory
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+# as many iterations as the route stage (route.tcl)
+detailed_route -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_iter 2
+set stream [open $build/eco_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $stream]]
+close $stream
+puts "ECO detailed route: $violations violations left"
 check_antennas -report_file $build/eco_antennas.rpt
 
 extract eco_after
