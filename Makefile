@@ -5,13 +5,19 @@ JOBS ?= 8
 PYTHON ?= python3
 UNITS := hog fft corr recip peak update scale control
 
-.PHONY: signoff-run own-checks all test cases unit-tests bench-checks channels flow synth floorplan pdn scan global stitch place cts grt route eco final early floorplan-check model-drift signoff layout-picture clean
+.PHONY: signoff-run own-checks all test test-function test-flow cases unit-tests bench-checks channels flow synth floorplan pdn scan global stitch place cts grt route eco final early floorplan-check model-drift signoff layout-picture clean
 
 all: test
 
 # what CI runs: function checks, the four-state check, the flow through global placement
-# and scan stitching, early sign-off and the floorplan check on that database
-test: bench-checks xcheck xcheck-bad stitch early floorplan-check
+# and scan stitching, early sign-off and the floorplan check on that database.
+# The function lane and the flow lane share no file and run side by side.
+test:
+	$(MAKE) -j 2 --output-sync=line test-function test-flow
+
+test-function: bench-checks xcheck xcheck-bad
+
+test-flow: stitch early floorplan-check
 
 bench-checks:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
