@@ -12,10 +12,18 @@ unset_case_analysis [get_ports scan_en]
 set_flow_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The resizer estimates every net that it changes from placement, so that a
+# repair never waits for the global router; the nets it leaves alone keep
+# the extracted parasitics, read after the estimate. (With the router as
+# its source, hold repair of 2,007 endpoints made no progress in 32 minutes,
+# runs/012; with placement estimates and the router only listening, 8,248
+# hold buffers took 245 s and their 15,002 nets 16 s of incremental global
+# route, none left without guides, runs/014.)
 proc extract {name} {
   global build
   extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
   write_spef $build/$name.spef
+  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $build/$name.spef
   }
@@ -55,7 +63,10 @@ global_route -start_incremental
 if {$needs_setup} {
   repair_timing -setup -setup_margin 2 -repair_tns 100
 }
-repair_timing -hold -hold_margin 3 -allow_setup_violations
+# Hold repair may not spend setup slack: on the global-route database,
+# allowing it fixed hold (-244 to +0.1 ps at FF) but took setup from -30 to
+# -132 ps at SS (runs/014).
+repair_timing -hold -hold_margin 3
 set locked {}
 foreach inst [[block] getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
