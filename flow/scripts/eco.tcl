@@ -61,7 +61,10 @@ if {!$needs_setup && !$needs_hold} {
 set before [snapshot]
 global_route -start_incremental
 if {$needs_setup} {
-  repair_timing -setup -setup_margin 2 -repair_tns 100
+  # Sizing, threshold swaps and pin swaps only: rebuffering builds its
+  # trees from global routes, and on the routed database it stopped with
+  # RSZ-0074 on a net whose guides reach one of six pins (runs/014).
+  repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_buffering -skip_gate_cloning
 }
 # Hold repair may not spend setup slack: on the global-route database,
 # allowing it fixed hold (-244 to +0.1 ps at FF) but took setup from -30 to
