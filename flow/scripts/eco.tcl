@@ -60,16 +60,23 @@ if {!$needs_setup && !$needs_hold} {
 # so only new and resized cells move in legalization.
 set before [snapshot]
 global_route -start_incremental
+# On a routed design repair_timing makes the router its source of estimates
+# (design_is_routed), and the router's trees stop it on nets whose guides
+# do not reach every pin (RSZ-0074, runs/014). Here the nets it changes are
+# estimated from placement instead, as set in extract.
+rename design_is_routed flow_design_is_routed
+proc design_is_routed {args} {
+  return 0
+}
 if {$needs_setup} {
-  # Sizing, threshold swaps and pin swaps only: rebuffering builds its
-  # trees from global routes, and on the routed database it stopped with
-  # RSZ-0074 on a net whose guides reach one of six pins (runs/014).
-  repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_buffering -skip_gate_cloning
+  repair_timing -setup -setup_margin 2 -repair_tns 100
 }
 # Hold repair may not spend setup slack: on the global-route database,
 # allowing it fixed hold (-244 to +0.1 ps at FF) but took setup from -30 to
 # -132 ps at SS (runs/014).
 repair_timing -hold -hold_margin 3
+rename design_is_routed {}
+rename flow_design_is_routed design_is_routed
 set locked {}
 foreach inst [[block] getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
