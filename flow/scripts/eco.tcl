@@ -68,8 +68,14 @@ rename design_is_routed flow_design_is_routed
 proc design_is_routed {args} {
   return 0
 }
+# Setup repair sizes and swaps cells only: rebuffering and cloning take
+# their trees from the global routes, and on the routed database they
+# stopped with GRT-0703 (no segment at a pin position). Should the repair
+# stop all the same, the stage says so and goes on to hold repair.
 if {$needs_setup} {
-  repair_timing -setup -setup_margin 2 -repair_tns 100
+  if {[catch {repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_buffering -skip_gate_cloning} message]} {
+    puts "WARNING: setup repair stopped: $message"
+  }
 }
 # Hold repair may not spend setup slack: on the global-route database,
 # allowing it fixed hold (-244 to +0.1 ps at FF) but took setup from -30 to
