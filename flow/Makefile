@@ -32,6 +32,10 @@ export FLOW_RC_TCL := $(SET_RC_TCL)
 export FLOW_MAX_ROUTING_LAYER := $(MAX_ROUTING_LAYER)
 export FLOW_FILL_CELLS := $(FILL_CELLS)
 export FLOW_RCX_RULES := $(RCX_RULES)
+# 1: the ECO stage repairs timing on the routed database; 0: it passes the
+# routed database on unchanged (runs/014)
+FLOW_ECO ?= 1
+STAGE_SETTINGS_eco := FLOW_ECO=$(FLOW_ECO)
 # memory and swap that detailed routing needs free before it starts (runs/012)
 export FLOW_ROUTE_MEMORY_GB ?= 64
 
@@ -85,7 +89,7 @@ include handoff.mk
 # changes, so file dates alone never start a stage again.
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(BUILD)
-	@{ sha256sum $(INPUTS_$*); echo '$(SETTINGS)'; } > $@.new
+	@{ sha256sum $(INPUTS_$*); echo '$(SETTINGS)'; $(if $(STAGE_SETTINGS_$*),echo '$(STAGE_SETTINGS_$*)';) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/orfs_func.sdc: $(BUILD)/synth.hash
@@ -130,8 +134,17 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb $(BUILD)/grt.hash
 $(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/route.hash
 	cd $(PROJECT_ROOT) && $(OPENROAD) $(SCRIPTS)/route.tcl 2>&1 | tee $(BUILD)/route.log; test $${PIPESTATUS[0]} -eq 0
 
+# FLOW_ECO=0 passes the routed database on unchanged: in runs/014 the ECO's
+# detailed route of the whole die did not converge (2.4 million violations
+# at 30% of its first iteration), so the GDS of that run comes from the
+# routed database with its hold misses.
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.hash
+ifeq ($(FLOW_ECO),0)
+	cp $(BUILD)/route.odb $(BUILD)/eco.odb
+	echo "ECO skipped (FLOW_ECO=0): eco.odb is the routed database" | tee $(BUILD)/eco.log
+else
 	cd $(PROJECT_ROOT) && $(OPENROAD) $(SCRIPTS)/eco.tcl 2>&1 | tee $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
+endif
 
 # The GDS is streamed by the stock KLayout step from the stock results
 # folder, because its layer file finds the LEFs relative to the DEF.
