@@ -33,8 +33,9 @@ export FLOW_MAX_ROUTING_LAYER := $(MAX_ROUTING_LAYER)
 export FLOW_FILL_CELLS := $(FILL_CELLS)
 export FLOW_RCX_RULES := $(RCX_RULES)
 # 1: the ECO stage repairs timing on the routed database; 0: it passes the
-# routed database on unchanged (runs/014)
-FLOW_ECO ?= 1
+# routed database on unchanged. 0 until the ECO's detailed route converges
+# (runs/014).
+FLOW_ECO ?= 0
 STAGE_SETTINGS_eco := FLOW_ECO=$(FLOW_ECO)
 # memory and swap that detailed routing needs free before it starts (runs/012)
 export FLOW_ROUTE_MEMORY_GB ?= 64

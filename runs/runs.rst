@@ -130,3 +130,12 @@ Runs
      -
      -
      - 45,311.6 after synthesis with the patch (45,362.7 without)
+   * - 014 rebuild, route with room on M2 and M3, GDS without the ECO
+     - b03d8dd RTL, flow scripts of 6665793 (``FLOW_ECO=0``)
+     - final database and GDS; ECO route stopped (did not converge)
+     - -32.1 routed, extracted
+     - -1,954.1 routed, extracted
+     - -224.3 routed, extracted (-193.6 at SS)
+     - 0
+     - 67,790, 12,194 and 10,393 after the three iterations (4,562 M3 shorts, mostly against supply via stacks)
+     - 50,505 (cells and macros, 54.09%)
