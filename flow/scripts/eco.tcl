@@ -120,7 +120,7 @@ puts "ECO: [dict size $touched_nets] nets routed again"
 global_route -end_incremental
 source [file join [file dirname [info script]] memory.tcl]
 require_router_memory
-# as many iterations as the route stage (route.tcl)
+# as many iterations as the route stage (route.tcl): three
 detailed_route -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_iter 2
 set stream [open $build/eco_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $stream]]

@@ -14,10 +14,11 @@ source [file join [file dirname [info script]] memory.tcl]
 require_router_memory
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Two iterations. On this die each takes about an hour (runs/012: 80,140
-# violations after the first, 16,643 after the second, 14,299 after the
-# third), so more do not fit in one pass of the flow to GDS and sign-off;
-# the routed database keeps what is left, and the count is reported.
+# Three iterations (the router counts -droute_end_iter from 0). With the
+# M2 and M3 adjustments of grt.tcl they took 24, 25 and 18 minutes and left
+# 67,790, 12,194 and 10,393 violations (runs/014), so more do not fit in one
+# pass of the flow to GDS and sign-off; the routed database keeps what is
+# left, and the count is reported.
 set route_args [list -output_drc $build/route_drc.rpt \
   -verbose 1 -drc_report_iter_step 1 -droute_end_iter 2]
 detailed_route {*}$route_args

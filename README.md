@@ -38,12 +38,12 @@ that made it.
 | Coverage (lines, branches) | 90% | 94.73%, 91.17% | b03d8dd, `signoff --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | b03d8dd, `signoff --only mutants` |
 | Gate-level bench, synthesized netlist | all pass | 22 of 22 items (88 runs from three random starts and all ones) | 2f622c1, `signoff --only gatesim -D stage=synth`, runs/014 |
-| Gate-level bench, final netlist | all pass | SIGNOFF_GATESIM_FINAL | runs/014 full run |
+| Gate-level bench, final netlist | all pass | 22 of 22 items, synthesized and final netlists (88 runs each) | runs/014 full run |
 | Equivalence, final netlist against synthesis | proved | 6 of 6 items | runs/014 full run |
 | Proof against the RTL | proved | fails: 9,850 of 33,619 next states, 4 outputs | 0263830 (2246a61 RTL), runs/010 |
-| Crossings, structure | pass | SIGNOFF_CROSSINGS, 7 of 7 items | runs/014 full run |
+| Crossings, structure | pass | 10 of 10, 7 of 7 items | runs/014 full run |
 | Early sign-off on the stitched database | pass | placement, exceptions, constrained, sdc pass | b7ab1a9, runs/011 |
-| Scan shift simulation, all 16 chains | flush passes | SCAN_SHIFT_FINAL | runs/014, `make scan-shift` |
+| Scan shift simulation, all 16 chains | flush passes | passes on the final netlist (16 chains, 130 to 2,243 flops) | runs/014, `make scan-shift` |
 | Four-state check of control outputs after reset | no X | 0 unknown samples after reset | b03d8dd, `make xcheck` |
 | Cells (buffers and ties aside) | 150,000 (1.5 x plan) | 178,940 in the final netlist (177,560 after synthesis) | runs/014 full run |
 | Core period at SS after the tree (placement parasitics) | WNS >= 0 | +2.9 ps | runs/014 (same as runs/011) |
@@ -57,7 +57,7 @@ that made it.
 | Core insertion delay | 350 ps | 585.9 ps SS, 485.2 ps FF (extracted) | final database, `make metrics`, runs/014 |
 | Hold buffers | under 10% of cell area | 2.19% (8,972 cells) | final database, `make metrics`, runs/014 |
 | Utilization at floorplan, aspect | 52% at 1.6:1 | 52.00% at 1.599:1 (54.09% final) | final database, `make metrics`, runs/014 |
-| Standard-cell idle over full-load power | at most 15% | POWER_RATIO_FINAL | final database, `make power-ratio`, runs/014 |
+| Standard-cell idle over full-load power | at most 15% | 10.03% (busy 75.198 mW, idle 7.546 mW at SS, extracted) | final database, `make power-ratio`, runs/014 |
 | Static IR drop | 3% per rail | SIGNOFF_IR | runs/014 full run |
 | DRC, LVS | deck clean, no class of error beyond a stock block's | SIGNOFF_DRC_LVS | runs/014 full run |
 
@@ -97,8 +97,12 @@ Open (rows in `signoff/pending`):
   arrive 100 to 300 ps later than the tree was balanced for, while leaf
   nets take the crowded M2 and M3 (the router's clock layers serve only
   nets that drive no register). Smaller sink clusters did not help at
-  global route (runs/014). HEAD's `grt.tcl` repairs hold at global route,
-  the way the trials of runs/014 showed to be fast (GRT_TRIAL_TEXT).
+  global route (runs/014). Repair at global route with global-route
+  parasitics read over placement estimates is fast and fixed hold in a
+  trial that could spend setup slack (setup fell to -132 ps), but as a
+  stage it left setup at -293.7 ps and hold at -185.5 ps, since setup
+  repair judged the nets it changed by placement estimates (runs/014).
+  The tree has to be balanced on what the routed clock does.
 - **ECO stage.** It repairs hold on the routed database in minutes (1,008
   buffers; setup repair stops with GRT-0703 and is reported), but its
   detailed route took the whole die again (track assignment of 1.68
