@@ -113,13 +113,15 @@ proc read_corner_spef {corner spef} {
   foreach name [split [string trim $listed] \n] {
     set name [string trim $name]
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      # an input port: its top-level net has its name (get_nets takes no
+      # port in -of_objects, STA-0100)
+      set net [get_nets -quiet $name]
+    } else {
       fail "unannotated driver $name not found"
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
       lappend missing $name
     }
