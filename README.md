@@ -123,13 +123,18 @@ Open (rows in `signoff/pending`):
   `bin_select`) stays unpaired for a reason not found. A trial patch in
   `runs/patches/` removes some causes and cuts the failing next states to
   8,967, not enough to pass (runs/013).
-- SIGNOFF_OPEN_ITEMS
+- **Electrical** (`electrical`): 780 pins over the slew limit at SS on the
+  final database; the worst are the 387 loads of one tie-low cell spread
+  over 200 um, since the flow runs no `repair_tie_fanout`, and three or
+  four FFT drivers exceed their capacitance limit (runs/014).
+- SIGNOFF_DRC_IR_TEXT
 - The fanout copies of `acc_patch`, `hold_patch` and `line_patch` in the
   HOG engine are marked `keep` but merged by synthesis (runs/013); the
   timing they were meant to help has not been looked at.
-- **Shift-mode hold** on scan-in pins is not repaired by the flow: a probe
-  on an older tree database found 1,624 of 33,539 flop-to-SI paths short
-  at FF in `shift` (worst -90.6 ps).
+- **Shift-mode hold** is not repaired by the flow, which leaves `scan_en`
+  free: on the final database `shift` misses hold by 310.5 ps at SS from
+  `scan_en` to the SE pins (747 to 1,703 endpoints by corner), besides the
+  short SI paths that the functional hold misses include (runs/014).
 - The stream ports are undefined at power-up until the reset has reached
   their registers (up to four core_clk edges), as the interface now says;
   the system must hold the stream neighbours in reset over those edges.
