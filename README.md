@@ -79,7 +79,7 @@ detailed routing to the final database and GDS, with macros on the M4
 track grid; scan replacement and stitching into 16 chains; crossings
 listed for sign-off; the own scripts for SLVT share, skew, insertion, hold
 buffers, utilization and idle power, each shown failing on a bad input;
-the hand-off targets; CI with coverage, in two lanes side by side (about
+the hand-off targets, built from the final database of runs/014 (`make -C flow handoff`, 26 minutes); CI with coverage, in two lanes side by side (about
 26 minutes on a loaded machine, runs/014).
 
 Open (rows in `signoff/pending`):
