@@ -58,8 +58,8 @@ that made it.
 | Hold buffers | under 10% of cell area | 2.19% (8,972 cells) | final database, `make metrics`, runs/014 |
 | Utilization at floorplan, aspect | 52% at 1.6:1 | 52.00% at 1.599:1 (54.09% final) | final database, `make metrics`, runs/014 |
 | Standard-cell idle over full-load power | at most 15% | 10.03% (busy 75.198 mW, idle 7.546 mW at SS, extracted) | final database, `make power-ratio`, runs/014 |
-| Static IR drop | 3% per rail | SIGNOFF_IR | runs/014 full run |
-| DRC, LVS | deck clean, no class of error beyond a stock block's | SIGNOFF_DRC_LVS | runs/014 full run |
+| Static IR drop | 3% per rail | 1.49% VDD, 2.32% VSS (passes) | runs/014 full run |
+| DRC, LVS | deck clean, no class of error beyond a stock block's | DRC: 63,398 V1.M2.EN.2, 4,287 M3.S.6, 547 M2.S.6 and about 80 other markers, 37 shapes missing from the GDS; LVS: 147 shorts (VDD to VSS among them) | runs/014 full run |
 
 The routed figures come from extraction with the kit's single set of
 rules, used for both corners. The SRAM timing comes from a typical-only
@@ -127,7 +127,11 @@ Open (rows in `signoff/pending`):
   final database; the worst are the 387 loads of one tie-low cell spread
   over 200 um, since the flow runs no `repair_tie_fanout`, and three or
   four FFT drivers exceed their capacitance limit (runs/014).
-- SIGNOFF_DRC_IR_TEXT
+- **DRC and LVS** on the GDS of runs/014: the router's shorts and spacing
+  misses show as 4,287 M3 and 547 M2 corner spacings and as 147 LVS
+  shorts, VDD to VSS among them. 63,398 V1.M2.EN.2 enclosure markers are
+  not yet traced to their vias, and 37 M2 shapes of the database are
+  missing from the GDS.
 - The fanout copies of `acc_patch`, `hold_patch` and `line_patch` in the
   HOG engine are marked `keep` but merged by synthesis (runs/013); the
   timing they were meant to help has not been looked at.
