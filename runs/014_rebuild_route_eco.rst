@@ -304,3 +304,69 @@ estimates, which are far shorter than the global routes here, so it closed
 in its own view and left -293.7 ps with the routed view. The change was
 not committed: repair with placement estimates serves hold buffers, whose
 nets are short, but not setup repair of long nets.
+
+Sign-off run on the final database and GDS
+------------------------------------------
+
+``signoff run signoff/wesel_trk.toml -j 10 --out build/signoff/full`` at
+b1ade7d's configuration, started on the final database and GDS of this
+record at 00:36 (both modes, every corner). Results as each check ended
+(seconds from the start):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, structure, bench, coverage, equiv, gatesim, mutants,
+       crossings, grid, placement, macros
+     - pass (gatesim 22 of 22 items on the synthesized and the final
+       netlist, 952 s; equivalence of the final netlist with synthesis 6
+       of 6; crossings 10 of 10)
+   * - antenna
+     - N/A: the kit has no antenna rules
+   * - parasitics, corners, exceptions, constrained, sdc, power, ir
+     - pass (their pending rows were removed); static IR drop 1.49% on
+       VDD and 2.32% on VSS
+   * - size
+     - open: 178,940 cells, buffers and ties aside (at most 150,000)
+   * - electrical
+     - open: 780 pins over the slew limit at SS, worst 2.11 ns on the 387
+       loads of one tie-low cell (``u_hog/_25839_``, spread over 200 um; the
+       flow runs no ``repair_tie_fanout``); 3 to 4 capacitance misses on
+       FFT drivers (28.3 fF against 23.0)
+   * - slack
+     - open: setup -32.1 ps func SS (173 endpoints); hold -193.6 SS,
+       -210.7 TT, -224.3 FF in func (441, 741, 1,278 endpoints); shift hold
+       -310.5 ps SS from ``scan_en`` to SE pins (747 to 1,703 endpoints)
+   * - clocks
+     - open: clock slew 361.8 ps at TT (at most 60) on 397 of 33,773 clock
+       pins, FFT leaf nets
+   * - drc
+     - open (3,697 s): 63,398 V1.M2.EN.2, 4,287 M3.S.6, 547 M2.S.6, 28
+       M4.S.2, 6 M5.S.2, 2 M6.S.2, 17 V1.S.3, 19 V4, 1 V5 and 2 V6 spacing
+       markers; 37 database shapes on M2 missing from the GDS
+   * - lvs
+     - open (4,607 s): 147 shorts, VDD to VSS among them; the same 37
+       missing shapes
+   * - rtl
+     - open (4,236 s): 4 of 101 outputs, 9,868 of 33,842 register next
+       states and 27 of 2,021 macro inputs differ from the RTL
+
+The routing check was still running in tiles when this record was
+written, and levels, goals, faults and record had not reported; the run's
+verdict is therefore not recorded here.
+
+Hand-off views from the final database (``make -C flow handoff``, 26
+minutes): GDS, LEF, Liberty at slow and fast (one session each), netlist,
+SPEF per corner, SDC per mode, pin table and macro power table, each
+with its own check. The first attempt stopped in the Liberty step with
+STA-0100 (``get_nets -of_objects`` on an input port among the unannotated
+drivers); ``handoff_common.tcl`` now looks such a port's net up by name
+(21b1d24).
+
+CI on a clean clone of 21b1d24 (``.ci/run`` with an empty HOME) passed in
+1,897 s while the sign-off run and the hand-off build were running; with
+the function lane and the flow lane side by side it passed in 1,549 s at
+65f09f7 beside the flow run, against 3,119 s for the stop of the previous
+record.

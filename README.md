@@ -18,8 +18,14 @@ final database and a GDS: detailed routing leaves 10,393 violations, most
 of them signal wires on M3 against the supply via stacks under the M7
 straps; setup misses by 32 ps and hold by 224 ps at FF, because the routed
 clock arrives much later on some branches than the tree was balanced for.
-The ECO stage repaired hold on the routed database, but its detailed route
-of the whole die did not converge and was stopped. The RTL passes its
+The ECO stage repaired hold on the routed database in its own estimate,
+but its detailed route of the whole die did not converge and was stopped.
+A full `signoff run` on that final database and GDS, both modes and every
+corner, passed the function, equivalence, crossing, grid, placement,
+macro, parasitics, SDC, power and IR checks and left size, electrical,
+slack, clocks, DRC, LVS and the proof against the RTL open; its routing
+check was still running when runs/014 was written, so no verdict of that
+run is recorded. The RTL passes its
 testbench with 94.7% line and 91.2% branch coverage, and the gate-level
 bench passes on the synthesized netlist. The proof against the RTL fails
 for reasons not yet found (runs/010, runs/013), and skew, insertion delay
