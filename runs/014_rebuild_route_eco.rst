@@ -358,7 +358,7 @@ written, and levels, goals, faults and record had not reported; the run's
 verdict is therefore not recorded here.
 
 Hand-off views from the final database (``make -C flow handoff``, 26
-minutes): GDS, LEF, Liberty at slow and fast (one session each), netlist,
+minutes): GDS, LEF, Liberty at slow and fast (one openroad run each), netlist,
 SPEF per corner, SDC per mode, pin table and macro power table, each
 with its own check. The first attempt stopped in the Liberty step with
 STA-0100 (``get_nets -of_objects`` on an input port among the unannotated
