@@ -353,9 +353,19 @@ record at 00:36 (both modes, every corner). Results as each check ended
      - open (4,236 s): 4 of 101 outputs, 9,868 of 33,842 register next
        states and 27 of 2,021 macro inputs differ from the RTL
 
-The routing check was still running in tiles when this record was
-written, and levels, goals, faults and record had not reported; the run's
-verdict is therefore not recorded here.
+The run ended after 7,226 s. Routing: 4 of 41 items pass; corner spacing
+on every layer (12,880 on M3, 3,288 on M4, 1,390 on M2, 943 on M5, 93 on
+M1) and cut spacing on V2 to V6. levels and faults N/A, goals pass,
+record open (the run was made without ``--record``). Verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL wesel_trk (not signed off): 13 passed; failed: power, ir, corners, parasitics, sdc, constrained, exceptions; open: size, rtl, routing, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The seven failed checks passed on the design and failed only on pending
+rows that nothing failed under any more; those rows were removed, so with
+the committed pending list the same results read OPEN, with size, rtl,
+routing, drc, lvs, slack, clocks, electrical and record open.
 
 Hand-off views from the final database (``make -C flow handoff``, 26
 minutes): GDS, LEF, Liberty at slow and fast (one openroad run each), netlist,
