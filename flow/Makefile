@@ -43,6 +43,9 @@ export FLOW_ROUTE_MEMORY_GB ?= 64
 # plan figures
 export PLAN_UTILIZATION ?= 0.52
 export PLAN_ASPECT ?= 1.6
+# core fixed at RTL freeze (die 387.342 x 243.000 um with a margin of four rows)
+export PLAN_CORE_WIDTH ?= 385.182
+export PLAN_CORE_HEIGHT ?= 240.840
 export PLAN_CHANNEL ?= 18.0
 export PLAN_SPINE ?= 40.0
 export PLAN_HALO ?= 2.0
@@ -65,7 +68,7 @@ INPUTS_grt := $(BUILD)/cts.odb $(SDC_FILES) $(SCRIPTS)/grt.tcl $(COMMON)
 INPUTS_route := $(BUILD)/grt.odb $(SCRIPTS)/route.tcl $(SCRIPTS)/memory.tcl $(COMMON)
 INPUTS_eco := $(BUILD)/route.odb $(SDC_FILES) $(SCRIPTS)/eco.tcl $(SCRIPTS)/memory.tcl $(COMMON)
 INPUTS_final := $(BUILD)/eco.odb $(SCRIPTS)/final.tcl $(COMMON)
-SETTINGS := $(NUM_CHANNELS) $(PLAN_UTILIZATION) $(PLAN_ASPECT) $(PLAN_CHANNEL) $(PLAN_SPINE) $(PLAN_HALO) $(PLAN_DENSITY) $(PLAN_REGIONS) $(FLOW_DONT_USE) $(RTL_FILES)
+SETTINGS := $(NUM_CHANNELS) $(PLAN_UTILIZATION) $(PLAN_ASPECT) $(PLAN_CORE_WIDTH) $(PLAN_CORE_HEIGHT) $(PLAN_CHANNEL) $(PLAN_SPINE) $(PLAN_HALO) $(PLAN_DENSITY) $(PLAN_REGIONS) $(FLOW_DONT_USE) $(RTL_FILES)
 
 .PHONY: all synth floorplan pdn scan global stitch place cts grt route eco final check check-bad run clean FORCE
 all: place
@@ -169,6 +172,9 @@ check-bad: $(BUILD)/$(CHECK_STAGE).odb
 	cd $(PROJECT_ROOT) && CHECK_DB=$(BUILD)/$(CHECK_STAGE).odb $(OPENROAD) $(SCRIPTS)/flip_macro.tcl
 	cd $(PROJECT_ROOT) && if CHECK_DB=$(BUILD)/flipped.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
 	  echo "floorplan check passed a flipped macro"; exit 1; else echo "floorplan check failed the flipped macro as it should"; fi
+	cd $(PROJECT_ROOT) && CHECK_DB=$(BUILD)/$(CHECK_STAGE).odb $(OPENROAD) $(SCRIPTS)/move_outline.tcl
+	cd $(PROJECT_ROOT) && if CHECK_DB=$(BUILD)/moved.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
+	  echo "floorplan check passed a moved outline"; exit 1; else echo "floorplan check failed the moved outline as it should"; fi
 
 # any openroad script with the flow's settings: make run SCRIPT=file.tcl
 run:

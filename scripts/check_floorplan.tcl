@@ -4,6 +4,9 @@
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/place.odb"}]
 set utilization_target 0.52
 set utilization_tolerance 0.01
+# outline fixed at RTL freeze
+set die_size {387.342 243.000}
+set core_size {385.182 240.840}
 set channel_range {16.0 20.0}
 set spine_range {36.0 44.0}
 set centre_tolerance 1.0
@@ -47,6 +50,13 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set centre [um [expr {([$die xMin] + [$die xMax]) / 2.0}]]
 puts [format "die %.3f x %.3f um, core %.3f x %.3f um" [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
+
+# outline fixed at RTL freeze, to the nanometre
+set outline_ok [expr {abs([um [$die dx]] - [lindex $die_size 0]) < 0.0005 && abs([um [$die dy]] - [lindex $die_size 1]) < 0.0005 \
+  && abs([um [$core dx]] - [lindex $core_size 0]) < 0.0005 && abs([um [$core dy]] - [lindex $core_size 1]) < 0.0005}]
+result $outline_ok outline [format "die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um; fixed die %s x %s, core %s x %s" \
+  [um [$die dx]] [um [$die dy]] [expr {[um [$die dx]] * [um [$die dy]]}] [um [$core dx]] [um [$core dy]] \
+  {*}$die_size {*}$core_size]
 
 # utilization of the floorplanned netlist
 set macros {}

@@ -45,18 +45,25 @@ set cell_area [expr {$cell_area + $scan_delta}]
 puts [format "netlist cells %.1f um2, scan replacement of %d flops adds %.1f um2, macros %.1f um2" \
   $netlist_area $scan_count $scan_delta $macro_area]
 
-# Outline from utilization and aspect ratio
+# Outline fixed at RTL freeze (52% utilization at 1.6:1 for the netlist of
+# that freeze): the core and die sizes are inputs, so that no later netlist
+# change moves them; utilization is reported against them.
 set utilization $::env(PLAN_UTILIZATION)
-set aspect $::env(PLAN_ASPECT)
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {$row_height * round(sqrt($core_target / $aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_target / $core_height / $site_width)}]
+set core_width $::env(PLAN_CORE_WIDTH)
+set core_height $::env(PLAN_CORE_HEIGHT)
 set margin [expr {4 * $row_height}]
+foreach {name value pitch} [list core_width $core_width $site_width core_height $core_height $row_height] {
+  set steps [expr {$value / $pitch}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    error "$name $value um is not a whole number of sites or rows ($pitch um)"
+  }
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "core %.3f x %.3f um (%.0f um2), die %.3f x %.3f um, utilization %.2f%%" \
+set actual_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "core %.3f x %.3f um (%.0f um2), die %.3f x %.3f um (%.1f um2), utilization %.2f%% (planned %.0f%%)" \
   $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  [expr {$die_width * $die_height}] [expr {100.0 * $actual_utilization}] [expr {100.0 * $utilization}]]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
@@ -318,6 +325,7 @@ foreach {unit anchor} $unit_regions {
 set_property_double plan_cell_area_um2 $cell_area
 set_property_double plan_macro_area_um2 $macro_area
 set_property_double plan_utilization $utilization
+set_property_double plan_actual_utilization $actual_utilization
 set_property_double plan_channel_um $channel
 set_property_double plan_spine_um $spine
 set_property_double plan_halo_um $halo

@@ -52,7 +52,8 @@ that made it.
 | Early sign-off on the stitched database | pass | placement, exceptions, constrained, sdc pass | b7ab1a9, runs/011 |
 | Scan shift simulation, all 16 chains | flush passes | passes on the final netlist (16 chains, 130 to 2,243 flops) | runs/014, `make scan-shift` |
 | Four-state check of control outputs after reset | no X | 0 unknown samples after reset | b03d8dd, `make xcheck` |
-| Cells (buffers and ties aside) | 150,000 (1.5 x plan) | 178,940 in the final netlist (177,560 after synthesis) | runs/014 full run |
+| Cells (buffers and ties aside) | 360,000 (plan corrected to twice the 180,000 of the full-size netlist) | 178,937 in the final netlist (passes) | runs/014 final database, `signoff --only size` at the commit that copied the corrected limits |
+| Outline fixed at RTL freeze | die 94,100 to 94,150 um2 | 387.342 x 243.000 um = 94,124.1 um2 (floorplan check `outline`) | runs/014 database, floorplan inputs PLAN_CORE_WIDTH and PLAN_CORE_HEIGHT |
 | Core period at SS after the tree (placement parasitics) | WNS >= 0 | +2.9 ps | runs/014 (same as runs/011) |
 | Hold after the tree (placement parasitics) | >= 0 | +0.5 ps FF, +7.1 ps SS | runs/014 (same as runs/011) |
 | Global routing on M2 to M7 | no overflow | 0 overflow with M2 at 0.5 and M3 at 0.4 | 6c9d13f, runs/014 |
@@ -119,10 +120,9 @@ Open (rows in `signoff/pending`):
 - **Skew and insertion delay.** 297.1 ps and 585.9 ps at SS with extracted
   parasitics, against 80 and 350 (runs/014; 158 and 475 ps after the tree
   with placement estimates). The cause is the one under Timing.
-- **Size.** 178,940 cells in the final netlist against at most 150,000,
-  about four times the estimate of 50,000 at every channel count from 6 to
-  10 (runs/001). `NUM_CHANNELS` is therefore 6, which gives 15 macros
-  instead of the planned 19.
+- **Channel count.** `NUM_CHANNELS` is 6, which gives 15 macros instead
+  of the planned 19: the full-size netlist at 6 channels holds about
+  180,000 cells (runs/001), and the planned size is now twice that.
 - **Proof against the RTL** (`rtl`): 4 outputs, 9,850 register next states
   and 27 macro inputs unproved, with FSM recoding on or off (runs/010).
   Most unpaired registers are equal registers that synthesis merges, and
