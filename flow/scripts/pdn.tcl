@@ -25,8 +25,15 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 
 # The stacked vias up to M7 stand closer than the V6 spacing rule allows
-# unless their cut pitch is given; the same holds for V8.
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
+# unless their cut pitch is given; the same holds for V8. Each stack from an
+# M2 rail to an M7 strap is one cut wide and sits on the M3 to M6 routing
+# tracks: with the full-width arrays (seven cuts, pads 0.5 um across on M3
+# to M6) the stacks under the straps touched 10.4% of the M3 tracks, and the
+# router left 4,537 shorts of signal wires on M3 against them (runs/014);
+# with single cuts on the tracks they touch 2.0% (M3 supply area in the core
+# 736 to 54 um2, M5 1,704 to 604 um2, M6 1,562 to 605 um2). The drop across
+# one stack stays far below that of the rails (a few microamperes a stack).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 1 -ongrid {M3 M4 M5 M6}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 

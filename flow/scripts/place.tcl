@@ -9,6 +9,23 @@ read_constraints $::env(FLOW_FUNC_SDC)
 set_flow_dont_use
 estimate_parasitics -placement
 
+# One tie cell per load: synthesis leaves one tie-low cell per module, and
+# one of them drove 387 pins spread over 200 um (2.1 ns of slew, runs/014).
+# The design has no tie-high cell.
+foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  set master [[ord::get_db] findMaster [lindex [split $tie_pin /] 0]]
+  set ties 0
+  foreach inst [[block] getInsts] {
+    if {[$inst getMaster] eq $master} {
+      incr ties
+    }
+  }
+  if {$ties} {
+    repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$tie_pin] 0]
+    puts "tie cells $tie_pin: $ties before the repair"
+  }
+}
+
 # electrical repair and legalization
 repair_design
 detailed_placement
