@@ -5,7 +5,7 @@ JOBS ?= 8
 PYTHON ?= python3
 UNITS := hog fft corr recip peak update scale control
 
-.PHONY: signoff-run own-checks all test test-function test-flow cases unit-tests bench-checks channels flow synth floorplan pdn scan global stitch place cts grt route eco final early floorplan-check model-drift signoff layout-picture clean
+.PHONY: route-watch-test signoff-run own-checks all test test-function test-flow cases unit-tests bench-checks channels flow synth floorplan pdn scan global stitch place cts grt route eco final early floorplan-check model-drift signoff layout-picture clean
 
 all: test
 
@@ -15,7 +15,11 @@ all: test
 test:
 	$(MAKE) -j 2 --output-sync=line test-function test-flow
 
-test-function: bench-checks xcheck xcheck-bad
+test-function: bench-checks xcheck xcheck-bad route-watch-test
+
+# the detailed route's convergence watcher on a converging and a stalled log
+route-watch-test:
+	tests/flow/route_watch_test.sh
 
 test-flow: stitch early floorplan-check
 

@@ -21,6 +21,7 @@ export FLOW_TECH_LEF := $(TECH_LEF)
 export FLOW_LEFS := $(SC_LEF) $(ADDITIONAL_LEFS)
 export FLOW_SLOW_LIBS := $(SLOW_LIB_FILES)
 export FLOW_FAST_LIBS := $(FAST_LIB_FILES)
+export FLOW_TYP_LIBS := $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FLOW_DONT_USE
 export FLOW_SITE := $(PLACE_SITE)
 export FLOW_TAP_CELL := $(TAP_CELL_NAME)
@@ -65,9 +66,9 @@ INPUTS_stitch := $(BUILD)/global.odb $(SCRIPTS)/scan_stitch.tcl $(COMMON)
 INPUTS_place := $(BUILD)/stitch.odb $(SDC_FILES) $(SCRIPTS)/place.tcl $(COMMON)
 INPUTS_cts := $(BUILD)/place.odb $(SDC_FILES) $(SCRIPTS)/cts.tcl $(COMMON)
 INPUTS_grt := $(BUILD)/cts.odb $(SDC_FILES) $(SCRIPTS)/grt.tcl $(COMMON)
-INPUTS_route := $(BUILD)/grt.odb $(SCRIPTS)/route.tcl $(SCRIPTS)/memory.tcl $(COMMON)
+INPUTS_route := $(BUILD)/grt.odb $(SCRIPTS)/route.tcl $(SCRIPTS)/route_watch.sh $(SCRIPTS)/memory.tcl $(COMMON)
 INPUTS_eco := $(BUILD)/route.odb $(SDC_FILES) $(SCRIPTS)/eco.tcl $(SCRIPTS)/memory.tcl $(COMMON)
-INPUTS_final := $(BUILD)/eco.odb $(SCRIPTS)/final.tcl $(COMMON)
+INPUTS_final := $(BUILD)/eco.odb $(SCRIPTS)/wire_patches.py $(SCRIPTS)/final.tcl $(COMMON)
 SETTINGS := $(NUM_CHANNELS) $(PLAN_UTILIZATION) $(PLAN_ASPECT) $(PLAN_CORE_WIDTH) $(PLAN_CORE_HEIGHT) $(PLAN_CHANNEL) $(PLAN_SPINE) $(PLAN_HALO) $(PLAN_DENSITY) $(PLAN_REGIONS) $(FLOW_DONT_USE) $(RTL_FILES)
 
 .PHONY: all synth floorplan pdn scan global stitch place cts grt route eco final check check-bad run clean FORCE
@@ -136,7 +137,7 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb $(BUILD)/grt.hash
 	cd $(PROJECT_ROOT) && $(OPENROAD) $(SCRIPTS)/grt.tcl 2>&1 | tee $(BUILD)/grt.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/route.hash
-	cd $(PROJECT_ROOT) && $(OPENROAD) $(SCRIPTS)/route.tcl 2>&1 | tee $(BUILD)/route.log; test $${PIPESTATUS[0]} -eq 0
+	cd $(PROJECT_ROOT) && FLOW_ROUTE_LOG=$(BUILD)/route.log $(OPENROAD) $(SCRIPTS)/route.tcl 2>&1 | tee $(BUILD)/route.log; test $${PIPESTATUS[0]} -eq 0
 
 # FLOW_ECO=0 passes the routed database on unchanged: in runs/014 the ECO's
 # detailed route of the whole die did not converge (2.4 million violations
@@ -153,6 +154,8 @@ endif
 # The GDS is streamed by the stock KLayout step from the stock results
 # folder, because its layer file finds the LEFs relative to the DEF.
 $(BUILD)/final.odb $(BUILD)/final.gds: $(BUILD)/eco.odb $(BUILD)/final.hash
+	cd $(PROJECT_ROOT) && PATCH_IN=$(BUILD)/eco.odb PATCH_OUT=$(BUILD)/patched.odb PATCH_REPORT=$(BUILD)/wire_patches.rpt \
+	  openroad -python -no_init $(SCRIPTS)/wire_patches.py 2>&1 | tee $(BUILD)/wire_patches.log; test $${PIPESTATUS[0]} -eq 0
 	cd $(PROJECT_ROOT) && $(OPENROAD) $(SCRIPTS)/final.tcl 2>&1 | tee $(BUILD)/final.log; test $${PIPESTATUS[0]} -eq 0
 	mkdir -p $(ORFS_RESULTS)
 	cp $(BUILD)/final.def $(ORFS_RESULTS)/6_final.def

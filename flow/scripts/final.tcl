@@ -3,7 +3,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_libraries
-read_db $build/eco.odb
+# the ECO stage's database with the wire patches of wire_patches.py
+read_db $build/patched.odb
 source $::env(FLOW_RC_TCL)
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_FUNC_SDC)
@@ -28,6 +29,8 @@ foreach corner {slow fast} {
   file copy -force $build/final.spef $build/final_$corner.spef
   read_spef -corner $corner $build/final_$corner.spef
 }
+# the own metric scripts also time the typical corner from a SPEF of its own name
+file copy -force $build/final.spef $build/final_typical.spef
 puts "final timing (func, extracted parasitics)"
 puts [format "slow corner: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
 puts [format "slow corner: hold WNS %.1f ps" [sta::worst_slack -min -corner slow]]

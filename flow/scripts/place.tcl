@@ -7,7 +7,6 @@ read_db $build/stitch.odb
 source $::env(FLOW_RC_TCL)
 read_constraints $::env(FLOW_FUNC_SDC)
 set_flow_dont_use
-estimate_parasitics -placement
 
 # One tie cell per load: synthesis leaves one tie-low cell per module, and
 # one of them drove 387 pins spread over 200 um (2.1 ns of slew, runs/014).
@@ -27,6 +26,7 @@ foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 }
 
 # electrical repair and legalization
+estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose

@@ -14,13 +14,18 @@ source [file join [file dirname [info script]] memory.tcl]
 require_router_memory
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Three iterations (the router counts -droute_end_iter from 0). With the
-# M2 and M3 adjustments of grt.tcl they took 24, 25 and 18 minutes and left
-# 67,790, 12,194 and 10,393 violations (runs/014), so more do not fit in one
-# pass of the flow to GDS and sign-off; the routed database keeps what is
-# left, and the count is reported.
+# The router runs until it converges: it ends at 0 violations or after its
+# last iteration (the tool's default of 64). Runs/014 stopped it after three
+# iterations (67,790, 12,194 and 10,393 violations in 24, 25 and 18
+# minutes), most of them against the supply via stacks. A watcher in the
+# background (route_watch.sh) stops the route when the count reaches no new
+# low for five iterations from iteration 8 on, which is a route that does
+# not converge; the stage then fails and says so.
+set watch_log $::env(FLOW_ROUTE_LOG)
+file delete -force $watch_log.watch
+exec [file join [file dirname [info script]] route_watch.sh] [pid] $watch_log 5 8 &
 set route_args [list -output_drc $build/route_drc.rpt \
-  -verbose 1 -drc_report_iter_step 1 -droute_end_iter 2]
+  -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
 write_db $build/route.odb
 

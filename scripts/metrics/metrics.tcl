@@ -83,10 +83,22 @@ proc percent {part whole} {
 
 proc metrics_corner {} {
   set corner [expr {[info exists ::env(METRICS_CORNER)] ? $::env(METRICS_CORNER) : ""}]
-  if {$corner ni {slow fast}} {
-    fail "METRICS_CORNER must be slow or fast, not '$corner'"
+  if {$corner ni {slow typical fast}} {
+    fail "METRICS_CORNER must be slow, typical or fast, not '$corner'"
   }
   return $corner
+}
+
+# Parasitics: METRICS_PARASITICS is "auto" (default: the SPEF beside the
+# database if there is one, else placement estimates) or "global_route"
+# (estimates from the global routes stored in the database, which must
+# have them).
+proc metrics_parasitics {} {
+  set kind [expr {[info exists ::env(METRICS_PARASITICS)] && $::env(METRICS_PARASITICS) ne "" ? $::env(METRICS_PARASITICS) : "auto"}]
+  if {$kind ni {auto global_route}} {
+    fail "METRICS_PARASITICS must be auto or global_route, not '$kind'"
+  }
+  return $kind
 }
 
 # Only the one corner is defined, so that every arrival that OpenSTA
@@ -95,7 +107,7 @@ proc load_corner {database corner} {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
   suppress_message STA 1111
   define_corners $corner
-  set libraries [expr {$corner eq "slow" ? $::env(FLOW_SLOW_LIBS) : $::env(FLOW_FAST_LIBS)}]
+  set libraries [dict get [list slow $::env(FLOW_SLOW_LIBS) typical $::env(FLOW_TYP_LIBS) fast $::env(FLOW_FAST_LIBS)] $corner]
   foreach lib $libraries {
     read_liberty -corner $corner $lib
   }
@@ -108,7 +120,15 @@ proc load_corner {database corner} {
 
   # SPEF beside the database, named <stage>_<corner>.spef
   set spef "[file rootname $database]_$corner.spef"
-  if {[file exists $spef]} {
+  if {[metrics_parasitics] eq "global_route"} {
+    if {![grt::have_routes]} {
+      fail "METRICS_PARASITICS is global_route, but $database holds no global routes"
+    }
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    estimate_parasitics -global_routing
+    set ::parasitics "global-route parasitics"
+    puts "parasitics: estimated from the global routes in $database"
+  } elseif {[file exists $spef]} {
     read_spef -corner $corner $spef
     set ::parasitics "SPEF"
     puts "parasitics: $spef"
