@@ -5,7 +5,7 @@ JOBS ?= 8
 PYTHON ?= python3
 UNITS := hog fft corr recip peak update scale control
 
-.PHONY: route-watch-test signoff-run own-checks all test test-function test-flow cases unit-tests bench-checks channels flow synth floorplan pdn scan global stitch place cts grt route eco final early floorplan-check model-drift signoff layout-picture clean
+.PHONY: clock-picture route-watch-test signoff-run own-checks all test test-function test-flow cases unit-tests bench-checks channels flow synth floorplan pdn scan global stitch place cts grt route eco final early floorplan-check model-drift signoff layout-picture clean
 
 all: test
 
@@ -77,6 +77,16 @@ layout-picture:
 	PICTURE_DB=$(abspath $(PICTURE_DB)) PICTURE_PNG=$(abspath $(PICTURE_PNG)) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl
 	@test -s $(PICTURE_PNG) || { echo "ERROR: no picture written"; exit 1; }
+
+# picture of the clock trees of a routed database: clock wires, clock cells and macros
+CLOCK_PICTURE_PNG ?= build/pictures/$(notdir $(basename $(PICTURE_DB)))_clock.png
+clock-picture:
+	@test -s $(PICTURE_DB) || { echo "ERROR: $(PICTURE_DB) is missing"; exit 1; }
+	mkdir -p $(dir $(CLOCK_PICTURE_PNG))
+	rm -f $(CLOCK_PICTURE_PNG)
+	PICTURE_DB=$(abspath $(PICTURE_DB)) PICTURE_PNG=$(abspath $(CLOCK_PICTURE_PNG)) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/clock_picture.tcl
+	@test -s $(CLOCK_PICTURE_PNG) || { echo "ERROR: no picture written"; exit 1; }
 
 clean:
 	rm -rf build/*

@@ -8,17 +8,27 @@ channels between the SRAMs and at both ends of the rows. A spine crosses the
 band at the die centre and carries the AHB, clock, reset and scan pins in
 from the south edge.
 
-The flow derives the whole floorplan from the netlist, so the figures below
-are the plan's estimate. ``flow/scripts/floorplan.tcl`` prints the figures of
-each run, and ``scripts/check_floorplan.tcl`` checks them on the placed
-database.
+The outline was fixed at RTL freeze: the core is 385.182 x 240.840 um and
+the die 387.342 x 243.000 um (94,124.1 um2), with a ring of four rows
+(1.08 um) between core and die for the pins. ``flow/scripts/floorplan.tcl``
+takes the core size as input (``PLAN_CORE_WIDTH``, ``PLAN_CORE_HEIGHT``), so
+no later netlist change moves it, and prints the utilization of each run
+against it; ``scripts/check_floorplan.tcl`` fails a database whose die or
+core differs from these sizes by a nanometre or more, and the floorplan
+check of ``make floorplan-check`` is seen to fail on a copy whose die is
+one site wider. The rest of the floorplan (macro rows, pins, regions) is
+derived from the netlist as before.
 
 Outline
 -------
 
 Utilization is the standard-cell area of the netlist as floorplanned, after
 scan replacement and before taps, plus the macro area, over the core area.
-The plan sets it to 52% at an aspect ratio of 1.6 (width to height).
+The plan set it to 52% at an aspect ratio of 1.6 (width to height), and the
+outline was sized so from the netlist of the RTL freeze: 27,873.2 um2 of
+standard cells after scan replacement and 20,365.0 um2 of SRAMs over
+92,767.2 um2 of core give 52.00% at 1.599:1. The plan's first estimate
+was:
 
 .. list-table::
    :header-rows: 1
@@ -34,13 +44,12 @@ The plan sets it to 52% at an aspect ratio of 1.6 (width to height).
    * - Core at 52%
      - 63,429
 
-The core is then ``sqrt(63,429 / 1.6)`` = 199.1 um high and 318.6 um wide.
-The script snaps the height to whole rows (0.27 um) and the width to whole
-sites (0.054 um), and adds a 1.08 um ring between core and die for the pins.
-The scan delta is counted before the swap: each DFFHQNx\ *n* that will become
-an SDFHx\ *n* adds the difference of the two cell areas.
+The frozen core is a whole number of rows (0.27 um) high and of sites
+(0.054 um) wide; the script stops if a given size is not. The scan delta is
+counted before the swap: each DFFHQNx\ *n* that will become an SDFHx\ *n*
+adds the difference of the two cell areas.
 
-The check allows utilization of 52% +- 1%, which covers the snapping.
+The check allows utilization of 52% +- 1% against the fixed core.
 
 Macro rows
 ----------
@@ -141,7 +150,11 @@ Power grid
 ----------
 
 Standard cells get M1 and M2 rails on every row, tied by stacked vias to M7
-straps (0.544 um every 10.8 um). Over each SRAM, M7 straps every 5.4 um
+straps (0.544 um every 10.8 um). Each stack from an M2 rail to a strap is
+one cut wide and sits on the M3 to M6 routing tracks (``add_pdn_connect
+-max_columns 1 -ongrid``): the arrays of seven cuts, 0.5 um across on M3 to
+M6, touched 10.4% of the M3 tracks and left thousands of router shorts
+against them; the single-cut stacks touch 2.0%. Over each SRAM, M7 straps every 5.4 um
 cross the horizontal M4 supply stripes of the macro. M8 straps (horizontal)
 and M9 straps (vertical), 1.6 um every 21.6 um, carry the supply across the
 block, and the M9 straps are the block's supply pins. Signals route on M1 to
