@@ -13,15 +13,16 @@
 #    track stays at 31 nm or more and no shape on a neighbouring track ends
 #    within 9 nm of the new end (corner spacing 20 nm across the 18 nm
 #    between tracks). Stacks with no such room are counted and left.
-# 2. Short-edged paths. Where a run of wire on one layer begins or ends
-#    with a segment shorter than the wire's width, the GDS writer joins the
-#    run into one path and drops the extension of the point where the
-#    segments meet, so up to 9 nm of metal that the database holds is
-#    missing from the GDS (41 places in runs/014, 37 of them reported as
-#    database wires missing from the GDS). Each such run gets patches equal
-#    to the database's own shapes of its first (last) two segments, which
-#    leaves the database's metal as it was and puts it into the GDS.
-#
+# 2. Short-edged chains. The DEF writer strings collinear segments of one
+#    layer into one path. Where such a path ends with a segment shorter than
+#    the wire's width whose outer end has a smaller extension (often 0),
+#    the GDS writer joins the path and drops the extension of the point
+#    where the segments meet, so up to 9 nm of metal that the database
+#    holds is missing from the GDS (41 places in runs/014, 37 of them
+#    reported as database wires missing from the GDS; 42 in runs/015).
+#    Each such neighbour segment gets a patch equal to its own database
+#    shape, which leaves the database's metal as it was and puts it into
+#    the GDS.
 # Environment: PATCH_IN (database read), PATCH_OUT (database written),
 # PATCH_REPORT (text summary), PATCH_LIST (optional: the stacked V1 vias).
 
@@ -82,60 +83,47 @@ def main():
         decoder.begin(wire)
         layer = None
         current = None
-        run = []             # points (x, y, ext) of the run of wire on one layer
-        run_rule = False     # the run has a non-default width
-
-        def close_run():
-            nonlocal run, run_rule
-            if len(run) >= 3 and layer is not None:
-                width = layer.getWidth()
-                first = abs(run[1][0] - run[0][0]) + abs(run[1][1] - run[0][1])
-                last = abs(run[-1][0] - run[-2][0]) + abs(run[-1][1] - run[-2][1])
-                if first < width or last < width:
-                    if run_rule:
-                        short_runs_skipped[0] += 1
-                    else:
-                        pairs = []
-                        if first < width:
-                            pairs += [(run[0], run[1]), (run[1], run[2])]
-                        if last < width:
-                            pairs += [(run[-3], run[-2]), (run[-2], run[-1])]
-                        short_patches.append((net, layer, width, pairs))
-            run = []
-            run_rule = False
+        cur_ext = None       # extension of the current point, None for the default
+        rule = False         # the path has a non-default width
+        segments = []        # (layer, (x, y, ext), (x, y, ext), rule)
 
         while True:
             op = decoder.next()
             if op == odb.dbWireDecoder.END_DECODE:
-                close_run()
                 break
             if op == odb.dbWireDecoder.PATH:
-                close_run()
                 layer = decoder.getLayer()
                 current = None
+                cur_ext = None
+                rule = False
             elif op == odb.dbWireDecoder.JUNCTION:
-                close_run()
                 layer = decoder.getLayer()
                 current = points.get(decoder.getJunctionValue())
+                cur_ext = None
+                rule = False
             elif op in (odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
                 # a new path joined to the junction without wire: it starts at its next point
-                close_run()
                 layer = decoder.getLayer()
                 current = None
+                cur_ext = None
+                rule = False
             elif op == odb.dbWireDecoder.RULE:
-                run_rule = True
+                rule = True
             elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
                 x, y = decoder.getPoint()[:2]
                 ext = decoder.getPoint_ext()[2] if op == odb.dbWireDecoder.POINT_EXT else None
-                if current is not None and layer is not None and layer.getName() == "M2" and (x, y) != current:
-                    if y != current[1]:
-                        fail(f"net {net.getName()}: M2 segment off its track direction, {current} to {(x, y)}")
-                    lo, hi = sorted((current[0], x))
-                    m2_segments.append((lo, hi, y))
-                if run and (x, y) == run[-1][:2]:
-                    run[-1] = (x, y, ext if ext is not None else run[-1][2])
+                if current is not None and layer is not None and (x, y) != current:
+                    if layer.getName() == "M2":
+                        if y != current[1]:
+                            fail(f"net {net.getName()}: M2 segment off its track direction, {current} to {(x, y)}")
+                        lo, hi = sorted((current[0], x))
+                        m2_segments.append((lo, hi, y))
+                    segments.append((layer, (current[0], current[1], cur_ext), (x, y, ext), rule))
+                    cur_ext = ext
+                elif current is not None and (x, y) == current:
+                    cur_ext = ext if ext is not None else cur_ext
                 else:
-                    run.append((x, y, ext))
+                    cur_ext = ext
                 points[decoder.getJunctionId()] = (x, y)
                 current = (x, y)
             elif op == odb.dbWireDecoder.TECH_VIA:
@@ -147,18 +135,16 @@ def main():
                     v12.add(current)
                 elif name == "VIA23":
                     v23.add(current)
-                close_run()
                 bottom, top = via.getBottomLayer(), via.getTopLayer()
                 layer = top if layer is not None and layer.getName() == bottom.getName() else bottom
                 points[decoder.getJunctionId()] = current
-                run = [(current[0], current[1], None)]
+                cur_ext = None
             elif op == odb.dbWireDecoder.VIA:
                 via = decoder.getVia()
-                close_run()
                 bottom, top = via.getBottomLayer(), via.getTopLayer()
                 layer = top if layer is not None and layer.getName() == bottom.getName() else bottom
                 points[decoder.getJunctionId()] = current
-                run = [(current[0], current[1], None)]
+                cur_ext = None
             elif op == odb.dbWireDecoder.RECT:
                 # A patch of the router's at the current point. The Python
                 # binding gives no access to its size, so it counts as M2
@@ -167,6 +153,50 @@ def main():
                 rect_patches[0] += 1
                 if layer is not None and layer.getName() == "M2" and current is not None:
                     tracks[current[1]].append((current[0] - RECT_REACH, current[0] + RECT_REACH, id(net)))
+
+        # Segments shorter than their width, and the collinear segments of
+        # the same layer that share an end with them: the GDS writer joins
+        # such chains and drops the extension where they meet.
+        if segments:
+            by_end = defaultdict(list)
+            for index, (lay, a, b, _) in enumerate(segments):
+                by_end[(lay.getName(), a[:2])].append(index)
+                by_end[(lay.getName(), b[:2])].append(index)
+            chosen = set()
+            for index, (lay, a, b, seg_rule) in enumerate(segments):
+                length = abs(a[0] - b[0]) + abs(a[1] - b[1])
+                if length >= lay.getWidth():
+                    continue
+                if seg_rule:
+                    short_runs_skipped[0] += 1
+                    continue
+                horizontal = a[1] == b[1]
+                half = lay.getWidth() // 2
+                group = set()
+                for shared, outer in ((a, b), (b, a)):
+                    outer_ext = half if outer[2] is None else outer[2]
+                    for other in by_end[(lay.getName(), shared[:2])]:
+                        if other == index:
+                            continue
+                        _, oa, ob, other_rule = segments[other]
+                        if other_rule or (oa[1] == ob[1]) != horizontal or \
+                                (oa[1] != a[1] if horizontal else oa[0] != a[0]):
+                            continue
+                        # the neighbour's extension at the shared point
+                        mine = oa if oa[:2] == shared[:2] else ob
+                        far = ob if mine is oa else oa
+                        along = (lambda q: q[0]) if horizontal else (lambda q: q[1])
+                        # only where the neighbour runs on the far side of the shared point
+                        if (along(far) - along(shared)) * (along(outer) - along(shared)) >= 0:
+                            continue
+                        shared_ext = half if mine[2] is None else mine[2]
+                        if shared_ext > length + outer_ext:
+                            group.add(other)
+                new = group - chosen
+                if new:
+                    chosen |= new
+                    short_patches.append((net, lay, lay.getWidth(), [segments[i][1:3] for i in sorted(new)]))
+
         net_id = id(net)
         for lo, hi, y in m2_segments:
             tracks[y].append((lo - HALF_WIDTH, hi + HALF_WIDTH, net_id))
@@ -326,7 +356,7 @@ def main():
         f"V1 vias with no M2 wire of their own: {len(candidates)}",
         f"patched: {patched} ({patched - patched_1nm} by 2 nm, {patched_1nm} by 1 nm)",
         f"left without a cap for lack of room: {no_room}",
-        f"runs of wire with a short-edged first or last segment: {len(short_patches)} patched"
+        f"segments shorter than their width whose collinear neighbour reaches past their outer end: {len(short_patches)} patched"
         f" with {short_rects} rectangles, {short_runs_skipped[0]} with a non-default width left",
     ]
     with open(os.environ["PATCH_REPORT"], "w") as stream:

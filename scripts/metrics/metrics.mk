@@ -10,8 +10,8 @@ metric_run = $(MAKE) --no-print-directory -C $(CURDIR)/flow run NUM_CORES=$(METR
   METRICS_DB=$(2) METRICS_CORNER=$(3) SCRIPT=$(METRICS_SCRIPTS)/$(1).tcl > $(4) 2>&1
 
 # script.corner
-METRICS_RUNS := slvt_share hold_share utilization clock_skew.slow clock_skew.fast \
-  insertion_delay.slow insertion_delay.fast
+METRICS_RUNS := slvt_share hold_share utilization clock_skew.slow clock_skew.typical clock_skew.fast \
+  insertion_delay.slow insertion_delay.typical insertion_delay.fast clock_branches.slow
 
 .PHONY: metrics metrics-bad
 
