@@ -19,6 +19,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # runs/012; with placement estimates and the router only listening, 8,248
 # hold buffers took 245 s and their 15,002 nets 16 s of incremental global
 # route, none left without guides, runs/014.)
+# Known fault, open while FLOW_ECO is 0: extract_parasitics drops the wire
+# patches (RECT) of every net it reads, so an eco.odb written after it has
+# lost the router's patches (see final.tcl).
 proc extract {name} {
   global build
   extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)

@@ -17,6 +17,16 @@ if {[catch {check_placement -verbose} message]} {
 global_connect
 check_supply_pins
 
+# The database, DEF and netlists are written before the extraction:
+# extract_parasitics orders the wires for its own use and drops every patch
+# (RECT) from them, which in runs/015 took the router's 352,918 patches and
+# the 178,496 M2 end caps of wire_patches.py out of the database and the
+# GDS. The extraction below therefore sees the wires without their patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_pg.v
+
 # The platform gives M8 and M9 no resistance.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -39,7 +49,3 @@ report_checks -path_delay max -scenes slow -format end -group_path_count 5
 report_checks -path_delay min -scenes fast -format end -group_path_count 5
 report_design_area
 
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
-write_verilog -include_pwr_gnd $build/final_pg.v
