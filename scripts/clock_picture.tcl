@@ -9,8 +9,7 @@ gui::show {
   gui::set_display_controls "Nets/Clock" visible true
   gui::set_display_controls "Instances/Macro" visible true
   gui::set_display_controls "Instances/StdCells/Clock tree/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible true
-  gui::set_display_controls "Shape Types/Pins/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -resolution 0.2 $::env(PICTURE_PNG)
 } false
