@@ -139,3 +139,12 @@ Runs
      - 0
      - 67,790, 12,194 and 10,393 after the three iterations (4,562 M3 shorts, mostly against supply via stacks)
      - 50,505 (cells and macros, 54.09%)
+   * - 015 fixed outline, single-cut grid stacks, tie cells, route to convergence
+     - b03d8dd RTL, flow scripts of 1aace13 through the route, a5b0a98 for the final stage (``FLOW_ECO=0``)
+     - final database and GDS; full sign-off run with ``--record``
+     - -20.7 routed, extracted (-2.3 at global route)
+     - -1,487.8 routed, extracted
+     - -184.7 routed, extracted (-168.6 at SS)
+     - 0
+     - 0 after seven iterations (56,820, 6,506, 3,922, 93, 2, 2, 0; 57 minutes, 47.7 GB peak)
+     - 50,511 (cells and macros, 54.09%)
