@@ -510,3 +510,11 @@ script changed after the pass.
 Not run or not done here: hold repair at global route or after routing
 (``FLOW_ECO=0``), the shift-mode repair of ``scan_en``, the chain restitch,
 the M5 fix of the grid stacks, and a clean-checkout ``make signoff``.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 5b286aa with an empty HOME passed in 22
+minutes 5 s (the function lane with the route watcher's test, the flow
+lane through stitching, the early sign-off and the floorplan check with
+its flipped-macro and moved-outline cases).

@@ -88,7 +88,8 @@ track grid; scan replacement and stitching into 16 chains; crossings
 listed for sign-off; the own scripts for SLVT share, skew, insertion, hold
 buffers, utilization and idle power, each shown failing on a bad input;
 the hand-off targets, built from the final database of runs/014 (`make -C flow handoff`, 26 minutes; not built again from runs/015); CI with coverage, in two lanes side by side (about
-26 minutes on a loaded machine, runs/014). LVS on the
+26 minutes on a loaded machine, runs/014; 22 minutes for a clean clone
+of 5b286aa with an empty HOME, runs/015). LVS on the
 GDS of runs/015 (the metal and vias traced to the cells' pins; the kit has
 no LVS deck, so no device is extracted); a full `signoff run --record` on
 that database (runs/015, runs/signoff.csv).
@@ -153,7 +154,7 @@ Open (rows in `signoff/pending`):
   The four-state check judges the outputs after reset and does not look
   at that window.
 - 120 flops of `u_corr` hold a 32-entry array for 17 used entries.
-- CI takes about 26 minutes against the aim of 20.
+- CI takes 22 to 26 minutes against the aim of 20 (runs/014, runs/015).
 
 **RTL freeze** is declared at b03d8dd: the RTL files have not changed
 since that commit, and the routed pass of runs/014 calls for no RTL
