@@ -57,12 +57,14 @@ floorplan-check: stitch
 
 # The whole sign-off from a clean checkout: the flow to GDS, the hand-off
 # views, the command on every check, then the own scripts. make -k runs the
-# own scripts even where the command fails.
+# own scripts even where the command fails. SIGNOFF_ARGS passes options such
+# as --record (a run that writes runs/signoff.csv) or --release.
+SIGNOFF_ARGS ?=
 signoff: signoff-run own-checks
 
 signoff-run: final
 	$(MAKE) -C flow handoff
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/full
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/full
 
 own-checks: final
 	$(MAKE) -k xcheck xcheck-bad metrics scan-shift scan-shift-bad power-ratio
