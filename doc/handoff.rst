@@ -102,16 +102,112 @@ the driver is set by exactly one plain line.
 The clocks are propagated, so the clock pins carry the block's insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the
 SoC tree should be balanced against these. The 5% derates of the SDC, and
-the 10% on the SRAMs, are part of the arcs. The scan ports have no arcs,
-since func holds them by case analysis. Neither have the inputs that reach
-no cell and the outputs that are tied to a constant. On the current netlist
-these are ``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` and
-``ahb_hwdata[31:24]``, and ``ahb_hrdata`` bits 31, 29 and 27.
+the 10% on the SRAMs, are part of the arcs. The setup and hold arcs,
+however, leave the 5% derates out, as the comparison below shows. The scan
+ports have no arcs, since func holds them by case analysis. Neither have
+the inputs that reach no cell and the outputs that are tied to a constant.
+On the current netlist these are ``ahb_hburst``, ``ahb_hprot``,
+``ahb_htrans[0]`` and ``ahb_hwdata[31:24]``, and ``ahb_hrdata`` bits 31, 29
+and 27.
 
 The check parses the model and reads it into OpenSTA. It requires one cell
 ``wesel_trk`` with a pin for every port, setup and hold arcs at every other
 input that has a port budget, and a clock-to-output arc at every such
 output, all within one period of their clock.
+
+Models against the block
+------------------------
+
+``make -C flow handoff-compare`` times each model against the block's own
+STA at its corner, in two openroad sessions. The first reads the database
+with that corner's SPEF and ``wesel_trk_func.sdc``, and records the worst
+setup and hold slack of the paths from every input and to every output. The
+second reads only the model, in a wrapper that ties each signal pin of the
+block to a top port of the same name, with the same SDC, and records the
+same figures. Both read the SDC without ``set_driving_cell``, as the model
+was written. In the wrapper, a port budget that refers to a register's clock
+pin gets that pin's clock arrival in the block added instead, and the
+derates are left out, since the clock-to-output arcs carry them already.
+Read again in the wrapper, they lowered the outputs' setup slack by about
+23 ps on average at SS. The check fails if a slack differs by more than
+5 ps, if a port is timed on one side only, or if nothing was compared.
+With ``make -k`` it goes on to the next corner after a failure. Each block
+session took 205 to 236 s and up to 4.5 GB at two threads, and each
+model session about a second.
+
+On the final database of runs/016 the models fail at every corner. Of the
+421 slacks compared per corner, 411 differ by more than 5 ps at SS, 412 at
+TT and 397 at FF. A further 107 have no path on either side (scan ports,
+unused inputs, constant outputs and the hold of ``core_rst_n``). The table
+gives the model's slack less the block's, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - SS
+     - TT
+     - FF
+   * - core_clk inputs (68)
+     - setup
+     - 26.1 to 31.9
+     - 20.0 to 23.9
+     - 16.5 to 19.6
+   * -
+     - hold
+     - 27.3 to 32.8
+     - 20.7 to 24.7
+     - 17.0 to 20.2
+   * - fabric_clk inputs (44)
+     - setup
+     - 7.7 to 18.3
+     - 6.5 to 13.2
+     - 5.3 to 10.4
+   * -
+     - hold
+     - 6.3 to 9.0
+     - 4.9 to 7.1
+     - 4.1 to 5.9
+   * - ``core_rst_n``
+     - setup
+     - 453.7
+     - 355.3
+     - 302.0
+   * - core_clk outputs (66)
+     - setup
+     - -3.9 to 11.5
+     - 0.3 to 10.9
+     - 3.0 to 10.4
+   * -
+     - hold
+     - 65.7 to 82.6
+     - 47.7 to 58.7
+     - 37.8 to 44.9
+   * - fabric_clk outputs (32)
+     - setup
+     - -18.2 to 10.1
+     - -11.2 to 9.5
+     - -7.2 to 9.2
+   * -
+     - hold
+     - 32.6 to 43.3
+     - 23.6 to 30.2
+     - 18.1 to 22.8
+
+The differences are systematic. The setup and hold arcs of the inputs are
+written without the derates, so an input gains 5% of its own path and of
+its clock's insertion delay as slack. That is most at the core_clk inputs,
+whose registers sit behind the longer tree. Each output has one
+clock-to-output arc, the late one, and the hold check at the top uses it
+too, so every output gains the spread between its late and early paths as
+hold slack, up to 83 ps at SS. The bound on ``core_rst_n`` ignores clock
+latency, but its setup arc counts the insertion delay. The output setup
+slacks scatter either way, optimistic at ``irq`` and ``pix_tready`` and
+pessimistic at most ``ahb_hrdata`` bits, for a reason we have not found
+yet. Until the models are fixed, they overstate the hold slack at every
+timed port, and hold at the block's boundary has to be taken from the
+block's own STA.
 
 Constraints
 -----------
@@ -226,3 +322,10 @@ removed), the slow model (one input's setup arcs turned into combinational
 ones) and the netlist (one inverter swapped for a larger one), and fails unless
 each check rejects its copy. ``handoff-check-bad-gds`` does the same for the
 GDS with a wrong outline in the abstract.
+
+``make -C flow handoff-compare-bad`` adds 20 ps to the clock-to-output arcs
+of every ``res_tdata`` bit in a copy of the slow model, and fails unless the
+comparison rejects it. On runs/016 the comparison failed, with the 64
+``res_tdata`` setup slacks 20 ps lower and their hold slacks 20 ps higher
+than with the real model, and every other slack unchanged. Since the real
+models fail too, this shows only that the comparison sees the change.

@@ -23,7 +23,8 @@ HANDOFF_VIEWS := $(HANDOFF).gds $(HANDOFF).lef $(HANDOFF_CORNERS:%=$(HANDOFF)_%.
   $(HANDOFF)_pins.csv $(HANDOFF)_macro_power.csv $(HANDOFF)_scan.csv
 
 .PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc \
-  handoff-pins handoff-power handoff-scan handoff-check-bad handoff-check-bad-gds handoff-check-bad-scan
+  handoff-pins handoff-power handoff-scan handoff-check-bad handoff-check-bad-gds handoff-check-bad-scan \
+  handoff-compare handoff-compare-bad
 
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
@@ -131,6 +132,30 @@ $(HANDOFF)_scan.csv: $(HANDOFF_WORK)/db.stamp $(SCRIPTS)/handoff_scan.tcl $(HAND
 $(HANDOFF)_macro_power.csv: $(HANDOFF_WORK)/db.stamp $(HANDOFF_LIMITS) $(SCRIPTS)/handoff_power.tcl $(HANDOFF_COMMON)
 	$(call handoff_openroad,handoff_power.tcl,,power,$@)
 
+# Each model timed against the block's own STA at its corner. One session
+# records the block's worst slack at every port and another the model's in a
+# wrapper. Both read the func SDC without set_driving_cell, as the model was
+# written.
+HANDOFF_COMPARE_DIR := $(HANDOFF_WORK)/compare
+HANDOFF_COMPARE_SDC := $(HANDOFF_COMPARE_DIR)/func.sdc
+HANDOFF_COMPARE_SCRIPT := $(SCRIPTS)/handoff_compare.tcl
+.SECONDARY: $(HANDOFF_CORNERS:%=$(HANDOFF_COMPARE_DIR)/%.flat)
+
+$(HANDOFF_COMPARE_SDC): $(HANDOFF)_func.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+	@if ! grep -q '^set_driving_cell ' $< || grep -q set_driving_cell $@; then \
+	  echo "ERROR: the driving cells of $(notdir $<) are not plain set_driving_cell lines"; rm -f $@; exit 1; fi
+
+$(HANDOFF_COMPARE_DIR)/%.flat: $(HANDOFF_WORK)/db.stamp $(HANDOFF)_%.spef $(HANDOFF_COMPARE_SDC) $(HANDOFF_COMPARE_SCRIPT) $(HANDOFF_COMMON)
+	$(call handoff_openroad,handoff_compare.tcl,HANDOFF_COMPARE=flat HANDOFF_CORNER=$*,compare_$*_flat,$@ $(@:.flat=.v) $(@:.flat=.lef))
+
+$(HANDOFF_COMPARE_DIR)/%.result: $(HANDOFF_COMPARE_DIR)/%.flat $(HANDOFF)_%.lib $(HANDOFF_COMPARE_SCRIPT) $(HANDOFF_COMMON)
+	$(call handoff_openroad,handoff_compare.tcl,HANDOFF_COMPARE=model HANDOFF_CORNER=$*,compare_$*_model,$@)
+
+handoff-compare: $(HANDOFF_CORNERS:%=$(HANDOFF_COMPARE_DIR)/%.result)
+	@tail -q -n 1 $^
+
 # Each check on a damaged copy of its view, which it must fail: a pin taken
 # out of the abstract, one input's setup arcs made combinational in the slow
 # model, one inverter of the netlist swapped for a larger one, and for the GDS a
@@ -156,6 +181,21 @@ handoff-check-bad: $(HANDOFF).lef $(HANDOFF)_slow.lib $(HANDOFF).v
 	$(call handoff_expect_failure,cd $(PROJECT_ROOT) && HANDOFF_DIR=$(HANDOFF_BAD) HANDOFF_VIEW=lef $(OPENROAD) $(HANDOFF_CHECK),lef)
 	$(call handoff_expect_failure,cd $(PROJECT_ROOT) && HANDOFF_DIR=$(HANDOFF_BAD) HANDOFF_VIEW=lib HANDOFF_CORNER=slow $(OPENROAD) $(HANDOFF_CHECK),lib)
 	$(call handoff_expect_failure,cd $(PROJECT_ROOT) && HANDOFF_DIR=$(HANDOFF_BAD) HANDOFF_VIEW=netlist $(OPENROAD) $(HANDOFF_CHECK),netlist)
+
+# The slow model with 20 ps more clock-to-output on every res_tdata bit, which
+# the comparison must refuse
+handoff-compare-bad: $(HANDOFF_COMPARE_DIR)/slow.flat $(HANDOFF)_slow.lib
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/work
+	awk -v raise=20 '/^ *pin\("/ {bus = /pin\("res_tdata\[/} bus && /cell_(rise|fall)\(/ {table = 1} \
+	  table && /values\("/ {split($$0, part, "\""); count = split(part[2], value, ","); line = ""; \
+	  for (i = 1; i <= count; i++) line = line (i > 1 ? "," : "") sprintf("%.5f", value[i] + raise); \
+	  sub(/values\("[^"]*"/, "values(\"" line "\""); table = 0; raised++} {print} END {exit !raised}' \
+	  $(HANDOFF)_slow.lib > $(HANDOFF_BAD)/wesel_trk_slow.lib
+	! cmp -s $(HANDOFF)_slow.lib $(HANDOFF_BAD)/wesel_trk_slow.lib
+	$(call handoff_expect_failure,cd $(PROJECT_ROOT) && HANDOFF_DIR=$(HANDOFF_BAD) HANDOFF_COMPARE=model HANDOFF_CORNER=slow \
+	  HANDOFF_COMPARE_SDC=$(HANDOFF_COMPARE_SDC) HANDOFF_COMPARE_FLAT=$(HANDOFF_COMPARE_DIR)/slow.flat $(OPENROAD) $(HANDOFF_COMPARE_SCRIPT),compare)
+	grep -q "slacks of the model differ" $(HANDOFF_BAD)/compare.log
 
 # the scan trace on the database with one flop of chain 3 left out, which it must refuse
 handoff-check-bad-scan:
