@@ -37,7 +37,10 @@ export FLOW_RCX_RULES := $(RCX_RULES)
 # routed database on unchanged. 0 until the ECO's detailed route converges
 # (runs/014).
 FLOW_ECO ?= 0
-STAGE_SETTINGS_eco := FLOW_ECO=$(FLOW_ECO)
+# the ECO's setup and hold margins in ps, over extracted parasitics
+export FLOW_ECO_SETUP_MARGIN ?= 5
+export FLOW_ECO_HOLD_MARGIN ?= 10
+STAGE_SETTINGS_eco := FLOW_ECO=$(FLOW_ECO) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_HOLD_MARGIN)
 # Repair margins of the global-route stage: slew and capacitance in percent
 # of the limits, setup and hold in ps (runs/016). They are part of that
 # stage's hash.
@@ -77,7 +80,7 @@ INPUTS_cts := $(BUILD)/place.odb $(SDC_FILES) $(SCRIPTS)/cts.tcl $(COMMON)
 INPUTS_grt := $(BUILD)/cts.odb $(SDC_FILES) $(SCRIPTS)/grt.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/legalize.tcl $(COMMON)
 INPUTS_hold := $(BUILD)/grt_setup.odb $(BUILD)/cts.odb $(SDC_FILES) $(SCRIPTS)/hold.tcl $(SCRIPTS)/legalize.tcl $(COMMON)
 INPUTS_route := $(BUILD)/grt.odb $(SCRIPTS)/route.tcl $(SCRIPTS)/route_watch.sh $(SCRIPTS)/memory.tcl $(COMMON)
-INPUTS_eco := $(BUILD)/route.odb $(SDC_FILES) $(SCRIPTS)/eco.tcl $(SCRIPTS)/memory.tcl $(COMMON)
+INPUTS_eco := $(BUILD)/route.odb $(SDC_FILES) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/route_watch.sh $(SCRIPTS)/memory.tcl $(COMMON)
 INPUTS_final := $(BUILD)/eco.odb $(SCRIPTS)/wire_patches.py $(SCRIPTS)/final.tcl $(COMMON)
 SETTINGS := $(NUM_CHANNELS) $(PLAN_UTILIZATION) $(PLAN_ASPECT) $(PLAN_CORE_WIDTH) $(PLAN_CORE_HEIGHT) $(PLAN_CHANNEL) $(PLAN_SPINE) $(PLAN_HALO) $(PLAN_DENSITY) $(PLAN_REGIONS) $(FLOW_DONT_USE) $(RTL_FILES)
 
@@ -164,7 +167,14 @@ ifeq ($(FLOW_ECO),0)
 	cp $(BUILD)/route.odb $(BUILD)/eco.odb
 	echo "ECO skipped (FLOW_ECO=0): eco.odb is the routed database" | tee $(BUILD)/eco.log
 else
+	cd $(PROJECT_ROOT) && $(OPENROAD) $(SCRIPTS)/eco_extract.tcl 2>&1 | tee $(BUILD)/eco_extract.log; test $${PIPESTATUS[0]} -eq 0
 	cd $(PROJECT_ROOT) && $(OPENROAD) $(SCRIPTS)/eco.tcl 2>&1 | tee $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
+	rm -f $(BUILD)/eco_route_attempts.log
+	cd $(PROJECT_ROOT) && for attempt in 1 2 3 4 5; do \
+	  FLOW_ROUTE_LOG=$(BUILD)/eco_route.log $(OPENROAD) $(SCRIPTS)/eco_route.tcl 2>&1 | tee $(BUILD)/eco_route.log; \
+	  status=$${PIPESTATUS[0]}; cat $(BUILD)/eco_route.log >> $(BUILD)/eco_route_attempts.log; \
+	  test $$status -eq 3 || exit $$status; \
+	done; echo "ECO route: still stopping on pins without access after 5 attempts"; exit 1
 endif
 
 # The GDS is streamed by the stock KLayout step from the stock results

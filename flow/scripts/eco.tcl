@@ -1,4 +1,12 @@
-# Wesel-TRK timing ECO on the routed database, with extracted parasitics
+# Wesel-TRK ECO on the routed database: port buffers, slew, setup and hold
+# repair over the routed database's extracted parasitics, legalization of the
+# new and resized cells only, and the incremental global route of the nets
+# they touch; eco_route.tcl routes those nets in detail
+#
+# The parasitics come from eco_extract.tcl, a session of its own, since
+# extract_parasitics drops the router's patches from every wire that it
+# reads. In runs/014 the ECO extracted in its own session, and its detailed
+# route reported 1.6 million violations at 20% of the first iteration.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -11,32 +19,72 @@ read_constraints $::env(FLOW_FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 set_flow_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
-
-# The resizer estimates every net that it changes from placement, so that a
-# repair never waits for the global router; the nets it leaves alone keep
-# the extracted parasitics, read after the estimate. (With the router as
-# its source, hold repair of 2,007 endpoints made no progress in 32 minutes,
-# runs/012; with placement estimates and the router only listening, 8,248
-# hold buffers took 245 s and their 15,002 nets 16 s of incremental global
-# route, none left without guides, runs/014.)
-# Known fault, open while FLOW_ECO is 0: extract_parasitics drops the wire
-# patches (RECT) of every net it reads, so an eco.odb written after it has
-# lost the router's patches (see final.tcl).
-proc extract {name} {
-  global build
-  extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
-  write_spef $build/$name.spef
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/$name.spef
-  }
+# the global route's layer adjustments (grt.tcl)
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+if {![grt::have_routes]} {
+  fail "the routed database has no global routes"
 }
 
-proc report_slack {label} {
-  puts [format "%s, slow corner: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label \
-    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] [sta::worst_slack -min -corner slow]]
-  puts [format "%s, fast corner: hold WNS %.1f ps, hold TNS %.1f ps" $label \
-    [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
+# Extracted parasitics of every routed net; a net that the repair changes is
+# estimated from placement from then on.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco_route.spef
+}
+
+# Shift mode's hold checks join the functional ones, as in hold.tcl.
+set core_ref [at_mean_arrival core_clk]
+set fabric_ref [at_mean_arrival fabric_clk]
+unset_case_analysis [get_ports {scan_in[*]}]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay {*}$core_ref -min 0 $core_scan_in
+set_input_delay {*}$fabric_ref -min 0 [get_ports {scan_in[15]}]
+set_input_delay {*}$core_ref -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_ref -min 0 [get_ports scan_en] -add_delay
+
+proc eco_figures {label} {
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps SS; hold WNS %.1f ps SS, %.1f ps FF" $label \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set log [utl::redirectStringEnd]
+  set slew [llength [regexp -all -inline -line {^\S+.*\(VIOLATED\)$} $log]]
+  puts "$label: $slew slew and capacitance violators"
+}
+eco_figures "routed, extracted"
+
+# clock nets whose sinks see the most slew at SS
+proc clock_slews {limit} {
+  set scale [expr {[sta::unit_scale time] / 1e-12}]
+  set found {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set worst 0.0
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      incr sinks
+      set pin [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      set slew [expr {[get_property $pin slew_max_rise] * $scale}]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst > $limit && $driver ne ""} {
+      lappend found [list [$net getName] $worst [[[$driver getInst] getMaster] getName] $sinks]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $found]
+}
+foreach entry [clock_slews 60.0] {
+  puts [format "clock slew at SS: %s %.1f ps, driven by %s, %d loads" {*}$entry]
 }
 
 # Instance name to master and location, to find what a repair touched
@@ -47,65 +95,180 @@ proc snapshot {} {
   }
   return $state
 }
-
-extract eco_before
-report_slack "routed"
-
-set needs_setup [expr {[sta::worst_slack -max -corner slow] < 0}]
-set needs_hold [expr {[sta::worst_slack -min -corner slow] < 0 || [sta::worst_slack -min -corner fast] < 0}]
-if {!$needs_setup && !$needs_hold} {
-  puts "no violation: the ECO leaves the database as routed"
-  write_db $build/eco.odb
-  exit 0
-}
-
-# Repair with extracted parasitics. Cells that exist already are locked,
-# so only new and resized cells move in legalization.
 set before [snapshot]
+
 global_route -start_incremental
-# On a routed design repair_timing makes the router its source of estimates
-# (design_is_routed), and the router's trees stop it on nets whose guides
-# do not reach every pin (RSZ-0074, runs/014). Here the nets it changes are
-# estimated from placement instead, as set in extract.
+# On a routed design the resizer takes its estimates from the global router,
+# whose stored guides do not reach every pin of some nets (RSZ-0074 and
+# GRT-0703, runs/014). The nets that it changes are estimated from
+# placement instead.
 rename design_is_routed flow_design_is_routed
 proc design_is_routed {args} {
   return 0
 }
-# Setup repair sizes and swaps cells only: rebuffering and cloning take
-# their trees from the global routes, and on the routed database they
-# stopped with GRT-0703 (no segment at a pin position). Should the repair
-# stop all the same, the stage says so and goes on to hold repair.
-if {$needs_setup} {
-  if {[catch {repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_buffering -skip_gate_cloning} message]} {
+
+# Input ports: each one drives a single buffer, and the logic hangs behind
+# it (signoff's port_buffers; the flow had 64 ports straight into logic,
+# runs/016). The clock ports are left to the clock tree.
+set port_buffers 0
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [is_repeater [[[lindex $iterms 0] getInst] getMaster]]} {
+    continue
+  }
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name port_buffer -net_name [regsub -all {[][]} [$bterm getName] _]buffered
+  incr port_buffers
+}
+puts "ECO: $port_buffers input ports buffered"
+
+# slew and capacitance with the global-route stage's margins
+repair_design -slew_margin $::env(FLOW_SLEW_MARGIN) -cap_margin $::env(FLOW_CAP_MARGIN)
+eco_figures "after slew and capacitance repair"
+
+# The resizer leaves nets whose driver sees a constant in func mode (the
+# scan_mode gates of the SRAM enables, the unused SRAM write bits), and
+# their slew still counts in shift mode. Each remaining driver gets a strong
+# buffer beside it.
+proc slew_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set log [utl::redirectStringEnd]
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $log] {
+    lappend pins $pin
+  }
+  return $pins
+}
+set slew_buffers 0
+foreach pin [slew_violators] {
+  set net [get_nets -quiet -of_objects [get_pins $pin]]
+  if {$net eq ""} {
+    continue
+  }
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net eq "NULL" || [info exists slew_done([$db_net getName])]} {
+    continue
+  }
+  set slew_done([$db_net getName]) 1
+  insert_buffer -net $net -buffer_cell BUFx6f_ASAP7_75t_SL -buffer_name slew_buffer -net_name slew_net
+  incr slew_buffers
+}
+puts "ECO: $slew_buffers slew buffers"
+eco_figures "after the slew buffers"
+report_check_types -max_slew -max_capacitance -violators
+
+# Setup by sizing and pin swaps: rebuffering and cloning take their trees
+# from the global routes (GRT-0703 on the routed database, runs/014).
+if {[sta::worst_slack -max -corner slow] < $::env(FLOW_ECO_SETUP_MARGIN)} {
+  if {[catch {repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning} message]} {
     puts "WARNING: setup repair stopped: $message"
   }
 }
-# Hold repair may not spend setup slack: on the global-route database,
-# allowing it fixed hold (-244 to +0.1 ps at FF) but took setup from -30 to
-# -132 ps at SS (runs/014).
-repair_timing -hold -hold_margin 3
+eco_figures "after setup repair"
+
+# Useful skew for the endpoints that sizing could not mend: the capture
+# register gets a clock buffer of its own when the paths that it launches
+# can give up the delay. In runs/016 the worst of them were clocked up to
+# 77 ps before their launch registers.
+proc register_of {pin} {
+  if {[catch {sta::sta_to_db_inst [get_cells -of_objects $pin]} inst]} {
+    return NULL
+  }
+  return $inst
+}
+proc clock_pin_of {inst} {
+  return [get_pins [string map {\\ ""} "[$inst getName]/CLK"]]
+}
+proc launch_slack {inst} {
+  set clock_pin [clock_pin_of $inst]
+  set slack Inf
+  foreach path [find_timing_paths -from $clock_pin -path_delay max -corner slow -group_path_count 1] {
+    set slack [expr {min($slack, [get_property $path slack])}]
+  }
+  return $slack
+}
+set skew_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  # path objects go stale once a buffer is inserted, so the endpoints are
+  # collected first
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 -slack_max $::env(FLOW_ECO_SETUP_MARGIN)] {
+    set inst [register_of [get_property $path endpoint]]
+    if {$inst ne "NULL" && [is_sequential [$inst getMaster]]} {
+      lappend candidates $inst [get_property $path slack]
+    }
+  }
+  set padded {}
+  foreach {inst slack} $candidates {
+    if {[$inst getName] in $padded} {
+      continue
+    }
+    set need [expr {$::env(FLOW_ECO_SETUP_MARGIN) - $slack}]
+    if {[launch_slack $inst] < $need + $::env(FLOW_ECO_SETUP_MARGIN)} {
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    lassign [$clock_iterm getAvgXY] -> x y
+    set clock_pin [clock_pin_of $inst]
+    insert_buffer -load_pins $clock_pin -buffer_cell BUFx2_ASAP7_75t_L \
+      -location [list [um $x] [um $y]] -buffer_name useful_skew -net_name useful_skew_clock
+    [$clock_iterm getNet] setSigType CLOCK
+    lappend padded [$inst getName]
+    incr skew_buffers
+  }
+  if {![llength $padded]} {
+    break
+  }
+  eco_figures "useful skew, round [expr {$round + 1}], [llength $padded] registers"
+}
+puts "ECO: $skew_buffers useful-skew clock buffers"
+
+# Hold in func and shift; it may not spend setup slack.
+repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN)
+eco_figures "after hold repair"
+
 rename design_is_routed {}
 rename flow_design_is_routed design_is_routed
+
+# Every cell that the ECO left alone is locked, so only new and resized
+# cells move in legalization.
 set locked {}
 foreach inst [[block] getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict get $before $name] eq $now} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+if {[catch {check_placement -verbose} message]} {
+  fail "illegal placement after the ECO: $message"
+}
 
-# Wires of every net on a new, moved or resized cell are taken up again.
-set touched_nets {}
+# Wires of every net on a new, moved or resized cell are taken up.
+set touched_nets [dict create]
+set changed 0
 foreach inst [[block] getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -119,19 +282,7 @@ foreach {name net} $touched_nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [dict size $touched_nets] nets routed again"
-global_route -end_incremental
-source [file join [file dirname [info script]] memory.tcl]
-require_router_memory
-# as many iterations as the route stage (route.tcl): three
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_iter 2
-set stream [open $build/eco_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $stream]]
-close $stream
-puts "ECO detailed route: $violations violations left"
-check_antennas -report_file $build/eco_antennas.rpt
+puts "ECO: $changed new, resized or moved cells, [dict size $touched_nets] nets routed again"
+global_route -end_incremental -allow_congestion
 
-extract eco_after
-report_slack "after the ECO"
-
-write_db $build/eco.odb
+write_db $build/eco_placed.odb
