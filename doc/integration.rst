@@ -19,6 +19,13 @@ Port budgets count from the mean clock arrival at the block's registers. The
 hand-off Liberty model holds the block's own insertion delay, so the SoC's
 clock tree should be balanced against that model, not against the pin.
 
+The models do not yet match the block's own timing. Timed at the top, they
+give every port more hold slack than the block has (up to 83 ps at the
+outputs at SS), and the inputs' setup and hold arcs leave out the 5%
+derates. Until that is fixed, hold at the block's ports must be checked
+flat, with the block's netlist and SPEF, and not with the models. The
+hand-off views document gives the figures per corner.
+
 Clocks and resets
 -----------------
 

@@ -157,3 +157,12 @@ Runs
      - 0
      - 0 after six iterations (58,369, 6,984, 4,380, 116, 8, 0; 61 minutes, 47.8 GB peak)
      - 51,803 (cells and macros, 55.49%)
+   * - 017 ECO on the routed database
+     - b03d8dd RTL, routed database of runs/016, ECO stage of 80329c0 (``FLOW_ECO=1``, 8 threads); a clean clone of b826213 through the hold stage
+     - ECO repair and incremental global route; its detailed route stopped three times (DRT-1231)
+     - +5.8 after the ECO's repair, extracted parasitics and estimates for the changed nets (-37.2 before)
+     - 0.0 after the repair (-115.5 before)
+     - +10.0 after the repair (+10.1 at SS; -37.8 and -44.9 before)
+     - 0
+     - 8,080 and 952 after the first two iterations, twice; no routed database
+     - 51,804 at the clean run's global route (cells and macros)

@@ -1,0 +1,194 @@
+017 ECO on the routed database
+==============================
+
+RTL of b03d8dd (frozen), the routed database of runs/016 (``route.odb``,
+unchanged), the ECO stage of 80329c0 (``FLOW_ECO=1``, 8 threads) and the
+final stage as committed. The header comment of ``eco.tcl`` was reworded in
+80329c0 after the stage had started; the commands are those of the run.
+
+The question was whether the last timing, slew and port misses of runs/016
+can be repaired on the routed database with its own extracted parasitics,
+and the changes routed without taking up the rest of the die, as the
+closure plan's timing section asks of the ECO stage.
+
+What changed in the ECO stage
+-----------------------------
+
+The ECO of runs/014 extracted parasitics in the same openroad run and then sent
+the whole die to the detailed router (1.6 million violations at 20% of its
+first iteration). The stage now runs openroad three times:
+
+1. ``eco_extract.tcl`` extracts the routed database (about 2 minutes) and
+   writes ``eco_route.spef``, so that the run that writes ``eco.odb``
+   never extracts and never loses the router's patches.
+2. ``eco.tcl`` reads that SPEF for both corners (placement estimates only
+   for nets that a repair changes), adds the shift-mode hold checks as the
+   hold stage does, and repairs in this order: a buffer at each input port
+   that meets logic, ``repair_design`` with 20% margins, a BUFx6f beside
+   each driver that the resizer leaves over the slew limit, setup by sizing
+   and pin swaps, useful skew, and hold with a 10 ps margin. Every cell that
+   the repair left alone is locked while the new and resized ones are
+   legalized, and only the nets on those cells lose their wires before the
+   incremental global route.
+3. ``eco_route.tcl`` routes in detail. A pin that has lost its access point
+   stops the router (DRT-1231) on a net that the repair never touched; the
+   run then takes up that net's wires, writes the database back and
+   exits with status 3, and the stage starts the route again (five times at
+   most).
+
+Useful skew: for each endpoint still under the setup margin after sizing,
+the capture register gets a clock buffer of its own (BUFx2, beside its
+clock pin) when the paths that it launches can give up the missing delay
+plus the margin. In runs/016 the worst endpoint,
+``u_fft/f_wdata[17]``, was clocked 77 ps before its launch register
+``u_fft/u_pipe.u_stage5.valid_line[1]`` (clock arrivals 425.8 and 502.8 ps
+at SS), both below ``clkbuf_2_2_0_fft_clk``.
+
+Repair on extracted parasitics
+------------------------------
+
+From ``eco.log`` (SS unless marked, func with shift mode's hold checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS / TNS (ps)
+     - Hold WNS SS / FF (ps)
+     - Slew and cap. violators
+     - Cells
+   * - routed, extracted
+     - -37.2 / -115.5
+     - -44.9 / -37.8
+     - 134
+     -
+   * - port buffers, ``repair_design``
+     - -37.2 / -113.7
+     - -37.3 / -37.8
+     - 46
+     - 65 port buffers; 152 buffers, 32 resized
+   * - slew buffers
+     - -37.2 / -113.7
+     - -37.3 / -37.8
+     - 0
+     - 38 BUFx6f
+   * - setup by sizing (RSZ-0062)
+     - -34.7 / -80.5
+     - -37.3 / -37.8
+     - 0
+     - 45 resized, 3 buffers removed, 6 pin swaps
+   * - useful skew, three rounds (5, 3, 2 registers)
+     - +5.8 / 0.0
+     - -37.3 / -37.8
+     - 0
+     - 10 clock buffers
+   * - hold
+     - +5.8 / 0.0
+     - +10.1 / +10.0
+     - 0
+     - 638 hold buffers
+
+The 46 violators left by ``repair_design`` were the scan-mode gates of the
+SRAM enables (``_44_`` to ``_52_``, driven by ``_23_``, which func holds
+constant) and the buffers of unused SRAM write bits in ``u_seq`` (BUFx2,
+up to 457 ps); the resizer skips them, and a strong buffer beside each
+driver mended all of them. 1,504 cells were new, resized or moved, and
+2,862 nets were routed again.
+
+Detailed route of the changes
+-----------------------------
+
+``eco_route.tcl`` with 8 threads, three attempts from the same legalized
+database (``eco.log``, ``eco_route_attempts.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Iterations
+     - Stopped by
+   * - 1
+     - 0 (stopped at about 20%)
+     - DRT-1231 at ``u_fft/ring[2414]/SE`` (net ``net2290``, 24 pins)
+   * - 2
+     - 8,080 and 948 violations (21 minutes each, 47.3 GB peak)
+     - DRT-1231 at ``u_fft/ring[4063]/D``, 7 s into the third iteration
+   * - 3
+     - 8,080 and 952 violations (20.5 minutes each, 47.1 GB peak)
+     - DRT-1231 at ``u_peak/g_axis[0].difference[18]/SI``, 35 s into the
+       third iteration
+
+None of the three pins belongs to a net that the ECO touched, and none
+has a new or moved cell beside it: the cells around ``ring[2414]`` and
+``ring[4063]`` (within 0.6 um, one row up and down) all stand where the
+route left them, except one hold buffer two rows above ``ring[4063]``.
+Each attempt starts from the legalized database again, so it spends 45
+minutes on the first two iterations before it reaches the next such pin,
+and the first iteration sweeps the whole die (1.69 million wires through
+track assignment, about 45 GB) although only 2,862 nets have to be routed.
+A route that restarts on each such pin does not finish in reasonable
+time, so the stage was stopped after the third attempt.
+
+In the router's source a net counts as fixed, and is never ripped up, only
+when the first path of its stored wire is FIXED. The routed nets are
+stored as ROUTED, so from the third iteration on the router rips up old
+nets, and some of their pins then have no access point in that run.
+Why those pins have none was not found. Two ways on are left
+for the next run: re-encode the wires of the untouched nets as FIXED
+before the route, or take every wire up and route the whole die again
+over the stored guides (the route stage's 61 minutes).
+
+
+Final database
+--------------
+
+No final database came from this ECO, so the sign-off figures stay those
+of runs/016. ``FLOW_ECO`` stays 0, and the stage's scripts are committed
+as they ran.
+
+A clean checkout up to global route
+-----------------------------------
+
+``make -k signoff SIGNOFF_ARGS=--record`` was started on a clean clone of
+b826213 with an empty build folder (8 threads), and stopped once the hold
+stage had written ``grt.odb``, so that the detailed route above had the
+memory. Stage times and figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Result
+   * - synthesis
+     - 5.6 min
+     - the netlist of runs/015
+   * - floorplan to stitching
+     - 5 min
+     - as runs/015
+   * - placement
+     - 15 min
+     - hold +7.4 ps FF
+   * - clock tree
+     - 10 min
+     - WNS +2.9 ps SS, hold +7.1 ps SS and +0.5 ps FF (runs/014 to runs/016 to the digit)
+   * - global route, balance, setup
+     - 50 min
+     - the five balance rounds of runs/016 to the digit (skew 52.9 ps SS); setup repair reached +10.2 ps (runs/016: -1.6 ps, RSZ-0062)
+   * - hold
+     - 8 min
+     - hold -28.2 ps SS and -55.5 ps FF, as runs/016; setup -2.1 ps (runs/016: -5.6 ps); 51,804 um2
+
+The global-route stage of runs/016 came from a checkpoint whose
+legalization still held resized registers; with the committed script the
+setup repair ends 11.8 ps better and the rest of the stage is the same.
+The route, ECO, final and sign-off stages of this clean run were not run.
+
+Not run here
+------------
+
+No sign-off check ran on anything from this record. The ECO's figures are
+the flow's own STA on the extracted parasitics of the routed database, with
+placement estimates for the 2,862 changed nets, before those nets were
+routed. The scan-shift simulation, the own metrics and the power ratio were
+not run again.

@@ -16,22 +16,28 @@ core_clk on its global routes (`flow/scripts/clock_balance.tcl`: long leaf
 nets split, early branches padded at their top, SRAMs aimed 20 ps early),
 held the balanced clock in place through every later repair, and repaired
 hold at global route in func and shift (a delay chain at `scan_en`, the
-shift-mode hold checks added to the func constraints); its global-route
-stage came from a checkpoint whose legalization still held the registers
-that repairs had resized, which the committed script frees, so a clean
-`make` differs from it there (runs/016). The route converged
+shift-mode hold checks added to the func constraints). The route converged
 to 0 violations in six iterations (61 minutes, 47.8 GB peak). On its final
 database, extracted, the own scripts give **core skew 74.3 ps at SS, 52.6
-at TT and 63.2 at FF**, within the 80 ps limit for the first time (runs/015:
-274, 263 and 261), and `signoff run --only slack,clocks,electrical` passes port skew and gives
-clock slew 77.2 ps at TT on 11 pins (limit 60),
-hold -29.8 ps at SS and -37.8 ps at FF in func (runs/015: -168.6 and -184.7)
-and -42.5 ps in shift (-294.7), setup -37.2 ps at SS (-20.7), 135 slew
-misses at SS and no capacitance miss (364 and 6). Insertion is 537 ps at SS
-against 350. No full `signoff run` was made on runs/016: DRC, LVS, IR, the
-function and proof checks, and the record row stay those of the full run of
-runs/015 (21 checks pass; DRC leaves M5.AUX.3; the proof against the RTL
-fails). See the open items below and `signoff/pending`.
+at TT and 63.2 at FF**, within the 80 ps limit, and `signoff run --only
+slack,clocks,electrical` passes port skew and gives clock slew 77.2 ps at
+TT on 11 pins (limit 60), hold -29.8 ps at SS and -37.8 ps at FF in func
+and -42.5 ps in shift, setup -37.2 ps at SS, 135 slew misses at SS and no
+capacitance miss. Insertion is 537 ps at SS against 350. No full `signoff
+run` was made on runs/016: DRC, LVS, IR, the function and proof checks,
+and the record row stay those of the full run of runs/015 (21 checks pass;
+DRC leaves M5.AUX.3; the proof against the RTL fails).
+
+runs/017 rewrote the ECO stage (80329c0, still off by default). On the
+routed database of runs/016, with its own extracted parasitics, it buffers
+the input ports, repairs slew, closes setup by sizing and useful skew (10
+clock buffers at capture registers) and hold in both modes: **setup +5.8
+ps at SS, hold +10.1 ps SS and +10.0 ps FF, no slew or capacitance miss**
+before its route, with 1,504 new or resized cells and 2,862 nets to route
+again. Its incremental detailed route did not finish: three times the
+router stopped in its third iteration on a pin without an access point
+(DRT-1231) of a net the ECO had not touched. See the open items below and
+`signoff/pending`.
 
 ## Targets and results
 
@@ -61,6 +67,8 @@ that made it.
 | Timing at global route, after repair | WNS >= 0 | setup -5.6 ps (TNS -15.0 ps); hold -28.2 ps SS, -55.5 ps FF with shift mode's hold checks (runs/015: -2.3 ps setup, -205.6 ps hold at FF, hold not repaired) | c143bf1, runs/016 |
 | Detailed routing | no violation | **0 violations** after six iterations (58,369, 6,984, 4,380, 116, 8, 0; 61 minutes, 47.8 GB peak, over the 47 GB of memory, so with swap) | c143bf1, runs/016 (runs/015: seven iterations, 57 minutes) |
 | Timing, routed and extracted (final database, no ECO) | WNS >= 0 | setup -37.2 ps SS (+115.6 TT, +183.0 FF); hold -29.8 ps SS, -25.4 ps TT, -37.8 ps FF; shift hold -42.5 ps SS, -35.8 ps TT (runs/015: setup -20.7, hold -184.7 func and -294.7 shift) | runs/016, `signoff run --only slack,clocks,electrical` |
+| ECO on the routed database, before its route (flow's STA on extracted parasitics, func with shift mode's hold checks) | WNS >= 0, hold >= 0, no slew miss | setup +5.8 ps SS, hold +10.1 ps SS and +10.0 ps FF, 0 slew and capacitance misses at SS (from -37.2, -44.9, -37.8 and 134); 65 port buffers, 38 slew buffers, 10 useful-skew clock buffers, 638 hold buffers; its detailed route stopped three times on DRT-1231 | 80329c0, runs/017 |
+| Hand-off Liberty models against the block's own STA | every port slack within 5 ps | fails at SS, TT and FF: 411, 412 and 397 of 421 slacks differ by more than 5 ps (inputs' setup and hold arcs without the 5% derates, +26 to +33 ps at core_clk inputs at SS; outputs' hold taken from the late arc, up to +83 ps; `core_rst_n` setup +454 ps) | 28a576e, `make -C flow handoff-compare` on the runs/016 final database |
 | SLVT share of cells | at most 28% | 11.43% | final database, `make metrics`, runs/016 |
 | Core skew, flops and macro clock pins | 80 ps | **74.3 ps SS, 52.6 ps TT, 63.2 ps FF** (extracted; passes); 52.9 ps SS and 80.7 ps FF at global route (runs/015: 273.7, 263.4, 260.6 extracted) | final database, `make metrics`, runs/016 |
 | Core insertion delay | 350 ps | 536.9 ps SS, 412.2 ps TT, 361.7 ps FF (extracted); 551.9 ps SS at global route (runs/015: 562.2, 493.9, 462.4) | final database, `make metrics`, runs/016 |
@@ -117,15 +125,17 @@ Open (rows in `signoff/pending`):
   change that trades margin back (two cuts, or the M5 fix above) has to
   keep both (runs/015).
 - **Timing** (`slack`). Routed and extracted (runs/016): setup -37.2 ps
-  at SS (FFT write-data registers; 16.5 ps worse than runs/015), hold
-  -29.8 ps at SS and -37.8 ps at FF in `func` (chain hops between units),
-  -42.5 ps at SS in `shift` (from `scan_in[11]` to its first flop). Hold
-  is now repaired at global route in both modes, over the global-route
-  parasitics read back as SPEF, with a 15 ps margin, and `scan_en` gets
-  one delay chain at the port (30 cells); the repairs stop within their
-  margins where setup leaves no room. The ECO stage stays off
-  (`FLOW_ECO=0`): its route took the whole die in runs/014, and its
-  extraction drops the wire patches as the final stage's did.
+  at SS (FFT write-data registers), hold -29.8 ps at SS and -37.8 ps at FF
+  in `func` (chain hops between units), -42.5 ps at SS in `shift` (from
+  `scan_in[11]` to its first flop). The ECO stage of runs/017 repairs all
+  of it on the routed database's own extracted parasitics (setup +5.8 ps
+  by sizing and useful skew, hold +10.1 ps SS and +10.0 ps FF), but its
+  incremental detailed route stops in its third iteration on a pin with
+  no access point (DRT-1231) of a net the ECO never touched, a different
+  pin each time, after 45 minutes for the first two iterations; three
+  attempts were made. The stage stays off (`FLOW_ECO=0`). Next ways on:
+  store the untouched nets' wires as FIXED so the router never rips them
+  up, or route the whole die again over the stored guides.
 - **Insertion and the clocks check** (`clocks`, own scripts). Skew now
   passes at every corner (74.3, 52.6 and 63.2 ps, runs/016): the tree is
   balanced on its global routes, where the leaves really run on M2 and M3,
@@ -149,11 +159,20 @@ Open (rows in `signoff/pending`):
   8,967, not enough to pass (runs/013).
 - **Electrical** (`electrical`): 135 pins over the slew limit at SS (13
   at FF), the worst 0.715 ns against 0.32 at scan-in pins behind hold
-  buffers, and no capacitance miss (runs/016; 364 and 6 in runs/015). The
-  global-route repair now has 20% slew and capacitance margins; the hold
-  buffers added after it are not repaired again. The same check finds 64
-  input ports that meet logic with no buffer between (74 in runs/015,
-  where this README did not list it): the flow never buffers its ports.
+  buffers, no capacitance miss, and 64 input ports that meet logic with no
+  buffer between (runs/016). The ECO stage of runs/017 buffers 65 input
+  ports and leaves no slew miss at SS before its route; the last 46 were
+  drivers that the resizer skips because func holds their input constant
+  (the scan-mode gates of the SRAM enables, unused SRAM write bits), each
+  now given a strong buffer beside it. Not routed yet (see Timing).
+- **Hand-off models** (an own check, so no pending row): the
+  Liberty models do not match the block's own STA at any corner
+  (`make -C flow handoff-compare`, 28a576e): the inputs' setup and hold
+  arcs leave out the 5% derates, each output has only the late
+  clock-to-output arc, which the top also uses for hold (up to 83 ps
+  optimistic at SS), and `core_rst_n`'s setup arc counts the insertion
+  delay that its SDC bound ignores. The integration notes tell the SoC to
+  check hold at the block's ports flat until the models are fixed.
 - The fanout copies of `acc_patch`, `hold_patch` and `line_patch` in the
   HOG engine are marked `keep` but merged by synthesis (runs/013); the
   timing they were meant to help has not been looked at.
@@ -167,8 +186,14 @@ Open (rows in `signoff/pending`):
   the flow lane (synthesis about 9 minutes, then placement and early
   sign-off) is the longer one.
 - No full `signoff run` and no IR, DRC or LVS check has been made on
-  the final database of runs/016 (the own power ratio has: 10.29%); the release run of the hand-off issue is
-  to make it from a clean checkout.
+  the final database of runs/016 (the own power ratio has: 10.29%).
+- **Release run**: a clean clone of b826213 with an empty build folder
+  (`make -k signoff SIGNOFF_ARGS=--record`) ran through the hold stage in
+  94 minutes and reproduced the tree and the clock balance of runs/016 to
+  the digit (runs/017); it was stopped before its route to give the ECO's
+  route the memory. With route, final stage, hand-off views and the full
+  sign-off run, the whole chain takes about six hours on this machine, so
+  it has to start at the beginning of a working day.
 
 **RTL freeze** is declared at b03d8dd: the RTL files have not changed
 since that commit, and the routed pass of runs/014 calls for no RTL
@@ -192,6 +217,7 @@ Verilog, Python 3.
 | `make test` | The CI test, in two lanes side by side: `signoff run --only lock,design,bench,coverage,mutants` with the four-state check and its failing case; and the flow through global placement and scan stitching, `signoff run --early` on that database, and the floorplan, macro-track and scan-chain check with its failing case |
 | `make signoff` | The flow to GDS, the hand-off views, `signoff run` on every check, and the own scripts (hours) |
 | `make final` | The flow to the final database and GDS: `synth floorplan pdn scan global stitch place cts grt hold route eco final` (`grt`: global route, clock balance, slew, capacitance and setup repair; `hold`: hold repair in both modes at global route). The ECO stage passes the routed database on unless `FLOW_ECO=1` (runs/014). Detailed routing needs 64 GB of free memory and swap (`FLOW_ROUTE_MEMORY_GB`): on a 48 GB machine add a swap file of 40 GB first (`fallocate -l 40G FILE; chmod 600 FILE; mkswap FILE; swapon FILE`) |
+| `make -C flow handoff-compare` | Each Liberty model timed against the block's own STA at its corner, one session a corner; `handoff-compare-bad` shows it failing on a model with 20 ps more clock-to-output on `res_tdata` |
 | `make -C flow handoff` | GDS, LEF, Liberty per corner (SS, TT, FF), netlist, SPEF per corner, SDC per mode, pin table, macro power table and scan-chain table in `build/handoff/`; `handoff-check-bad` and `handoff-check-bad-scan` show the checks failing on damaged views |
 | `make metrics` | SLVT share, skew and insertion at each corner, hold-buffer share and utilization on `METRICS_DB` |
 | `make clock-picture` | PNG of the clock nets, clock cells and macros of `PICTURE_DB` in `build/pictures/` |
