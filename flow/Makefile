@@ -34,13 +34,15 @@ export FLOW_MAX_ROUTING_LAYER := $(MAX_ROUTING_LAYER)
 export FLOW_FILL_CELLS := $(FILL_CELLS)
 export FLOW_RCX_RULES := $(RCX_RULES)
 # 1: the ECO stage repairs timing on the routed database; 0: it passes the
-# routed database on unchanged. 0 until the ECO's detailed route converges
-# (runs/014).
-FLOW_ECO ?= 0
+# routed database on unchanged. FLOW_ECO_REROUTE=1 routes the whole die
+# again over the stored guides after the repair, 0 only the changed nets
+# (which stopped on DRT-1231 in runs/017).
+FLOW_ECO ?= 1
+export FLOW_ECO_REROUTE ?= 1
 # the ECO's setup and hold margins in ps, over extracted parasitics
 export FLOW_ECO_SETUP_MARGIN ?= 5
 export FLOW_ECO_HOLD_MARGIN ?= 10
-STAGE_SETTINGS_eco := FLOW_ECO=$(FLOW_ECO) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_HOLD_MARGIN)
+STAGE_SETTINGS_eco := FLOW_ECO=$(FLOW_ECO) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_HOLD_MARGIN) $(FLOW_ECO_REROUTE)
 # Repair margins of the global-route stage: slew and capacitance in percent
 # of the limits, setup and hold in ps (runs/016). They are part of that
 # stage's hash.
@@ -158,10 +160,8 @@ $(BUILD)/grt.odb: $(BUILD)/grt_setup.odb $(BUILD)/hold.hash
 $(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/route.hash
 	cd $(PROJECT_ROOT) && FLOW_ROUTE_LOG=$(BUILD)/route.log $(OPENROAD) $(SCRIPTS)/route.tcl 2>&1 | tee $(BUILD)/route.log; test $${PIPESTATUS[0]} -eq 0
 
-# FLOW_ECO=0 passes the routed database on unchanged: in runs/014 the ECO's
-# detailed route of the whole die did not converge (2.4 million violations
-# at 30% of its first iteration), so the GDS of that run comes from the
-# routed database with its hold misses.
+# ECO: extraction, repair, then the detailed route, which ends with status 3
+# when a pin without an access point stopped it, so that it starts again
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.hash
 ifeq ($(FLOW_ECO),0)
 	cp $(BUILD)/route.odb $(BUILD)/eco.odb

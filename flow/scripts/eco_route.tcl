@@ -9,6 +9,21 @@ source $::env(FLOW_RC_TCL)
 set_routing_layers -signal M2-M7 -clock M4-M7
 require_router_memory
 
+# With FLOW_ECO_REROUTE=1 every wire is taken up and the whole die routed
+# again over the stored guides. Routing only the changed nets stopped three
+# times on pins of untouched nets without access points (DRT-1231,
+# runs/017), while the whole die routed to 0 violations in 57 minutes.
+if {$::env(FLOW_ECO_REROUTE)} {
+  set taken 0
+  foreach net [[block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+  puts "ECO route: wires of $taken nets taken up, guides kept"
+}
+
 set watch_log $::env(FLOW_ROUTE_LOG)
 file delete -force $watch_log.watch
 exec [file join [file dirname [info script]] route_watch.sh] [pid] $watch_log 5 8 200 &
