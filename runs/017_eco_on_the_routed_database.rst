@@ -2,9 +2,11 @@
 ==============================
 
 RTL of b03d8dd (frozen), the routed database of runs/016 (``route.odb``,
-unchanged), the ECO stage of 80329c0 (``FLOW_ECO=1``, 8 threads) and the
-final stage as committed. The header comment of ``eco.tcl`` was reworded in
-80329c0 after the stage had started; the commands are those of the run.
+unchanged), the ECO stage of 80329c0 (``FLOW_ECO=1``, 8 threads) through
+its repair, its route as the whole-die reroute that the stage now makes by
+default (12 threads), and the final stage as committed. The header comment
+of ``eco.tcl`` was reworded in 80329c0 after the stage had started; the
+commands are those of the run.
 
 The question was whether the last timing, slew and port misses of runs/016
 can be repaired on the routed database with its own extracted parasitics,
@@ -133,18 +135,73 @@ In the router's source a net counts as fixed, and is never ripped up, only
 when the first path of its stored wire is FIXED. The routed nets are
 stored as ROUTED, so from the third iteration on the router rips up old
 nets, and some of their pins then have no access point in that run.
-Why those pins have none was not found. Two ways on are left
-for the next run: re-encode the wires of the untouched nets as FIXED
-before the route, or take every wire up and route the whole die again
-over the stored guides (the route stage's 61 minutes).
+Why those pins have none was not found. So the second way was taken for this run: the wires of every net
+(223,372) were taken up from the legalized database and the whole die
+routed again over the stored guides, which the incremental global route
+had kept for the untouched nets and renewed for the changed ones (own
+script in the run folder, 12 threads, the route stage's settings):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 58624.
+   [INFO DRT-0199]   Number of violations = 7058.
+   [INFO DRT-0199]   Number of violations = 4447.
+   [INFO DRT-0199]   Number of violations = 117.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 09:40:51, elapsed time = 00:56:58, memory = 40786.34 (MB), peak = 47406.96 (MB)
+   ECO detailed route: 0 violations left
+
+0 violations in six iterations and 57 minutes, 47.4 GB peak, about as the
+route stage of runs/016 (58,369 to 0 in six iterations, 61 minutes at 14
+threads). ``eco_route.tcl`` now does the same by default (``FLOW_ECO_REROUTE=1``,
+and ``FLOW_ECO=1``); with ``FLOW_ECO_REROUTE=0`` it routes only the
+changed nets, as in the three attempts above.
 
 
 Final database
 --------------
 
-No final database came from this ECO, so the sign-off figures stay those
-of runs/016. ``FLOW_ECO`` stays 0, and the stage's scripts are committed
-as they ran.
+``make -C flow final`` on the rerouted ECO database (``-o eco.odb``, so
+that the stage was not run again): 187,974 M2 end caps, 364,952 fillers,
+51,929 um2 (56%), GDS. ``final.tcl``'s own timing (func, extracted, SS and
+FF):
+
+.. code-block:: text
+
+   slow corner: WNS -11.7 ps, TNS -104.8 ps
+   slow corner: hold WNS 6.4 ps
+   fast corner: hold WNS 6.3 ps
+   u_fft/col_out_or[10]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1249.34 1261.05  -11.71 (VIOLATED)
+
+The full reroute gave every net new wires, so the repair's figures, made on
+the old wires, moved: setup went from +5.8 to -11.7 ps at SS, on other
+endpoints (``u_fft/col_out_or``), and hold from +10 to +6.3 ps. A second
+round of the ECO's repair on the new extraction is the next step.
+
+The own scripts on the final database (``make metrics``, ``build/metrics17``):
+
+.. code-block:: text
+
+   core_skew_slow                     87.30 ps  max 80             FAIL flops and SRAMs, SPEF
+   core_skew_typical                  71.96 ps  max 80             pass flops and SRAMs, SPEF
+   core_skew_fast                     66.84 ps  max 80             pass flops and SRAMs, SPEF
+   core_insertion_slow               548.79 ps  max 350            FAIL flops and SRAMs, SPEF
+   core_insertion_typical            431.19 ps  max 350            FAIL flops and SRAMs, SPEF
+   core_insertion_fast               365.39 ps  max 350            FAIL flops and SRAMs, SPEF
+   slvt_cell_share                    11.39 %   max 28             pass 25571 of 224483 cells
+   hold_area_share                     5.77 %   below 10           pass 24731 cells
+   register latest     548.8 ps at u_fft/fin_im[13]$_SDFF_PP0_/CLK
+
+``u_fft/fin_im[13]`` is one of the registers that the useful skew gave a
+clock buffer of its own, and it became the latest sink, so skew at SS rose
+from 74.3 to 87.3 ps and insertion from 536.9 to 548.8 ps. The step now
+pads a register only while its clock arrives at least one pad (30 ps)
+before the latest register clock of the tree (``eco.tcl`` after this run;
+the window code was run on this final database with placement estimates,
+not in a full ECO).
+
+SIGNOFF_PLACEHOLDER
 
 A clean checkout up to global route
 -----------------------------------
@@ -187,8 +244,9 @@ The route, ECO, final and sign-off stages of this clean run were not run.
 Not run here
 ------------
 
-No sign-off check ran on anything from this record. The ECO's figures are
-the flow's own STA on the extracted parasitics of the routed database, with
-placement estimates for the 2,862 changed nets, before those nets were
-routed. The scan-shift simulation, the own metrics and the power ratio were
-not run again.
+The figures of the ECO's repair are the flow's own STA on the extracted
+parasitics of the routed database, with placement estimates for the 2,862
+changed nets. On the final database only ``signoff run --only
+slack,electrical`` and the own metric scripts ran; the clocks check, DRC,
+LVS, IR, the function and proof checks, the scan-shift simulation, the
+power ratio and the hand-off views were not run on it.

@@ -195,6 +195,28 @@ proc launch_slack {inst} {
   }
   return $slack
 }
+proc clock_arrival {inst} {
+  set scale [expr {[sta::unit_scale time] / 1e-12}]
+  return [expr {[get_property [clock_pin_of $inst] arrival_max_rise] * $scale}]
+}
+
+# A padded register must stay inside the skew window: in runs/017 one
+# became the latest sink (skew 87.3 ps at SS). Its clock may arrive at most
+# one pad before the latest register clock of the tree as it stands.
+set latest_clock -Inf
+foreach inst [[block] getInsts] {
+  if {[is_sequential [$inst getMaster]] && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"} {
+    if {![catch {clock_arrival $inst} arrival]} {
+      set latest_clock [expr {max($latest_clock, $arrival)}]
+    }
+  }
+}
+if {$latest_clock == -Inf} {
+  fail "no register clock arrival for the useful-skew window"
+}
+set skew_pad 30.0
+puts [format "useful skew: latest register clock %.1f ps at SS" $latest_clock]
+
 set skew_buffers 0
 for {set round 0} {$round < 3} {incr round} {
   # path objects go stale once a buffer is inserted, so the endpoints are
@@ -213,6 +235,9 @@ for {set round 0} {$round < 3} {incr round} {
     }
     set need [expr {$::env(FLOW_ECO_SETUP_MARGIN) - $slack}]
     if {[launch_slack $inst] < $need + $::env(FLOW_ECO_SETUP_MARGIN)} {
+      continue
+    }
+    if {[clock_arrival $inst] + $skew_pad > $latest_clock} {
       continue
     }
     set clock_iterm [$inst findITerm CLK]
