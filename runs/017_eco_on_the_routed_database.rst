@@ -135,11 +135,14 @@ In the router's source a net counts as fixed, and is never ripped up, only
 when the first path of its stored wire is FIXED. The routed nets are
 stored as ROUTED, so from the third iteration on the router rips up old
 nets, and some of their pins then have no access point in that run.
-Why those pins have none was not found. So the second way was taken for this run: the wires of every net
-(223,372) were taken up from the legalized database and the whole die
-routed again over the stored guides, which the incremental global route
-had kept for the untouched nets and renewed for the changed ones (own
-script in the run folder, 12 threads, the route stage's settings):
+Why those pins have none was not found. Two ways on remain: store the
+untouched nets' wires as FIXED, or take every wire up and route the whole
+die again over the stored guides, which the incremental global route had
+kept for the untouched nets and renewed for the changed ones. The second
+was run here: the wires of all 223,372 signal nets were taken up from the
+legalized database and the die routed with the route stage's settings (a
+script of the run folder that does what ``eco_route.tcl`` with
+``FLOW_ECO_REROUTE=1`` now does, 12 threads):
 
 .. code-block:: text
 
@@ -201,7 +204,46 @@ before the latest register clock of the tree (``eco.tcl`` after this run;
 the window code was run on this final database with placement estimates,
 not in a full ECO).
 
-SIGNOFF_PLACEHOLDER
+``signoff run signoff/wesel_trk.toml --only slack,electrical -j 10 --out
+build/signoff/o17`` on the final database (worst paths in
+``runs/017_worst_paths.txt``):
+
+.. code-block:: text
+
+   OPEN  electrical   12 of 13 items passed, 1482 s
+           fail port_buffers: 16 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], scan_out[11], scan_out[12], scan_out[13] and 11 more
+   OPEN  slack        35 of 36 items passed, 1484 s
+           fail setup/func/SS: -0.011712 ns (at least 0), u_fft/u_pipe.u_stage5.bf_im[1]$_DFF_P_/QN to u_fft/col_out_or[10]$_DFFE_PP_/D; 16 of 69320 endpoints miss, by 0.1048 ns in all
+   figures: period_ns=0.8417 setup_slack_ns=-0.011712 hold_slack_ns=0.006252
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (signoff)
+     - runs/016, no ECO
+     - runs/017, ECO
+   * - setup, func SS
+     - -37.2 ps
+     - -11.7 ps
+   * - hold, func SS / TT / FF
+     - -29.8 / -25.4 / -37.8 ps
+     - pass (worst +6.3 ps)
+   * - hold, shift SS / TT
+     - -42.5 / -35.8 ps
+     - pass
+   * - slew pins over, SS / TT / FF
+     - 134 / 20 / 12
+     - 0 / 0 / 0
+   * - capacitance
+     - pass
+     - pass
+   * - port_buffers
+     - 64 input ports
+     - 16 output ports (``scan_out``)
+
+Hold now passes in both modes at every corner, and slew everywhere. What
+is left of the two checks is setup at SS on 16 FFT endpoints, which the
+reroute moved, and the scan outputs, which the ECO does not buffer.
 
 A clean checkout up to global route
 -----------------------------------

@@ -158,11 +158,11 @@ Runs
      - 0 after six iterations (58,369, 6,984, 4,380, 116, 8, 0; 61 minutes, 47.8 GB peak)
      - 51,803 (cells and macros, 55.49%)
    * - 017 ECO on the routed database
-     - b03d8dd RTL, routed database of runs/016, ECO stage of 80329c0 (``FLOW_ECO=1``, 8 threads); a clean clone of b826213 through the hold stage
-     - ECO repair and incremental global route; its detailed route stopped three times (DRT-1231)
-     - +5.8 after the ECO's repair, extracted parasitics and estimates for the changed nets (-37.2 before)
-     - 0.0 after the repair (-115.5 before)
-     - +10.0 after the repair (+10.1 at SS; -37.8 and -44.9 before)
+     - b03d8dd RTL, routed database of runs/016, ECO stage of 80329c0 (``FLOW_ECO=1``) with the whole-die reroute of d06c6f1; a clean clone of b826213 through the hold stage
+     - final database and GDS; ``signoff run --only slack,electrical``; no full run
+     - -11.7 routed, extracted (final stage's report; +5.8 after the ECO's repair, before its route)
+     - -104.8 routed, extracted (final stage's report)
+     - +6.3 routed, extracted (+6.4 at SS; final stage's report, func)
      - 0
-     - 8,080 and 952 after the first two iterations, twice; no routed database
-     - 51,804 at the clean run's global route (cells and macros)
+     - incremental route of the changes stopped three times (DRT-1231); whole die rerouted: 58,624, 7,058, 4,447, 117, 1, 0 (57 minutes, 47.4 GB peak)
+     - 51,929 (cells and macros, 55.62%)

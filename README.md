@@ -7,11 +7,12 @@ scale change on a 64-bit result stream, and trains its filters on the same
 window. It is one flat ASAP7 block at 1.188 GHz with an AHB-Lite slave on a
 400 MHz fabric clock and 15 SRAM macros at the chosen channel count of 6.
 
-![final database of runs/016, wires without the supply nets](runs/pictures/016_final_layout.png)
+![final database of runs/017, wires without the supply nets](runs/pictures/017_final_layout.png)
 
-The design is **not signed off**. The latest routed pass is runs/016: RTL
-of b03d8dd (frozen), the tree database of runs/015, flow scripts of
-c143bf1 from the global-route stages on (`FLOW_ECO=0`). It balanced
+The design is **not signed off**. The latest routed pass is runs/017, an
+ECO on the routed database of runs/016. runs/016: RTL of b03d8dd (frozen),
+the tree database of runs/015, flow scripts of c143bf1 from the
+global-route stages on (`FLOW_ECO=0`). It balanced
 core_clk on its global routes (`flow/scripts/clock_balance.tcl`: long leaf
 nets split, early branches padded at their top, SRAMs aimed 20 ps early),
 held the balanced clock in place through every later repair, and repaired
@@ -28,16 +29,26 @@ run` was made on runs/016: DRC, LVS, IR, the function and proof checks,
 and the record row stay those of the full run of runs/015 (21 checks pass;
 DRC leaves M5.AUX.3; the proof against the RTL fails).
 
-runs/017 rewrote the ECO stage (80329c0, still off by default). On the
-routed database of runs/016, with its own extracted parasitics, it buffers
-the input ports, repairs slew, closes setup by sizing and useful skew (10
-clock buffers at capture registers) and hold in both modes: **setup +5.8
-ps at SS, hold +10.1 ps SS and +10.0 ps FF, no slew or capacitance miss**
-before its route, with 1,504 new or resized cells and 2,862 nets to route
-again. Its incremental detailed route did not finish: three times the
-router stopped in its third iteration on a pin without an access point
-(DRT-1231) of a net the ECO had not touched. See the open items below and
-`signoff/pending`.
+runs/017 rewrote the ECO stage and made it the default (`FLOW_ECO=1`). On
+the routed database of runs/016, with its own extracted parasitics, it
+buffers the input ports, repairs slew, closes setup by sizing and useful
+skew (10 clock buffers at capture registers) and hold in both modes:
+setup +5.8 ps at SS, hold +10.1 ps SS and +10.0 ps FF, no slew or
+capacitance miss before its route. Routing only the changed nets stopped
+three times on pins of untouched nets without access points (DRT-1231), so
+the stage now routes the whole die again over the stored guides: 0
+violations in six iterations, 57 minutes, 47.4 GB. On the final database
+of that pass (flow's STA, func, extracted) setup is **-11.7 ps at SS**
+(new endpoints, `u_fft/col_out_or`, since every wire changed) and hold
+**+6.4 ps SS and +6.3 ps FF**; the own scripts give skew 87.3 ps at SS
+(71.96 TT, 66.8 FF), over 80 because a useful-skew buffer made
+`u_fft/fin_im[13]` the latest sink, and insertion 548.8 ps at SS.
+`signoff run --only slack,electrical` on that database passes **35 of
+36 timing items, every hold item in func and shift at SS, TT and FF
+among them (worst +6.3 ps)**, and fails only setup at SS in func (-11.7
+ps on 16 endpoints); electrical passes slew and capacitance everywhere and
+fails only `port_buffers` on the 16 `scan_out` ports. See the open items
+below and `signoff/pending`.
 
 ## Targets and results
 
@@ -67,12 +78,14 @@ that made it.
 | Timing at global route, after repair | WNS >= 0 | setup -5.6 ps (TNS -15.0 ps); hold -28.2 ps SS, -55.5 ps FF with shift mode's hold checks (runs/015: -2.3 ps setup, -205.6 ps hold at FF, hold not repaired) | c143bf1, runs/016 |
 | Detailed routing | no violation | **0 violations** after six iterations (58,369, 6,984, 4,380, 116, 8, 0; 61 minutes, 47.8 GB peak, over the 47 GB of memory, so with swap) | c143bf1, runs/016 (runs/015: seven iterations, 57 minutes) |
 | Timing, routed and extracted (final database, no ECO) | WNS >= 0 | setup -37.2 ps SS (+115.6 TT, +183.0 FF); hold -29.8 ps SS, -25.4 ps TT, -37.8 ps FF; shift hold -42.5 ps SS, -35.8 ps TT (runs/015: setup -20.7, hold -184.7 func and -294.7 shift) | runs/016, `signoff run --only slack,clocks,electrical` |
-| ECO on the routed database, before its route (flow's STA on extracted parasitics, func with shift mode's hold checks) | WNS >= 0, hold >= 0, no slew miss | setup +5.8 ps SS, hold +10.1 ps SS and +10.0 ps FF, 0 slew and capacitance misses at SS (from -37.2, -44.9, -37.8 and 134); 65 port buffers, 38 slew buffers, 10 useful-skew clock buffers, 638 hold buffers; its detailed route stopped three times on DRT-1231 | 80329c0, runs/017 |
+| ECO on the routed database, before its route (flow's STA on extracted parasitics, func with shift mode's hold checks) | WNS >= 0, hold >= 0, no slew miss | setup +5.8 ps SS, hold +10.1 ps SS and +10.0 ps FF, 0 slew and capacitance misses at SS (from -37.2, -44.9, -37.8 and 134); 65 port buffers, 38 slew buffers, 10 useful-skew clock buffers, 638 hold buffers; routing only the changed nets stopped three times on DRT-1231, the whole die rerouted over the guides to 0 violations (six iterations, 57 minutes, 47.4 GB) | 80329c0, runs/017 |
+| Timing on the ECO's final database, routed and extracted | WNS >= 0 | setup -11.7 ps SS in func (16 of 69,320 endpoints, 0.105 ns in all, `u_fft/col_out_or`); every hold item passes, func and shift at SS, TT and FF (worst +6.3 ps); 35 of 36 items | runs/017, `signoff run --only slack,electrical` |
+| Electrical on the ECO's final database | slew, capacitance, port buffers | slew and capacitance pass at every corner in both modes; `port_buffers` fails on 16 output ports (`scan_out`) | runs/017, `signoff run --only slack,electrical` |
 | Hand-off Liberty models against the block's own STA | every port slack within 5 ps | fails at SS, TT and FF: 411, 412 and 397 of 421 slacks differ by more than 5 ps (inputs' setup and hold arcs without the 5% derates, +26 to +33 ps at core_clk inputs at SS; outputs' hold taken from the late arc, up to +83 ps; `core_rst_n` setup +454 ps) | 28a576e, `make -C flow handoff-compare` on the runs/016 final database |
-| SLVT share of cells | at most 28% | 11.43% | final database, `make metrics`, runs/016 |
-| Core skew, flops and macro clock pins | 80 ps | **74.3 ps SS, 52.6 ps TT, 63.2 ps FF** (extracted; passes); 52.9 ps SS and 80.7 ps FF at global route (runs/015: 273.7, 263.4, 260.6 extracted) | final database, `make metrics`, runs/016 |
-| Core insertion delay | 350 ps | 536.9 ps SS, 412.2 ps TT, 361.7 ps FF (extracted); 551.9 ps SS at global route (runs/015: 562.2, 493.9, 462.4) | final database, `make metrics`, runs/016 |
-| Hold buffers | under 10% of cell area | 5.52% (23,567 cells) | final database, `make metrics`, runs/016 |
+| SLVT share of cells | at most 28% | 11.43% (runs/016), 11.39% (runs/017) | final databases, `make metrics` |
+| Core skew, flops and macro clock pins | 80 ps | **74.3 ps SS, 52.6 ps TT, 63.2 ps FF** (extracted; passes) on runs/016; 87.3 ps SS (fails), 72.0 TT, 66.8 FF on the ECO's final database of runs/017, where a useful-skew buffer made `u_fft/fin_im[13]` the latest sink; 52.9 ps SS and 80.7 ps FF at global route | final databases, `make metrics`, runs/016 and runs/017 |
+| Core insertion delay | 350 ps | 536.9 ps SS, 412.2 ps TT, 361.7 ps FF (extracted, runs/016); 548.8, 431.2, 365.4 on the ECO's final database (runs/017); 551.9 ps SS at global route (runs/015: 562.2, 493.9, 462.4) | final databases, `make metrics`, runs/016 and runs/017 |
+| Hold buffers | under 10% of cell area | 5.52% (23,567 cells, runs/016); 5.77% (24,731 cells, runs/017) | final databases, `make metrics`, runs/016 and runs/017 |
 | Utilization at floorplan, aspect | 52% at 1.6:1 | 52.00% at 1.599:1 (55.49% final) | final database, `make metrics`, runs/016 |
 | Standard-cell idle over full-load power | at most 15% | 10.29% (busy 76.798 mW, idle 7.904 mW at SS, extracted; activity from the RTL simulation) | final database, `make power-ratio`, runs/016 (runs/015: 9.90%) |
 | Static IR drop | 3% per rail | 1.94% VDD, 2.92% VSS (passes; 1.49% and 2.32% with the seven-cut stacks of runs/014) | runs/015 full run |
@@ -124,18 +137,20 @@ Open (rows in `signoff/pending`):
   since each rail now reaches a strap through one cut a layer. A grid
   change that trades margin back (two cuts, or the M5 fix above) has to
   keep both (runs/015).
-- **Timing** (`slack`). Routed and extracted (runs/016): setup -37.2 ps
-  at SS (FFT write-data registers), hold -29.8 ps at SS and -37.8 ps at FF
-  in `func` (chain hops between units), -42.5 ps at SS in `shift` (from
-  `scan_in[11]` to its first flop). The ECO stage of runs/017 repairs all
-  of it on the routed database's own extracted parasitics (setup +5.8 ps
-  by sizing and useful skew, hold +10.1 ps SS and +10.0 ps FF), but its
-  incremental detailed route stops in its third iteration on a pin with
-  no access point (DRT-1231) of a net the ECO never touched, a different
-  pin each time, after 45 minutes for the first two iterations; three
-  attempts were made. The stage stays off (`FLOW_ECO=0`). Next ways on:
-  store the untouched nets' wires as FIXED so the router never rips them
-  up, or route the whole die again over the stored guides.
+- **Timing** (`slack`). Routed and extracted (runs/016, no ECO): setup
+  -37.2 ps at SS, hold -29.8 ps at SS and -37.8 ps at FF in `func`, -42.5
+  ps at SS in `shift`. The ECO stage of runs/017 repairs all of it on the
+  routed database's own extracted parasitics (setup +5.8 ps by sizing and
+  useful skew, hold +10 ps), but routing only the changed nets stops on
+  pins without access points (DRT-1231) of nets the ECO never touched, so
+  the stage routes the whole die again over the stored guides. That
+  changes every wire: on its final database setup is -11.7 ps at SS on
+  other FFT endpoints, and `signoff --only slack` passes every hold item
+  in both modes at every corner (worst +6.3 ps) and fails only setup at SS
+  (-11.7 ps, 16 endpoints). A
+  second repair round on the rerouted database, or a route that keeps the
+  untouched nets' wires (stored as FIXED so the router never rips them
+  up), is next.
 - **Insertion and the clocks check** (`clocks`, own scripts). Skew now
   passes at every corner (74.3, 52.6 and 63.2 ps, runs/016): the tree is
   balanced on its global routes, where the leaves really run on M2 and M3,
@@ -157,14 +172,16 @@ Open (rows in `signoff/pending`):
   `bin_select`) stays unpaired for a reason not found. A trial patch in
   `runs/patches/` removes some causes and cuts the failing next states to
   8,967, not enough to pass (runs/013).
-- **Electrical** (`electrical`): 135 pins over the slew limit at SS (13
-  at FF), the worst 0.715 ns against 0.32 at scan-in pins behind hold
+- **Electrical** (`electrical`): on runs/016 135 pins over the slew
+  limit at SS, the worst 0.715 ns against 0.32 at scan-in pins behind hold
   buffers, no capacitance miss, and 64 input ports that meet logic with no
-  buffer between (runs/016). The ECO stage of runs/017 buffers 65 input
-  ports and leaves no slew miss at SS before its route; the last 46 were
-  drivers that the resizer skips because func holds their input constant
-  (the scan-mode gates of the SRAM enables, unused SRAM write bits), each
-  now given a strong buffer beside it. Not routed yet (see Timing).
+  buffer between. The ECO stage of runs/017 buffers 65 input ports and
+  repairs slew, the last 46 pins with a strong buffer beside drivers that
+  the resizer skips because func holds their input constant (the
+  scan-mode gates of the SRAM enables, unused SRAM write bits).
+  On its final database slew and capacitance pass at every corner; only
+  `port_buffers` is left, on the 16 `scan_out` ports, which logic drives
+  straight (the ECO buffers inputs only).
 - **Hand-off models** (an own check, so no pending row): the
   Liberty models do not match the block's own STA at any corner
   (`make -C flow handoff-compare`, 28a576e): the inputs' setup and hold
@@ -182,9 +199,10 @@ Open (rows in `signoff/pending`):
   The four-state check judges the outputs after reset and does not look
   at that window.
 - 120 flops of `u_corr` hold a 32-entry array for 17 used entries.
-- CI takes 22 to 26 minutes against the aim of 20 (runs/014, runs/015):
-  the flow lane (synthesis about 9 minutes, then placement and early
-  sign-off) is the longer one.
+- CI takes 22 to 26 minutes against the aim of 20 (runs/014, runs/015;
+  25 minutes 10 s for a clean clone of 80329c0 with an empty HOME, beside
+  a detailed route, runs/017): the flow lane (synthesis about 6 to 9
+  minutes, then placement and early sign-off) is the longer one.
 - No full `signoff run` and no IR, DRC or LVS check has been made on
   the final database of runs/016 (the own power ratio has: 10.29%).
 - **Release run**: a clean clone of b826213 with an empty build folder
@@ -216,7 +234,7 @@ Verilog, Python 3.
 |---|---|
 | `make test` | The CI test, in two lanes side by side: `signoff run --only lock,design,bench,coverage,mutants` with the four-state check and its failing case; and the flow through global placement and scan stitching, `signoff run --early` on that database, and the floorplan, macro-track and scan-chain check with its failing case |
 | `make signoff` | The flow to GDS, the hand-off views, `signoff run` on every check, and the own scripts (hours) |
-| `make final` | The flow to the final database and GDS: `synth floorplan pdn scan global stitch place cts grt hold route eco final` (`grt`: global route, clock balance, slew, capacitance and setup repair; `hold`: hold repair in both modes at global route). The ECO stage passes the routed database on unless `FLOW_ECO=1` (runs/014). Detailed routing needs 64 GB of free memory and swap (`FLOW_ROUTE_MEMORY_GB`): on a 48 GB machine add a swap file of 40 GB first (`fallocate -l 40G FILE; chmod 600 FILE; mkswap FILE; swapon FILE`) |
+| `make final` | The flow to the final database and GDS: `synth floorplan pdn scan global stitch place cts grt hold route eco final` (`grt`: global route, clock balance, slew, capacitance and setup repair; `hold`: hold repair in both modes at global route). The ECO stage (`FLOW_ECO=1`, the default) repairs on the routed database's extracted parasitics and routes the whole die again over the stored guides (`FLOW_ECO_REROUTE=0` routes only the changed nets, which stopped on DRT-1231 in runs/017); `FLOW_ECO=0` passes the routed database on. Detailed routing needs 64 GB of free memory and swap (`FLOW_ROUTE_MEMORY_GB`): on a 48 GB machine add a swap file of 40 GB first (`fallocate -l 40G FILE; chmod 600 FILE; mkswap FILE; swapon FILE`) |
 | `make -C flow handoff-compare` | Each Liberty model timed against the block's own STA at its corner, one session a corner; `handoff-compare-bad` shows it failing on a model with 20 ps more clock-to-output on `res_tdata` |
 | `make -C flow handoff` | GDS, LEF, Liberty per corner (SS, TT, FF), netlist, SPEF per corner, SDC per mode, pin table, macro power table and scan-chain table in `build/handoff/`; `handoff-check-bad` and `handoff-check-bad-scan` show the checks failing on damaged views |
 | `make metrics` | SLVT share, skew and insertion at each corner, hold-buffer share and utilization on `METRICS_DB` |
