@@ -243,7 +243,10 @@ build/signoff/o17`` on the final database (worst paths in
 
 Hold now passes in both modes at every corner, and slew everywhere. What
 is left of the two checks is setup at SS on 16 FFT endpoints, which the
-reroute moved, and the scan outputs, which the ECO does not buffer.
+reroute moved, and the scan outputs, which the ECO did not buffer. The
+stage now puts a buffer in front of each output port that logic drives
+straight; run alone on this final database, that step found exactly the
+16 ``scan_out`` ports (each driven by a NOR2x1) and no other.
 
 A clean checkout up to global route
 -----------------------------------

@@ -129,6 +129,32 @@ foreach bterm [[block] getBTerms] {
 }
 puts "ECO: $port_buffers input ports buffered"
 
+# Output ports driven straight from logic get a buffer in front; the
+# scan_out gates were the last 16 in runs/017.
+set output_buffers 0
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [is_repeater [[$driver getInst] getMaster]]} {
+    continue
+  }
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name port_buffer -net_name [regsub -all {[][]} [$bterm getName] _]driven
+  incr output_buffers
+}
+puts "ECO: $output_buffers output ports buffered"
+
 # slew and capacitance with the global-route stage's margins
 repair_design -slew_margin $::env(FLOW_SLEW_MARGIN) -cap_margin $::env(FLOW_CAP_MARGIN)
 eco_figures "after slew and capacitance repair"

@@ -180,8 +180,10 @@ Open (rows in `signoff/pending`):
   the resizer skips because func holds their input constant (the
   scan-mode gates of the SRAM enables, unused SRAM write bits).
   On its final database slew and capacitance pass at every corner; only
-  `port_buffers` is left, on the 16 `scan_out` ports, which logic drives
-  straight (the ECO buffers inputs only).
+  `port_buffers` is left, on the 16 `scan_out` ports, which NOR gates
+  drive straight. The ECO now buffers such outputs too (after runs/017;
+  the step found exactly those 16 on its final database, in a trial run,
+  not in a full ECO).
 - **Hand-off models** (an own check, so no pending row): the
   Liberty models do not match the block's own STA at any corner
   (`make -C flow handoff-compare`, 28a576e): the inputs' setup and hold
