@@ -117,7 +117,10 @@ GDS of runs/015 (the metal and vias traced to the cells' pins; the kit has
 no LVS deck, so no device is extracted); a full `signoff run --record` on
 that database (runs/015, runs/signoff.csv). Core skew within 80 ps at SS,
 TT and FF on the extracted final database, with hold repaired at global
-route in both modes (runs/016, own scripts).
+route in both modes (runs/016, own scripts). An ECO stage on the routed database that
+repairs on its own extracted parasitics and routes the die again to 0
+violations; its final database passes every hold item of `signoff` in
+both modes and every slew and capacitance item (runs/017).
 
 Open (rows in `signoff/pending`):
 
