@@ -29,7 +29,7 @@ run` was made on runs/016: DRC, LVS, IR, the function and proof checks,
 and the record row stay those of the full run of runs/015 (21 checks pass;
 DRC leaves M5.AUX.3; the proof against the RTL fails).
 
-runs/017 rewrote the ECO stage and made it the default (`FLOW_ECO=1`). On
+runs/017 rewrote the ECO stage (80329c0) and made it the default with a whole-die reroute (d06c6f1, `FLOW_ECO=1`). On
 the routed database of runs/016, with its own extracted parasitics, it
 buffers the input ports, repairs slew, closes setup by sizing and useful
 skew (10 clock buffers at capture registers) and hold in both modes:
@@ -41,7 +41,7 @@ violations in six iterations, 57 minutes, 47.4 GB. On the final database
 of that pass (flow's STA, func, extracted) setup is **-11.7 ps at SS**
 (new endpoints, `u_fft/col_out_or`, since every wire changed) and hold
 **+6.4 ps SS and +6.3 ps FF**; the own scripts give skew 87.3 ps at SS
-(71.96 TT, 66.8 FF), over 80 because a useful-skew buffer made
+(72.0 TT, 66.8 FF), over 80 because a useful-skew buffer made
 `u_fft/fin_im[13]` the latest sink, and insertion 548.8 ps at SS.
 `signoff run --only slack,electrical` on that database passes **35 of
 36 timing items, every hold item in func and shift at SS, TT and FF
