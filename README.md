@@ -204,10 +204,11 @@ Open (rows in `signoff/pending`):
   The four-state check judges the outputs after reset and does not look
   at that window.
 - 120 flops of `u_corr` hold a 32-entry array for 17 used entries.
-- CI takes 22 to 26 minutes against the aim of 20 (runs/014, runs/015;
-  25 minutes 10 s for a clean clone of 80329c0 with an empty HOME, beside
-  a detailed route, runs/017): the flow lane (synthesis about 6 to 9
-  minutes, then placement and early sign-off) is the longer one.
+- CI takes 22 to 26 minutes against the aim of 20 (runs/014, runs/015).
+  Clean clones with an empty HOME passed in 25 minutes 10 s at 80329c0,
+  beside a detailed route, and in 21 minutes 47 s at ee72c02 (runs/017).
+  The flow lane (synthesis about 6 to 9 minutes, then placement and early
+  sign-off) is the longer one.
 - No full `signoff run` and no IR, DRC or LVS check has been made on
   the final database of runs/016 (the own power ratio has: 10.29%).
 - **Release run**: a clean clone of b826213 with an empty build folder
