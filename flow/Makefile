@@ -42,7 +42,12 @@ export FLOW_ECO_REROUTE ?= 1
 # the ECO's setup and hold margins in ps, over extracted parasitics
 export FLOW_ECO_SETUP_MARGIN ?= 5
 export FLOW_ECO_HOLD_MARGIN ?= 10
-STAGE_SETTINGS_eco := FLOW_ECO=$(FLOW_ECO) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_HOLD_MARGIN) $(FLOW_ECO_REROUTE)
+# register clock pins over FLOW_ECO_CLOCK_SLEW ps at SS (extracted) get a
+# repeater when they sit over FLOW_ECO_CLOCK_REPEAT um from their driver,
+# else a copy of their leaf buffer (signoff's clock slew limit is 60 ps at TT)
+export FLOW_ECO_CLOCK_SLEW ?= 57
+export FLOW_ECO_CLOCK_REPEAT ?= 40
+STAGE_SETTINGS_eco := FLOW_ECO=$(FLOW_ECO) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_HOLD_MARGIN) $(FLOW_ECO_REROUTE) $(FLOW_ECO_CLOCK_SLEW) $(FLOW_ECO_CLOCK_REPEAT)
 # 1: the final stage swaps LVT cells of setup paths at SS to their SLVT
 # twins (same size, pins and metal), with setup and hold margins in ps over
 # the final extraction (vt.tcl); 0: no swap
@@ -90,7 +95,7 @@ INPUTS_grt := $(BUILD)/cts.odb $(SDC_FILES) $(SCRIPTS)/grt.tcl $(SCRIPTS)/clock_
 INPUTS_hold := $(BUILD)/grt_setup.odb $(BUILD)/cts.odb $(SDC_FILES) $(SCRIPTS)/hold.tcl $(SCRIPTS)/legalize.tcl $(COMMON)
 INPUTS_route := $(BUILD)/grt.odb $(SCRIPTS)/route.tcl $(SCRIPTS)/route_watch.sh $(SCRIPTS)/memory.tcl $(COMMON)
 INPUTS_eco := $(BUILD)/route.odb $(SDC_FILES) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/route_watch.sh $(SCRIPTS)/memory.tcl $(COMMON)
-INPUTS_final := $(BUILD)/eco.odb $(SCRIPTS)/wire_patches.py $(SCRIPTS)/final.tcl $(SCRIPTS)/vt.tcl $(COMMON)
+INPUTS_final := $(BUILD)/eco.odb $(SCRIPTS)/wire_patches.py $(SCRIPTS)/final.tcl $(SCRIPTS)/grid_m5.tcl $(SCRIPTS)/vt.tcl $(COMMON)
 SETTINGS := $(NUM_CHANNELS) $(PLAN_UTILIZATION) $(PLAN_ASPECT) $(PLAN_CORE_WIDTH) $(PLAN_CORE_HEIGHT) $(PLAN_CHANNEL) $(PLAN_SPINE) $(PLAN_HALO) $(PLAN_DENSITY) $(PLAN_REGIONS) $(FLOW_DONT_USE) $(RTL_FILES)
 
 .PHONY: all synth floorplan pdn scan global stitch place cts grt hold route eco final check check-bad run clean FORCE

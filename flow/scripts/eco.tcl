@@ -87,6 +87,43 @@ foreach entry [clock_slews 60.0] {
   puts [format "clock slew at SS: %s %.1f ps, driven by %s, %d loads" {*}$entry]
 }
 
+# Register and macro clock pins over FLOW_ECO_CLOCK_SLEW ps at SS, by the
+# buffer that drives them, for the clock slew step after the hold repair
+proc clock_slew_pins {limit} {
+  set scale [expr {[sta::unit_scale time] / 1e-12}]
+  set found [dict create]
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![is_repeater [[$driver getInst] getMaster]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_sequential [$inst getMaster]]} {
+        continue
+      }
+      set pin [get_pins [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) * $scale}]
+      if {$slew > $limit} {
+        dict lappend found [$net getName] $iterm
+      }
+    }
+  }
+  return $found
+}
+set clock_slew_pins [clock_slew_pins $::env(FLOW_ECO_CLOCK_SLEW)]
+dict for {name pins} $clock_slew_pins {
+  puts "clock slew over $::env(FLOW_ECO_CLOCK_SLEW) ps at SS: $name, [llength $pins] register or macro pins"
+}
+
 # Instance name to master and location, to find what a repair touched
 proc snapshot {} {
   set state [dict create]
@@ -285,6 +322,93 @@ puts "ECO: $skew_buffers useful-skew clock buffers"
 # Hold in func and shift; it may not spend setup slack.
 repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN)
 eco_figures "after hold repair"
+
+# Register clock pins over the clock slew limit (signoff clocks: 60 ps at
+# TT, 13 pins over it on two leaf nets in runs/018). Their slew was read
+# above over the routed database's extracted parasitics, before any repair,
+# so that no placement estimate decides it (runs/019: a placement estimate
+# of these nets was 2 times off, in either direction). The step comes after
+# the hold repair and keeps each sink's clock level, so that its arrival
+# moves by a few ps only; in runs/018 every path from and to these
+# registers had 8.9 ps or more of hold at FF and 150 ps or more of setup.
+# - far pins that sit more than FLOW_ECO_CLOCK_REPEAT um from their driver
+#   (a long wire, net2179 in runs/018: 116 um, 79 ps): a repeater in the
+#   middle of the wire, where the wire delay before it is a quarter
+# - others (a crowded leaf, clknet_leaf_43_corr_clk: 40 registers): a copy
+#   of the leaf buffer beside it, on the same input, drives the far pins
+proc sinks_of {net} {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  return $sinks
+}
+proc clock_slew_fix {pins_by_net} {
+  set repeaters 0
+  set copies 0
+  dict for {name pins} $pins_by_net {
+    set net [[block] findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set inst [$driver getInst]
+    lassign [$driver getAvgXY] -> dx dy
+    # a pin that the useful-skew step took onto a buffer of its own stays
+    set pins [lmap iterm $pins {expr {[[$iterm getNet] getName] eq $name ? $iterm : [continue]}}]
+    if {![llength $pins]} {
+      continue
+    }
+    set xs 0
+    set ys 0
+    set sta_pins {}
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] -> x y
+      incr xs $x
+      incr ys $y
+      lappend sta_pins [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    }
+    set cx [expr {$xs / [llength $pins]}]
+    set cy [expr {$ys / [llength $pins]}]
+    set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / 1000.0}]
+    if {$distance > $::env(FLOW_ECO_CLOCK_REPEAT)} {
+      set location [list [um [expr {($cx + $dx) / 2}]] [um [expr {($cy + $dy) / 2}]]]
+      insert_buffer -load_pins $sta_pins -buffer_cell BUFx12f_ASAP7_75t_SL -location $location \
+        -buffer_name clock_repeater -net_name clock_repeater_net
+      [[lindex $pins 0] getNet] setSigType CLOCK
+      incr repeaters
+      puts [format "clock slew: %s, %d pins %.1f um from %s, repeater at (%.2f, %.2f)" \
+        $name [llength $pins] $distance [$inst getName] {*}$location]
+    } elseif {[llength $pins] < [sinks_of $net]} {
+      incr copies
+      set copy [odb::dbInst_create [block] [$inst getMaster] clock_copy_$copies]
+      $copy setLocation {*}[$inst getLocation]
+      $copy setOrient [$inst getOrient]
+      $copy setPlacementStatus PLACED
+      set input [$inst findITerm A]
+      [$copy findITerm A] connect [$input getNet]
+      set copy_net [odb::dbNet_create [block] clock_copy_net_$copies]
+      $copy_net setSigType CLOCK
+      [$copy findITerm Y] connect $copy_net
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      puts [format "clock slew: %s, %d pins %.1f um from %s, moved to its copy %s, %d stay" \
+        $name [llength $pins] $distance [$inst getName] [$copy getName] [sinks_of $net]]
+    } else {
+      # every load of the net is over: a copy would change nothing
+      puts [format "clock slew: %s, all %d pins over and %.1f um from %s, left as it is" \
+        $name [llength $pins] $distance [$inst getName]]
+    }
+  }
+  puts "ECO: $repeaters clock repeaters, $copies leaf buffer copies"
+}
+clock_slew_fix $clock_slew_pins
 
 rename design_is_routed {}
 rename flow_design_is_routed design_is_routed

@@ -17,6 +17,12 @@ if {[catch {check_placement -verbose} message]} {
 global_connect
 check_supply_pins
 
+# M5 pads of the grid stacks (runs/018: 391 M5.AUX.3 markers in the
+# sampled DRC windows, every one at such a stack); the router kept its
+# spacing to the wider pads, so nothing else moves
+source [file join [file dirname [info script]] grid_m5.tcl]
+narrow_v5_pads
+
 # The database, DEF and netlists are written before the extraction:
 # extract_parasitics orders the wires for its own use and drops every patch
 # (RECT) from them, which in runs/015 took the router's 352,918 patches and
