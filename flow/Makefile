@@ -47,7 +47,10 @@ export FLOW_ECO_HOLD_MARGIN ?= 10
 # else a copy of their leaf buffer (signoff's clock slew limit is 60 ps at TT)
 export FLOW_ECO_CLOCK_SLEW ?= 57
 export FLOW_ECO_CLOCK_REPEAT ?= 40
-STAGE_SETTINGS_eco := FLOW_ECO=$(FLOW_ECO) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_HOLD_MARGIN) $(FLOW_ECO_REROUTE) $(FLOW_ECO_CLOCK_SLEW) $(FLOW_ECO_CLOCK_REPEAT)
+# extra hold uncertainty in ps, during the ECO's hold repair, at the
+# registers around the clock slew step's nets (runs/020)
+export FLOW_ECO_CLOCK_HOLD_GUARD ?= 20
+STAGE_SETTINGS_eco := FLOW_ECO=$(FLOW_ECO) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_HOLD_MARGIN) $(FLOW_ECO_REROUTE) $(FLOW_ECO_CLOCK_SLEW) $(FLOW_ECO_CLOCK_REPEAT) $(FLOW_ECO_CLOCK_HOLD_GUARD)
 # 1: the final stage swaps LVT cells of setup paths at SS to their SLVT
 # twins (same size, pins and metal), with setup and hold margins in ps over
 # the final extraction (vt.tcl); 0: no swap

@@ -87,8 +87,11 @@ foreach entry [clock_slews 60.0] {
   puts [format "clock slew at SS: %s %.1f ps, driven by %s, %d loads" {*}$entry]
 }
 
-# Register and macro clock pins over FLOW_ECO_CLOCK_SLEW ps at SS, by the
-# buffer that drives them, for the clock slew step after the hold repair
+# Register clock pins over FLOW_ECO_CLOCK_SLEW ps at SS, by the buffer that
+# drives them, for the clock slew step ahead of the hold repair. Macro clock
+# pins are left out: a repeater in front of an SRAM made its clock late and
+# broke hold at its enable (runs/020), and none was over the limit at TT in
+# runs/018.
 proc clock_slew_pins {limit} {
   set scale [expr {[sta::unit_scale time] / 1e-12}]
   set found [dict create]
@@ -107,7 +110,7 @@ proc clock_slew_pins {limit} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![is_sequential [$inst getMaster]]} {
+      if {![$iterm isInputSignal] || ![is_sequential [$inst getMaster]] || [[$inst getMaster] isBlock]} {
         continue
       }
       set pin [get_pins [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]]
@@ -121,7 +124,7 @@ proc clock_slew_pins {limit} {
 }
 set clock_slew_pins [clock_slew_pins $::env(FLOW_ECO_CLOCK_SLEW)]
 dict for {name pins} $clock_slew_pins {
-  puts "clock slew over $::env(FLOW_ECO_CLOCK_SLEW) ps at SS: $name, [llength $pins] register or macro pins"
+  puts "clock slew over $::env(FLOW_ECO_CLOCK_SLEW) ps at SS: $name, [llength $pins] register pins"
 }
 
 # Instance name to master and location, to find what a repair touched
@@ -319,18 +322,18 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "ECO: $skew_buffers useful-skew clock buffers"
 
-# Hold in func and shift; it may not spend setup slack.
-repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN)
-eco_figures "after hold repair"
-
 # Register clock pins over the clock slew limit (signoff clocks: 60 ps at
 # TT, 13 pins over it on two leaf nets in runs/018). Their slew was read
 # above over the routed database's extracted parasitics, before any repair,
 # so that no placement estimate decides it (runs/019: a placement estimate
-# of these nets was 2 times off, in either direction). The step comes after
-# the hold repair and keeps each sink's clock level, so that its arrival
-# moves by a few ps only; in runs/018 every path from and to these
-# registers had 8.9 ps or more of hold at FF and 150 ps or more of setup.
+# of these nets was 2 times off, in either direction). Each sink keeps its
+# clock level, so its arrival moves by a few ps only; but after the step
+# in runs/020, which came after the hold repair, scan hops between a moved
+# and a staying register missed hold by up to 6.5 ps at SS. The step
+# therefore comes ahead of the hold repair, the nets that it makes or
+# changes are estimated from placement, and the hold repair keeps a guard
+# of FLOW_ECO_CLOCK_HOLD_GUARD ps more at the registers of those nets and
+# at the registers that they reach with less than 40 ps of hold.
 # - far pins that sit more than FLOW_ECO_CLOCK_REPEAT um from their driver
 #   (a long wire, net2179 in runs/018: 116 um, 79 ps): a repeater in the
 #   middle of the wire, where the wire delay before it is a quarter
@@ -346,6 +349,7 @@ proc sinks_of {net} {
   return $sinks
 }
 proc clock_slew_fix {pins_by_net} {
+  set changed {}
   set repeaters 0
   set copies 0
   dict for {name pins} $pins_by_net {
@@ -380,6 +384,7 @@ proc clock_slew_fix {pins_by_net} {
       insert_buffer -load_pins $sta_pins -buffer_cell BUFx12f_ASAP7_75t_SL -location $location \
         -buffer_name clock_repeater -net_name clock_repeater_net
       [[lindex $pins 0] getNet] setSigType CLOCK
+      lappend changed $net [[lindex $pins 0] getNet]
       incr repeaters
       puts [format "clock slew: %s, %d pins %.1f um from %s, repeater at (%.2f, %.2f)" \
         $name [llength $pins] $distance [$inst getName] {*}$location]
@@ -398,6 +403,7 @@ proc clock_slew_fix {pins_by_net} {
         $iterm disconnect
         $iterm connect $copy_net
       }
+      lappend changed $net $copy_net
       puts [format "clock slew: %s, %d pins %.1f um from %s, moved to its copy %s, %d stay" \
         $name [llength $pins] $distance [$inst getName] [$copy getName] [sinks_of $net]]
     } else {
@@ -407,8 +413,58 @@ proc clock_slew_fix {pins_by_net} {
     }
   }
   puts "ECO: $repeaters clock repeaters, $copies leaf buffer copies"
+  return $changed
 }
-clock_slew_fix $clock_slew_pins
+set clock_changed [clock_slew_fix $clock_slew_pins]
+
+# placement estimates of the nets that the step made or changed (the
+# resizer has estimated the repeaters' nets already)
+foreach net [lsort -unique $clock_changed] {
+  est::estimate_parasitic_net [get_nets [string map {\\ ""} [$net getName]]]
+}
+sta::delays_invalid
+
+# the hold guard: clock pins of every register on those nets, and of the
+# registers that those reach with less than 40 ps of hold
+set guard_pins [dict create]
+foreach net [lsort -unique $clock_changed] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![is_sequential [$inst getMaster]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict set guard_pins [$inst getName] 1
+    foreach path [find_timing_paths -from [get_cells [string map {\\ ""} [$inst getName]]] -path_delay min \
+        -group_path_count 20 -endpoint_path_count 1 -slack_max 40] {
+      set end [register_of [get_property $path endpoint]]
+      if {$end ne "NULL" && [is_sequential [$end getMaster]] && ![[$end getMaster] isBlock]} {
+        dict set guard_pins [$end getName] 1
+      }
+    }
+  }
+}
+set guard_clock_pins {}
+foreach name [dict keys $guard_pins] {
+  set pin [get_pins -quiet [string map {\\ ""} "$name/CLK"]]
+  if {$pin ne ""} {
+    lappend guard_clock_pins $pin
+  }
+}
+set guard [expr {8 + $::env(FLOW_ECO_CLOCK_HOLD_GUARD)}]
+if {[llength $guard_clock_pins]} {
+  set_clock_uncertainty -hold $guard $guard_clock_pins
+}
+puts "ECO: hold guard of $guard ps (8 ps of the SDC and $::env(FLOW_ECO_CLOCK_HOLD_GUARD) ps) at [llength $guard_clock_pins] register clock pins"
+eco_figures "after the clock slew step, guarded"
+
+# Hold in func and shift; it may not spend setup slack.
+repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN)
+eco_figures "after hold repair, guarded"
+if {[llength $guard_clock_pins]} {
+  unset_clock_uncertainty -hold $guard_clock_pins
+}
+eco_figures "after hold repair"
+
 
 rename design_is_routed {}
 rename flow_design_is_routed design_is_routed

@@ -171,9 +171,10 @@ Open (rows in `signoff/pending`):
   runs/017 final database. Their setup, hold and clock-to-output values are
   taken from the block's own STA, so the comparison mainly confirms that
   the right view serves each check; output loads other than 4 fF and slow
-  input drivers are not covered. The views have not been built from the
-  runs/018 database yet, and the full `make -C flow handoff` has not run
-  since runs/015.
+  input drivers are not covered. The full `make -C flow handoff` built
+  every view from the runs/018 database, and `handoff-compare` passes on
+  it at SS, TT and FF; each corner's views are written in a session of
+  their own.
 - The fanout copies of `acc_patch`, `hold_patch` and `line_patch` in the
   HOG engine are marked `keep` but merged by synthesis (runs/013); the
   timing they were meant to help has not been looked at.
@@ -182,7 +183,11 @@ Open (rows in `signoff/pending`):
   the system must hold the stream neighbours in reset over those edges.
   The four-state check judges the outputs after reset and does not look
   at that window.
-- 120 flops of `u_corr` hold a 32-entry array for 17 used entries.
+- 120 flops of `u_corr` hold a 32-entry array for 17 used entries: the
+  RTL declares `e_r_reg [0:16]` but indexes it with a 5-bit column number,
+  and synthesis keeps all 32 words (256 flops named `e_r_reg[0..31][*]` in
+  the synthesized netlist of the frozen RTL), so it does not remove them. Sizing
+  it is an RTL change after the freeze and has not been made.
 - CI takes 22 to 29 minutes against the aim of 20 (runs/014, runs/015).
   Clean clones with an empty HOME passed in 21 minutes 47 s at ee72c02
   (runs/017), in 29 minutes 8 s at 3a3fc5e beside a full sign-off run,
