@@ -184,3 +184,21 @@ Runs
      - 0
      - whole die rerouted: 58,254, 7,006, 4,371, 100, 7, 5, 5, 0 (55 minutes, 47.5 GB peak)
      - not measured
+   * - 020 clock slew step after the hold repair, grid M5 pads (failed on hold, not taken)
+     - b03d8dd RTL, routed database of runs/016, ECO and final stages of 1e03037
+     - final database and GDS; own probe at TT; no sign-off run
+     - +3.1 routed, extracted (flow STA after 17 VT swaps; -12.6 before)
+     - 0.0 (flow STA)
+     - -0.7 routed, extracted (flow STA, func; -6.5 at SS on three scan hops)
+     - 0
+     - whole die rerouted: 58,159, 6,807, 4,169, 148, 11, 5, 1, 1, 0 (59 minutes, 47.8 GB peak); DRC not run
+     - 51,932 (cells and macros, from the final stage's report)
+   * - 021 clock slew step ahead of the hold repair, with a hold guard
+     - b03d8dd RTL, routed database of runs/016, ECO stage of 65bd98d, final stage of 1e03037
+     - final database and GDS; full ``signoff run --record``: 23 checks pass, every slack, clocks and judged DRC item among them; electrical fails on one pin (321.3 ps of 320); open rtl and one M2 corner spacing in routing
+     - +3.1 routed, extracted (signoff; -13.9 before the VT swap, -2.1 after the ECO's repair)
+     - 0.0 (signoff)
+     - +2.7 routed, extracted (signoff, FF shift; +6.6 FF func, +7.9 SS)
+     - 0
+     - whole die rerouted: 58,236, 6,994, 4,420, 93, 9, 3, 3, 0 (61 minutes, 47.7 GB peak); signoff: no judged DRC rule fails, one M2 corner spacing
+     - 51,968 (cells and macros, 55.66%)

@@ -176,6 +176,51 @@ for {set round 1} {$round <= 30} {incr round} {
   vt_figures [format "VT round %d: %d paths under %.1f ps, %d cells to SLVT, %d back for hold" \
     $round [llength $ends] $setup_margin [expr {[dict size $chosen] - $back}] $back]
 }
+# Slew: the driver of a net whose load sees more than the slew limit goes
+# to its SLVT twin as well (after the ECO's reroute in runs/021 one INVx2
+# reached 321.3 ps of 320 at SS over 31 fF of wire), under the same hold
+# rule; a driver without a twin is reported and left.
+proc slew_drivers {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set log [utl::redirectStringEnd]
+  set drivers [dict create]
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $log] {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {$net eq ""} {
+      fail "slew violator $pin has no net"
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $inst] [list $inst $pin]
+    }
+  }
+  return $drivers
+}
+set slew_swaps 0
+dict for {name entry} [slew_drivers] {
+  lassign $entry inst pin
+  set master [get_property $inst ref_name]
+  set twin [slvt_twin $master]
+  if {$twin eq "" || [dict exists $frozen $name]} {
+    puts "VT slew: $name ($master) drives $pin over the slew limit and has no SLVT twin to take"
+    continue
+  }
+  swap_master $inst $twin
+  if {[hold_slack $inst] < $hold_margin} {
+    swap_master $inst $master
+    puts "VT slew: $name ($master) drives $pin over the slew limit; its SLVT twin costs hold and goes back"
+    continue
+  }
+  dict set swapped $name [list $master $twin]
+  incr slew_swaps
+  puts "VT slew: $name $master -> $twin for $pin"
+}
+utl::redirectStringBegin
+report_check_types -max_slew -violators
+set log [utl::redirectStringEnd]
+puts "VT slew: $slew_swaps drivers to SLVT, [llength [regexp -all -inline -line {^\S+.*\(VIOLATED\)$} $log]] slew violators left"
+
 set slvt_after [slvt_count]
 puts "VT swap: [dict size $swapped] cells LVT to SLVT, $reverted tried and taken back for hold; SLVT cells $slvt_before -> $slvt_after"
 vt_figures "after the swaps"
