@@ -42,11 +42,13 @@ From ``eco.log``, SS unless marked:
      - +10.1 / +10.0
      - 878 hold buffers (638 in runs/018)
 
-The guarded hold before the repair (-98.7 ps) is mostly the placement
-estimate of ``net2179``'s first half, which reads the five
-``u_seq/fft_row`` clocks later than extraction would (runs/020: 118 ps of
-slew estimated against 79 extracted on the whole wire); the paths into
-those registers have 283 ps of setup to give. 2,018 cells were new,
+The guarded hold before the repair (-98.7 ps at SS, against -37.3 ps
+before the step) was not traced path by path. A likely part is the
+placement estimate of ``net2179``'s first half, which would read the five
+``u_seq/fft_row`` clocks later than extraction (on the final database of
+runs/018 a placement estimate of the whole wire read 118 ps of slew
+against 79 extracted); the paths into those registers had 283 ps of setup
+to give. 2,018 cells were new,
 resized or moved, and the whole die was routed again over the guides: 0
 violations after 58,236, 6,994, 4,420, 93, 9, 3, 3 (61 minutes, 47.7 GB
 peak).
