@@ -11,8 +11,9 @@
 #    pad by 2 nm (1 nm where there is less room) towards the side with more
 #    room, and only where the tip-to-tip spacing to the next M2 shape on the
 #    track stays at 31 nm or more and no shape on a neighbouring track ends
-#    within 9 nm of the new end (corner spacing 20 nm across the 18 nm
-#    between tracks). Stacks with no such room are counted and left.
+#    within 20 nm of the new end (corner spacing 20 nm, which the router's
+#    DRC takes in x and y separately, not along the diagonal). Stacks with
+#    no such room are counted and left.
 # 2. Short-edged chains. The DEF writer strings collinear segments of one
 #    layer into one path. Where such a path ends with a segment shorter than
 #    the wire's width whose outer end has a smaller extension (often 0),
@@ -38,7 +39,8 @@ CORNER_DY = 18       # nm, edge to edge between neighbouring M2 tracks
 CORNER_MIN = 20      # nm, M2 corner to corner
 PAD_HALF = 14        # nm, half length of the VIA12 and VIA23 pads on M2
 HALF_WIDTH = 9       # nm, half width of a minimum M2 wire
-RECT_REACH = 60      # nm, assumed reach of a router patch to either side of its point
+WOP_RECT = 14        # opcode of a patch in a wire's stream (OpenDB dbWireOpcodes.h)
+WOP_OPCODE_MASK = 0x1F
 
 
 def fail(message):
@@ -67,6 +69,7 @@ def main():
     short_patches = []       # (net, layer, width, [(point, point), ...])
     short_runs_skipped = [0]
     rect_patches = [0]
+    rect_boxes = []          # M2 patches of the router: (x0, y0, x1, y1, net id)
     nets_seen = 0
     for net in block.getNets():
         if net.isSpecial():
@@ -79,6 +82,14 @@ def main():
         v23 = set()
         m2_segments = []
         points = {}
+        # The decoder gives no patch's size to Python (getRect takes C++
+        # references), so each patch's four offsets are read from the wire's
+        # own stream; the decoder meets the patches in the same order.
+        raw_rects = []
+        for index in range(wire.length()):
+            if wire.getOpcode(index) & WOP_OPCODE_MASK == WOP_RECT:
+                raw_rects.append(tuple(wire.getData(index + k) for k in range(4)))
+        rects_seen = 0
         decoder = odb.dbWireDecoder()
         decoder.begin(wire)
         layer = None
@@ -146,13 +157,24 @@ def main():
                 points[decoder.getJunctionId()] = current
                 cur_ext = None
             elif op == odb.dbWireDecoder.RECT:
-                # A patch of the router's at the current point. The Python
-                # binding gives no access to its size, so it counts as M2
-                # 60 nm to either side of the point, more than the router's
-                # patches reach.
+                # A patch of the router's at the current point, with its own
+                # offsets. (Until runs/021 it counted as M2 60 nm to either
+                # side of the point; a neighbour's end cap then took a patch
+                # that starts 19 nm away for a shape already alongside, and
+                # made the M2 corner spacing marker of runs/018 and runs/021.)
+                if rects_seen >= len(raw_rects):
+                    fail(f"net {net.getName()}: more patches decoded than found in the wire")
+                dx1, dy1, dx2, dy2 = raw_rects[rects_seen]
+                rects_seen += 1
                 rect_patches[0] += 1
-                if layer is not None and layer.getName() == "M2" and current is not None:
-                    tracks[current[1]].append((current[0] - RECT_REACH, current[0] + RECT_REACH, id(net)))
+                if current is None:
+                    fail(f"net {net.getName()}: patch without a point")
+                if layer is not None and layer.getName() == "M2":
+                    rect_boxes.append((current[0] + min(dx1, dx2), current[1] + min(dy1, dy2),
+                                       current[0] + max(dx1, dx2), current[1] + max(dy1, dy2), id(net)))
+
+        if rects_seen != len(raw_rects):
+            fail(f"net {net.getName()}: {rects_seen} patches decoded, {len(raw_rects)} in the wire")
 
         # Segments shorter than their width, and the collinear segments of
         # the same layer that share an end with them: the GDS writer joins
@@ -206,6 +228,13 @@ def main():
             covered = any(lo <= x <= hi and sy == y for lo, hi, sy in m2_segments)
             if not covered:
                 candidates.append((net, x, y))
+
+    # the router's M2 patches, on every track whose wire band they reach
+    for x0, y0, x1, y1, net_id in rect_boxes:
+        centre = (y0 + y1) // 2
+        for y in range(y0 - HALF_WIDTH, y1 + HALF_WIDTH + 1):
+            if y in tracks or y == centre:
+                tracks[y].append((x0, x1, net_id))
 
     # M2 inside the cells (pins and obstructions, such as those of the scan
     # flops) counts as a neighbour on every track that it reaches
@@ -263,11 +292,18 @@ def main():
             right = s[j] - x_hi
         return left, right
 
-    dx_min = 9   # corner spacing 20 nm across the 18 nm between tracks needs 8.7 nm in x
+    # The router's DRC (and sign-off's routing check, which runs it) takes
+    # the M2 corner spacing of 20 nm in x and y separately, not as a
+    # diagonal: two corners on neighbouring tracks, 18 nm apart in y, need
+    # 20 nm in x. With 9 nm here (the diagonal reading, 8.7 nm), runs/021
+    # kept one cap that came 19 nm from the start of a wire on the next
+    # track (u_hog/_22955_ and _24065_), a marker that the router had not
+    # left (the ECO database was clean in the same box).
+    dx_min = CORNER_MIN
 
     def corner_ok(y, old_edge, new_edge, direction):
         """No shape on a neighbouring track starts (ends) between the old
-        end and 9 nm beyond the new end, where the longer pad would come
+        end and 20 nm beyond the new end, where the longer pad would come
         closer than the corner spacing or begin to run alongside it."""
         for ny in (y - 36, y + 36):
             if direction > 0:
