@@ -5,15 +5,18 @@ JOBS ?= 8
 PYTHON ?= python3
 UNITS := hog fft corr recip peak update scale control
 
-.PHONY: clock-picture route-watch-test signoff-run own-checks all test test-function test-flow cases unit-tests bench-checks channels flow synth floorplan pdn scan global stitch place cts grt hold route eco final early floorplan-check model-drift signoff layout-picture clean
+.PHONY: clock-picture route-watch-test signoff-run handoff own-checks all test test-function test-flow cases unit-tests bench-checks channels flow synth floorplan pdn scan global stitch place cts grt hold route eco final early floorplan-check model-drift signoff layout-picture clean
 
 all: test
 
 # what CI runs: function checks, the four-state check, the flow through global placement
 # and scan stitching, early sign-off and the floorplan check on that database.
-# The function lane and the flow lane share no file and run side by side.
+# The function lane and the flow lane share no file and run side by side,
+# with two more slots so that the short checks of each lane (the four-state
+# check, the watcher test; early sign-off and the floorplan check, both on
+# the stitched database) do not wait for the long ones.
 test:
-	$(MAKE) -j 2 --output-sync=line test-function test-flow
+	$(MAKE) -j 4 --output-sync=line test-function test-flow
 
 test-function: bench-checks xcheck xcheck-bad route-watch-test
 
@@ -55,16 +58,20 @@ early: stitch
 floorplan-check: stitch
 	$(MAKE) -C flow check check-bad CHECK_STAGE=stitch
 
-# The whole sign-off from a clean checkout: the flow to GDS, the hand-off
-# views, the command on every check, then the own scripts. make -k runs the
-# own scripts even where the command fails. SIGNOFF_ARGS passes options such
-# as --record (a run that writes runs/signoff.csv) or --release.
+# The whole sign-off from a clean checkout: the flow to GDS, then the
+# command on every check, the hand-off views and the own scripts, which
+# read the final database and share no output, side by side under
+# make -j 3. make -k runs the own scripts even where the command fails.
+# SIGNOFF_ARGS passes options such as --record (a run that writes
+# runs/signoff.csv) or --release.
 SIGNOFF_ARGS ?=
-signoff: signoff-run own-checks
+signoff: signoff-run handoff own-checks
 
 signoff-run: final
-	$(MAKE) -C flow handoff
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/full
+
+handoff: final
+	$(MAKE) -C flow handoff
 
 own-checks: final
 	$(MAKE) -k xcheck xcheck-bad metrics scan-shift scan-shift-bad power-ratio
