@@ -202,3 +202,12 @@ Runs
      - 0
      - whole die rerouted: 58,236, 6,994, 4,420, 93, 9, 3, 3, 0 (61 minutes, 47.7 GB peak); signoff: no judged DRC rule fails, one M2 corner spacing
      - 51,968 (cells and macros, 55.66%)
+   * - 022 end caps that keep the router's corner spacing, slew swap
+     - b03d8dd RTL, routed database of runs/016, ECO database of runs/021 (65bd98d), final stage of 14328e2
+     - final database and GDS; full ``signoff run --record`` at 428afc6: **SIGNOFF OPEN**, 27 checks pass (electrical, routing, slack, clocks, DRC, LVS, IR among them); open rtl only
+     - +3.1 routed, extracted (signoff; -13.9 before the VT swap)
+     - 0.0 (signoff)
+     - +2.7 routed, extracted (signoff, FF shift; +6.6 FF func, +7.9 SS)
+     - 0
+     - routes of runs/021; signoff routing: 0 markers, no judged DRC rule fails
+     - 51,968 (cells and macros, 55.66%)

@@ -7,33 +7,35 @@ scale change on a 64-bit result stream, and trains its filters on the same
 window. It is one flat ASAP7 block at 1.188 GHz with an AHB-Lite slave on a
 400 MHz fabric clock and 15 SRAM macros at the chosen channel count of 6.
 
-![final database of runs/021, wires without the supply nets](runs/pictures/021_final_layout.png)
+![final database of runs/022, wires without the supply nets](runs/pictures/022_final_layout.png)
 
 The design is **not signed off**. The best routed database is that of
-runs/021: RTL of b03d8dd (frozen), the routed database of runs/016, the
-ECO stage of 65bd98d and the final stage of 1e03037. The ECO repairs the
-routed database on its own extracted parasitics (port buffers, slew,
-setup by sizing and useful skew kept inside the skew window, a repeater
-or a copy of the leaf buffer for register clock pins over the slew limit,
-hold in func and shift with a guard around those clock nets) and routes
-the whole die again over the stored guides (0 violations, 61 minutes,
-47.7 GB peak). The final stage gives the grid's single-cut stacks the
-kit's 24 nm M5 via pad (`flow/scripts/grid_m5.tcl`) and swaps the LVT
-cells of the last setup paths to their SLVT twins, which have the same
-layout, so that no wire moves (`flow/scripts/vt.tcl`, 20 cells).
+runs/022: RTL of b03d8dd (frozen), the routed database of runs/016, the
+ECO stage of 65bd98d (runs/021) and the final stage of 14328e2. The ECO
+repairs the routed database on its own extracted parasitics (port
+buffers, slew, setup by sizing and useful skew kept inside the skew
+window, a repeater or a copy of the leaf buffer for register clock pins
+over the slew limit, hold in func and shift with a guard around those
+clock nets) and routes the whole die again over the stored guides (0
+violations, 61 minutes, 47.7 GB peak). The final stage puts M2 end caps on
+the router's V1-V2 stacks where the router's own corner spacing allows
+(`flow/scripts/wire_patches.py`), gives the grid's single-cut stacks the
+kit's 24 nm M5 via pad (`flow/scripts/grid_m5.tcl`), and swaps the LVT
+cells of the last setup paths and the drivers of slew misses to their
+SLVT twins, which have the same layout, so that no wire moves
+(`flow/scripts/vt.tcl`, 21 cells).
 
-A full `signoff run --record` on that database, made at 65bd98d
-(runs/signoff.csv), passes **every timing item in func and shift at SS,
-TT and FF, every clocks item (clock slew at TT included) and every DRC
-rule that is judged**, with LVS, IR, gatesim, equivalence, crossings and
-the bench; clocks and drc failed only on their pending rows, which are now
-removed. It leaves open `rtl`, one M2 corner spacing in `routing` (the same cell pair as on runs/018) and `electrical`, where
-one load pin is at 321.3 ps of slew against 320 at SS after the ECO's
-reroute (the final stage now swaps such drivers to SLVT; not yet signed
-off, see runs/021). The own scripts give **skew 76.1, 55.9 and 66.1 ps**
-at SS, TT and FF, within 80, and insertion 539.1 ps at SS against 350
-(536.5 ps on runs/018, the best). runs/019 and runs/020 show how the
-clock slew step came to its place ahead of the hold repair.
+A full `signoff run --record` on that database, made at 428afc6
+(runs/022, runs/signoff.csv), ends **SIGNOFF OPEN: 27 checks pass and only
+`rtl` is open**. Every timing item in func and shift at SS, TT and FF,
+every clocks item (clock slew at TT included), every electrical and
+routing item and every DRC rule that is judged pass, with LVS, IR,
+gatesim, equivalence, crossings and the bench. The own scripts give
+**skew 76.1, 55.9 and 66.1 ps** at SS, TT and FF, within 80, and
+insertion 539.1 ps at SS against 350 (536.5 ps on runs/018, the best),
+which stays open. runs/022 traced the last routing marker (an M2 corner
+spacing) to the final stage's end caps and closed it, and the slew swap
+closed the last electrical pin.
 
 ## Targets and results
 
@@ -47,15 +49,15 @@ that made it.
 | Coverage (lines, branches) | 90% | 94.73%, 91.17% | b03d8dd, `signoff --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | b03d8dd, `signoff --only mutants` |
 | Gate-level bench, synthesized netlist | all pass | 22 of 22 items (88 runs from three random starts and all ones) | 2f622c1, `signoff --only gatesim -D stage=synth`, runs/014 |
-| Gate-level bench, final netlist | all pass | 22 of 22 items, synthesized and final netlists (88 runs each) | runs/021 full run (also runs/018) |
-| Equivalence, final netlist against synthesis | proved | 6 of 6 items | runs/021 full run |
-| Proof against the RTL | proved | fails: 9,873 of 33,842 next states, 4 outputs, 27 of 2,021 macro inputs | runs/021 full run (runs/018: 9,872) |
-| Crossings, structure | pass | 10 of 10, 7 of 7 items | runs/021 full run |
-| Full sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, every slack, clocks and judged DRC item among them; clocks and drc failed only on their pending rows, now removed; electrical fails on one pin (321.3 ps of 320); open under pending rows: rtl, routing (one M2 corner spacing) | runs/021, `signoff run --record` at 65bd98d (runs/signoff.csv; runs/018 at e1a43a4: 22 pass, open clocks, drc, rtl, routing) |
+| Gate-level bench, final netlist | all pass | 22 of 22 items, synthesized and final netlists (88 runs each); bench_track_cycles 25,710 | runs/022 full run (also runs/021, runs/018) |
+| Equivalence, final netlist against synthesis | proved | 6 of 6 items | runs/022 full run |
+| Proof against the RTL | proved | fails: 9,873 of 33,842 next states, 4 outputs, 27 of 2,021 macro inputs | runs/022 full run (runs/021 the same; runs/018: 9,872) |
+| Crossings, structure | pass | 10 of 10, 7 of 7 items | runs/022 full run |
+| Full sign-off run | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass, every slack, clocks, electrical, routing and judged DRC item among them; open under its pending row: rtl | runs/022, `signoff run --record` at 428afc6 (runs/signoff.csv; runs/021 at 65bd98d: SIGNOFF FAIL, 23 pass, electrical one pin, open rtl and routing) |
 | Early sign-off on the stitched database | pass | placement, exceptions, constrained, sdc pass | b7ab1a9, runs/011 |
 | Scan shift simulation, all 16 chains | flush passes | passes on the final netlist (16 chains, 130 to 2,243 flops) | runs/015, `make scan-shift` |
 | Four-state check of control outputs after reset | no X | 0 unknown samples after reset | b03d8dd, `make xcheck` (runs/015) |
-| Cells (buffers and ties aside) | 360,000 (plan corrected to twice the 180,000 of the full-size netlist) | passes (178,937 cells on the final database; 2 of 2 items) | runs/021 full run |
+| Cells (buffers and ties aside) | 360,000 (plan corrected to twice the 180,000 of the full-size netlist) | passes (178,937 cells on the final database; 2 of 2 items) | runs/022 full run |
 | Outline fixed at RTL freeze | die 94,100 to 94,150 um2 | 387.342 x 243.000 um = 94,124.1 um2 (floorplan check `outline`; `PLAN_CORE_WIDTH`, `PLAN_CORE_HEIGHT`) | 8916465, runs/015 |
 | Core period at SS after the tree (placement parasitics) | WNS >= 0 | +2.9 ps | runs/015 (same as runs/014) |
 | Hold after the tree (placement parasitics) | >= 0 | +0.5 ps FF, +7.1 ps SS | runs/015 (same as runs/014) |
@@ -64,17 +66,17 @@ that made it.
 | Detailed routing | no violation | **0 violations** after six iterations (58,369, 6,984, 4,380, 116, 8, 0; 61 minutes, 47.8 GB peak, over the 47 GB of memory, so with swap) | c143bf1, runs/016 (runs/015: seven iterations, 57 minutes) |
 | Timing, routed and extracted (final database, no ECO) | WNS >= 0 | setup -37.2 ps SS (+115.6 TT, +183.0 FF); hold -29.8 ps SS, -25.4 ps TT, -37.8 ps FF; shift hold -42.5 ps SS, -35.8 ps TT (runs/015: setup -20.7, hold -184.7 func and -294.7 shift) | runs/016, `signoff run --only slack,clocks,electrical` |
 | ECO on the routed database, before its route (flow's STA on extracted parasitics, func with shift mode's hold checks) | WNS >= 0, hold >= 0, no slew miss | setup -2.1 ps SS (useful skew kept inside the skew window), hold +10.1 ps SS and +10.0 ps FF, 0 slew and capacitance misses at SS (from -37.2, -44.9, -37.8 and 134); 65 input and 16 output port buffers, 38 slew buffers, 8 useful-skew clock buffers, 638 hold buffers; the whole die rerouted over the guides to 0 violations (55 minutes, 47.6 GB) | 77854dc, runs/018 (runs/017: +5.8 ps with a padded register outside the window) |
-| Timing on the final database, routed and extracted | WNS >= 0 | **every item passes** (36 of 36): setup +3.1 ps SS in func (-13.9 ps in the flow STA before the VT swap of 20 cells), hold +2.7 ps at FF in shift, +6.6 ps at FF in func, +7.9 ps at SS | runs/021 full run (runs/018: +3.7 setup, +3.3 hold FF) |
-| Electrical on the final database | slew, capacitance, port buffers | fails on one pin: `u_seq/_1038_/C1` at 321.3 ps of 320 at SS in func and shift (11 of 13 items pass); the final stage's new slew swap clears it in the flow STA on a copy of that database, not yet signed off | runs/021 full run (runs/018: every item passes, worst 312 ps) |
-| Hand-off Liberty models against the block's own STA | every port slack within 5 ps | passes at SS, TT and FF: 0 of 421 slacks per corner over 5 ps, with an early (hold) and a late (setup) view per corner whose check and clock-to-output values come from the block's own derated STA (the tool's unmodified models: 411, 416 and 409 over, `core_rst_n` setup +459 ps, output hold up to +83 ps at SS); the agreement is partly by construction, see the hand-off notes | `make -C flow handoff-compare` | Each corner's early and late Liberty views timed against the block's own STA at that corner, one session a corner; `handoff-compare-bad` shows it failing on a model with 20 ps more clock-to-output on `res_tdata` |
-| SLVT share of cells | at most 28% | 11.38% (25,597 of 224,997 cells, runs/021) | final database, `make metrics`, runs/021 |
-| Core skew, flops and macro clock pins | 80 ps | **76.1 ps SS, 55.9 ps TT, 66.1 ps FF** (extracted; passes) on runs/021 (runs/018: 72.8, 61.0, 62.8); 87.3 ps SS on runs/017, where a useful-skew buffer made `u_fft/fin_im[13]` the latest sink; 112.8 ps SS on runs/019 (clock leaves split on placement estimates) | final databases, `make metrics`, runs/021, runs/018 and runs/019 |
-| Core insertion delay | 350 ps | 536.5 ps SS, 421.7 ps TT, 362.4 ps FF (extracted, runs/018, the best; runs/021: 539.1, 416.0, 365.2; runs/016: 536.9, 412.2, 361.7); 504.2 ps SS with every clock cell in SLVT (trial on the runs/017 database) | final databases, `make metrics`, runs/016, runs/018 and runs/021 |
-| Hold buffers | under 10% of cell area | 5.88% (25,225 cells, runs/021) | final database, `make metrics`, runs/021 |
-| Utilization at floorplan, aspect | 52% at 1.6:1 | 52.00% at 1.599:1 (55.66% final) | final database, `make metrics`, runs/021 |
-| Standard-cell idle over full-load power | at most 15% | 10.36% (busy 76.988 mW, idle 7.975 mW at SS, extracted; activity from the RTL simulation) | final database, `make power-ratio`, runs/021 (runs/018: 10.34%) |
-| Static IR drop | 3% per rail | 1.93% VDD, 2.34% VSS (passes; runs/018: 1.92%, 2.35%) | runs/021 full run |
-| DRC, LVS | deck clean, no class of error beyond a stock block's | **DRC: no judged rule fails** on 195 of 975 windows (the 92,616 markers left lie in 17 rules that stock blocks break too); M5.AUX.3 (391 markers on runs/018) is gone with the 24 nm M5 pads; LVS passes (7 of 7 items) | runs/021 full run |
+| Timing on the final database, routed and extracted | WNS >= 0 | **every item passes** (36 of 36): setup +3.1 ps SS in func (-13.9 ps in the flow STA before the VT swap), hold +2.7 ps at FF in shift, +6.6 ps at FF in func, +7.9 ps at SS | runs/022 full run (runs/021 the same; runs/018: +3.7 setup, +3.3 hold FF) |
+| Electrical on the final database | slew, capacitance, port buffers | **every item passes** (13 of 13): worst slew 311.7 ps of 320 at SS (`u_fft/_40141_/A1`); runs/021's one pin at 321.3 ps is cleared by the final stage's slew swap (`u_fft/_23370_` to SLVT) | runs/022 full run (runs/021: one pin over) |
+| Hand-off Liberty models against the block's own STA | every port slack within 5 ps | passes at SS, TT and FF on the views built from runs/022: 0 of 421 slacks per corner over 5 ps, with an early (hold) and a late (setup) view per corner whose check and clock-to-output values come from the block's own derated STA (the tool's unmodified models: 411, 416 and 409 over, `core_rst_n` setup +459 ps, output hold up to +83 ps at SS); the agreement is partly by construction, see the hand-off notes | `make -C flow handoff-compare`, runs/022 |
+| SLVT share of cells | at most 28% | 11.38% (25,598 of 224,997 cells) | final database, `make metrics`, runs/022 |
+| Core skew, flops and macro clock pins | 80 ps | **76.1 ps SS, 55.9 ps TT, 66.1 ps FF** (extracted; passes) on runs/022 and runs/021 (runs/018: 72.8, 61.0, 62.8); 87.3 ps SS on runs/017, where a useful-skew buffer made `u_fft/fin_im[13]` the latest sink; 112.8 ps SS on runs/019 (clock leaves split on placement estimates) | final databases, `make metrics`, runs/022, runs/018 and runs/019 |
+| Core insertion delay | 350 ps | 536.5 ps SS, 421.7 ps TT, 362.4 ps FF (extracted, runs/018, the best; runs/022 and runs/021: 539.1, 416.0, 365.2; runs/016: 536.9, 412.2, 361.7); 504.2 ps SS with every clock cell in SLVT (trial on the runs/017 database) | final databases, `make metrics`, runs/016, runs/018 and runs/022 |
+| Hold buffers | under 10% of cell area | 5.88% (25,225 cells) | final database, `make metrics`, runs/022 |
+| Utilization at floorplan, aspect | 52% at 1.6:1 | 52.00% at 1.599:1 (55.66% final) | final database, `make metrics`, runs/022 |
+| Standard-cell idle over full-load power | at most 15% | 10.36% (busy 76.988 mW, idle 7.975 mW at SS, extracted; activity from the RTL simulation) | final database, `make power-ratio`, runs/022 (runs/018: 10.34%) |
+| Static IR drop | 3% per rail | 1.93% VDD, 2.34% VSS (passes; runs/018: 1.92%, 2.35%) | runs/022 full run |
+| DRC, LVS, routing check | deck clean, no class of error beyond a stock block's | **DRC: no judged rule fails** on 195 of 975 windows (the 92,616 markers left lie in 17 rules that stock blocks break too); M5.AUX.3 (391 markers on runs/018) is gone with the 24 nm M5 pads; **routing: 0 rule violations**, the M2 corner spacing of runs/018 and runs/021 gone with end caps that keep the router's corner spacing; LVS passes (7 of 7 items) | runs/022 full run |
 
 The routed figures come from extraction with the kit's single set of
 rules, used for both corners. The SRAM timing comes from a typical-only
@@ -95,23 +97,26 @@ GDS, at the outline fixed at RTL freeze, with macros on the M4
 track grid; scan replacement and stitching into 16 chains; crossings
 listed for sign-off; the own scripts for SLVT share, skew, insertion, hold
 buffers, utilization and idle power, each shown failing on a bad input;
-the hand-off targets, built again from the final database of runs/018 (`make -C flow handoff`, 38 minutes at two threads beside a sign-off run: early and late Liberty views at SS, TT and FF that pass `handoff-compare` on that database, SPEF, both SDCs read back to the committed slacks, pin, macro power and scan-chain tables; the pin and macro power tables are in `doc/tables/`), with the integration notes on clocks, resets, power-up, scan, IR share, routing over the block and the SRAM model; the bench at 8 and 10 channels (`make channels`, runs/016); CI with coverage, in two lanes side by side (about
+the hand-off targets, built again from the final database of runs/022 (`make -C flow handoff`, 14 minutes beside a sign-off run: early and late Liberty views at SS, TT and FF that pass `handoff-compare` on that database, SPEF, both SDCs read back to the committed slacks, pin, macro power and scan-chain tables; the pin and macro power tables are in `doc/tables/`), with the integration notes on clocks, resets, power-up, scan, IR share, routing over the block and the SRAM model; the bench at 8 and 10 channels (`make channels`, runs/016); CI with coverage, in two lanes side by side (about
 26 minutes on a loaded machine, runs/014; 22 minutes for a clean clone
 of 5b286aa with an empty HOME, runs/015). LVS on the
-GDS of runs/021 (the metal and vias traced to the cells' pins; the kit has
+GDS of runs/022 (the metal and vias traced to the cells' pins; the kit has
 no LVS deck, so no device is extracted); DRC with no judged rule failing
-on the sampled windows, and the clocks check, clock slew included, on
-runs/021; a full `signoff run --record` on that database (runs/021,
-runs/signoff.csv). Core skew within 80 ps at SS,
+on the sampled windows, the routing check with 0 violations, and the
+clocks and electrical checks, clock slew included, on runs/022; a full
+`signoff run --record` on that database that ends SIGNOFF OPEN with only
+`rtl` open (runs/022, runs/signoff.csv). Core skew within 80 ps at SS,
 TT and FF on the extracted final database, with hold repaired at global
 route in both modes (runs/016, own scripts). An ECO stage on the routed database that
 repairs on its own extracted parasitics and routes the die again to 0
 violations, and a VT swap in the final stage that closes the last setup
-paths without moving a wire: the final databases of runs/018 and runs/021
-pass every timing item of `signoff` in both modes at every corner (runs/018
-every electrical item too).
+paths without moving a wire: the final databases of runs/018, runs/021
+and runs/022 pass every timing item of `signoff` in both modes at every
+corner (runs/018 and runs/022 every electrical item too).
 
-Open (rows in `signoff/pending`):
+Open: the proof against the RTL (`rtl`) and the insertion delay (own
+scripts), each with its row in `signoff/pending`; the release run (see
+below). The notes by class:
 
 - **Detailed routing** converges: 0 violations after six iterations in
   61 minutes with the balanced clock and 9,668 more hold buffers (runs/016;
@@ -119,18 +124,18 @@ Open (rows in `signoff/pending`):
   runs/021 after eight (61 minutes). Both peak at 47.7 to 47.8 GB on a
   47 GB machine, so the 40 GB swap file is still needed. The route's watcher leaves a route
   under 200 violations to finish.
-- **DRC** (`drc`) passes on the sampled windows of runs/021: no judged
+- **DRC** (`drc`) passes on the sampled windows of runs/022: no judged
   rule fails. The last one, M5.AUX.3 (M5 shapes are rectangles; 391
   markers on runs/018), sat where a single-cut grid stack met the V5 via
   whose M5 pad and patch the grid generator makes 46 nm wide over a
   24 nm M5 wire; the final stage gives those 758 stacks the kit's own
   24 nm pad (`flow/scripts/grid_m5.tcl`, runs/020). The deck runs on 195
   of 975 windows, so the rest of the die is not judged by any run.
-- **Static IR drop** passes: 1.93% on VDD and 2.34% on VSS against 3% on runs/021 (1.92% and 2.35% on
+- **Static IR drop** passes: 1.93% on VDD and 2.34% on VSS against 3% on runs/022 and runs/021 (1.92% and 2.35% on
   runs/018, 2.92% on VSS in runs/015). The narrower M5 pads change no cut.
-- **Timing** (`slack`) passes on the final database of runs/021 at
+- **Timing** (`slack`) passes on the final database of runs/022 at
   every corner in both modes (setup +3.1 ps at SS, hold +2.7 ps at FF in
-  shift; runs/018: +3.7 and +3.3).
+  shift, as on runs/021; runs/018: +3.7 and +3.3).
   The ECO repairs the routed database on its own extracted parasitics and
   routes the whole die again, because routing only the changed nets stops
   on pins without access points (DRT-1231) of nets it never touched
@@ -155,27 +160,30 @@ Open (rows in `signoff/pending`):
   buffer beside it, ahead of the hold repair, which keeps a 20 ps guard
   around those nets (runs/019 split on placement estimates and broke
   skew; runs/020 split after the hold repair and broke hold). The worst
-  register pin is at 58.4 ps at TT in an own probe, on a net the step did
-  not take, so the margin is thin.
+  register pin is at 58.4 ps at TT in sign-off's clocks check on runs/022
+  (`u_update/pending_word[45]`), on a net the step did not take, so the
+  margin to 60 ps is thin.
 - **Channel count.** `NUM_CHANNELS` is 6, which gives 15 macros instead
   of the planned 19: the full-size netlist at 6 channels holds about
   180,000 cells (runs/001), and the planned size is now twice that.
 - **Proof against the RTL** (`rtl`): 4 outputs, 9,873 of 33,842 register
   next states and 27 macro inputs unproved on the final netlist of
-  runs/021 (9,865 on runs/015, 9,850 on earlier netlists, with FSM
-  recoding on or off, runs/010).
-  Most unpaired registers are equal registers that synthesis merges, and
-  a group with the same name on both sides (`u_hog.state`, `u_fft.chan`,
-  `bin_select`) stays unpaired for a reason not found. A trial patch in
+  runs/022, as on runs/021 (9,865 on runs/015, 9,850 on earlier netlists,
+  with FSM recoding on or off, runs/010).
+  Most unpaired registers are equal registers that synthesis merges; some
+  module output registers are named after the top-level net on the RTL
+  side and after the module's register in the netlist (`fft_rd_chan` and
+  `u_fft.rd_chan`, `fft_f_ce` and `u_fft.f_ce`, whose SRAM enables then
+  differ); and a group with the same name on both sides (`u_hog.state`,
+  `u_fft.chan`, `bin_select`) stays unpaired for a reason not found. A trial patch in
   `runs/patches/` removes some causes and cuts the failing next states to
   8,967, not enough to pass (runs/013).
-- **Electrical** (`electrical`) fails on runs/021 on one pin,
-  `u_seq/_1038_/C1` at 321.3 ps of slew against 320 at SS, behind an LVT
-  INVx2 that drives 31 fF of wire after the ECO's reroute; it passed on
-  runs/018 (worst 312 ps). The final stage now swaps the drivers of slew
-  violators to their SLVT twins under the hold rule of the VT swap; on a
-  copy of the runs/021 database that cleared the pin in the flow STA with
-  hold unchanged, and sign-off has not been run on it. The ECO buffers
+- **Electrical** (`electrical`) passes on runs/022 (worst slew 311.7 ps
+  of 320 at SS). On runs/021 one pin, `u_seq/_1038_/C1`, was at 321.3 ps
+  behind an LVT INVx2 that drives 31 fF of wire after the ECO's reroute;
+  the final stage now swaps the drivers of slew violators to their SLVT
+  twins under the hold rule of the VT swap, and on runs/022 it swapped
+  that inverter with hold unchanged. The ECO buffers
   the input ports that meet logic and the outputs that logic drives, and
   puts a strong buffer beside the drivers that the resizer skips because
   func holds their input constant (the scan-mode gates of the SRAM enables,
@@ -186,9 +194,9 @@ Open (rows in `signoff/pending`):
   taken from the block's own STA, so the comparison mainly confirms that
   the right view serves each check; output loads other than 4 fF and slow
   input drivers are not covered. The full `make -C flow handoff` built
-  every view from the runs/018 database, and `handoff-compare` passes on
-  it at SS, TT and FF; each corner's views are written in a session of
-  their own.
+  every view from the runs/022 database, and `handoff-compare` passes on
+  it at SS, TT and FF (0 of 421 slacks a corner over 5 ps); each
+  corner's views are written in a session of their own.
 - The fanout copies of `acc_patch`, `hold_patch` and `line_patch` in the
   HOG engine are marked `keep` but merged by synthesis (runs/013); the
   timing they were meant to help has not been looked at.
@@ -207,13 +215,19 @@ Open (rows in `signoff/pending`):
   (runs/017), in 29 minutes 8 s at 3a3fc5e beside a full sign-off run,
   and in 22 minutes 36 s at 601061b (runs/018).
   The flow lane (synthesis about 6 to 9 minutes, then placement and early
-  sign-off) is the longer one.
-- **Routing** (`routing`): the full runs on runs/018 and runs/021 find
-  one M2 corner spacing between the same two cells, `u_hog/_22955_` and
-  `u_hog/_24065_` (at y 116.739 and 116.775 um), which the detailed route
-  did not report. Since a whole-die reroute put it back at the same pair,
-  it follows their placement; moving one of them by a site in the ECO has
-  not been tried.
+  sign-off) is the longer one. `make test` now runs four jobs instead of
+  two, so that early sign-off and the floorplan check, both on the
+  stitched database, run side by side; its CI time has not been measured
+  yet.
+- **Routing** (`routing`) passes on runs/022 (0 violations, 0 opens, 0
+  shorts). The one M2 corner spacing of runs/018 and runs/021, between the
+  nets `u_hog/_22955_` and `u_hog/_24065_`, was not in the routed
+  database: it was an end cap of the final stage's `wire_patches.py`,
+  which took the router's own patches as 60 nm either side of their point
+  and read the corner spacing along the diagonal. The caps now keep 20 nm
+  in x from any corner on the next track, with the patches' real sizes
+  (runs/022; `scripts/analysis/drc_box.tcl` shows the marker on runs/021's
+  final database and none on runs/022's).
 - **Release run**: a clean clone of b826213 with an empty build folder
   (`make -k signoff SIGNOFF_ARGS=--record`) ran through the hold stage in
   94 minutes and reproduced the tree and the clock balance of runs/016 to
