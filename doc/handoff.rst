@@ -192,7 +192,10 @@ corner. None of the 421 slacks compared per corner differs by more than
 0.01 ps at SS, TT or FF, in setup or hold, at inputs or outputs. A further
 107 have no path on either side (scan ports, unused inputs, constant outputs
 and the hold of ``core_rst_n``). Each block session took 214 to 257 s at two
-threads and each model session about a second.
+threads and each model session about a second. The views built again from
+the final database of runs/022 agree as closely: 421 slacks a corner, none
+more than 5 ps apart and the largest difference under 0.01 ps, at SS, TT
+and FF.
 
 The agreement is close to exact because the arcs come from the same STA
 figures that the comparison reads. What the comparison shows is that the
@@ -307,7 +310,8 @@ holds the straps themselves. The script stops if a signal port has other
 than one shape or does not sit on exactly one edge, and it reads the file
 back to make sure that every port of the database is listed once. The
 tables of the runs/018 final database are kept under ``doc/tables/`` as
-the scripts wrote them, with the generator in their first line.
+the scripts wrote them, with the generator in their first line; the tables
+written from the final database of runs/022 are byte for byte the same.
 
 .. list-table::
    :header-rows: 1

@@ -211,3 +211,12 @@ Runs
      - 0
      - routes of runs/021; signoff routing: 0 markers, no judged DRC rule fails
      - 51,968 (cells and macros, 55.66%)
+   * - 023 release run from a clean clone (in progress)
+     - 8cb0704 (clean clone, empty build folder)
+     - final database and GDS; sign-off not finished
+     - -6.5 routed, extracted (flow STA after 17 VT swaps; -9.5 before)
+     - -6.5 (flow STA)
+     - +1.4 routed, extracted (flow STA, FF; +5.5 SS)
+     - 0
+     - route 0 violations after seven iterations (77 minutes); ECO reroute 0 after eight (67 minutes, 47.2 GB peak); DRC not run
+     - not measured

@@ -82,6 +82,15 @@ The routed figures come from extraction with the kit's single set of
 rules, used for both corners. The SRAM timing comes from a typical-only
 abstract with a 10% derate, so every path through a macro is an estimate.
 
+## Exit criteria
+
+| Criterion | Figure or miss | Run |
+|---|---|---|
+| E1: the bench passes on RTL and netlists, the sustained workload within the cycle bound | met: the bench passes on the RTL (15 of 15 items), and on the synthesized and the final netlist (gatesim 22 of 22); bench_track_cycles 25,710 at 6 channels against 130,000 at 8; the bench passes at 8 and 10 channels too (`make channels`) | runs/022 full run; runs/016 for the channel counts |
+| E2: setup and hold in both modes, skew, insertion, hold buffers, SLVT share and IR within limits | **missed on insertion only**: 539.1 ps at SS against 350 (best 536.5, runs/018); setup, hold (both modes, every corner), skew 76.1 ps, hold buffers 5.88%, SLVT 11.38% and IR 1.93% / 2.34% pass | runs/022 full run and `make metrics` |
+| E3: idle over full-load power within its limit | met: 10.36% against 15% | runs/022, `make power-ratio` |
+| E4: hand-off views; the clean rebuild signs off at the fixed outline | views built (GDS, LEF, Liberty per corner, pin order, per-macro power) from runs/022 at the fixed outline; **not met**: the sign-off run ends SIGNOFF OPEN (rtl), and the clean rebuild (runs/023) misses setup by 6.5 ps at SS in the flow STA and has not finished its sign-off | runs/022, runs/023 |
+
 ## What is closed and what is open
 
 Closed: the specification, interface, microarchitecture and hand-off
@@ -228,13 +237,19 @@ below). The notes by class:
   in x from any corner on the next track, with the patches' real sizes
   (runs/022; `scripts/analysis/drc_box.tcl` shows the marker on runs/021's
   final database and none on runs/022's).
-- **Release run**: a clean clone of b826213 with an empty build folder
-  (`make -k signoff SIGNOFF_ARGS=--record`) ran through the hold stage in
-  94 minutes and reproduced the tree and the clock balance of runs/016 to
-  the digit (runs/017); it was stopped before its route to give the ECO's
-  route the memory. With route, final stage, hand-off views and the full
-  sign-off run, the whole chain takes about six hours on this machine, so
-  it has to start at the beginning of a working day.
+- **Release run** (runs/023, in progress): a clean clone of 8cb0704 with
+  an empty build folder and an empty HOME, `make -j 3 -k signoff
+  SIGNOFF_ARGS=--record JOBS=12 NUM_CORES=12`, reached its final database
+  and GDS in 4 h 45 min (beside the runs/022 sign-off run for its first
+  106 minutes): the hold stage repeated runs/016's hold figures to the
+  digit, the route and the ECO's whole-die reroute converged to 0
+  violations (77 and 67 minutes, 47.2 GB peak), and the flow STA then
+  misses **setup by 6.5 ps at SS** after the VT swap, with no LVT cell
+  left on the worst path (hold +5.5 ps SS, +1.4 ps FF). So the clean
+  chain does not yet reproduce the closure of runs/022, which came from
+  the route of runs/016. Its sign-off run, hand-off views and own scripts
+  had not finished when this README was written. No other figure in this
+  README comes from it.
 
 **RTL freeze** is declared at b03d8dd: the RTL files have not changed
 since that commit, and the routed pass of runs/014 calls for no RTL
