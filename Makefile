@@ -11,12 +11,9 @@ all: test
 
 # what CI runs: function checks, the four-state check, the flow through global placement
 # and scan stitching, early sign-off and the floorplan check on that database.
-# The function lane and the flow lane share no file and run side by side,
-# with two more slots so that the short checks of each lane (the four-state
-# check, the watcher test; early sign-off and the floorplan check, both on
-# the stitched database) do not wait for the long ones.
+# The function lane and the flow lane share no file and run side by side.
 test:
-	$(MAKE) -j 4 --output-sync=line test-function test-flow
+	$(MAKE) -j 2 --output-sync=line test-function test-flow
 
 test-function: bench-checks xcheck xcheck-bad route-watch-test
 

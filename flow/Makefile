@@ -131,12 +131,17 @@ $(BUILD)/%.hash: FORCE
 $(BUILD)/orfs_func.sdc: $(BUILD)/synth.hash
 	echo 'source $(FLOW_FUNC_SDC)' > $@
 
+# ORFS runs with one job: its rule for 1_2_yosys.v and 1_2_yosys.sdc names
+# two targets without grouping them, so under a jobserver it starts
+# synthesis twice, and the two runs write mem.json at the same time (a
+# clean clone under make test -j 4 failed in mem_dump.py on a half-written
+# mem.json, with two synth.tcl processes running).
 $(BUILD)/synth.odb $(BUILD)/synth.v: $(BUILD)/synth.hash $(BUILD)/orfs_func.sdc
 	@test -n "$(RTL_FILES)" || { echo "no RTL files"; exit 1; }
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(ORFS_WORK) \
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(ORFS_WORK) \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_synth
 	/usr/bin/time -f 'synthesis wall time %e s' -o $(BUILD)/synth.time \
-	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(ORFS_WORK) \
+	  $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(ORFS_WORK) \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE)' synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
 	cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/synth.odb
@@ -204,7 +209,7 @@ endif
 	mkdir -p $(ORFS_RESULTS)
 	cp $(BUILD)/final.def $(ORFS_RESULTS)/6_final.def
 	rm -f $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_1_merged.gds
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(ORFS_WORK) \
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(ORFS_WORK) \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE)' do-gds 2>&1 | tee $(BUILD)/gds.log; test $${PIPESTATUS[0]} -eq 0
 	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
 

@@ -224,10 +224,14 @@ below). The notes by class:
   (runs/017), in 29 minutes 8 s at 3a3fc5e beside a full sign-off run,
   and in 22 minutes 36 s at 601061b (runs/018).
   The flow lane (synthesis about 6 to 9 minutes, then placement and early
-  sign-off) is the longer one. `make test` now runs four jobs instead of
-  two, so that early sign-off and the floorplan check, both on the
-  stitched database, run side by side; its CI time has not been measured
-  yet.
+  sign-off) is the longer one. A trial with four jobs instead of two, so
+  that the short checks of each lane would not wait for the long ones,
+  failed on a clean clone: ORFS's rule for `1_2_yosys.v` and
+  `1_2_yosys.sdc` names two targets without grouping them, so under a
+  jobserver it ran synthesis twice at once, and `mem_dump.py` read a
+  half-written `mem.json`. The flow now calls ORFS with one job
+  (`flow/Makefile`); `make test` stays at two jobs, and four have not
+  been tried again.
 - **Routing** (`routing`) passes on runs/022 (0 violations, 0 opens, 0
   shorts). The one M2 corner spacing of runs/018 and runs/021, between the
   nets `u_hog/_22955_` and `u_hog/_24065_`, was not in the routed
