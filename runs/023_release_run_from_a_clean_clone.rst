@@ -4,10 +4,11 @@
 A clean clone of 8cb0704 with an empty build folder and an empty HOME,
 ``make -j 3 -k signoff SIGNOFF_ARGS=--record JOBS=12 NUM_CORES=12``, at
 nice 10 beside the sign-off run of runs/022 for its first 106 minutes.
-This record gives what the chain had done when this record was written;
-the sign-off run, the hand-off views and the own scripts on its database
-are still to come, and the chain resumes from its saved stages where
-their inputs' content is unchanged.
+This record gives the chain through its final database and GDS. The
+sign-off run, the hand-off views and the own scripts started after the
+final stage and were stopped a few minutes in, to give a clean-clone CI
+check the machine; they are still to come, and the chain resumes from
+its saved stages where their inputs' content is unchanged.
 
 Stages
 ------

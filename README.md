@@ -252,8 +252,9 @@ below). The notes by class:
   left on the worst path (hold +5.5 ps SS, +1.4 ps FF). So the clean
   chain does not yet reproduce the closure of runs/022, which came from
   the route of runs/016. Its sign-off run, hand-off views and own scripts
-  had not finished when this README was written. No other figure in this
-  README comes from it.
+  started after the final stage and were stopped a few minutes in, to give
+  a clean-clone CI check the machine; they are still to come. No other
+  figure in this README comes from it.
 
 **RTL freeze** is declared at b03d8dd: the RTL files have not changed
 since that commit, and the routed pass of runs/014 calls for no RTL
