@@ -231,7 +231,8 @@ below). The notes by class:
   jobserver it ran synthesis twice at once, and `mem_dump.py` read a
   half-written `mem.json`. The flow now calls ORFS with one job
   (`flow/Makefile`); `make test` stays at two jobs, and four have not
-  been tried again.
+  been tried again. A clean clone of 24d4a08 with an empty HOME then
+  passed `.ci/run` in 20 minutes 50 s on an otherwise idle machine.
 - **Routing** (`routing`) passes on runs/022 (0 violations, 0 opens, 0
   shorts). The one M2 corner spacing of runs/018 and runs/021, between the
   nets `u_hog/_22955_` and `u_hog/_24065_`, was not in the routed
