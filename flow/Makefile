@@ -132,10 +132,11 @@ $(BUILD)/orfs_func.sdc: $(BUILD)/synth.hash
 	echo 'source $(FLOW_FUNC_SDC)' > $@
 
 # ORFS runs with one job: its rule for 1_2_yosys.v and 1_2_yosys.sdc names
-# two targets without grouping them, so under a jobserver it starts
+# two targets without grouping them, so under a jobserver it can start
 # synthesis twice, and the two runs write mem.json at the same time (a
-# clean clone under make test -j 4 failed in mem_dump.py on a half-written
-# mem.json, with two synth.tcl processes running).
+# clean clone under make test -j 4 failed in mem_dump.py on a mem.json
+# that parsed whole afterwards, while ORFS's make still waited for a
+# second synthesis job).
 $(BUILD)/synth.odb $(BUILD)/synth.v: $(BUILD)/synth.hash $(BUILD)/orfs_func.sdc
 	@test -n "$(RTL_FILES)" || { echo "no RTL files"; exit 1; }
 	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(ORFS_WORK) \

@@ -228,8 +228,9 @@ below). The notes by class:
   that the short checks of each lane would not wait for the long ones,
   failed on a clean clone: ORFS's rule for `1_2_yosys.v` and
   `1_2_yosys.sdc` names two targets without grouping them, so under a
-  jobserver it ran synthesis twice at once, and `mem_dump.py` read a
-  half-written `mem.json`. The flow now calls ORFS with one job
+  jobserver it can run synthesis twice at once; `mem_dump.py` failed on
+  a `mem.json` that parsed whole afterwards, while ORFS's make still
+  waited for a second synthesis job. The flow now calls ORFS with one job
   (`flow/Makefile`); `make test` stays at two jobs, and four have not
   been tried again. A clean clone of 24d4a08 with an empty HOME then
   passed `.ci/run` in 20 minutes 50 s on an otherwise idle machine.
