@@ -9,7 +9,9 @@
 # repaired here, on the extracted final database:
 #  - each round takes the setup paths at SS that miss FLOW_VT_SETUP_MARGIN,
 #    and swaps the slowest LVT cells of each one to SLVT until the swaps'
-#    expected gain (a fifth of their delay) covers the miss twice over;
+#    expected gain (a fifth of their delay) covers the miss twice over; the
+#    launching register counts as a data cell (its clock-to-output), the
+#    capturing one is taken last, with its setup time as its delay;
 #  - a swapped cell whose pins then have less hold slack than
 #    FLOW_VT_HOLD_MARGIN at any corner, in func or shift, goes back to LVT
 #    and is never taken again;
@@ -133,8 +135,18 @@ for {set round 1} {$round <= 30} {incr round} {
     if {!$data} {
       fail "path to [get_full_name [get_property $end endpoint]] does not pass its startpoint $start"
     }
+    # the capturing register comes last, after every data cell: its
+    # "delay" is its setup time, and the one-fifth rule holds for it too
+    # (runs/023: SDFHx1 L to SL at u_fft/fin_im[14], setup time 53.9 ps
+    # at 261 ps of data slew, gained 10.2 ps)
+    set ordered [lsort -real -decreasing -index 2 $stages]
+    set capture [get_cells -quiet -of_objects [get_property $end endpoint]]
+    if {$capture ne ""} {
+      lappend ordered [list [get_full_name $capture] [get_property $capture ref_name] \
+        [sta::time_sta_ui [$end margin]] $capture]
+    }
     set gain 0.0
-    foreach stage [lsort -real -decreasing -index 2 $stages] {
+    foreach stage $ordered {
       if {$gain >= $need} {
         break
       }
