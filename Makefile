@@ -11,9 +11,11 @@ all: test
 
 # what CI runs: function checks, the four-state check, the flow through global placement
 # and scan stitching, early sign-off and the floorplan check on that database.
-# The function lane and the flow lane share no file and run side by side.
+# The function lane and the flow lane share no file and run side by side,
+# with two more slots so that the short checks of each lane do not wait
+# for the long ones.
 test:
-	$(MAKE) -j 2 --output-sync=line test-function test-flow
+	$(MAKE) -j 4 --output-sync=line test-function test-flow
 
 test-function: bench-checks xcheck xcheck-bad route-watch-test
 
