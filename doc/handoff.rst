@@ -195,7 +195,8 @@ and the hold of ``core_rst_n``). Each block session took 214 to 257 s at two
 threads and each model session about a second. The views built again from
 the final database of runs/022 agree as closely: 421 slacks a corner, none
 more than 5 ps apart and the largest difference under 0.01 ps, at SS, TT
-and FF.
+and FF. So do the views of release 1.0 (runs/023), where every slack
+compared differs by less than 0.01 ps.
 
 The agreement is close to exact because the arcs come from the same STA
 figures that the comparison reads. What the comparison shows is that the

@@ -21,3 +21,4 @@ Wesel-TRK
    integration
    handoff
    design_review
+   release

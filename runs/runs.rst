@@ -211,12 +211,12 @@ Runs
      - 0
      - routes of runs/021; signoff routing: 0 markers, no judged DRC rule fails
      - 51,968 (cells and macros, 55.66%)
-   * - 023 release run from a clean clone (in progress)
-     - 8cb0704 (clean clone, empty build folder)
-     - final database and GDS; sign-off not finished
-     - -6.5 routed, extracted (flow STA after 17 VT swaps; -9.5 before)
-     - -6.5 (flow STA)
-     - +1.4 routed, extracted (flow STA, FF; +5.5 SS)
+   * - 023 release run from a clean clone (release 1.0)
+     - clean clone of 8cb0704 (empty build folder) through the ECO; final stage of 7d61ead (VT step takes the capturing register too)
+     - final database and GDS; full ``signoff run --record``: **SIGNOFF OPEN**, 26 checks pass (slack, clocks, electrical, routing, DRC, LVS, IR among them); open rtl only
+     - +3.1 routed, extracted (signoff; -9.5 in the flow STA before the VT swap)
+     - 0.0 (signoff)
+     - +1.4 routed, extracted (signoff, FF func and shift; +5.5 SS)
      - 0
-     - route 0 violations after seven iterations (77 minutes); ECO reroute 0 after eight (67 minutes, 47.2 GB peak); DRC not run
-     - not measured
+     - route 0 violations after seven iterations (77 minutes); ECO reroute 0 after eight (67 minutes, 47.2 GB peak); signoff routing: 0 violations; no judged DRC rule fails
+     - 51,973 (cells and macros, 55.67%)

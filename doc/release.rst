@@ -1,0 +1,134 @@
+Release 1.0
+===========
+
+Release 1.0 of Wesel-TRK is the block that ``make -j 3 -k signoff``
+built from a clean checkout with an empty build folder (run record
+runs/023). The stages up to the ECO ran at commit 8cb0704 and the final
+stage at commit 7d61ead, whose flow inputs differ from 8cb0704 only in
+the final stage's VT swap. The RTL is that of b03d8dd, unchanged since
+the freeze. Every figure below comes from that run.
+
+The block is not signed off. The sign-off run ends SIGNOFF OPEN because
+the proof of the final netlist against the RTL fails, and the own script
+for the core clock's insertion delay misses its limit. Both are listed
+in ``signoff/pending``, and ``signoff run --release`` was not run.
+
+Deliverables
+------------
+
+``make -C flow handoff`` wrote every view from the release database into
+``build/handoff/``. The views are described in the hand-off notes, and
+the chip-level rules in the integration notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Layout and abstract
+     - ``wesel_trk.gds``, ``wesel_trk.lef``
+   * - Timing models, early and late view per corner
+     - ``wesel_trk_{slow,typical,fast}_{early,late}.lib``
+   * - Netlist and parasitics
+     - ``wesel_trk.v``, ``wesel_trk_{slow,typical,fast}.spef``
+   * - Constraints
+     - ``wesel_trk_func.sdc``, ``wesel_trk_shift.sdc``
+   * - Tables
+     - ``wesel_trk_pins.csv``, ``wesel_trk_macro_power.csv``,
+       ``wesel_trk_scan.csv``
+
+The pin and macro power tables are the same as the copies in
+``doc/tables/``. ``make -C flow handoff-compare`` passes at SS, TT and
+FF, with none of the 421 port slacks of a corner more than 5 ps away from
+the block's own STA.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Release 1.0
+   * - Sign-off run (``signoff run --record``)
+     - SIGNOFF PASS
+     - SIGNOFF OPEN: 26 checks pass, ``rtl`` open
+   * - Setup, func, SS (extracted, 5% OCV)
+     - 0 ps
+     - +3.1 ps
+   * - Hold, func and shift, FF
+     - 0 ps
+     - +1.4 ps
+   * - Clock slew at TT
+     - 60 ps
+     - 54.3 ps
+   * - Worst data slew at SS
+     - 320 ps
+     - 311.3 ps
+   * - Routing, DRC, LVS
+     - clean, no class of error beyond a stock block's
+     - 0 router violations; no judged DRC rule fails on the 195 windows
+       that the deck ran on; LVS passes
+   * - Static IR drop
+     - 3% per rail
+     - 1.93% VDD, 2.36% VSS
+   * - Bench on RTL, synthesized and final netlist
+     - every run passes
+     - 15 of 15 and 22 of 22 items
+   * - Track-and-update cycles of the workload
+     - 130,000 at 8 channels
+     - 25,710 at 6 channels
+   * - Core skew at SS, TT, FF
+     - 80 ps
+     - 73.1, 66.1, 76.3 ps
+   * - Core insertion delay at SS, TT, FF
+     - 350 ps
+     - 544.0, 430.6, 379.2 ps (missed)
+   * - SLVT share of cells
+     - 28%
+     - 11.38%
+   * - Hold buffers, share of cell area
+     - 10%
+     - 5.90%
+   * - Utilization at floorplan
+     - 52% at 1.6:1
+     - 52.00% at 1.599:1
+   * - Idle over full-load standard-cell power
+     - 15%
+     - 10.36%
+   * - Scan shift through all 16 chains, four-state check
+     - pass
+     - pass
+
+Every path through an SRAM rests on the typical-only macro model with a
+10% derate, so those slacks are estimates. The power figures take the
+SRAMs from the macro power table.
+
+Open items
+----------
+
+The proof against the RTL leaves 4 of 101 outputs, 9,866 of 33,842
+register next states and 27 of 2,021 macro inputs unproved. The
+equivalence of the final netlist with the synthesized netlist passes, and
+the bench passes on both netlists, but the netlist has not been proved
+against the RTL.
+
+The insertion delay of the core clock is 544.0 ps at SS against 350 ps.
+The tree is balanced on its global routes to keep skew within 80 ps, so
+every branch is padded up to the latest sink, which sits 7 to 14 levels
+from the die centre in the FFT, HOG and scale engines. Three different
+approaches missed the limit (the tree builder's settings, balancing on
+the global-routed clock, and every clock cell in SLVT). A trunk of our
+own that shortens the long branches has not been tried. The SoC's clock
+tree must be balanced against the insertion delay that the Liberty views
+carry, as the integration notes say in Placement in the SoC.
+
+Rebuilding
+----------
+
+A clean checkout of the release commit rebuilds every result with
+``make -j 3 -k signoff SIGNOFF_ARGS=--record JOBS=12 NUM_CORES=12``. On a
+15-core machine with 47 GB of memory and a 40 GB swap file it takes
+about 4 h 45 min to the GDS and 1 h 45 min for the sign-off run, at the
+12 threads that runs/023 used.

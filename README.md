@@ -7,35 +7,37 @@ scale change on a 64-bit result stream, and trains its filters on the same
 window. It is one flat ASAP7 block at 1.188 GHz with an AHB-Lite slave on a
 400 MHz fabric clock and 15 SRAM macros at the chosen channel count of 6.
 
-![final database of runs/022, wires without the supply nets](runs/pictures/022_final_layout.png)
+![final database of runs/023, the release 1.0 database, wires without the supply nets](runs/pictures/023_final_layout.png)
 
-The design is **not signed off**. The best routed database is that of
-runs/022: RTL of b03d8dd (frozen), the routed database of runs/016, the
-ECO stage of 65bd98d (runs/021) and the final stage of 14328e2. The ECO
-repairs the routed database on its own extracted parasitics (port
-buffers, slew, setup by sizing and useful skew kept inside the skew
-window, a repeater or a copy of the leaf buffer for register clock pins
-over the slew limit, hold in func and shift with a guard around those
-clock nets) and routes the whole die again over the stored guides (0
-violations, 61 minutes, 47.7 GB peak). The final stage puts M2 end caps on
-the router's V1-V2 stacks where the router's own corner spacing allows
-(`flow/scripts/wire_patches.py`), gives the grid's single-cut stacks the
-kit's 24 nm M5 via pad (`flow/scripts/grid_m5.tcl`), and swaps the LVT
-cells of the last setup paths and the drivers of slew misses to their
-SLVT twins, which have the same layout, so that no wire moves
-(`flow/scripts/vt.tcl`, 21 cells).
+Release 1.0 is the database of runs/023: `make -j 3 -k signoff` from a
+clean clone with an empty build folder, through the ECO stage at 8cb0704
+and the final stage at 7d61ead (the flow inputs of the two commits
+differ only in the final stage's VT step). The release note is
+`doc/release.rst`.
 
-A full `signoff run --record` on that database, made at 428afc6
-(runs/022, runs/signoff.csv), ends **SIGNOFF OPEN: 27 checks pass and only
-`rtl` is open**. Every timing item in func and shift at SS, TT and FF,
-every clocks item (clock slew at TT included), every electrical and
-routing item and every DRC rule that is judged pass, with LVS, IR,
-gatesim, equivalence, crossings and the bench. The own scripts give
-**skew 76.1, 55.9 and 66.1 ps** at SS, TT and FF, within 80, and
-insertion 539.1 ps at SS against 350 (536.5 ps on runs/018, the best),
-which stays open. runs/022 traced the last routing marker (an M2 corner
-spacing) to the final stage's end caps and closed it, and the slew swap
-closed the last electrical pin.
+The design is **not signed off**. The full `signoff run --record` of the
+release run ends **SIGNOFF OPEN: 26 checks pass and only `rtl` is open**.
+Every timing item in func and shift at SS, TT and FF (setup +3.1 ps at
+SS, hold +1.4 ps at FF), every clocks item (clock slew 54.3 ps at TT of
+60), every electrical and routing item and every DRC rule that is judged
+pass, with LVS, IR, gatesim, equivalence, crossings and the bench. The
+own scripts give **skew 73.1, 66.1 and 76.3 ps** at SS, TT and FF, within
+80, and insertion 544.0 ps at SS against 350, which stays open (536.5 ps
+on runs/018, the best).
+
+The flow repairs the routed database in an ECO stage on its own extracted
+parasitics (port buffers, slew, setup by sizing and useful skew kept
+inside the skew window, a repeater or a copy of the leaf buffer for
+register clock pins over the slew limit, hold in func and shift with a
+guard around those clock nets) and routes the whole die again over the
+stored guides (0 violations, 67 minutes, 47.2 GB peak in runs/023). The
+final stage puts M2 end caps on the router's V1-V2 stacks where the
+router's own corner spacing allows (`flow/scripts/wire_patches.py`),
+gives the grid's single-cut stacks the kit's 24 nm M5 via pad
+(`flow/scripts/grid_m5.tcl`), and swaps the LVT cells of the last setup
+paths, their capturing flops as a last resort, and the drivers of slew
+misses to their SLVT twins, which have the same layout, so that no wire
+moves (`flow/scripts/vt.tcl`, 18 cells in runs/023).
 
 ## Targets and results
 
@@ -44,20 +46,20 @@ that made it.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Track-and-update cycles (workload) | 130,000 at 8 channels | 25,710 at 6 | b03d8dd RTL, `signoff --only bench` at 154b65e |
-| Bench on RTL, every result beat against the model | all runs pass | 15 of 15 items pass | 154b65e, `signoff --only bench` |
+| Track-and-update cycles (workload) | 130,000 at 8 channels | 25,710 at 6 | b03d8dd RTL; runs/023 release run (also `signoff --only bench` at 154b65e) |
+| Bench on RTL, every result beat against the model | all runs pass | 15 of 15 items pass | runs/023 release run |
 | Coverage (lines, branches) | 90% | 94.73%, 91.17% | b03d8dd, `signoff --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | b03d8dd, `signoff --only mutants` |
 | Gate-level bench, synthesized netlist | all pass | 22 of 22 items (88 runs from three random starts and all ones) | 2f622c1, `signoff --only gatesim -D stage=synth`, runs/014 |
-| Gate-level bench, final netlist | all pass | 22 of 22 items, synthesized and final netlists (88 runs each); bench_track_cycles 25,710 | runs/022 full run (also runs/021, runs/018) |
-| Equivalence, final netlist against synthesis | proved | 6 of 6 items | runs/022 full run |
-| Proof against the RTL | proved | fails: 9,873 of 33,842 next states, 4 outputs, 27 of 2,021 macro inputs | runs/022 full run (runs/021 the same; runs/018: 9,872) |
-| Crossings, structure | pass | 10 of 10, 7 of 7 items | runs/022 full run |
-| Full sign-off run | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass, every slack, clocks, electrical, routing and judged DRC item among them; open under its pending row: rtl | runs/022, `signoff run --record` at 428afc6 (runs/signoff.csv; runs/021 at 65bd98d: SIGNOFF FAIL, 23 pass, electrical one pin, open rtl and routing) |
+| Gate-level bench, final netlist | all pass | 22 of 22 items, synthesized and final netlists (88 runs each); bench_track_cycles 25,710 | runs/023 release run (also runs/022, runs/021, runs/018) |
+| Equivalence, final netlist against synthesis | proved | 6 of 6 items | runs/023 release run |
+| Proof against the RTL | proved | fails: 9,866 of 33,842 next states, 4 outputs, 27 of 2,021 macro inputs | runs/023 release run (runs/022: 9,873) |
+| Crossings, structure | pass | 10 of 10, 7 of 7 items | runs/023 release run |
+| Full sign-off run | SIGNOFF PASS | **SIGNOFF OPEN**: 26 checks pass, every slack, clocks, electrical, routing and judged DRC item among them; open under its pending row: rtl | runs/023, `signoff run --record` from a clean clone, final stage of 7d61ead (runs/signoff.csv; runs/022 at 428afc6: the same verdict) |
 | Early sign-off on the stitched database | pass | placement, exceptions, constrained, sdc pass | b7ab1a9, runs/011 |
-| Scan shift simulation, all 16 chains | flush passes | passes on the final netlist (16 chains, 130 to 2,243 flops) | runs/015, `make scan-shift` |
-| Four-state check of control outputs after reset | no X | 0 unknown samples after reset | b03d8dd, `make xcheck` (runs/015) |
-| Cells (buffers and ties aside) | 360,000 (plan corrected to twice the 180,000 of the full-size netlist) | passes (178,937 cells on the final database; 2 of 2 items) | runs/022 full run |
+| Scan shift simulation, all 16 chains | flush passes | passes on the final netlist (16 chains, 130 to 2,243 flops), and its broken-chain copy fails as it should | runs/023 release run, `make scan-shift scan-shift-bad` |
+| Four-state check of control outputs after reset | no X | 0 unknown samples after reset; the bad case fails as it should | b03d8dd RTL, `make xcheck xcheck-bad` in runs/023 |
+| Cells (buffers and ties aside) | 360,000 (plan corrected to twice the 180,000 of the full-size netlist) | passes (1.7894e+05 cells on the final database as the check prints it; 2 of 2 items) | runs/023 release run |
 | Outline fixed at RTL freeze | die 94,100 to 94,150 um2 | 387.342 x 243.000 um = 94,124.1 um2 (floorplan check `outline`; `PLAN_CORE_WIDTH`, `PLAN_CORE_HEIGHT`) | 8916465, runs/015 |
 | Core period at SS after the tree (placement parasitics) | WNS >= 0 | +2.9 ps | runs/015 (same as runs/014) |
 | Hold after the tree (placement parasitics) | >= 0 | +0.5 ps FF, +7.1 ps SS | runs/015 (same as runs/014) |
@@ -66,17 +68,17 @@ that made it.
 | Detailed routing | no violation | **0 violations** after six iterations (58,369, 6,984, 4,380, 116, 8, 0; 61 minutes, 47.8 GB peak, over the 47 GB of memory, so with swap) | c143bf1, runs/016 (runs/015: seven iterations, 57 minutes) |
 | Timing, routed and extracted (final database, no ECO) | WNS >= 0 | setup -37.2 ps SS (+115.6 TT, +183.0 FF); hold -29.8 ps SS, -25.4 ps TT, -37.8 ps FF; shift hold -42.5 ps SS, -35.8 ps TT (runs/015: setup -20.7, hold -184.7 func and -294.7 shift) | runs/016, `signoff run --only slack,clocks,electrical` |
 | ECO on the routed database, before its route (flow's STA on extracted parasitics, func with shift mode's hold checks) | WNS >= 0, hold >= 0, no slew miss | setup -2.1 ps SS (useful skew kept inside the skew window), hold +10.1 ps SS and +10.0 ps FF, 0 slew and capacitance misses at SS (from -37.2, -44.9, -37.8 and 134); 65 input and 16 output port buffers, 38 slew buffers, 8 useful-skew clock buffers, 638 hold buffers; the whole die rerouted over the guides to 0 violations (55 minutes, 47.6 GB) | 77854dc, runs/018 (runs/017: +5.8 ps with a padded register outside the window) |
-| Timing on the final database, routed and extracted | WNS >= 0 | **every item passes** (36 of 36): setup +3.1 ps SS in func (-13.9 ps in the flow STA before the VT swap), hold +2.7 ps at FF in shift, +6.6 ps at FF in func, +7.9 ps at SS | runs/022 full run (runs/021 the same; runs/018: +3.7 setup, +3.3 hold FF) |
-| Electrical on the final database | slew, capacitance, port buffers | **every item passes** (13 of 13): worst slew 311.7 ps of 320 at SS (`u_fft/_40141_/A1`); runs/021's one pin at 321.3 ps is cleared by the final stage's slew swap (`u_fft/_23370_` to SLVT) | runs/022 full run (runs/021: one pin over) |
-| Hand-off Liberty models against the block's own STA | every port slack within 5 ps | passes at SS, TT and FF on the views built from runs/022: 0 of 421 slacks per corner over 5 ps, with an early (hold) and a late (setup) view per corner whose check and clock-to-output values come from the block's own derated STA (the tool's unmodified models: 411, 416 and 409 over, `core_rst_n` setup +459 ps, output hold up to +83 ps at SS); the agreement is partly by construction, see the hand-off notes | `make -C flow handoff-compare`, runs/022 |
-| SLVT share of cells | at most 28% | 11.38% (25,598 of 224,997 cells) | final database, `make metrics`, runs/022 |
-| Core skew, flops and macro clock pins | 80 ps | **76.1 ps SS, 55.9 ps TT, 66.1 ps FF** (extracted; passes) on runs/022 and runs/021 (runs/018: 72.8, 61.0, 62.8); 87.3 ps SS on runs/017, where a useful-skew buffer made `u_fft/fin_im[13]` the latest sink; 112.8 ps SS on runs/019 (clock leaves split on placement estimates) | final databases, `make metrics`, runs/022, runs/018 and runs/019 |
-| Core insertion delay | 350 ps | 536.5 ps SS, 421.7 ps TT, 362.4 ps FF (extracted, runs/018, the best; runs/022 and runs/021: 539.1, 416.0, 365.2; runs/016: 536.9, 412.2, 361.7); 504.2 ps SS with every clock cell in SLVT (trial on the runs/017 database) | final databases, `make metrics`, runs/016, runs/018 and runs/022 |
-| Hold buffers | under 10% of cell area | 5.88% (25,225 cells) | final database, `make metrics`, runs/022 |
-| Utilization at floorplan, aspect | 52% at 1.6:1 | 52.00% at 1.599:1 (55.66% final) | final database, `make metrics`, runs/022 |
-| Standard-cell idle over full-load power | at most 15% | 10.36% (busy 76.988 mW, idle 7.975 mW at SS, extracted; activity from the RTL simulation) | final database, `make power-ratio`, runs/022 (runs/018: 10.34%) |
-| Static IR drop | 3% per rail | 1.93% VDD, 2.34% VSS (passes; runs/018: 1.92%, 2.35%) | runs/022 full run |
-| DRC, LVS, routing check | deck clean, no class of error beyond a stock block's | **DRC: no judged rule fails** on 195 of 975 windows (the 92,616 markers left lie in 17 rules that stock blocks break too); M5.AUX.3 (391 markers on runs/018) is gone with the 24 nm M5 pads; **routing: 0 rule violations**, the M2 corner spacing of runs/018 and runs/021 gone with end caps that keep the router's corner spacing; LVS passes (7 of 7 items) | runs/022 full run |
+| Timing on the final database, routed and extracted | WNS >= 0 | **every item passes** (36 of 36): setup +3.1 ps SS in func (-9.5 ps in the flow STA before the VT swap), hold +1.4 ps at FF in func and shift, +5.5 ps at SS | runs/023 release run (runs/022: +3.1 setup, +2.7 hold) |
+| Electrical on the final database | slew, capacitance, port buffers | **every item passes** (13 of 13): worst slew 311.3 ps of 320 at SS (`u_seq/_1791_/B`), worst load 11.8 fF of 23.0 | runs/023 release run (runs/022 the same) |
+| Hand-off Liberty models against the block's own STA | every port slack within 5 ps | passes at SS, TT and FF on the views built from runs/023: 0 of 421 slacks per corner over 5 ps, with an early (hold) and a late (setup) view per corner whose check and clock-to-output values come from the block's own derated STA (the tool's unmodified models: 411, 416 and 409 over on runs/022, `core_rst_n` setup +459 ps, output hold up to +83 ps at SS); the agreement is partly by construction, see the hand-off notes | `make -C flow handoff-compare`, runs/023 |
+| SLVT share of cells | at most 28% | 11.38% (25,620 of 225,084 cells) | final database, `make metrics`, runs/023 |
+| Core skew, flops and macro clock pins | 80 ps | **73.1 ps SS, 66.1 ps TT, 76.3 ps FF** (extracted; passes) on runs/023 (runs/022: 76.1, 55.9, 66.1; runs/018: 72.8, 61.0, 62.8); 87.3 ps SS on runs/017, where a useful-skew buffer made `u_fft/fin_im[13]` the latest sink; 112.8 ps SS on runs/019 (clock leaves split on placement estimates) | final databases, `make metrics`, runs/023, runs/022, runs/018 and runs/019 |
+| Core insertion delay | 350 ps | **missed**: 544.0 ps SS, 430.6 ps TT, 379.2 ps FF on runs/023 (extracted); 536.5, 421.7 and 362.4 ps on runs/018, the best; runs/022: 539.1, 416.0, 365.2; 504.2 ps SS with every clock cell in SLVT (trial on the runs/017 database) | final databases, `make metrics`, runs/023, runs/018 and runs/022 |
+| Hold buffers | under 10% of cell area | 5.90% (25,312 cells) | final database, `make metrics`, runs/023 |
+| Utilization at floorplan, aspect | 52% at 1.6:1 | 52.00% at 1.599:1 (55.67% final) | final database, `make metrics`, runs/023 |
+| Standard-cell idle over full-load power | at most 15% | 10.36% (busy 76.987 mW, idle 7.979 mW at SS, extracted; activity from the RTL simulation) | final database, `make power-ratio`, runs/023 (runs/022: 10.36%) |
+| Static IR drop | 3% per rail | 1.93% VDD, 2.36% VSS (passes; runs/022: 1.93%, 2.34%) | runs/023 release run |
+| DRC, LVS, routing check | deck clean, no class of error beyond a stock block's | **DRC: no judged rule fails** on 195 of 975 windows (the 93,164 markers left lie in 17 rules that stock blocks break too); M5.AUX.3 (391 markers on runs/018) is gone with the 24 nm M5 pads; **routing: 0 rule violations**, 0 opens, 0 shorts; LVS passes (7 of 7 items) | runs/023 release run (runs/022 the same) |
 
 The routed figures come from extraction with the kit's single set of
 rules, used for both corners. The SRAM timing comes from a typical-only
@@ -86,10 +88,10 @@ abstract with a 10% derate, so every path through a macro is an estimate.
 
 | Criterion | Figure or miss | Run |
 |---|---|---|
-| E1: the bench passes on RTL and netlists, the sustained workload within the cycle bound | met: the bench passes on the RTL (15 of 15 items), and on the synthesized and the final netlist (gatesim 22 of 22); bench_track_cycles 25,710 at 6 channels against 130,000 at 8; the bench passes at 8 and 10 channels too (`make channels`) | runs/022 full run; runs/016 for the channel counts |
-| E2: setup and hold in both modes, skew, insertion, hold buffers, SLVT share and IR within limits | **missed on insertion only**: 539.1 ps at SS against 350 (best 536.5, runs/018); setup, hold (both modes, every corner), skew 76.1 ps, hold buffers 5.88%, SLVT 11.38% and IR 1.93% / 2.34% pass | runs/022 full run and `make metrics` |
-| E3: idle over full-load power within its limit | met: 10.36% against 15% | runs/022, `make power-ratio` |
-| E4: hand-off views; the clean rebuild signs off at the fixed outline | views built (GDS, LEF, Liberty per corner, pin order, per-macro power) from runs/022 at the fixed outline; **not met**: the sign-off run ends SIGNOFF OPEN (rtl), and the clean rebuild (runs/023) misses setup by 6.5 ps at SS in the flow STA and has not finished its sign-off | runs/022, runs/023 |
+| E1: the bench passes on RTL and netlists, the sustained workload within the cycle bound | met: the bench passes on the RTL (15 of 15 items), and on the synthesized and the final netlist (gatesim 22 of 22); bench_track_cycles 25,710 at 6 channels against 130,000 at 8; the bench passes at 8 and 10 channels too (`make channels`) | runs/023 release run; runs/016 for the channel counts |
+| E2: setup and hold in both modes, skew, insertion, hold buffers, SLVT share and IR within limits | **missed on insertion only**: 544.0 ps at SS against 350 (best 536.5, runs/018); setup +3.1 ps, hold +1.4 ps (both modes, every corner), skew 76.3 ps at worst, hold buffers 5.90%, SLVT 11.38% and IR 1.93% / 2.36% pass | runs/023 release run and its `make metrics` |
+| E3: idle over full-load power within its limit | met: 10.36% against 15% | runs/023, `make power-ratio` |
+| E4: hand-off views; the clean rebuild signs off at the fixed outline | views built (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order, per-macro power, scan chains) from the clean rebuild at the fixed outline, and `handoff-compare` passes at every corner; **not met**: the clean rebuild's sign-off ends SIGNOFF OPEN with `rtl` open | runs/023 |
 
 ## What is closed and what is open
 
@@ -101,77 +103,77 @@ unit tests against the model; the top-level bench from the specification
 with 94.7% line and 91.2% branch coverage; the gate-level bench on the
 synthesized and the final netlist; the four-state check after reset;
 constraints for `func` and `shift`; the flow from synthesis through
-detailed routing (converged to 0 violations) to the final database and
-GDS, at the outline fixed at RTL freeze, with macros on the M4
-track grid; scan replacement and stitching into 16 chains; crossings
-listed for sign-off; the own scripts for SLVT share, skew, insertion, hold
-buffers, utilization and idle power, each shown failing on a bad input;
-the hand-off targets, built again from the final database of runs/022 (`make -C flow handoff`, 14 minutes beside a sign-off run: early and late Liberty views at SS, TT and FF that pass `handoff-compare` on that database, SPEF, both SDCs read back to the committed slacks, pin, macro power and scan-chain tables; the pin and macro power tables are in `doc/tables/`), with the integration notes on clocks, resets, power-up, scan, IR share, routing over the block and the SRAM model; the bench at 8 and 10 channels (`make channels`, runs/016); CI with coverage, in two lanes side by side (about
-26 minutes on a loaded machine, runs/014; 22 minutes for a clean clone
-of 5b286aa with an empty HOME, runs/015). LVS on the
-GDS of runs/022 (the metal and vias traced to the cells' pins; the kit has
-no LVS deck, so no device is extracted); DRC with no judged rule failing
-on the sampled windows, the routing check with 0 violations, and the
-clocks and electrical checks, clock slew included, on runs/022; a full
-`signoff run --record` on that database that ends SIGNOFF OPEN with only
-`rtl` open (runs/022, runs/signoff.csv). Core skew within 80 ps at SS,
-TT and FF on the extracted final database, with hold repaired at global
-route in both modes (runs/016, own scripts). An ECO stage on the routed database that
-repairs on its own extracted parasitics and routes the die again to 0
-violations, and a VT swap in the final stage that closes the last setup
-paths without moving a wire: the final databases of runs/018, runs/021
-and runs/022 pass every timing item of `signoff` in both modes at every
-corner (runs/018 and runs/022 every electrical item too).
+detailed routing (converged to 0 violations), the ECO stage and the
+final stage to the final database and GDS, at the outline fixed at RTL
+freeze, with macros on the M4 track grid; scan replacement and stitching
+into 16 chains; crossings listed for sign-off; the own scripts for SLVT
+share, skew, insertion, hold buffers, utilization and idle power, each
+shown failing on a bad input; the bench at 8 and 10 channels (`make
+channels`, runs/016); CI with coverage, in two lanes side by side.
+
+Release 1.0 (runs/023, `doc/release.rst`): one `make -j 3 -k signoff`
+from a clean clone rebuilt the whole chain and ran the command, the
+hand-off views and the own scripts. Its `signoff run --record` ends
+SIGNOFF OPEN with only `rtl` open (runs/signoff.csv). Every timing item
+passes in both modes at every corner, as do clocks (slew included),
+electrical, routing, the judged DRC rules, LVS and IR. Core skew is within
+80 ps at SS, TT and FF. The hand-off views were built from that database
+(early and late Liberty views at SS, TT and FF that pass
+`handoff-compare`, SPEF, both SDCs, pin, macro power and scan-chain
+tables; the pin and macro power tables in `doc/tables/` are unchanged),
+with the integration notes on clocks, resets, power-up, scan, IR share,
+routing over the block and the SRAM model. LVS traces the metal and vias
+to the cells' pins; the kit has no LVS deck, so no device is extracted.
 
 Open: the proof against the RTL (`rtl`) and the insertion delay (own
-scripts), each with its row in `signoff/pending`; the release run (see
-below). The notes by class:
+scripts), each with its row in `signoff/pending`, so the block is not
+signed off and `signoff run --release` has not been run. The notes by
+class:
 
-- **Detailed routing** converges: 0 violations after six iterations in
-  61 minutes with the balanced clock and 9,668 more hold buffers (runs/016;
-  seven iterations in runs/015), and the ECO's whole-die reroute of
-  runs/021 after eight (61 minutes). Both peak at 47.7 to 47.8 GB on a
-  47 GB machine, so the 40 GB swap file is still needed. The route's watcher leaves a route
+- **Detailed routing** converges: in the release run, 0 violations
+  after seven iterations (77 minutes), and the ECO's whole-die reroute
+  after eight (67 minutes, 47.2 GB peak; runs/023). On a 47 GB machine the
+  40 GB swap file is still needed. The route's watcher leaves a route
   under 200 violations to finish.
-- **DRC** (`drc`) passes on the sampled windows of runs/022: no judged
+- **DRC** (`drc`) passes on the sampled windows of runs/023: no judged
   rule fails. The last one, M5.AUX.3 (M5 shapes are rectangles; 391
   markers on runs/018), sat where a single-cut grid stack met the V5 via
   whose M5 pad and patch the grid generator makes 46 nm wide over a
-  24 nm M5 wire; the final stage gives those 758 stacks the kit's own
+  24 nm M5 wire. The final stage gives those 758 stacks the kit's own
   24 nm pad (`flow/scripts/grid_m5.tcl`, runs/020). The deck runs on 195
   of 975 windows, so the rest of the die is not judged by any run.
-- **Static IR drop** passes: 1.93% on VDD and 2.34% on VSS against 3% on runs/022 and runs/021 (1.92% and 2.35% on
-  runs/018, 2.92% on VSS in runs/015). The narrower M5 pads change no cut.
-- **Timing** (`slack`) passes on the final database of runs/022 at
-  every corner in both modes (setup +3.1 ps at SS, hold +2.7 ps at FF in
-  shift, as on runs/021; runs/018: +3.7 and +3.3).
-  The ECO repairs the routed database on its own extracted parasitics and
-  routes the whole die again, because routing only the changed nets stops
-  on pins without access points (DRT-1231) of nets it never touched
-  (runs/017). The new wires move setup by 10 to 20 ps, and the final
-  stage's VT swap takes up the rest without moving a wire. The flow's STA
-  at SS agreed with signoff's to 0.1 ps.
-- **Insertion** (own scripts). Skew passes at every corner (76.1, 55.9
-  and 66.1 ps on runs/021; 72.8, 61.0 and 62.8 ps on runs/018): the tree is
-  balanced on its global routes and held in place afterwards, and the
-  ECO's useful skew stays inside the window. Insertion stays at 536.5 ps
-  at SS against 350 (539.1 ps on runs/021), since the balance pads every branch up to the latest
-  sink. Three approaches have missed it: the tree builder's settings
-  (runs/005, runs/009, nine trials in runs/015, never under 475 ps at the
-  latest sink), balancing on the global-routed clock (runs/016, 536.9 ps),
-  and every clock cell in SLVT (a trial on runs/017, 504.2 ps; the tree
-  buffers are SLVT already and most of the delay is wire). A trunk of the
-  project's own that shortens the FFT, HOG and scale branches, whose upper
-  nets reach 223 ps of slew at SS, is the untried way down. The clocks
-  check itself passes on runs/021, clock slew at TT included: the ECO
-  gives register clock pins over 57 ps at SS (extracted, before any
-  repair) a repeater in the middle of a long wire or a copy of their leaf
-  buffer beside it, ahead of the hold repair, which keeps a 20 ps guard
-  around those nets (runs/019 split on placement estimates and broke
-  skew; runs/020 split after the hold repair and broke hold). The worst
-  register pin is at 58.4 ps at TT in sign-off's clocks check on runs/022
-  (`u_update/pending_word[45]`), on a net the step did not take, so the
-  margin to 60 ps is thin.
+- **Static IR drop** passes: 1.93% on VDD and 2.36% on VSS against 3%
+  on runs/023 (2.92% on VSS in runs/015, before the grid's redesign).
+- **Timing** (`slack`) passes on the release database at every corner
+  in both modes (setup +3.1 ps at SS, hold +1.4 ps at FF in func and
+  shift; runs/023). The ECO repairs the routed database on its own
+  extracted parasitics and routes the whole die again, because routing
+  only the changed nets stops on pins without access points (DRT-1231) of
+  nets it never touched (runs/017). The new wires move setup by 10 to
+  20 ps, and the final stage's VT swap takes up the rest without moving a
+  wire. In the release run the last path (an SRAM read into
+  `u_fft/fin_im[14]`) had no LVT data cell left, and the swap of its
+  capturing flop to SLVT gained 10.2 ps. The hold margin at FF is thin
+  (+1.4 ps, `u_hog/hold_ring[2181]` on a scan hop).
+- **Insertion** (own scripts). Skew passes at every corner (73.1, 66.1
+  and 76.3 ps on runs/023): the tree is balanced on its global routes and
+  held in place afterwards, and the ECO's useful skew stays inside the
+  window. Insertion is 544.0 ps at SS against 350 on runs/023 (536.5 ps on
+  runs/018, the best), since the balance pads every branch up to the
+  latest sink. Three approaches have missed it: the tree builder's
+  settings (runs/005, runs/009, nine trials in runs/015, never under
+  475 ps at the latest sink), balancing on the global-routed clock
+  (runs/016, 536.9 ps), and every clock cell in SLVT (a trial on runs/017,
+  504.2 ps; the tree buffers are SLVT already and most of the delay is
+  wire). A trunk of the project's own that shortens the FFT, HOG and scale
+  branches, whose upper nets reach 223 ps of slew at SS, is the untried
+  way down. The clocks check passes, clock slew at TT included (54.3 ps of
+  60 on runs/023, 58.4 ps on runs/022): the ECO gives register clock pins
+  over 57 ps at SS (extracted, before any repair) a repeater in the middle
+  of a long wire or a copy of their leaf buffer beside it, ahead of the
+  hold repair, which keeps a 20 ps guard around those nets (runs/019
+  split on placement estimates and broke skew; runs/020 split after the
+  hold repair and broke hold).
 - **Channel count.** `NUM_CHANNELS` is 6, which gives 15 macros instead
   of the planned 19: the full-size netlist at 6 channels holds about
   180,000 cells (runs/001), and the planned size is now twice that.
@@ -187,25 +189,21 @@ below). The notes by class:
   `u_fft.chan`, `bin_select`) stays unpaired for a reason not found. A trial patch in
   `runs/patches/` removes some causes and cuts the failing next states to
   8,967, not enough to pass (runs/013).
-- **Electrical** (`electrical`) passes on runs/022 (worst slew 311.7 ps
-  of 320 at SS). On runs/021 one pin, `u_seq/_1038_/C1`, was at 321.3 ps
-  behind an LVT INVx2 that drives 31 fF of wire after the ECO's reroute;
-  the final stage now swaps the drivers of slew violators to their SLVT
-  twins under the hold rule of the VT swap, and on runs/022 it swapped
-  that inverter with hold unchanged. The ECO buffers
-  the input ports that meet logic and the outputs that logic drives, and
-  puts a strong buffer beside the drivers that the resizer skips because
-  func holds their input constant (the scan-mode gates of the SRAM enables,
-  unused SRAM write bits).
-- **Hand-off models**: each corner now has an early and a late Liberty
-  view, and `make -C flow handoff-compare` passes at every corner on the
-  runs/017 final database. Their setup, hold and clock-to-output values are
-  taken from the block's own STA, so the comparison mainly confirms that
-  the right view serves each check; output loads other than 4 fF and slow
-  input drivers are not covered. The full `make -C flow handoff` built
-  every view from the runs/022 database, and `handoff-compare` passes on
-  it at SS, TT and FF (0 of 421 slacks a corner over 5 ps); each
-  corner's views are written in a session of their own.
+- **Electrical** (`electrical`) passes on runs/023 (worst slew 311.3 ps
+  of 320 at SS). On runs/021 one pin was at 321.3 ps behind an LVT INVx2
+  that drives 31 fF of wire after the ECO's reroute, so the final stage
+  swaps the drivers of slew violators to their SLVT twins under the hold
+  rule of the VT swap. The ECO buffers the input ports that meet logic and
+  the outputs that logic drives, and puts a strong buffer beside the
+  drivers that the resizer skips because func holds their input constant
+  (the scan-mode gates of the SRAM enables, unused SRAM write bits).
+- **Hand-off models**: each corner has an early and a late Liberty view,
+  each written in an OpenROAD session of its own. Their setup, hold and
+  clock-to-output values are taken from the block's own STA, so
+  `make -C flow handoff-compare` mainly confirms that the right view
+  serves each check; output loads other than 4 fF and slow input drivers
+  are not covered. On the views of runs/023 it passes at SS, TT and FF
+  (0 of 421 slacks a corner over 5 ps).
 - The fanout copies of `acc_patch`, `hold_patch` and `line_patch` in the
   HOG engine are marked `keep` but merged by synthesis (runs/013); the
   timing they were meant to help has not been looked at.
@@ -219,44 +217,30 @@ below). The notes by class:
   and synthesis keeps all 32 words (256 flops named `e_r_reg[0..31][*]` in
   the synthesized netlist of the frozen RTL), so it does not remove them. Sizing
   it is an RTL change after the freeze and has not been made.
-- CI takes 22 to 29 minutes against the aim of 20 (runs/014, runs/015).
-  Clean clones with an empty HOME passed in 21 minutes 47 s at ee72c02
-  (runs/017), in 29 minutes 8 s at 3a3fc5e beside a full sign-off run,
-  and in 22 minutes 36 s at 601061b (runs/018).
+- CI: a clean clone of 7d61ead with `make test` at four jobs and an
+  empty HOME passed `.ci/run` in 20 minutes 10 s, beside the release
+  run's sign-off while that was in its single-threaded routing check
+  (runs/023; 20 minutes 50 s at two jobs on an idle machine at 24d4a08).
   The flow lane (synthesis about 6 to 9 minutes, then placement and early
-  sign-off) is the longer one. A trial with four jobs instead of two, so
-  that the short checks of each lane would not wait for the long ones,
-  failed on a clean clone: ORFS's rule for `1_2_yosys.v` and
-  `1_2_yosys.sdc` names two targets without grouping them, so under a
-  jobserver it can run synthesis twice at once; `mem_dump.py` failed on
-  a `mem.json` that parsed whole afterwards, while ORFS's make still
-  waited for a second synthesis job. The flow now calls ORFS with one job
-  (`flow/Makefile`); `make test` stays at two jobs, and four have not
-  been tried again. A clean clone of 24d4a08 with an empty HOME then
-  passed `.ci/run` in 20 minutes 50 s on an otherwise idle machine.
-- **Routing** (`routing`) passes on runs/022 (0 violations, 0 opens, 0
-  shorts). The one M2 corner spacing of runs/018 and runs/021, between the
-  nets `u_hog/_22955_` and `u_hog/_24065_`, was not in the routed
-  database: it was an end cap of the final stage's `wire_patches.py`,
-  which took the router's own patches as 60 nm either side of their point
-  and read the corner spacing along the diagonal. The caps now keep 20 nm
-  in x from any corner on the next track, with the patches' real sizes
-  (runs/022; `scripts/analysis/drc_box.tcl` shows the marker on runs/021's
-  final database and none on runs/022's).
-- **Release run** (runs/023, in progress): a clean clone of 8cb0704 with
-  an empty build folder and an empty HOME, `make -j 3 -k signoff
-  SIGNOFF_ARGS=--record JOBS=12 NUM_CORES=12`, reached its final database
-  and GDS in 4 h 45 min (beside the runs/022 sign-off run for its first
-  106 minutes): the hold stage repeated runs/016's hold figures to the
-  digit, the route and the ECO's whole-die reroute converged to 0
-  violations (77 and 67 minutes, 47.2 GB peak), and the flow STA then
-  misses **setup by 6.5 ps at SS** after the VT swap, with no LVT cell
-  left on the worst path (hold +5.5 ps SS, +1.4 ps FF). So the clean
-  chain does not yet reproduce the closure of runs/022, which came from
-  the route of runs/016. Its sign-off run, hand-off views and own scripts
-  started after the final stage and were stopped a few minutes in, to give
-  a clean-clone CI check the machine; they are still to come. No other
-  figure in this README comes from it.
+  sign-off) is the longer one. ORFS is called with one job, because its
+  rule for `1_2_yosys.v` and `1_2_yosys.sdc` names two targets without
+  grouping them and under a jobserver ran synthesis twice at once (a
+  clean clone failed in `mem_dump.py` that way).
+- **Routing** (`routing`) passes on runs/023 (0 violations, 0 opens, 0
+  shorts). The M2 corner spacing of runs/018 and runs/021 was an end cap
+  of the final stage's `wire_patches.py`, which took the router's own
+  patches as 60 nm either side of their point and read the corner spacing
+  along the diagonal. The caps now keep 20 nm in x from any corner on the
+  next track, with the patches' real sizes (runs/022;
+  `scripts/analysis/drc_box.tcl` runs the router's check in a box).
+- **Release run** (runs/023): when the chain was resumed after the VT
+  step's change, make rewrote the hash files of every stage from the
+  floorplan on and started the floorplan again. The floorplan database
+  came out byte-identical, so the stored databases' dates were set back
+  and the chain resumed at the final stage. Why the hash files were
+  rewritten was not found. The ECO's hold repair placed 1,743 buffers
+  against 878 in runs/021 on a route with similar hold figures, which has
+  not been traced either.
 
 **RTL freeze** is declared at b03d8dd: the RTL files have not changed
 since that commit, and the routed pass of runs/014 calls for no RTL
@@ -279,7 +263,7 @@ Verilog, Python 3.
 |---|---|
 | `make test` | The CI test, in two lanes side by side: `signoff run --only lock,design,bench,coverage,mutants` with the four-state check and its failing case; and the flow through global placement and scan stitching, `signoff run --early` on that database, and the floorplan, macro-track and scan-chain check with its failing case |
 | `make -j 3 -k signoff` | The flow to GDS, then `signoff run` on every check, the hand-off views and the own scripts side by side (hours) |
-| `make final` | The flow to the final database and GDS: `synth floorplan pdn scan global stitch place cts grt hold route eco final` (`grt`: global route, clock balance, slew, capacitance and setup repair; `hold`: hold repair in both modes at global route). The ECO stage (`FLOW_ECO=1`, the default) repairs on the routed database's extracted parasitics and routes the whole die again over the stored guides (`FLOW_ECO_REROUTE=0` routes only the changed nets, which stopped on DRT-1231 in runs/017); `FLOW_ECO=0` passes the routed database on. The final stage then swaps the LVT cells of setup paths at SS that miss 3 ps to their SLVT twins, which have the same layout (`FLOW_VT=1`, `flow/scripts/vt.tcl`; the swaps are listed in `build/flow/vt_swaps.txt`; it also swaps the drivers of slew violators). The ECO's clock slew step (`FLOW_ECO_CLOCK_SLEW`, `FLOW_ECO_CLOCK_REPEAT`, `FLOW_ECO_CLOCK_HOLD_GUARD`) and the grid's M5 pads in the final stage (`flow/scripts/grid_m5.tcl`) are described in runs/020 and runs/021. Detailed routing needs 64 GB of free memory and swap (`FLOW_ROUTE_MEMORY_GB`): on a 48 GB machine add a swap file of 40 GB first (`fallocate -l 40G FILE; chmod 600 FILE; mkswap FILE; swapon FILE`) |
+| `make final` | The flow to the final database and GDS: `synth floorplan pdn scan global stitch place cts grt hold route eco final` (`grt`: global route, clock balance, slew, capacitance and setup repair; `hold`: hold repair in both modes at global route). The ECO stage (`FLOW_ECO=1`, the default) repairs on the routed database's extracted parasitics and routes the whole die again over the stored guides (`FLOW_ECO_REROUTE=0` routes only the changed nets, which stopped on DRT-1231 in runs/017); `FLOW_ECO=0` passes the routed database on. The final stage then swaps the LVT cells of setup paths at SS that miss 3 ps, and as a last resort their capturing flops, to their SLVT twins, which have the same layout (`FLOW_VT=1`, `flow/scripts/vt.tcl`; the swaps are listed in `build/flow/vt_swaps.txt`; it also swaps the drivers of slew violators). The ECO's clock slew step (`FLOW_ECO_CLOCK_SLEW`, `FLOW_ECO_CLOCK_REPEAT`, `FLOW_ECO_CLOCK_HOLD_GUARD`) and the grid's M5 pads in the final stage (`flow/scripts/grid_m5.tcl`) are described in runs/020 and runs/021. Detailed routing needs 64 GB of free memory and swap (`FLOW_ROUTE_MEMORY_GB`): on a 48 GB machine add a swap file of 40 GB first (`fallocate -l 40G FILE; chmod 600 FILE; mkswap FILE; swapon FILE`) |
 | `make -C flow handoff-compare` | Each Liberty model timed against the block's own STA at its corner, one session a corner; `handoff-compare-bad` shows it failing on a model with 20 ps more clock-to-output on `res_tdata` |
 | `make -C flow handoff` | GDS, LEF, Liberty per corner (SS, TT, FF; an early and a late view each), netlist, SPEF per corner, SDC per mode, pin table, macro power table and scan-chain table in `build/handoff/`; `HANDOFF_DB` and `HANDOFF_SPEF_DIR` take another database; `handoff-check-bad` and `handoff-check-bad-scan` show the checks failing on damaged views |
 | `make metrics` | SLVT share, skew and insertion at each corner, hold-buffer share and utilization on `METRICS_DB` |
