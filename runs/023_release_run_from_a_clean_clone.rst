@@ -131,6 +131,11 @@ compare with). The figures went to ``runs/signoff.csv``.
      - open: 4 of 101 outputs, 9,866 of 33,842 next states, 27 of 2,021 macro inputs
      - open: 4, 9,873, 27
 
+The worst path of each timing report is in ``runs/023_worst_paths.txt``,
+and the pictures of the final database are
+``runs/pictures/023_final_layout.png`` and
+``runs/pictures/023_final_clock.png``.
+
 Own scripts
 -----------
 
