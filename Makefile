@@ -5,7 +5,7 @@ JOBS ?= 8
 PYTHON ?= python3
 UNITS := hog fft corr recip peak update scale control
 
-.PHONY: clock-picture route-watch-test signoff-run handoff own-checks all test test-function test-flow cases unit-tests bench-checks channels flow synth floorplan pdn scan global stitch place cts grt hold route eco final early floorplan-check model-drift signoff layout-picture clean
+.PHONY: eco-rtl signoff-eco clock-picture route-watch-test signoff-run handoff own-checks all test test-function test-flow cases unit-tests bench-checks channels flow synth floorplan pdn scan global stitch place cts grt hold route eco final early floorplan-check model-drift signoff layout-picture clean
 
 all: test
 
@@ -74,6 +74,20 @@ handoff: final
 
 own-checks: final
 	$(MAKE) -k xcheck xcheck-bad metrics scan-shift scan-shift-bad power-ratio
+
+# ECO 1: the patched RTL in a copy of rtl/, and the final database signed
+# off against it (the database itself is unchanged, see eco/)
+ECO_CONFIG := signoff/wesel_trk_eco.toml
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+eco-rtl:
+	rm -rf build/eco/rtl
+	mkdir -p build/eco
+	cp -r rtl build/eco/rtl
+	for patch in $(ECO_PATCHES); do patch -d build/eco -p1 --forward < $$patch || exit 1; done
+
+signoff-eco: eco-rtl final
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/eco
 
 # layout picture of a database, wires without the supply nets
 PICTURE_DB ?= build/flow/final.odb
