@@ -5,7 +5,7 @@ JOBS ?= 8
 PYTHON ?= python3
 UNITS := hog fft corr recip peak update scale control
 
-.PHONY: eco-rtl signoff-eco clock-picture route-watch-test signoff-run handoff own-checks all test test-function test-flow cases unit-tests bench-checks channels flow synth floorplan pdn scan global stitch place cts grt hold route eco final early floorplan-check model-drift signoff layout-picture clean
+.PHONY: eco-rtl eco-equiv eco-equiv-bad signoff-eco clock-picture route-watch-test signoff-run handoff own-checks all test test-function test-flow cases unit-tests bench-checks channels flow synth floorplan pdn scan global stitch place cts grt hold route eco final early floorplan-check model-drift signoff layout-picture clean
 
 all: test
 
@@ -85,6 +85,20 @@ eco-rtl:
 	mkdir -p build/eco
 	cp -r rtl build/eco/rtl
 	for patch in $(ECO_PATCHES); do patch -d build/eco -p1 --forward < $$patch || exit 1; done
+
+# the patched module against the frozen one at 6, 8 and 10 channels, and
+# a copy that takes den_valid from the wrong channel, which must fail
+eco-equiv: eco-rtl
+	for channels in 6 8 10; do \
+	  scripts/eco/equiv.sh rtl/trk_corr.v build/eco/rtl/trk_corr.v trk_corr $$channels build/eco/equiv/trk_corr_$$channels.log || exit 1; \
+	done
+
+eco-equiv-bad: eco-rtl
+	mkdir -p build/eco/bad
+	sed 's/den_valid <= f_ce\[DEN_CHANNEL\];/den_valid <= f_ce[0];/' build/eco/rtl/trk_corr.v > build/eco/bad/trk_corr.v
+	! cmp -s build/eco/rtl/trk_corr.v build/eco/bad/trk_corr.v
+	if scripts/eco/equiv.sh rtl/trk_corr.v build/eco/bad/trk_corr.v trk_corr 6 build/eco/bad/trk_corr_6.log; then \
+	  echo "the ECO proof passed a wrong patch"; exit 1; else echo "the ECO proof failed the wrong patch as it should"; fi
 
 signoff-eco: eco-rtl final
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/eco
