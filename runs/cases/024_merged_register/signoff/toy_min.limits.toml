@@ -1,0 +1,3 @@
+kind = "block"
+kit = "asap7"
+cells = 1000

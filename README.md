@@ -261,8 +261,10 @@ Verilog, Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test, in two lanes side by side: `signoff run --only lock,design,bench,coverage,mutants` with the four-state check and its failing case; and the flow through global placement and scan stitching, `signoff run --early` on that database, and the floorplan, macro-track and scan-chain check with its failing case |
-| `make -j 3 -k signoff` | The flow to GDS, then `signoff run` on every check, the hand-off views and the own scripts side by side (hours) |
+| `make test` | The CI test, in two lanes side by side: `signoff run --only lock,design,bench,coverage,mutants` with the four-state check, ECO 1's own proof and their failing cases; and the flow through global placement and scan stitching, `signoff run --early` on that database, and the floorplan, macro-track and scan-chain check with its failing case |
+| `make -j 3 -k signoff` | The flow to GDS, then `signoff run` on every check for the frozen RTL and for ECO 1, the hand-off views and the own scripts side by side (hours) |
+| `make eco-equiv` | ECO 1's own proof: the patched `trk_corr` (`eco/trk_corr_den_valid.patch`, applied to a copy in `build/eco/rtl` by `make eco-rtl`) against the frozen one at 6, 8 and 10 channels; `eco-equiv-bad` shows it failing on a wrong patch |
+| `make signoff-eco` | `signoff run signoff/wesel_trk_eco.toml`: the final database against the patched RTL, with a `[frozen]` table |
 | `make final` | The flow to the final database and GDS: `synth floorplan pdn scan global stitch place cts grt hold route eco final` (`grt`: global route, clock balance, slew, capacitance and setup repair; `hold`: hold repair in both modes at global route). The ECO stage (`FLOW_ECO=1`, the default) repairs on the routed database's extracted parasitics and routes the whole die again over the stored guides (`FLOW_ECO_REROUTE=0` routes only the changed nets, which stopped on DRT-1231 in runs/017); `FLOW_ECO=0` passes the routed database on. The final stage then swaps the LVT cells of setup paths at SS that miss 3 ps, and as a last resort their capturing flops, to their SLVT twins, which have the same layout (`FLOW_VT=1`, `flow/scripts/vt.tcl`; the swaps are listed in `build/flow/vt_swaps.txt`; it also swaps the drivers of slew violators). The ECO's clock slew step (`FLOW_ECO_CLOCK_SLEW`, `FLOW_ECO_CLOCK_REPEAT`, `FLOW_ECO_CLOCK_HOLD_GUARD`) and the grid's M5 pads in the final stage (`flow/scripts/grid_m5.tcl`) are described in runs/020 and runs/021. Detailed routing needs 64 GB of free memory and swap (`FLOW_ROUTE_MEMORY_GB`): on a 48 GB machine add a swap file of 40 GB first (`fallocate -l 40G FILE; chmod 600 FILE; mkswap FILE; swapon FILE`) |
 | `make -C flow handoff-compare` | Each Liberty model timed against the block's own STA at its corner, one session a corner; `handoff-compare-bad` shows it failing on a model with 20 ps more clock-to-output on `res_tdata` |
 | `make -C flow handoff` | GDS, LEF, Liberty per corner (SS, TT, FF; an early and a late view each), netlist, SPEF per corner, SDC per mode, pin table, macro power table and scan-chain table in `build/handoff/`; `HANDOFF_DB` and `HANDOFF_SPEF_DIR` take another database; `handoff-check-bad` and `handoff-check-bad-scan` show the checks failing on damaged views |
