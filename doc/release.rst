@@ -6,12 +6,19 @@ built from a clean checkout with an empty build folder (run record
 runs/023). The stages up to the ECO ran at commit 8cb0704 and the final
 stage at commit 7d61ead, whose flow inputs differ from 8cb0704 only in
 the final stage's VT swap. The RTL is that of b03d8dd, unchanged since
-the freeze. Every figure below comes from that run.
+the freeze. ECO 1 (``eco/trk_corr_den_valid.patch``) removes one
+duplicated register from a copy of that RTL and leaves the database as it
+is, because synthesis had already merged the register. Every figure below
+comes from that run and from the sign-off of the same database with ECO 1
+(runs/024).
 
-The block is not signed off. The sign-off run ends SIGNOFF OPEN because
-the proof of the final netlist against the RTL fails, and the own script
-for the core clock's insertion delay misses its limit. Both are listed
-in ``signoff/pending``, and ``signoff run --release`` was not run.
+The block is not signed off, because the own script for the core clock's
+insertion delay misses its limit. The sign-off run against the frozen RTL
+ends SIGNOFF OPEN, with the proof against the RTL failing on a fault of
+the command, and the run of ECO 1's configuration passes all 28 of its
+checks but the record of its figures, which needs a first run with
+``--record``. The open items are listed in ``signoff/pending``, and
+``signoff run --release`` was not run.
 
 Deliverables
 ------------
@@ -51,9 +58,12 @@ Figures
    * - Item
      - Limit
      - Release 1.0
-   * - Sign-off run (``signoff run --record``)
+   * - Sign-off run against the frozen RTL (``signoff run --record``)
      - SIGNOFF PASS
-     - SIGNOFF OPEN: 26 checks pass, ``rtl`` open
+     - SIGNOFF OPEN: 26 checks pass, ``rtl`` open (``tool:``)
+   * - Sign-off run with ECO 1 (``signoff/wesel_trk_eco.toml``)
+     - SIGNOFF PASS
+     - 28 checks pass, ``rtl`` among them; ``record`` fails before the first ``--record`` run
    * - Setup, func, SS (extracted, 5% OCV)
      - 0 ps
      - +3.1 ps
@@ -108,11 +118,14 @@ SRAMs from the macro power table.
 Open items
 ----------
 
-The proof against the RTL leaves 4 of 101 outputs, 9,866 of 33,842
-register next states and 27 of 2,021 macro inputs unproved. The
-equivalence of the final netlist with the synthesized netlist passes, and
-the bench passes on both netlists, but the netlist has not been proved
-against the RTL.
+Against the frozen RTL the proof leaves 4 of 101 outputs, 9,866 of 33,842
+register next states and 27 of 2,021 macro inputs unproved. The whole
+miss goes back to ``den_valid[0]`` of ``trk_corr``, which equals
+``f_ce[DEN_CHANNEL]`` and shares its flop, and a 75-line case shows the
+command failing on such a merge where the netlist equals its RTL. With
+ECO 1 the proof passes on the release database (4 of 104,046 points rest
+on the command's random cycles), and our own proof shows the patched
+``trk_corr`` equal to the frozen one.
 
 The insertion delay of the core clock is 544.0 ps at SS against 350 ps.
 The tree is balanced on its global routes to keep skew within 80 ps, so

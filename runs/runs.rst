@@ -220,3 +220,12 @@ Runs
      - 0
      - route 0 violations after seven iterations (77 minutes); ECO reroute 0 after eight (67 minutes, 47.2 GB peak); signoff routing: 0 violations; no judged DRC rule fails
      - 51,973 (cells and macros, 55.67%)
+   * - 024 proof against the RTL: reduced cases and ECO 1
+     - runs/023 database; RTL with ``eco/trk_corr_den_valid.patch`` (f10b334)
+     - ``signoff run signoff/wesel_trk_eco.toml``: 28 checks pass, ``rtl`` among them (7 of 7 items); ``record`` fails until the configuration's first ``--record`` run
+     - +3.1 (signoff, as runs/023)
+     - 0.0
+     - +1.4 (signoff, FF)
+     - 0
+     - as runs/023
+     - as runs/023

@@ -15,15 +15,22 @@ and the final stage at 7d61ead (the flow inputs of the two commits
 differ only in the final stage's VT step). The release note is
 `doc/release.rst`.
 
-The design is **not signed off**. The full `signoff run --record` of the
-release run ends **SIGNOFF OPEN: 26 checks pass and only `rtl` is open**.
+The design is **not signed off**, because the core clock's insertion
+delay (an own script) is 544.0 ps at SS against 350 (536.5 ps on
+runs/018, the best). Sign-off of the release database against the RTL
+with ECO 1 (`eco/trk_corr_den_valid.patch`, `signoff/wesel_trk_eco.toml`)
+passes every one of its 28 checks, `rtl` among them, and fails only
+`record`, since `runs/signoff.csv` had no row of that configuration
+before its first run with `--record` (runs/024). Against the frozen
+RTL the full `signoff run --record` of the release run ends **SIGNOFF
+OPEN: 26 checks pass and only `rtl` is open**, on a fault of the command
+that a reduced case shows (runs/024, a `tool:` row in `signoff/pending`).
 Every timing item in func and shift at SS, TT and FF (setup +3.1 ps at
 SS, hold +1.4 ps at FF), every clocks item (clock slew 54.3 ps at TT of
 60), every electrical and routing item and every DRC rule that is judged
 pass, with LVS, IR, gatesim, equivalence, crossings and the bench. The
 own scripts give **skew 73.1, 66.1 and 76.3 ps** at SS, TT and FF, within
-80, and insertion 544.0 ps at SS against 350, which stays open (536.5 ps
-on runs/018, the best).
+80.
 
 The flow repairs the routed database in an ECO stage on its own extracted
 parasitics (port buffers, slew, setup by sizing and useful skew kept
@@ -53,9 +60,9 @@ that made it.
 | Gate-level bench, synthesized netlist | all pass | 22 of 22 items (88 runs from three random starts and all ones) | 2f622c1, `signoff --only gatesim -D stage=synth`, runs/014 |
 | Gate-level bench, final netlist | all pass | 22 of 22 items, synthesized and final netlists (88 runs each); bench_track_cycles 25,710 | runs/023 release run (also runs/022, runs/021, runs/018) |
 | Equivalence, final netlist against synthesis | proved | 6 of 6 items | runs/023 release run |
-| Proof against the RTL | proved | fails: 9,866 of 33,842 next states, 4 outputs, 27 of 2,021 macro inputs | runs/023 release run (runs/022: 9,873) |
+| Proof against the RTL | proved | **passes against the RTL with ECO 1** (7 of 7 items; 4 of 104,046 points rest on the command's 20,000 random cycles), and ECO 1's own proof shows the patched `trk_corr` equal to the frozen one; against the frozen RTL it fails (9,866 of 33,842 next states, 4 outputs, 27 of 2,021 macro inputs) on a fault of the command, `tool:` row | runs/024 (`make signoff-eco` on the runs/023 database, `make eco-equiv`); runs/023 release run |
 | Crossings, structure | pass | 10 of 10, 7 of 7 items | runs/023 release run |
-| Full sign-off run | SIGNOFF PASS | **SIGNOFF OPEN**: 26 checks pass, every slack, clocks, electrical, routing and judged DRC item among them; open under its pending row: rtl | runs/023, `signoff run --record` from a clean clone, final stage of 7d61ead (runs/signoff.csv; runs/022 at 428afc6: the same verdict) |
+| Full sign-off run | SIGNOFF PASS | with ECO 1 (`signoff/wesel_trk_eco.toml`, runs/024, at f10b334) 28 checks pass and only `record` fails (no row of that configuration in `runs/signoff.csv` yet); against the frozen RTL **SIGNOFF OPEN**: 26 checks pass, every slack, clocks, electrical, routing and judged DRC item among them; open under its `tool:` row: rtl | runs/023, `signoff run --record` from a clean clone, final stage of 7d61ead (runs/signoff.csv; runs/022 at 428afc6: the same verdict) |
 | Early sign-off on the stitched database | pass | placement, exceptions, constrained, sdc pass | b7ab1a9, runs/011 |
 | Scan shift simulation, all 16 chains | flush passes | passes on the final netlist (16 chains, 130 to 2,243 flops), and its broken-chain copy fails as it should | runs/023 release run, `make scan-shift scan-shift-bad` |
 | Four-state check of control outputs after reset | no X | 0 unknown samples after reset; the bad case fails as it should | b03d8dd RTL, `make xcheck xcheck-bad` in runs/023 |
@@ -91,7 +98,7 @@ abstract with a 10% derate, so every path through a macro is an estimate.
 | E1: the bench passes on RTL and netlists, the sustained workload within the cycle bound | met: the bench passes on the RTL (15 of 15 items), and on the synthesized and the final netlist (gatesim 22 of 22); bench_track_cycles 25,710 at 6 channels against 130,000 at 8; the bench passes at 8 and 10 channels too (`make channels`) | runs/023 release run; runs/016 for the channel counts |
 | E2: setup and hold in both modes, skew, insertion, hold buffers, SLVT share and IR within limits | **missed on insertion only**: 544.0 ps at SS against 350 (best 536.5, runs/018); setup +3.1 ps, hold +1.4 ps (both modes, every corner), skew 76.3 ps at worst, hold buffers 5.90%, SLVT 11.38% and IR 1.93% / 2.36% pass | runs/023 release run and its `make metrics` |
 | E3: idle over full-load power within its limit | met: 10.36% against 15% | runs/023, `make power-ratio` |
-| E4: hand-off views; the clean rebuild signs off at the fixed outline | views built (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order, per-macro power, scan chains) from the clean rebuild at the fixed outline, and `handoff-compare` passes at every corner; **not met**: the clean rebuild's sign-off ends SIGNOFF OPEN with `rtl` open | runs/023 |
+| E4: hand-off views; the clean rebuild signs off at the fixed outline | views built (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order, per-macro power, scan chains) from the clean rebuild at the fixed outline, and `handoff-compare` passes at every corner; the clean rebuild's database passes every check with ECO 1 but `record` (runs/024) and SIGNOFF OPEN against the frozen RTL (`rtl`, a `tool:` row); **not met** as a whole while the insertion delay (E2) is missed | runs/023, runs/024 |
 
 ## What is closed and what is open
 
@@ -125,10 +132,15 @@ with the integration notes on clocks, resets, power-up, scan, IR share,
 routing over the block and the SRAM model. LVS traces the metal and vias
 to the cells' pins; the kit has no LVS deck, so no device is extracted.
 
-Open: the proof against the RTL (`rtl`) and the insertion delay (own
-scripts), each with its row in `signoff/pending`, so the block is not
-signed off and `signoff run --release` has not been run. The notes by
-class:
+Proof against the RTL: closed with ECO 1. The database of runs/023
+passes every check of `signoff/wesel_trk_eco.toml` but `record`
+(runs/024), whose RTL is the frozen RTL with `eco/trk_corr_den_valid.patch`
+applied, and our own proof shows the patched `trk_corr` equal to the
+frozen one. Against the frozen RTL `rtl` stays open in a `tool:` row.
+
+Open: the insertion delay (own script, with its row in
+`signoff/pending`), so the block is not signed off, and
+`signoff run --release` has not been run. The notes by class:
 
 - **Detailed routing** converges: in the release run, 0 violations
   after seven iterations (77 minutes), and the ECO's whole-die reroute
@@ -177,18 +189,23 @@ class:
 - **Channel count.** `NUM_CHANNELS` is 6, which gives 15 macros instead
   of the planned 19: the full-size netlist at 6 channels holds about
   180,000 cells (runs/001), and the planned size is now twice that.
-- **Proof against the RTL** (`rtl`): 4 outputs, 9,873 of 33,842 register
-  next states and 27 macro inputs unproved on the final netlist of
-  runs/022, as on runs/021 (9,865 on runs/015, 9,850 on earlier netlists,
-  with FSM recoding on or off, runs/010).
-  Most unpaired registers are equal registers that synthesis merges; some
-  module output registers are named after the top-level net on the RTL
-  side and after the module's register in the netlist (`fft_rd_chan` and
-  `u_fft.rd_chan`, `fft_f_ce` and `u_fft.f_ce`, whose SRAM enables then
-  differ); and a group with the same name on both sides (`u_hog.state`,
-  `u_fft.chan`, `bin_select`) stays unpaired for a reason not found. A trial patch in
-  `runs/patches/` removes some causes and cuts the failing next states to
-  8,967, not enough to pass (runs/013).
+- **Proof against the RTL** (`rtl`, runs/024). On the frozen RTL it
+  fails with 4 outputs, 9,866 of 33,842 next states and 27 macro inputs
+  (runs/023). Reduced cases traced the whole miss to one register of
+  `trk_corr`: `den_valid[0]` equals `f_ce[DEN_CHANNEL]`, synthesis keeps
+  one flop for both, and the check then fails. On a 75-line case with the
+  same structure (`runs/cases/024_merged_register`) it fails although the
+  netlist equals the RTL, and it passes once only the case's counter runs
+  shorter, so the row of the frozen RTL is a `tool:` row. ECO 1 drops the
+  copy in a patched copy of the RTL (`make eco-rtl`), with no change to
+  the database. Our own proof (`make eco-equiv`, in CI) shows the patched
+  `trk_corr` equal to the frozen one at 6, 8 and 10 channels, and the
+  ECO's sign-off (`make signoff-eco`) passes `rtl` on the release database,
+  4 of 104,046 points resting on the command's random cycles
+  (`u_scale.denominator_left[4]`, `energy_shift[5]`, `record[61]`,
+  `record_even[61]`). The names the old runs listed first (`fft_rd_chan`,
+  `u_fft.chan`, `bin_select`, `u_hog.state`) were not causes, since every
+  engine but `trk_corr` passes alone.
 - **Electrical** (`electrical`) passes on runs/023 (worst slew 311.3 ps
   of 320 at SS). On runs/021 one pin was at 321.3 ps behind an LVT INVx2
   that drives 31 fF of wire after the ECO's reroute, so the final stage
