@@ -263,8 +263,10 @@ Open: the insertion delay (own script, with its row in
 since that commit, and the routed pass of runs/014 calls for no RTL
 change, since its misses lie in the grid, the clock tree and the routing.
 The gate-level bench passes on the synthesized and the final netlist. A
-later RTL change, should the proof against the RTL or the size call for
-one, goes in as an ECO. The netlist as floorplanned (after scan
+later RTL change goes in as an ECO: a patch in `eco/` that make applies
+to a copy of `rtl/`, with its own sign-off configuration. ECO 1
+(`eco/trk_corr_den_valid.patch`, runs/024) is the first, and it needs no
+change to the database. The netlist as floorplanned (after scan
 replacement) holds 27,873.2 um2 of standard cells and 20,365.0 um2 of
 macros, from which the outline is fixed at 52% and 1.6:1: core 385.182 x
 240.840 um, die 387.342 x 243.000 um (runs/011, runs/014).
