@@ -384,6 +384,20 @@ count from ID and takes the cases from ``tests/cases/c8`` or
 Each run must end with ``BENCH PASS``. At 10 channels the patches are paced
 at one beat every 5 cycles, which is the case that LM-5 is about.
 
+ECO 1 and the proof against the RTL
+-----------------------------------
+
+ECO 1 (``eco/trk_corr_den_valid.patch``) drops ``den_valid[0]`` of
+``trk_corr``, a copy of ``f_ce[DEN_CHANNEL]`` that synthesis merges into
+the flop of ``f_ce``. ``make eco-rtl`` applies it to a copy of the RTL in
+``build/eco/rtl``. ``make eco-equiv`` proves the patched ``trk_corr``
+equal to the frozen one with Yosys (``equiv_make``, ``equiv_simple -seq
+3``, ``equiv_induct``, ``equiv_status -assert``) at 6, 8 and 10 channels,
+from matching start states, and ``make eco-equiv-bad`` must fail on a copy
+that takes ``den_valid`` from channel 0. ``signoff/wesel_trk_eco.toml``
+then runs every sign-off check with the patched RTL, so that ``rtl``
+compares the final netlist with it.
+
 Running one test by hand
 ------------------------
 
