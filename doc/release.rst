@@ -15,9 +15,7 @@ comes from that run and from the sign-off of the same database with ECO 1
 The block is not signed off, because the own script for the core clock's
 insertion delay misses its limit. The sign-off run against the frozen RTL
 ends SIGNOFF OPEN, with the proof against the RTL failing on a fault of
-the command, and the run of ECO 1's configuration passes all 28 of its
-checks but the record of its figures, which needs a first run with
-``--record``. The open items are listed in ``signoff/pending``, and
+the command, and the run of ECO 1's configuration ends SIGNOFF PASS. The open items are listed in ``signoff/pending``, and
 ``signoff run --release`` was not run.
 
 Deliverables
@@ -63,7 +61,7 @@ Figures
      - SIGNOFF OPEN: 26 checks pass, ``rtl`` open (``tool:``)
    * - Sign-off run with ECO 1 (``signoff/wesel_trk_eco.toml``)
      - SIGNOFF PASS
-     - 28 checks pass, ``rtl`` among them; ``record`` fails before the first ``--record`` run
+     - SIGNOFF PASS (run with ``--record``)
    * - Setup, func, SS (extracted, 5% OCV)
      - 0 ps
      - +3.1 ps

@@ -110,8 +110,13 @@ Sign-off of ECO 1 on the release database
 ``signoff run signoff/wesel_trk_eco.toml -j 12`` at f10b334, in the
 clean clone of runs/023 after ``make eco-rtl`` (1 h 32 min): 28 checks
 pass and only ``record`` fails, because ``runs/signoff.csv`` had no row of
-this configuration before its first run with ``--record``. That run was
-started next (``signoff/pending`` lists the item until it is committed).
+this configuration before its first run with ``--record``. That run
+followed (1 h 32 min) and ended **SIGNOFF PASS**, with every check
+passing and the figures written to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS wesel_trk_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 .. code-block:: text
 

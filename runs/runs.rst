@@ -222,7 +222,7 @@ Runs
      - 51,973 (cells and macros, 55.67%)
    * - 024 proof against the RTL: reduced cases and ECO 1
      - runs/023 database; RTL with ``eco/trk_corr_den_valid.patch`` (f10b334)
-     - ``signoff run signoff/wesel_trk_eco.toml``: 28 checks pass, ``rtl`` among them (7 of 7 items); ``record`` fails until the configuration's first ``--record`` run
+     - ``signoff run signoff/wesel_trk_eco.toml``: **SIGNOFF PASS** with ``--record`` (``rtl`` 7 of 7 items); the run before it failed only ``record``, for want of a row
      - +3.1 (signoff, as runs/023)
      - 0.0
      - +1.4 (signoff, FF)

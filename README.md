@@ -19,9 +19,8 @@ The design is **not signed off**, because the core clock's insertion
 delay (an own script) is 544.0 ps at SS against 350 (536.5 ps on
 runs/018, the best). Sign-off of the release database against the RTL
 with ECO 1 (`eco/trk_corr_den_valid.patch`, `signoff/wesel_trk_eco.toml`)
-passes every one of its 28 checks, `rtl` among them, and fails only
-`record`, since `runs/signoff.csv` had no row of that configuration
-before its first run with `--record` (runs/024). Against the frozen
+ends **SIGNOFF PASS**: every check passes, `rtl` among them (runs/024,
+its run with `--record`). Against the frozen
 RTL the full `signoff run --record` of the release run ends **SIGNOFF
 OPEN: 26 checks pass and only `rtl` is open**, on a fault of the command
 that a reduced case shows (runs/024, a `tool:` row in `signoff/pending`).
@@ -62,7 +61,7 @@ that made it.
 | Equivalence, final netlist against synthesis | proved | 6 of 6 items | runs/023 release run |
 | Proof against the RTL | proved | **passes against the RTL with ECO 1** (7 of 7 items; 4 of 104,046 points rest on the command's 20,000 random cycles), and ECO 1's own proof shows the patched `trk_corr` equal to the frozen one; against the frozen RTL it fails (9,866 of 33,842 next states, 4 outputs, 27 of 2,021 macro inputs) on a fault of the command, `tool:` row | runs/024 (`make signoff-eco` on the runs/023 database, `make eco-equiv`); runs/023 release run |
 | Crossings, structure | pass | 10 of 10, 7 of 7 items | runs/023 release run |
-| Full sign-off run | SIGNOFF PASS | with ECO 1 (`signoff/wesel_trk_eco.toml`, runs/024, at f10b334) 28 checks pass and only `record` fails (no row of that configuration in `runs/signoff.csv` yet); against the frozen RTL **SIGNOFF OPEN**: 26 checks pass, every slack, clocks, electrical, routing and judged DRC item among them; open under its `tool:` row: rtl | runs/023, `signoff run --record` from a clean clone, final stage of 7d61ead (runs/signoff.csv; runs/022 at 428afc6: the same verdict) |
+| Full sign-off run | SIGNOFF PASS | **SIGNOFF PASS** with ECO 1 (`signoff/wesel_trk_eco.toml`, runs/024, `--record` at f10b334); against the frozen RTL **SIGNOFF OPEN**: 26 checks pass, every slack, clocks, electrical, routing and judged DRC item among them; open under its `tool:` row: rtl | runs/023, `signoff run --record` from a clean clone, final stage of 7d61ead (runs/signoff.csv; runs/022 at 428afc6: the same verdict) |
 | Early sign-off on the stitched database | pass | placement, exceptions, constrained, sdc pass | b7ab1a9, runs/011 |
 | Scan shift simulation, all 16 chains | flush passes | passes on the final netlist (16 chains, 130 to 2,243 flops), and its broken-chain copy fails as it should | runs/023 release run, `make scan-shift scan-shift-bad` |
 | Four-state check of control outputs after reset | no X | 0 unknown samples after reset; the bad case fails as it should | b03d8dd RTL, `make xcheck xcheck-bad` in runs/023 |
@@ -98,7 +97,7 @@ abstract with a 10% derate, so every path through a macro is an estimate.
 | E1: the bench passes on RTL and netlists, the sustained workload within the cycle bound | met: the bench passes on the RTL (15 of 15 items), and on the synthesized and the final netlist (gatesim 22 of 22); bench_track_cycles 25,710 at 6 channels against 130,000 at 8; the bench passes at 8 and 10 channels too (`make channels`) | runs/023 release run; runs/016 for the channel counts |
 | E2: setup and hold in both modes, skew, insertion, hold buffers, SLVT share and IR within limits | **missed on insertion only**: 544.0 ps at SS against 350 (best 536.5, runs/018); setup +3.1 ps, hold +1.4 ps (both modes, every corner), skew 76.3 ps at worst, hold buffers 5.90%, SLVT 11.38% and IR 1.93% / 2.36% pass | runs/023 release run and its `make metrics` |
 | E3: idle over full-load power within its limit | met: 10.36% against 15% | runs/023, `make power-ratio` |
-| E4: hand-off views; the clean rebuild signs off at the fixed outline | views built (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order, per-macro power, scan chains) from the clean rebuild at the fixed outline, and `handoff-compare` passes at every corner; the clean rebuild's database passes every check with ECO 1 but `record` (runs/024) and SIGNOFF OPEN against the frozen RTL (`rtl`, a `tool:` row); **not met** as a whole while the insertion delay (E2) is missed | runs/023, runs/024 |
+| E4: hand-off views; the clean rebuild signs off at the fixed outline | views built (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order, per-macro power, scan chains) from the clean rebuild at the fixed outline, and `handoff-compare` passes at every corner; the clean rebuild's database gives SIGNOFF PASS with ECO 1 (runs/024) and SIGNOFF OPEN against the frozen RTL (`rtl`, a `tool:` row); **not met** as a whole while the insertion delay (E2) is missed | runs/023, runs/024 |
 
 ## What is closed and what is open
 
@@ -133,8 +132,8 @@ routing over the block and the SRAM model. LVS traces the metal and vias
 to the cells' pins; the kit has no LVS deck, so no device is extracted.
 
 Proof against the RTL: closed with ECO 1. The database of runs/023
-passes every check of `signoff/wesel_trk_eco.toml` but `record`
-(runs/024), whose RTL is the frozen RTL with `eco/trk_corr_den_valid.patch`
+gives SIGNOFF PASS with `signoff/wesel_trk_eco.toml` (runs/024), whose
+RTL is the frozen RTL with `eco/trk_corr_den_valid.patch`
 applied, and our own proof shows the patched `trk_corr` equal to the
 frozen one. Against the frozen RTL `rtl` stays open in a `tool:` row.
 
