@@ -6,7 +6,7 @@ override JOBS := 12
 PYTHON ?= python3
 UNITS := hog fft corr recip peak update scale control
 
-.PHONY: clock-picture route-watch-test signoff-run handoff own-checks all test test-function test-flow cases unit-tests bench-checks channels flow synth floorplan pdn scan global stitch place cts grt hold route eco final early floorplan-check model-drift model-peak model-peak-full model-peak-bad regularizer signoff layout-picture clean
+.PHONY: clock-picture route-watch-test signoff-run handoff own-checks all test test-function test-flow cases unit-tests bench-checks channels flow synth floorplan pdn scan global stitch place cts grt hold route eco final early floorplan-check model-drift model-peak model-peak-full model-peak-bad model-learning-bad regularizer signoff layout-picture clean
 
 all: test
 
@@ -18,7 +18,7 @@ all: test
 test:
 	$(MAKE) -j 4 --output-sync=line test-function test-flow
 
-test-function: bench-checks channels xcheck xcheck-bad route-watch-test model-peak model-peak-bad
+test-function: bench-checks channels xcheck xcheck-bad route-watch-test model-peak model-peak-bad model-learning-bad
 
 # the detailed route's convergence watcher on a converging and a stalled log
 route-watch-test:
@@ -43,7 +43,7 @@ regularizer:
 
 # the model's reported peak against the floating-point Algorithm
 model-peak:
-	$(PYTHON) tests/model_peak.py
+	$(PYTHON) tests/model_peak.py --jobs 2
 
 # the broad set of scenes, radii, shifts and sequences behind the stated accuracy
 model-peak-full:
@@ -63,6 +63,21 @@ model-peak-bad:
 	tail -2 $(OLD_MODEL)/check.log
 	grep -Eq '^model peak: [0-9]+ passed, [1-9][0-9]* failed$$' $(OLD_MODEL)/check.log
 	@echo "the peak check fails the model of 9922122, as it must"
+
+# The learning runs alone on the model of 219f3b0, whose blend rounded its
+# step at the half and whose e_b came from the spectra's bound. Its peak must
+# fall out of the tolerance on the accuracy itself.
+LEARNING_MODEL := build/model_peak/model_219f3b0
+model-learning-bad:
+	rm -rf $(LEARNING_MODEL)
+	mkdir -p $(LEARNING_MODEL)/trk_model
+	for file in $$(git ls-tree --name-only 219f3b0 model/trk_model/); do \
+	  git show 219f3b0:$$file > $(LEARNING_MODEL)/trk_model/$$(basename $$file) || exit 1; \
+	done
+	! $(PYTHON) tests/model_peak.py --model $(LEARNING_MODEL) --kind learning --jobs 2 > $(LEARNING_MODEL)/check.log
+	tail -2 $(LEARNING_MODEL)/check.log
+	grep -Eq '^model peak: [0-9]+ passed, [1-9][0-9]* failed$$' $(LEARNING_MODEL)/check.log
+	@echo "the learning runs fail the model of 219f3b0, as they must"
 
 # the control test is a script, every other unit has a Makefile
 unit-tests:

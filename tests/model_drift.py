@@ -30,8 +30,9 @@ def run(frames, speed_x, speed_y, growth, integer_label):
     lags = []
     original_update = update.update
 
-    def rounded_update(A, e_a, B, e_b, Z, e_z, dx, dy, eta, init, channels):
-        return original_update(A, e_a, B, e_b, Z, e_z, 16 * round(dx / 16), 16 * round(dy / 16), eta, init, channels)
+    def rounded_update(A, e_a, B, e_b, Z, e_z, dx, dy, eta, init, channels, dither):
+        return original_update(A, e_a, B, e_b, Z, e_z, 16 * round(dx / 16), 16 * round(dy / 16), eta, init, channels,
+                               dither)
 
     if integer_label:
         frame.update.update = rounded_update

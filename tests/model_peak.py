@@ -26,6 +26,7 @@ LAMBDA_LOW = 0x08_8000
 SCALE_ETA = 0x0666
 SCALE_LAMBDA = 0x0C_8000
 SEQUENCE_FRAMES = 24
+LEARNING_FRAMES = 150
 
 # scene seed and options; 3 and 4 are the low-contrast scenes of the bench cases
 LOW_CONTRAST = {"contrast": 8.0, "background": 6.0}
@@ -45,6 +46,12 @@ SHIFTS = {
 SEQUENCE_SCENES = {
     "standard": [(2, {})],
     "full": [(2, {}), (4, LOW_CONTRAST), (6, {"contrast": 120.0}), (7, {}), (8, {"checker": 3})],
+}
+
+# texture seed and RMS in grey levels of the fading scenes
+LEARNING_SCENES = {
+    "standard": [(1, 45.0)],
+    "full": [(1, 45.0), (2, 30.0), (3, 60.0), (4, 80.0)],
 }
 
 model = None
@@ -80,6 +87,9 @@ class Pair:
         """One frame; a tracking frame returns (name, model peak, floating-point peak, reason if outside)."""
         window = self.scene.window(CENTRE, CENTRE, target_x, target_y, radius)
         patches = self.scene.patches(CENTRE, CENTRE, target_x, target_y, radius, 4.0 * radius)
+        return self.frame_of(window, patches, init, eta, lambda_reg, what)
+
+    def frame_of(self, window, patches, init, eta, lambda_reg, what):
         code, beat = self.tracker.frame(window, patches, init, eta, lambda_reg, SCALE_ETA, SCALE_LAMBDA)
         spectra = self.reference.spectra(window)
         if init:
@@ -91,7 +101,24 @@ class Pair:
         expected = self.reference.peak(spectra, lambda_reg)
         self.reference.train(spectra, dx, dy, eta, False)
         name = f"{self.name}, {what}, LAMBDA 0x{lambda_reg:06x}"
-        return name, reported, expected, outside(self.channels, self.scene, lambda_reg)
+        return name, reported, expected, self.outside(lambda_reg)
+
+    def outside(self, lambda_reg):
+        return outside(self.channels, self.scene, lambda_reg)
+
+
+class FadePair(Pair):
+    """The same pair on a texture that fades towards a second one and then holds."""
+
+    def __init__(self, channels, seed, rms):
+        self.channels = channels
+        self.scene = model.scenes.Fade(seed, rms)
+        self.name = f"C={channels} fade {seed}, {rms:g} RMS"
+        self.tracker = model.frame.Tracker(channels)
+        self.reference = peak_reference.FloatTracker(model, channels)
+
+    def outside(self, lambda_reg):
+        return None
 
 
 def run_still(channels, seed, options, radius, shifts):
@@ -129,9 +156,25 @@ def run_sequence(channels, seed, options):
     return results
 
 
+def run_learning(channels, seed, rms, eta):
+    """An init frame and 150 tracking frames at one ETA and the reset LAMBDA, judged at every frame."""
+    pair = FadePair(channels, seed, rms)
+    results = []
+    for index in range(LEARNING_FRAMES + 1):
+        window, patches = pair.scene.frame(index)
+        result = pair.frame_of(window, patches, index == 0, eta, LAMBDA_RESET,
+                               f"learning frame {index}, ETA 0x{eta:04x}")
+        if result is not None:
+            results.append(result)
+    return results
+
+
+RUNNERS = {"still": run_still, "sequence": run_sequence, "learning": run_learning}
+
+
 def run_job(job):
     kind, arguments = job
-    return run_still(*arguments) if kind == "still" else run_sequence(*arguments)
+    return RUNNERS[kind](*arguments)
 
 
 def jobs_of(size, channel_counts):
@@ -142,6 +185,9 @@ def jobs_of(size, channel_counts):
                 jobs.append(("still", (channels, seed, options, radius, SHIFTS[size])))
         for seed, options in SEQUENCE_SCENES[size]:
             jobs.append(("sequence", (channels, seed, options)))
+        for seed, rms in LEARNING_SCENES[size]:
+            for eta in (ETA_SLOW, ETA):
+                jobs.append(("learning", (channels, seed, rms, eta)))
     return jobs
 
 
@@ -158,15 +204,22 @@ def main():
     parser.add_argument("--set", choices=sorted(SCENES), default="standard")
     parser.add_argument("--channels", type=int, nargs="*", default=[6, 8, 10])
     parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--kind", choices=sorted(RUNNERS), nargs="*", default=sorted(RUNNERS),
+                        help="which kinds of run to judge")
     arguments = parser.parse_args()
 
     sys.path.insert(0, arguments.model)
     import trk_model.frame
     import trk_model.scenes
+    if "learning" in arguments.kind and not hasattr(trk_model.scenes, "Fade"):
+        # older models lack the fading scene, so take it from this tree
+        sys.path.insert(0, str(ROOT / "model" / "trk_model"))
+        import scenes as fade_scenes
+        trk_model.scenes.Fade = fade_scenes.Fade
     model = trk_model
     print(f"model in {pathlib.Path(model.__file__).parent}, {arguments.set} set, tolerance {100 * TOLERANCE:g}%")
 
-    jobs = jobs_of(arguments.set, arguments.channels)
+    jobs = [job for job in jobs_of(arguments.set, arguments.channels) if job[0] in arguments.kind]
     with multiprocessing.get_context("fork").Pool(arguments.jobs) as pool:
         results = [result for batch in pool.imap(run_job, jobs) for result in batch]
 

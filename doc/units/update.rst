@@ -113,7 +113,10 @@ survives. Three headrooms are used:
 
 The reference model derives h_a and h_b from the stored A and B themselves,
 which gives the same numbers. The spectrum of channel l has its top bit at
-the exponent e_top[l] = e_z[l] - h_z[l], and the rules use e_top:
+the exponent e_top[l] = e_z[l] - h_z[l]. B's exponent comes from the power
+sums themselves. A first pass over every bin forms the sums S of step 5 below
+and keeps the bit length t of the largest (at least 1), so the largest new
+power lands in the top bit of the 24-bit B:
 
 .. list-table::
    :header-rows: 1
@@ -125,13 +128,16 @@ the exponent e_top[l] = e_z[l] - h_z[l], and the rules use e_top:
      - max(e_a[l] - h_a[l], e_top[l] + 1)
      - e_top[l] + 1
    * - e_b'
-     - max(e_b - h_b, 2 max_l e_top[l] + 15 + ceil(log2 C))
-     - 2 max_l e_top[l] + 15 + ceil(log2 C)
+     - max(e_b - h_b, t - 16 + 2 max e_z)
+     - t - 16 + 2 max e_z
 
-ceil(log2 C) is 3 for 6 to 8 channels and 4 for 9 and 10. The results are
-stored in 8 bits. Because e_top lies between e_z - 15 and e_z, they stay in
-range as long as the largest e_z of a frame lies between -58 and 54 and no
-e_z is below -114.
+A bound taken from the spectra alone would assume that every channel has its
+largest value in the same bin. In practice only the intensity channel's
+low-frequency bins come close, so at 10 channels such a bound left the top
+five bits of B empty and the bins near lambda with two bits or fewer. The
+results are stored in 8 bits. Because e_top lies between e_z - 15 and e_z,
+and t between 1 and 35, they stay in range as long as the largest e_z of a
+frame lies between -58 and 54 and no e_z is below -114.
 
 In steady state with a fixed spectrum, e_a' settles at e_top + 1 and the
 stored A mantissas keep one bit of headroom, so A holds 15 significant bits.
@@ -145,7 +151,7 @@ Arithmetic per bin
 ------------------
 
 For channel l the steps are, with the shifts a = e_a' - e_a,
-z = e_a' - e_z and eta the ETA register:
+z = e_a' - e_z, eta the ETA register and r a 16-bit dither value:
 
 1. P = conj(G_d) Z as two 32-bit sums, P_re = L_re Z_re - L_im Z_im and
    P_im = L_re Z_im + L_im Z_re.
@@ -153,8 +159,8 @@ z = e_a' - e_z and eta the ETA register:
    z >= 1 - h_z[l] >= -14 and the shift is at least 1.
 3. A'' = round(A / 2^a), per part. A negative a is a left shift, which is
    exact because a >= -h_a.
-4. A' = A'' + round(eta (P' - A'') / 2^16), per part. For an init frame
-   A' = P'.
+4. A' = A'' + floor((eta (P' - A'') + r) / 2^16), per part. For an init
+   frame A' = P'.
 
 The power sum for the bin is
 
@@ -163,13 +169,27 @@ The power sum for the bin is
    shift is an exact left shift,
 7. B'' = round(B / 2^(e_b' - e_b)) on the 24-bit B, again a left shift
    when negative,
-8. B' = B'' + round(eta (S' - B'') / 2^16). For an init frame B' = S'.
+8. B' = B'' + floor((eta (S' - B'') + r) / 2^16). For an init frame B' = S'.
 
-Note that the power terms are still aligned to the real 2 max e_z, and only
-e_b' follows the top bits. The shift of step 6 is therefore at least
-2 (max e_top - max e_z) + 7 + ceil(log2 C), which falls to -23 + ceil(log2 C)
-(-20 at 6 to 8 channels, -19 at 9 and 10) when the channel with the largest
-e_z has h_z = 15 and no other channel has a higher e_top.
+The shift of step 6 is at least t - 24, which is -23 when every sum is 0 or 1.
+
+Steps 4 and 8 round with a dither rather than at the half. With a fixed
+0x8000 the step would be 0 whenever abs(P' - A'') < 2^15 / eta, which is 50
+LSB at ETA = 0x028F. The weak bins of every channel hold few significant
+bits, so they would stop following the data and the peak would drift low
+over hundreds of frames. With r uniform over 0 to 65535 the expected step is
+exactly eta (P' - A'') / 2^16, and A and B follow the floating-point
+recursion on average at any ETA. The dither comes from two 32-bit xorshift
+generators, x ^= x << 13, x ^= x >> 17, x ^= x << 5, which an init frame
+seeds with 0x2545F491 (numerator) and 0x9E3779B9 (denominator). They keep
+their state from one update to the next. The numerator generator steps once
+for every (bin, channel) pair, in the order of the schedule below: word by
+word, channel by channel, and within a word the bins in lane order. After
+the step, its low 16 bits are r for the real part and its high 16 bits r
+for the imaginary part. The denominator generator steps once for every bin,
+word by word and in lane order, and its low 16 bits are r. Both step in an
+init frame as well, where r does not change the result. ``update()`` in the
+reference model carries the two states from one call to the next.
 
 The high 16 bits of B' are written to words 0 to 67 and the low 8 bits to
 words 68 to 101. The low bits matter for small bins at small eta. Take a bin
@@ -214,20 +234,15 @@ Bounds
 \|conj(G_d)\| is at most 32767.4 / 2^15 after rounding, and \|Z_l\| at most
 2^(15 - h_z[l]) sqrt(2), so \|P_re\| and \|P_im\| stay below 1.52 x 10^9,
 inside 32 bits. Since 15 + z >= 16 - h_z[l], \|P'\| <= 23171. After the
-renormalization \|A''\| fits 16 bits. A' lies between A'' and P' because
-0 <= eta < 1, so A' always fits 16 bits and never saturates.
+renormalization \|A''\| fits 16 bits. A' lies between A'' and P' (see below),
+so A' always fits 16 bits and never saturates.
 
-Each power term is at most 2^31, so S < C 2^31 < 2^35. Measured in the LSB
-of S', the power of channel l is at most 2^(31 + 2 e_top[l]) / 2^(e_b' - 8).
-Because e_b' - 8 >= 2 max e_top + 7 + ceil(log2 C), every channel adds at
-most 2^(24 - ceil(log2 C)) and S' <= 2^24. This is the same derivation as for
-a full-scale spectrum, with e_top in place of e_z. The rounding of the power
-terms does not break it, because in the LSB of S the limit of each term is a
-whole number (at least 2), which a rounded term cannot pass. S' reaches
-2^24 only at C = 8, when every channel holds -2^(15 - h_z) in both parts of
-the same bin with equal e_z and h_z (eight channels of (-1, -1) are one
-case), and that single value saturates to 2^24 - 1. B' lies between B'' and
-S' and fits 24 bits.
+Each power term is at most 2^31, so S < C 2^31 < 2^35. Every S is below
+2^t, so S' <= 2^24, and S' reaches 2^24 only when the rounding carries out of
+the largest sum, which then saturates to 2^24 - 1. B' lies between B'' and
+S' and fits 24 bits. The dithered steps keep both results between the old
+and the new value, because 0 <= r < 2^16 and eta < 2^16 make
+floor((eta d + r) / 2^16) lie between 0 and d for any difference d.
 
 Schedule
 --------

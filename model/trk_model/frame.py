@@ -35,6 +35,7 @@ class Tracker:
         self.numerator_exp = None
         self.denominator = None
         self.denominator_exp = None
+        self.dither = None
         self.scale = ScaleModel(channels)
         self.model_valid = False
         self.seq = 0
@@ -68,8 +69,8 @@ class Tracker:
             self.seq = (self.seq + 1) % 16
 
         state = update.update(self.numerator, self.numerator_exp, self.denominator, self.denominator_exp,
-                              spectrum, spectrum_exp, dx, dy, eta, init, channels)
-        self.numerator, self.numerator_exp, self.denominator, self.denominator_exp = state
+                              spectrum, spectrum_exp, dx, dy, eta, init, channels, self.dither)
+        self.numerator, self.numerator_exp, self.denominator, self.denominator_exp, self.dither = state
         self.model_valid = True
         return (INITIALIZED if init else TRACKED), beat
 

@@ -73,3 +73,45 @@ class Scene:
                 patch.append(row)
             result.append(patch)
         return result
+
+
+class Fade:
+    """Texture windows that fade from one texture towards another over `ramp` frames, then hold.
+
+    Frame k mixes w = share * min(1, k / ramp) of the second texture into the
+    first, pixel by pixel, as (a (80 - 3 m) + b 3 m + 40) // 80 with
+    m = min(k, 16) for the default share 0.6 and ramp 16.
+    """
+
+    def __init__(self, seed, rms=45.0):
+        self.rms = rms
+        gain = rms * math.sqrt(2.0)
+        self.ends = []
+        for texture in (Texture(seed * 2 + 101, 12, 6.0, 24.0), Texture(seed * 2 + 102, 12, 6.0, 24.0)):
+            def value(x, y, texture=texture):
+                return max(0, min(255, int(round(128.0 + gain * texture.at(x, y)))))
+
+            window = [[value(x, y) for x in range(WINDOW)] for y in range(WINDOW)]
+            patches = []
+            for step in range(SCALES):
+                size = 4.0 * 28.0 * SCALE_STEP ** (step - SCALES // 2)
+                patches.append([[value(WINDOW / 2 + (x + 0.5 - PATCH / 2) * size / PATCH,
+                                       WINDOW / 2 + (y + 0.5 - PATCH / 2) * size / PATCH)
+                                 for x in range(PATCH)] for y in range(PATCH)])
+            self.ends.append((window, patches))
+
+    @staticmethod
+    def weight(index):
+        return 3 * min(index, 16)
+
+    @staticmethod
+    def mix(first, second, weight):
+        return [[(a * (80 - weight) + b * weight + 40) // 80 for a, b in zip(row_a, row_b)]
+                for row_a, row_b in zip(first, second)]
+
+    def frame(self, index):
+        """(window, patches) of frame `index`."""
+        weight = self.weight(index)
+        (window_a, patches_a), (window_b, patches_b) = self.ends
+        return (self.mix(window_a, window_b, weight),
+                [self.mix(a, b, weight) for a, b in zip(patches_a, patches_b)])

@@ -2,7 +2,7 @@
 
 import math
 
-from .common import CELLS, HALF, shift_round
+from .common import CELLS, HALF, bitrev5, shift_round
 
 LABEL_SIGMA = 1.0
 PHASE_STEPS = 512
@@ -108,36 +108,83 @@ def numerator_exponents(A, e_a, e_z, init, channels):
     return e_new, a_shift
 
 
-def denominator_exponent(B, e_b, e_z, init, channels):
-    """New e_b, the alignment of old B (None for init) and the largest exponent given."""
-    z_max = max(e_z[:channels])
-    e_sum = 2 * z_max + 15 + channel_bits(channels)
+def power_exponent(largest, z_max):
+    """e_b that puts the top bit of the largest power sum at bit 23 of the 24-bit B."""
+    return max(largest.bit_length(), 1) - 16 + 2 * z_max
+
+
+def denominator_exponent(B, e_b, e_power, init):
+    """New e_b and the alignment of old B (None for init)."""
     if init:
-        return e_sum, None, z_max
+        return e_power, None
     e_eff = e_b - headroom_unsigned([B[u][v] >> B_LOW_BITS for u in range(CELLS) for v in range(HALF)])
-    exponent = max(e_eff, e_sum)
-    return exponent, exponent - e_b, z_max
+    exponent = max(e_eff, e_power)
+    return exponent, exponent - e_b
 
 
-def blend(old, new, eta):
-    return old + shift_round(eta * (new - old), 16)
+# Dither of the blend: xorshift generators, seeded by an init frame and
+# stepped once a bin, so a step below one LSB still moves the value on average.
+DITHER_SEEDS = (0x2545F491, 0x9E3779B9)
 
 
-def update(A, e_a, B, e_b, Z, e_z, dx, dy, eta, init, channels):
-    # exponents follow the spectra's top bits, so A and B keep their precision
-    e_top = spectrum_exponents(Z, e_z, channels)
-    e_a_new, a_shift = numerator_exponents(A, e_a, e_top, init, channels)
-    e_b_new, b_shift, _ = denominator_exponent(B, e_b, e_top, init, channels)
+def xorshift(state):
+    state ^= (state << 13) & 0xFFFFFFFF
+    state ^= state >> 17
+    state ^= (state << 5) & 0xFFFFFFFF
+    return state
+
+
+def blend(old, new, eta, dither):
+    return old + ((eta * (new - old) + dither) >> 16)
+
+
+def word_bins(word):
+    """(u, v) of the half-plane bins of bank word p * 8 + j, in lane order."""
+    p, j = divmod(word, 8)
+    bins = []
+    for lane in range(4):
+        q = 4 * j + lane
+        if q % 2 == 0 or q == 1:
+            bins.append((bitrev5(p), bitrev5(q)))
+    return bins
+
+
+def power_sum(Z, e_z, z_max, u, v, channels):
+    total = 0
+    for l in range(channels):
+        zr, zi = Z[l][u][v]
+        total += shift_round(zr * zr + zi * zi, 2 * (z_max - e_z[l]))
+    return total
+
+
+def update(A, e_a, B, e_b, Z, e_z, dx, dy, eta, init, channels, dither):
+    """One update; `dither` is the generator pair that the last update returned (None before an init frame)."""
     z_max = max(e_z[:channels])
 
-    A_new = [[[None] * HALF for _ in range(CELLS)] for _ in range(channels)]
-    B_new = [[0] * HALF for _ in range(CELLS)]
+    # first pass: the largest power sum sets e_b
+    largest = 0
     for u in range(CELLS):
         for v in range(HALF):
-            lr, li = label(u, v, dx, dy)
-            power = 0
-            for l in range(channels):
+            largest = max(largest, power_sum(Z, e_z, z_max, u, v, channels))
+
+    # exponents follow the top bits of the data, so A and B keep their precision
+    e_top = spectrum_exponents(Z, e_z, channels)
+    e_a_new, a_shift = numerator_exponents(A, e_a, e_top, init, channels)
+    e_b_new, b_shift = denominator_exponent(B, e_b, power_exponent(largest, z_max), init)
+
+    a_dither, b_dither = DITHER_SEEDS if init else dither
+    A_new = [[[None] * HALF for _ in range(CELLS)] for _ in range(channels)]
+    B_new = [[0] * HALF for _ in range(CELLS)]
+    for word in range(CELLS * 8):
+        bins = word_bins(word)
+        labels = {(u, v): label(u, v, dx, dy) for u, v in bins}
+
+        # numerators, channel by channel
+        for l in range(channels):
+            for u, v in bins:
+                lr, li = labels[(u, v)]
                 zr, zi = Z[l][u][v]
+                a_dither = xorshift(a_dither)
 
                 # conj(G_d) Z at e_a_new
                 z_shift = 15 + e_a_new[l] - e_z[l]
@@ -149,15 +196,17 @@ def update(A, e_a, B, e_b, Z, e_z, dx, dy, eta, init, channels):
                     ar, ai = A[l][u][v]
                     ar = shift_round(ar, a_shift[l])
                     ai = shift_round(ai, a_shift[l])
-                    A_new[l][u][v] = (blend(ar, pr, eta), blend(ai, pi, eta))
+                    A_new[l][u][v] = (blend(ar, pr, eta, a_dither & 0xFFFF), blend(ai, pi, eta, a_dither >> 16))
 
-                power += shift_round(zr * zr + zi * zi, 2 * (z_max - e_z[l]))
-
+        # denominator, bin by bin
+        for u, v in bins:
+            b_dither = xorshift(b_dither)
+            power = power_sum(Z, e_z, z_max, u, v, channels)
             power = min(shift_round(power, e_b_new - B_LOW_BITS - 2 * z_max), B_MAX)
             if init:
                 B_new[u][v] = power
             else:
-                B_new[u][v] = blend(shift_round(B[u][v], b_shift), power, eta)
+                B_new[u][v] = blend(shift_round(B[u][v], b_shift), power, eta, b_dither & 0xFFFF)
 
     e_a_out = [wrap_exponent(exponent) for exponent in e_a_new]
-    return A_new, e_a_out, B_new, wrap_exponent(e_b_new)
+    return A_new, e_a_out, B_new, wrap_exponent(e_b_new), (a_dither, b_dither)

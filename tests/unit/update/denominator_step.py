@@ -2,6 +2,7 @@
 """Denominator step: one bin's power steps from about 36 to 54 LSB and B must follow it."""
 
 import argparse
+import inspect
 import math
 import os
 import sys
@@ -20,9 +21,8 @@ def channel_bits(channels):
     return (channels - 1).bit_length()
 
 
-def spectrum(channels, target_power):
-    """Z with a strong DC bin in every channel and the target bin in channel 0 at about target_power LSB."""
-    amplitude = int(round(math.sqrt(target_power * 2 ** (15 + channel_bits(channels)))))
+def spectrum(channels, amplitude):
+    """Z with a strong DC bin in every channel and the target bin of channel 0 at `amplitude`."""
     Z = []
     for l in range(channels):
         plane = [[(0, 0)] * 17 for _ in range(32)]
@@ -31,6 +31,14 @@ def spectrum(channels, target_power):
             plane[TARGET[0]][TARGET[1]] = (amplitude, 0)
         Z.append(plane)
     return Z
+
+
+def run_update(update_module, state, Z, e_z, eta_reg, init, channels):
+    """One update; models before the blend's dither take no generator state and return none."""
+    A, e_a, B, e_b, dither = state
+    if 'dither' not in inspect.signature(update_module.update).parameters:
+        return update_module.update(A, e_a, B, e_b, Z, e_z, 0, 0, eta_reg, init, channels) + (None,)
+    return update_module.update(A, e_a, B, e_b, Z, e_z, 0, 0, eta_reg, init, channels, dither)
 
 
 def exact_power(Z, e_b):
@@ -50,19 +58,24 @@ class Step:
         # models before the 24-bit denominator have no B_LOW_BITS
         low_bits = getattr(update_module, 'B_LOW_BITS', 0)
         self.e_z = [0] * channels
-        self.before = spectrum(channels, 36)
-        self.after = spectrum(channels, 54)
+        empty = (None, None, None, None, None)
 
-        self.init_state = update_module.update(None, None, None, None, self.before, self.e_z, 0, 0, eta_reg, 1,
-                                               channels)
-        A, e_a, B, e_b = self.init_state
+        # the DC bins alone set e_b, so the target bin's amplitude follows from it
+        e_b = run_update(update_module, empty, spectrum(channels, 0), self.e_z, eta_reg, 1, channels)[3]
+        self.before = spectrum(channels, int(round(math.sqrt(36 * 2 ** e_b))))
+        self.after = spectrum(channels, int(round(math.sqrt(54 * 2 ** e_b))))
+
+        self.init_state = run_update(update_module, empty, self.before, self.e_z, eta_reg, 1, channels)
+        state = self.init_state
+        e_b = state[3]
         self.start = exact_power(self.before, e_b)
         self.target = exact_power(self.after, e_b)
         for _ in range(updates):
-            A, e_a, B, e_b = update_module.update(A, e_a, B, e_b, self.after, self.e_z, 0, 0, eta_reg, 0, channels)
-        if e_b != self.init_state[3]:
-            raise SystemExit('denominator step: e_b moved from %d to %d' % (self.init_state[3], e_b))
-        self.final_state = A, e_a, B, e_b
+            state = run_update(update_module, state, self.after, self.e_z, eta_reg, 0, channels)
+        if state[3] != e_b:
+            raise SystemExit('denominator step: e_b moved from %d to %d' % (e_b, state[3]))
+        self.final_state = state
+        B = state[2]
 
         stored = B[TARGET[0]][TARGET[1]]
         self.high = stored >> low_bits

@@ -151,10 +151,10 @@ def step_lines(channels, rng):
         expected = int(step.expected * 256 + Fraction(1, 2))
         lines.append((v * 4 + p // 8) | ((p % 8) << 8) | (expected << 16) | (denominator_step.TOLERANCE << 48)
                      | ((HIGH_WORDS + v * 2 + p // 16) << 64) | ((p % 16) << 72))
-        A, e_a, B, e_b = step.init_state
+        A, e_a, B, e_b, _ = step.init_state
         lines.extend(frame_lines(1 | (eta << 16) | ((e_b & 0xFF) << 56), step.e_z, e_a, step.before, A, B,
                                  channels, rng))
-        A, e_a, B, e_b = step.final_state
+        A, e_a, B, e_b, _ = step.final_state
         lines.extend(frame_lines((eta << 16) | ((e_b & 0xFF) << 56) | (updates << 96), step.e_z, e_a, step.after,
                                  A, B, channels, rng))
     return lines
@@ -167,7 +167,7 @@ def main():
     rng = random.Random(seed * 100 + channels)
     os.makedirs(out_dir, exist_ok=True)
 
-    A = e_a = B = e_b = None
+    A = e_a = B = e_b = dither = None
     lines = []
     plan = frame_plan(rng)
     product_shifts = []
@@ -185,7 +185,7 @@ def main():
         Z = random_spectrum(rng, channels, frame['kind'])
         abort = frame.get('abort', 0)
         if not abort:
-            A, e_a, B, e_b = update(A, e_a, B, e_b, Z, e_z, dx, dy, frame['eta'], init, channels)
+            A, e_a, B, e_b, dither = update(A, e_a, B, e_b, Z, e_z, dx, dy, frame['eta'], init, channels, dither)
             product_shifts.extend(15 + e_a[l] - e_z[l] for l in range(channels))
             sum_shifts.append(e_b - update_module.B_LOW_BITS - 2 * max(e_z))
             if init:
