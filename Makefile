@@ -6,7 +6,7 @@ override JOBS := 12
 PYTHON ?= python3
 UNITS := hog fft corr recip peak update scale control
 
-.PHONY: clock-picture route-watch-test signoff-run handoff own-checks all test test-function test-flow cases unit-tests bench-checks channels flow synth floorplan pdn scan global stitch place cts grt hold route eco final early floorplan-check model-drift model-peak model-peak-full model-peak-bad model-learning-bad regularizer signoff layout-picture clean
+.PHONY: clock-picture route-watch-test signoff-run handoff own-checks all test test-function test-flow cases unit-tests bench-checks channels flow synth floorplan pdn scan global stitch place cts grt hold route eco final early floorplan-check model-drift model-peak model-peak-full model-peak-bad model-learning-bad model-scale model-scale-bad regularizer signoff layout-picture clean
 
 all: test
 
@@ -18,7 +18,7 @@ all: test
 test:
 	$(MAKE) -j 4 --output-sync=line test-function test-flow
 
-test-function: bench-checks channels xcheck xcheck-bad route-watch-test model-peak model-peak-bad model-learning-bad
+test-function: bench-checks channels xcheck xcheck-bad route-watch-test model-peak model-peak-bad model-learning-bad model-scale model-scale-bad
 
 # the detailed route's convergence watcher on a converging and a stalled log
 route-watch-test:
@@ -44,6 +44,23 @@ regularizer:
 # the model's reported peak against the floating-point Algorithm
 model-peak:
 	$(PYTHON) tests/model_peak.py --jobs 2
+
+# the scale model against its floating-point recursion over a long learning run
+model-scale:
+	$(PYTHON) tests/scale_learning.py --jobs 2
+
+# the same run must fail on the model of 219f3b0, whose scale blend rounded at the half
+SCALE_MODEL := build/model_peak/scale_219f3b0
+model-scale-bad:
+	rm -rf $(SCALE_MODEL)
+	mkdir -p $(SCALE_MODEL)/trk_model
+	for file in $$(git ls-tree --name-only 219f3b0 model/trk_model/); do \
+	  git show 219f3b0:$$file > $(SCALE_MODEL)/trk_model/$$(basename $$file) || exit 1; \
+	done
+	! $(PYTHON) tests/scale_learning.py --model $(SCALE_MODEL) --jobs 2 > $(SCALE_MODEL)/check.log
+	tail -2 $(SCALE_MODEL)/check.log
+	grep -Eq '^scale learning: [0-9]+ passed, [1-9][0-9]* failed$$' $(SCALE_MODEL)/check.log
+	@echo "the scale learning run fails the model of 219f3b0, as it must"
 
 # the broad set of scenes, radii, shifts and sequences behind the stated accuracy
 model-peak-full:
