@@ -57,23 +57,27 @@ The reported peak lies within **3%** of the floating-point value, which is
 the largest value of r computed in double precision from the same feature
 planes, label table and LAMBDA, with A and B trained on the same windows at
 the same ETA and the label moved to the shifts that the block reported. This
-holds for textured windows at 6 and 8 channels for any LAMBDA, and at 10
-channels for LAMBDA at or above its reset value. At 10 channels and a
-smaller LAMBDA the target also needs a texture of at least 14 grey levels
-RMS (contrast 20 in the model's synthetic scenes). Outside these conditions
-the error grows, and the flat window (r = 0) and windows with a line
-spectrum, such as a periodic checkerboard, are not covered at all. Over the
-model's broad set the peaks within the conditions came out between 0.991 and
-1.017 times the floating-point value (see Peak accuracy in the verification
-document).
+holds at every frame, however long the model has learnt and at any ETA, for
+textured windows at 6 and 8 channels for any LAMBDA, and at 10 channels for
+LAMBDA at or above its reset value. At 10 channels and a smaller LAMBDA the
+target also needs a texture of at least 14 grey levels RMS (contrast 20 in
+the model's synthetic scenes). Outside these conditions the error grows, and
+the flat window (r = 0) and windows with a line spectrum, such as a periodic
+checkerboard, are not covered at all. Over the model's broad set, which
+includes learning runs of 150 frames at ETA 0x028F and 0x0666, the peaks
+within the conditions came out between 0.990 and 1.021 times the
+floating-point value (see Peak accuracy in the verification document).
 
-The condition at 10 channels comes from the intensity channel. Its
-low-frequency bins hold most of B's power and set B's block exponent, so
-with little texture the high-frequency bins keep only a few bits of B, or
-none. Without a regularizer their quotients are then coarse: a low-contrast
-window tracked on itself at LAMBDA = 0 reported a peak 6% to 28% low. A
-periodic pattern leaves most bins with almost no power, and the same
-happens there at any channel count.
+The accuracy over many frames rests on the dithered blend of the model update
+(see the Model update document), which lets A and B follow the
+floating-point recursion on average however small a bin's step is. The
+condition at 10 channels comes from the intensity channel. Its low-frequency
+bins hold most of B's power and set B's block exponent, so with little
+texture the high-frequency bins keep only a few bits of B. Without a
+regularizer their quotients are then coarse, and a low-contrast window
+tracked on itself at LAMBDA = 0 reported a peak up to 6% low. A periodic
+pattern leaves most bins with almost no power, and the same happens there at
+any channel count.
 
 Units
 -----
