@@ -56,6 +56,8 @@ module trk_scale #(
     localparam B_BASE = 8'd238;
     localparam RECORD_BASE = 8'd243;
     localparam LABEL_BASE = 8'd231;
+    localparam NUMERATOR_SEED = 32'h6C078965;
+    localparam DENOMINATOR_SEED = 32'h5851F42D;
 
     reg [3:0] state;
     wire stop = rst || abort;
@@ -1348,8 +1350,12 @@ module trk_scale #(
     wire [36:0] denominator_sum_full;
     wire [34:0] denominator_sum = denominator_sum_full[34:0];
     reg [34:0] denominator_or;
-    reg [35:0] denominator_out_half;
-    reg [15:0] denominator_out;
+    reg [31:0] denominator_dither;
+    reg [31:0] denominator_fraction;
+    reg [15:0] denominator_high;
+    reg denominator_carry;
+    wire [15:0] denominator_out = denominator_high + {15'd0, denominator_carry};
+    wire [16:0] denominator_dither_sum = {1'b0, denominator_fraction[15:0]} + {1'b0, denominator_dither[15:0]};
     reg [127:0] denominator_word;
     reg denominator_pending;
     reg [7:0] denominator_pending_addr;
@@ -1361,7 +1367,6 @@ module trk_scale #(
     wire signed [9:0] denominator_raw_shift = denominator_bits == 6'd0 ? 10'sd0 : $signed({4'd0, denominator_bits}) - 10'sd16;
     wire signed [9:0] denominator_floor = -10'sd128 - denominator_common;
     wire signed [9:0] denominator_final_shift = denominator_raw_shift < denominator_floor ? denominator_floor : denominator_raw_shift;
-    wire [35:0] denominator_round = (denominator_out_half + 36'd1) >> 1;
 
     integer denominator_bit;
 
@@ -1459,8 +1464,11 @@ module trk_scale #(
         energy_align <= energy_gap > 10'sd40 ? 6'd40 : energy_gap[5:0];
         denominator_half_old <= {old_denominator_p, 1'b0} >> shift_denominator;
         denominator_half_new <= {energy_p, 1'b0} >> energy_align_q[3];
-        denominator_out_half <= ({denominator_sum, 1'b0} << denominator_left) >> denominator_right;
-        denominator_out <= denominator_round[35:16] != 20'd0 ? 16'hFFFF : denominator_round[15:0];
+        // Dithered rounding. The shifted sum keeps 16 bits below the point for
+        // the dither, and a carry into 0xFFFF is dropped, which is the clamp.
+        denominator_fraction <= ({denominator_sum, 16'd0} << denominator_left) >> denominator_right;
+        denominator_high <= denominator_fraction[31:16];
+        denominator_carry <= denominator_dither_sum[16] && denominator_fraction[31:16] != 16'hFFFF;
         if (denominator_delay[11]) begin
             case (denominator_tag[11][2:0])
                 3'd0: denominator_word[15:0] <= denominator_out;
@@ -1477,6 +1485,16 @@ module trk_scale #(
             denominator_pending_word <= denominator_tag[11] == 5'd16 ? {112'd0, denominator_out} : {denominator_out, denominator_word[111:0]};
     end
 
+
+    // Dither generator, one step per k of the second pass. The register
+    // holds the state one step ahead of the reference model, so the rounding
+    // adder sees no XOR tree.
+    always @(posedge clk) begin
+        if (rst || (state == IDLE && start && init))
+            denominator_dither <= xorshift(DENOMINATOR_SEED);
+        else if (denominator_delay[10] && denominator_pass)
+            denominator_dither <= xorshift(denominator_dither);
+    end
 
     trk_scale_add #(.WIDTH(36), .LOW(18)) denominator_add (
         .clk(clk),
@@ -1536,10 +1554,17 @@ module trk_scale #(
     reg [32:0] numerator_or;
     reg [3:0] numerator_left;
     reg [5:0] numerator_right;
-    reg signed [34:0] out_half_real;
-    reg signed [34:0] out_half_imag;
-    reg signed [15:0] out_real;
-    reg signed [15:0] out_imag;
+    reg [31:0] numerator_dither;
+    reg [31:0] out_fraction_real;
+    reg [31:0] out_fraction_imag;
+    reg signed [15:0] out_high_real;
+    reg signed [15:0] out_high_imag;
+    reg out_carry_real;
+    reg out_carry_imag;
+    wire signed [15:0] out_real = out_high_real + {15'd0, out_carry_real};
+    wire signed [15:0] out_imag = out_high_imag + {15'd0, out_carry_imag};
+    wire [16:0] dither_sum_real = {1'b0, out_fraction_real[15:0]} + {1'b0, numerator_dither[15:0]};
+    wire [16:0] dither_sum_imag = {1'b0, out_fraction_imag[15:0]} + {1'b0, numerator_dither[31:16]};
     reg [95:0] numerator_collect;
     reg numerator_pending;
     reg [6:0] numerator_pending_addr;
@@ -1549,8 +1574,6 @@ module trk_scale #(
     wire signed [9:0] numerator_raw_shift = numerator_bits == 6'd0 ? 10'sd0 : $signed({4'd0, numerator_bits}) - 10'sd15;
     wire signed [9:0] numerator_floor = -10'sd128 - numerator_common;
     wire signed [9:0] numerator_final_shift = numerator_raw_shift < numerator_floor ? numerator_floor : numerator_raw_shift;
-    wire signed [34:0] out_real_next = (out_half_real + 35'sd1) >>> 1;
-    wire signed [34:0] out_imag_next = (out_half_imag + 35'sd1) >>> 1;
 
     integer numerator_bit;
 
@@ -1694,10 +1717,23 @@ module trk_scale #(
         term_old_imag <= $signed({raw_old_imag_late, 1'b0}) >>> shift_old;
         term_new_real <= $signed({raw_new_real[33:0], 1'b0}) >>> shift_new;
         term_new_imag <= $signed({raw_new_imag[32], raw_new_imag, 1'b0}) >>> shift_new;
-        out_half_real <= ($signed({numerator_sum_real, 1'b0}) <<< numerator_left) >>> numerator_right;
-        out_half_imag <= ($signed({numerator_sum_imag, 1'b0}) <<< numerator_left) >>> numerator_right;
-        out_real <= saturate(out_real_next);
-        out_imag <= saturate(out_imag_next);
+        // Dithered rounding. Only 32 bits of the shifted sum are kept, because
+        // the new exponent leaves every value within 16 bits above the point.
+        // A carry into 0x7FFF is dropped, which is the saturation.
+        out_fraction_real <= ($signed({numerator_sum_real, 16'd0}) <<< numerator_left) >>> numerator_right;
+        out_fraction_imag <= ($signed({numerator_sum_imag, 16'd0}) <<< numerator_left) >>> numerator_right;
+        out_high_real <= out_fraction_real[31:16];
+        out_high_imag <= out_fraction_imag[31:16];
+        out_carry_real <= dither_sum_real[16] && out_fraction_real[31:16] != 16'h7FFF;
+        out_carry_imag <= dither_sum_imag[16] && out_fraction_imag[31:16] != 16'h7FFF;
+    end
+
+    // Dither generator, one step per value of the second pass
+    always @(posedge clk) begin
+        if (rst || (state == IDLE && start && init))
+            numerator_dither <= xorshift(NUMERATOR_SEED);
+        else if (numerator_delay[10] && numerator_pass)
+            numerator_dither <= xorshift(numerator_dither);
     end
 
     // New terms and sums use two-stage adders. The last bit of every
@@ -1738,15 +1774,13 @@ module trk_scale #(
         .sum(numerator_sum_imag_full)
     );
 
-    function signed [15:0] saturate;
-        input signed [34:0] value;
+    function [31:0] xorshift;
+        input [31:0] value;
+        reg [31:0] step;
         begin
-            if (value > 35'sd32767)
-                saturate = 16'sd32767;
-            else if (value < -35'sd32768)
-                saturate = -16'sd32768;
-            else
-                saturate = value[15:0];
+            step = value ^ (value << 13);
+            step = step ^ (step >> 17);
+            xorshift = step ^ (step << 5);
         end
     endfunction
 

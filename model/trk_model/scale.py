@@ -48,6 +48,25 @@ GAUSS = (
 
 EXP_MIN = -128
 
+# Dither of the final roundings, seeded by an init frame
+DITHER_SEEDS = (0x6C078965, 0x5851F42D)
+
+
+def xorshift(state):
+    state ^= (state << 13) & 0xFFFFFFFF
+    state ^= state >> 17
+    state ^= (state << 5) & 0xFFFFFFFF
+    return state
+
+
+def shift_dither(value, shift, dither):
+    """floor((value + d) / 2^shift) with d = floor(dither 2^shift / 2^16); a shift <= 0 is an exact left shift."""
+    if shift <= 0:
+        return value << (-shift)
+    if shift <= 16:
+        return (value + (dither >> (16 - shift))) >> shift
+    return (value + (dither << (shift - 16))) >> shift
+
 
 def phase(index):
     """(cos, sin) of 2 pi index / 528 in Q15, from the quarter-wave table."""
@@ -104,6 +123,7 @@ class ScaleModel:
         self.denominator = [0] * BINS
         self.numerator_exp = 0
         self.denominator_exp = 0
+        self.numerator_dither, self.denominator_dither = DITHER_SEEDS
         self.valid = False
 
     # Projection and window
@@ -219,6 +239,8 @@ class ScaleModel:
         rate = 1 << 16 if init else eta
         keep = (1 << 16) - rate
         rate_shift = max(rate.bit_length() - 1, 0)
+        if init:
+            self.numerator_dither, self.denominator_dither = DITHER_SEEDS
 
         label = []
         for k in range(BINS):
@@ -252,8 +274,13 @@ class ScaleModel:
             magnitude |= ones_magnitude(real) | ones_magnitude(imag)
         shift = magnitude.bit_length() - 15 if magnitude else 0
         shift = max(shift, EXP_MIN - common)
-        self.numerator = [(saturate(shift_round(re, shift), 16), saturate(shift_round(im, shift), 16))
-                          for re, im in sums]
+        # one step per value in write order, n = 17 d + k
+        numerator = []
+        for real, imag in sums:
+            self.numerator_dither = xorshift(self.numerator_dither)
+            numerator.append((saturate(shift_dither(real, shift, self.numerator_dither & 0xFFFF), 16),
+                              saturate(shift_dither(imag, shift, self.numerator_dither >> 16), 16)))
+        self.numerator = numerator
         self.numerator_exp = common + shift
 
         # denominator
@@ -277,7 +304,11 @@ class ScaleModel:
         shift = top - 16 if top else 0
         shift = max(shift, EXP_MIN - common)
         self.energy_mants = mants
-        self.denominator = [min(shift_round(value, shift), 0xFFFF) for value in sums]
+        denominator = []
+        for value in sums:
+            self.denominator_dither = xorshift(self.denominator_dither)
+            denominator.append(min(shift_dither(value, shift, self.denominator_dither & 0xFFFF), 0xFFFF))
+        self.denominator = denominator
         self.denominator_exp = common + shift
 
     def frame(self, cells, eta, lambda_reg, init):
