@@ -19,6 +19,14 @@ def patches(rng, base, shift, channels):
     return cells
 
 
+# Ones and zeros at eta 0xFFFF after a model of the base texture. The final
+# shifts come out at 4 or 5 bits (As) and 0 (Bs), so the roundings use few
+# or none of the dither bits.
+def dark(channels):
+    rng = random.Random(2000 + channels)
+    return [[rng.randrange(0, 2) for _ in range(16 * channels)] for _ in range(33)]
+
+
 def placed(rng, pattern, levels):
     return [[int(value * levels.get(s, 0.0)) + rng.randrange(0, 64) for value in pattern] for s in range(33)]
 
@@ -60,6 +68,7 @@ def main():
         (False, 0x0000, 0, patches(rng, base, 2, channels), None),
         (True, 0x0666, (6 << 16) | 0x8000, patches(rng, base, 0, channels), None),
         (False, 0xFFFF, (6 << 16) | 0x8000, patches(rng, base, -2, channels), None),
+        (False, 0xFFFF, (6 << 16) | 0x8000, dark(channels), None),
     ]
 
     # Responses at the end of the scale axis. We train on one patch at s = 16
