@@ -167,8 +167,9 @@ Numerator, per bin, with ``e_old = e_A - 16`` and ``e_new = h - 28 + e_X``:
 Each term is below 2^31 in magnitude, so N fits 34 bits. With
 ``b = bitlen(OR of mag(Nr), mag(Ni) over all bins)``, the shift is
 ``z = b - 15`` (0 if b = 0), raised to at least ``-128 - c``. Then
-``As' = sat16(sr(N, z))`` and ``e_A' = c + z``. The saturation only catches
-the one value that rounds up to 2^15.
+``As' = sat16(floor((N + d) / 2^z))`` for each part, with the dither d
+described below, and ``e_A' = c + z``. The saturation only catches the one
+value that rounds up to 2^15.
 
 Denominator, per k, with ``P[k]`` stored as ``P_m = P >> P_e``,
 ``P_e = max(0, bitlen(P) - 16)``, ``e_P[k] = 2 e_X + P_e - 16`` and
@@ -178,7 +179,39 @@ Denominator, per k, with ``P[k]`` stored as ``P_m = P >> P_e``,
 ``c = max(e_old, max_k e_P[k])``
 
 With ``b = bitlen(max S)``, ``z = b - 16`` (0 if b = 0, at least
-``-128 - c``), ``Bs' = min(sr(S, z), 65535)`` and ``e_B' = c + z``.
+``-128 - c``), ``Bs' = min(floor((S + d) / 2^z), 65535)`` and
+``e_B' = c + z``.
+
+The final roundings add a dither rather than a half. In steady state z is
+16, because ``keep * As`` carries 16 bits below As, so with a fixed half the
+blend's step would be 0 whenever eta times the difference is below half an
+LSB. At SCALE_ETA 0x028F that is any difference below 50 LSB, and the weak
+bins would stop following the data. With r uniform over 0 to 65535 the
+expected result equals ``N / 2^z`` for ``z <= 16`` (and is within 2^-16 LSB
+of it for larger z), so the model follows the floating-point recursion on
+average at any eta. For a 16-bit dither value r
+
+``d = floor(r * 2^z / 2^16)``
+
+which is ``r >> (16 - z)`` for ``0 < z <= 16`` and ``r << (z - 16)`` for
+``z > 16``. For ``z <= 0`` the shift is an exact left shift and takes no
+dither.
+
+The values of r come from two 32-bit xorshift generators,
+``x ^= x << 13``, ``x ^= x >> 17``, ``x ^= x << 5``. An init frame seeds
+the numerator generator with 0x6C078965 and the denominator generator with
+0x5851F42D when it starts. Both step in every frame, init frames included,
+and keep their state from one frame to the next. The numerator generator
+steps once for every value of the writing pass, in the order in which the
+words and their lanes are written, which is bin order ``n = 17 d + k``.
+After the step its low 16 bits are r for the real part and its high 16 bits
+r for the imaginary part. The denominator generator steps once for every k
+of the writing pass, in k order, and its low 16 bits are r. ``ScaleModel``
+in the reference model keeps both states next to the exponents.
+
+The hardware shifts ``N * 2^16`` (or ``S * 2^16``) right by z and adds r to
+the 16 bits below the point. The carry of that add is the rounding increment,
+which gives the result above for every z.
 
 The exponents are only replaced at the end of the update. The -128 floor
 keeps e_A and e_B in 8 bits when the input stays dark for thousands of
@@ -295,6 +328,11 @@ carry registered in between.
      - Final numerator and denominator shifts
      - The left and the right amounts are registered apart, so no amount is
        negated in the data path
+   * - Dithered rounding
+     - Final numerator and denominator values
+     - The 16-bit add of r below the point, then the increment of the upper
+       16 bits in front of the word register, where a carry into 0x7FFF
+       (0xFFFF for Bs) is dropped
 
 The inverse DFT sum starts from 2^14 instead of 0, so y is rounded without
 an extra adder. The rounding of two shifted terms enters the two-stage adder
