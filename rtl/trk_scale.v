@@ -1774,7 +1774,7 @@ module trk_scale #(
         .sum(numerator_sum_imag_full)
     );
 
-    function [31:0] xorshift;
+    function automatic [31:0] xorshift;
         input [31:0] value;
         reg [31:0] step;
         begin
