@@ -2,16 +2,29 @@
 """Writes the bench's cases in tests/cases/ from the reference model (generated files; rerun after a model change)."""
 
 import argparse
+import importlib.util
 import math
 import pathlib
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-sys.path.insert(0, str(ROOT / "model"))
+
+# The model is chosen before it is imported, so that an older one can write
+# cases into a scratch folder.
+MODEL_OPTION = argparse.ArgumentParser(add_help=False)
+MODEL_OPTION.add_argument("--model", default=str(ROOT / "model"), help="folder that holds the trk_model package")
+sys.path.insert(0, MODEL_OPTION.parse_known_args()[0].model)
 
 import trk_model  # noqa: E402
 from trk_model import corr, frame, recip, scale, scenes  # noqa: E402
 from peak_reference import FloatTracker, beat_fields  # noqa: E402
+
+if not hasattr(scenes, "Fade"):
+    # older models lack the fading scene, so take it from this tree
+    spec = importlib.util.spec_from_file_location("fade_scenes", ROOT / "model" / "trk_model" / "scenes.py")
+    fade_scenes = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(fade_scenes)
+    scenes.Fade = fade_scenes.Fade
 
 ETA = 0x0666
 SCALE_ETA = 0x0666
@@ -89,6 +102,13 @@ def path_zoom(index):
     return CENTRE + dx, CENTRE + dy, 28.0 * scenes.SCALE_STEP ** zoom
 
 
+# Learning cases: an init frame and 150 tracking frames of a texture that fades
+# towards a second one, at one ETA each and the reset LAMBDA. Only the two end
+# frames are stored, and mix.hex gives the bench each frame's weight.
+LEARNING_ETA = {"learning_slow": 0x028F, "learning": 0x0666}
+LEARNING_FRAMES = 150
+FADE = (1, 45.0)
+
 CASES = {
     # name: (frames, path, scene per frame, scene options)
     "workload": (5, path_workload, lambda index: 1, {}),
@@ -98,16 +118,19 @@ CASES = {
     "edge": (3, path_edge, lambda index: 6, {}),
     "config": (len(CONFIG_FRAMES), path_zoom, None, {}),
     "peak": (len(PEAK_FRAMES), path_peak, lambda index: 9, {}),
+    "learning_slow": (LEARNING_FRAMES + 1, None, None, {}),
+    "learning": (LEARNING_FRAMES + 1, None, None, {}),
 }
 
 # cases that carry the floating-point peak of every beat for the bench
-FLOAT_PEAK_CASES = ["peak"]
+FLOAT_PEAK_CASES = ["peak", "learning_slow", "learning"]
 
 # The config case resamples its patches around the starting size, so the
 # target's own zoom shows up as a scale offset.
 PATCH_RADIUS = {"config": 28.0}
 
-SIZES = {6: list(CASES), 8: ["workload", "peak"], 10: ["workload", "peak"]}
+SIZES = {6: list(CASES), 8: ["workload", "peak", "learning_slow", "learning"],
+         10: ["workload", "peak", "learning_slow", "learning"]}
 
 
 def frame_config(name, index):
@@ -116,7 +139,21 @@ def frame_config(name, index):
     init = 1 if index == 0 or (name == "flat" and index == 2) else 0
     if name == "peak":
         return (init, ETA, PEAK_FRAMES[index][0], SCALE_ETA, scale.SCALE_LAMBDA_RESET)
+    if name in LEARNING_ETA:
+        return (init, LEARNING_ETA[name], corr.LAMBDA_RESET, SCALE_ETA, scale.SCALE_LAMBDA_RESET)
     return (init,) + DEFAULTS
+
+
+def frame_pixels(name, index):
+    """(window, patches) of one frame of a case."""
+    if name in LEARNING_ETA:
+        return fade.frame(index)
+    count, path, scene_of, options = CASES[name]
+    scene = frame_scene(name, index)
+    target_x, target_y, radius = path(index)
+    window = scene.window(CENTRE, CENTRE, target_x, target_y, radius)
+    patches = scene.patches(CENTRE, CENTRE, target_x, target_y, radius, 4.0 * PATCH_RADIUS.get(name, radius))
+    return window, patches
 
 
 def frame_scene(name, index):
@@ -147,6 +184,8 @@ class SeedCount:
         self.frame = set()
 
 
+fade = scenes.Fade(*FADE)
+
 # seed coverage of the cases, printed per channel count
 seeds = SeedCount()
 corr.reciprocal = recip.reciprocal = seeds
@@ -160,21 +199,32 @@ def peak_word(value):
     return ((exponent - 30) & 0xFF) << 32 | (mantissa & 0xFFFFFFFF)
 
 
+def checksum(beats):
+    """Fletcher sum of a frame's beats, both sums modulo 2^64."""
+    first = 0
+    second = 0
+    for beat in beats:
+        first = (first + beat) % 2 ** 64
+        second = (second + first) % 2 ** 64
+    return second
+
+
 def write_case(folder, name, channels):
-    count, path, scene_of, options = CASES[name]
+    count = CASES[name][0]
     tracker = frame.Tracker(channels)
     reference = FloatTracker(trk_model, channels)
-    frames, beats, results, peaks = [], [], [], []
+    frames, beats, results, peaks, mixes = [], [], [], [], []
     for index in range(count):
-        scene = frame_scene(name, index)
-        target_x, target_y, radius = path(index)
-        window = scene.window(CENTRE, CENTRE, target_x, target_y, radius)
-        patches = scene.patches(CENTRE, CENTRE, target_x, target_y, radius, 4.0 * PATCH_RADIUS.get(name, radius))
+        window, patches = frame_pixels(name, index)
         init, eta, lambda_reg, scale_eta, scale_lambda = frame_config(name, index)
         code, beat = tracker.frame(window, patches, init, eta, lambda_reg, scale_eta, scale_lambda)
         seeds.end_frame()
         frames.append(frame_word(init, eta, lambda_reg, scale_eta, scale_lambda))
-        beats.extend(frame.stream_beats(window, patches))
+        frame_beats = frame.stream_beats(window, patches)
+        if name in LEARNING_ETA:
+            mixes.append(fade.weight(index) << 64 | checksum(frame_beats))
+        else:
+            beats.extend(frame_beats)
         text = f"c{channels}/{name} frame {index}: code {code}"
 
         # the floating-point filter follows the block's own shifts
@@ -190,7 +240,12 @@ def write_case(folder, name, channels):
             ratio = f"{reported / expected:.4f}" if expected > 0.0 else "none"
             text += f" beat {beat:016x}, peak {reported:.6g}, floating point {expected:.6g}, ratio {ratio}"
         print(text)
-    assert len(beats) == count * FRAME_BEATS
+    if name in LEARNING_ETA:
+        for window, patches in fade.ends:
+            beats.extend(frame.stream_beats(window, patches))
+        assert len(beats) == 2 * FRAME_BEATS
+    else:
+        assert len(beats) == count * FRAME_BEATS
 
     folder.mkdir(parents=True, exist_ok=True)
     header = "// generated by tests/gen_cases.py from the reference model; do not edit\n"
@@ -202,15 +257,21 @@ def write_case(folder, name, channels):
         lines = "".join(f"{peak_word(value):010x}\n" for value in peaks)
         (folder / "peak.hex").write_text(header.replace("reference model", "floating-point Algorithm")
                                          + f"{len(peaks):x}\n" + lines)
+    if mixes:
+        (folder / "mix.hex").write_text(header + f"{len(mixes):x}\n" + "".join(f"{word:018x}\n" for word in mixes))
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description=__doc__, parents=[MODEL_OPTION])
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     parser.add_argument("--channels", type=int, nargs="*", default=sorted(SIZES))
+    parser.add_argument("--cases", nargs="*", choices=list(CASES), help="only these cases (default: all)")
     arguments = parser.parse_args()
+    print(f"model in {pathlib.Path(trk_model.__file__).parent}")
     for channels in arguments.channels:
         for name in SIZES[channels]:
+            if arguments.cases and name not in arguments.cases:
+                continue
             write_case(pathlib.Path(arguments.out) / f"c{channels}" / name, name, channels)
         print(f"c{channels}: the cases reach {len(seeds.total)} of the {len(recip.SEED)} reciprocal seeds, "
               f"at most {seeds.frame_most} in one frame")
