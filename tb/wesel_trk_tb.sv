@@ -3,7 +3,8 @@
 
 module wesel_trk_tb;
 
-  localparam int MAX_FRAMES = 16;
+  localparam int MAX_FRAMES = 160;
+  localparam int STREAM_FRAMES = 16;
   localparam int WINDOW_BEATS = 2048;
   localparam int PATCH_BEATS = 32;
   localparam int PATCHES = 33;
@@ -20,6 +21,9 @@ module wesel_trk_tb;
   localparam int IDLE_NS = 20500;
   // peak accuracy against the floating-point Algorithm (specification, Algorithm)
   localparam real PEAK_TOLERANCE = 0.03;
+  // a fading case streams its frames from this slot, mixed from the two ends in slots 0 and 1
+  localparam int MIX_SLOT = 2;
+  localparam int MIX_FULL = 80;
 
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -118,6 +122,7 @@ module wesel_trk_tb;
 
   // run settings
   string test_name = "workload";
+  string tests [$];
   string case_root = "tests/cases";
   int unsigned seed = 1;
   real core_period = 0.8417;
@@ -159,8 +164,10 @@ module wesel_trk_tb;
   // case data
   logic [127:0] frame_mem [0:MAX_FRAMES];
   logic [63:0] result_mem [0:MAX_FRAMES];
-  logic [63:0] stream_mem [0:MAX_FRAMES * FRAME_BEATS - 1];
+  logic [63:0] stream_mem [0:STREAM_FRAMES * FRAME_BEATS - 1];
   logic [39:0] peak_mem [0:MAX_FRAMES];
+  logic [71:0] mix_mem [0:MAX_FRAMES];
+  bit fade_case = 1'b0;
   int result_of_frame [0:MAX_FRAMES - 1];
   int frame_count = 0;
   int result_count = 0;
@@ -499,6 +506,9 @@ module wesel_trk_tb;
   bit check_peak = 1'b0;
   real expected_peaks [$];
   int peaks_checked = 0;
+  int peaks_outside = 0;
+  real ratio_lowest = 0.0;
+  real ratio_highest = 0.0;
 
   function automatic real power_of_two(real value, int exponent);
     for (int step = 0; step < exponent; step++) begin
@@ -515,17 +525,46 @@ module wesel_trk_tb;
     return power_of_two($itor($signed(word[31:0])), $signed(word[39:32]));
   endfunction
 
+  // Misses are counted and failed once by peak_verdict, so that a long case
+  // reports all of them before the error limit stops the run.
   function automatic void check_peak_accuracy(logic [63:0] beat, real expected);
     real reported;
     real ratio;
     reported = power_of_two($itor($signed(beat[59:44])), $signed(beat[43:36]));
     ratio = reported / expected;
-    $display("peak of beat %0d: reported %0.6g, floating point %0.6g, ratio %0.4f", beats_received, reported, expected, ratio);
     if (ratio < 1.0 - PEAK_TOLERANCE || ratio > 1.0 + PEAK_TOLERANCE) begin
-      fail("peak_accuracy", $sformatf("beat %0d reports a peak of %0.6g, %0.4f times the floating-point %0.6g (tolerance %0.0f%%)",
-                                      beats_received, reported, ratio, expected, 100.0 * PEAK_TOLERANCE));
+      $display("peak of beat %0d: reported %0.6g, floating point %0.6g, ratio %0.4f, outside %0.0f%%",
+               beats_received, reported, expected, ratio, 100.0 * PEAK_TOLERANCE);
+      peaks_outside++;
+    end else begin
+      $display("peak of beat %0d: reported %0.6g, floating point %0.6g, ratio %0.4f", beats_received, reported, expected, ratio);
+    end
+    if (peaks_checked == 0 || ratio < ratio_lowest) begin
+      ratio_lowest = ratio;
+    end
+    if (peaks_checked == 0 || ratio > ratio_highest) begin
+      ratio_highest = ratio;
     end
     peaks_checked++;
+  endfunction
+
+  function automatic void peaks_start();
+    check_peak = 1'b1;
+    peaks_checked = 0;
+    peaks_outside = 0;
+  endfunction
+
+  function automatic void peak_verdict();
+    $display("peak accuracy: %0d of %0d beats checked, %0d outside %0.0f%%, ratio %0.4f to %0.4f",
+             peaks_checked, result_count, peaks_outside, 100.0 * PEAK_TOLERANCE, ratio_lowest, ratio_highest);
+    if (peaks_checked != result_count) begin
+      fail("peak_accuracy", $sformatf("%0d of %0d peaks checked", peaks_checked, result_count));
+    end
+    if (peaks_outside > 0) begin
+      fail("peak_accuracy", $sformatf("%0d of %0d beats outside %0.0f%% of the floating-point peak, ratio %0.4f to %0.4f",
+                                      peaks_outside, peaks_checked, 100.0 * PEAK_TOLERANCE, ratio_lowest, ratio_highest));
+    end
+    check_peak = 1'b0;
   endfunction
 
   function automatic string beat_text(logic [63:0] beat);
@@ -695,7 +734,9 @@ module wesel_trk_tb;
       fail("case_files", $sformatf("%s: frames.hex gives %0d frames in %0d lines", folder, frame_count, frame_lines));
       $finish;
     end
-    if (stream_lines != frame_count * FRAME_BEATS) begin
+    if (fade_case) begin
+      load_mix(folder, stream_lines);
+    end else if (stream_lines != frame_count * FRAME_BEATS || frame_count > STREAM_FRAMES) begin
       fail("case_files", $sformatf("%s: stream.hex has %0d beats for %0d frames", folder, stream_lines, frame_count));
       $finish;
     end
@@ -714,6 +755,57 @@ module wesel_trk_tb;
     end
     $display("case %s: %0d frames, %0d result beats", folder, frame_count, result_count);
   endtask
+
+  // mix.hex: the weight of the second end in bits 71:64 and the frame's checksum in bits 63:0
+  task automatic load_mix(string folder, int stream_lines);
+    int mix_lines;
+    mix_lines = count_data_lines({folder, "/mix.hex"});
+    for (int index = 0; index <= MAX_FRAMES; index++) begin
+      mix_mem[index] = '0;
+    end
+    if (mix_lines >= 0) begin
+      $readmemh({folder, "/mix.hex"}, mix_mem);
+    end
+    if (stream_lines != 2 * FRAME_BEATS) begin
+      fail("case_files", $sformatf("%s: stream.hex has %0d beats for the two ends of a fade", folder, stream_lines));
+      $finish;
+    end
+    if (mix_lines != frame_count + 1 || int'(mix_mem[0]) != frame_count) begin
+      fail("case_files", $sformatf("%s: mix.hex has %0d lines for %0d frames", folder, mix_lines, frame_count));
+      $finish;
+    end
+    for (int index = 1; index <= frame_count; index++) begin
+      if (mix_mem[index][71:64] > MIX_FULL) begin
+        fail("case_files", $sformatf("%s: mix.hex line %0d has the weight %0d", folder, index, mix_mem[index][71:64]));
+        $finish;
+      end
+    end
+  endtask
+
+  // Frame k of a fade, pixel by pixel (a (80 - w) + b w + 40) / 80, into the
+  // mixing slot. Its Fletcher sum must equal the model's.
+  function automatic void mix_frame(int frame);
+    logic [63:0] beat;
+    longint unsigned first = 0;
+    longint unsigned second = 0;
+    int weight;
+    int pixel;
+    weight = int'(mix_mem[frame + 1][71:64]);
+    for (int index = 0; index < FRAME_BEATS; index++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        pixel = int'(stream_mem[index][8 * lane +: 8]) * (MIX_FULL - weight)
+              + int'(stream_mem[FRAME_BEATS + index][8 * lane +: 8]) * weight + MIX_FULL / 2;
+        beat[8 * lane +: 8] = 8'(pixel / MIX_FULL);
+      end
+      stream_mem[MIX_SLOT * FRAME_BEATS + index] = beat;
+      first += beat;
+      second += first;
+    end
+    if (second != mix_mem[frame + 1][63:0]) begin
+      fail("mix_checksum", $sformatf("frame %0d mixed at weight %0d sums to %016h, mix.hex gives %016h",
+                                     frame, weight, second, mix_mem[frame + 1][63:0]));
+    end
+  endfunction
 
   task automatic load_peaks(string folder);
     int peak_lines;
@@ -841,7 +933,12 @@ module wesel_trk_tb;
   endtask
 
   task automatic stream_frame(int frame, int stop_after = FRAME_BEATS, int fault = FAULT_NONE, int fault_beat = -1);
-    send_frame = frame;
+    if (fade_case) begin
+      mix_frame(frame);
+      send_frame = MIX_SLOT;
+    end else begin
+      send_frame = frame;
+    end
     send_stop = stop_after;
     send_fault = fault;
     send_fault_beat = fault == FAULT_NONE ? -1 : fault_beat;
@@ -1774,16 +1871,21 @@ module wesel_trk_tb;
   // between them so that each case starts from its own result count.
   task automatic test_scenes();
     string names [3] = '{"flat", "edge", "lowcontrast"};
-    int code;
     foreach (names[index]) begin
       if (index > 0) begin
-        code = frame_init(frame_count - 1) ? CODE_INITIALIZED : CODE_TRACKED;
-        core_reset_watched();
-        wait_core_running();
-        check_quiet(status_of(code, 1'b0, 1'b0), "idle core reset");
+        idle_core_reset();
       end
       test_case(names[index]);
     end
+  endtask
+
+  // The last frame has ended and its DONE is clear.
+  task automatic idle_core_reset();
+    int code;
+    code = frame_init(frame_count - 1) ? CODE_INITIALIZED : CODE_TRACKED;
+    core_reset_watched();
+    wait_core_running();
+    check_quiet(status_of(code, 1'b0, 1'b0), "idle core reset");
   endtask
 
   // Every frame takes its own register values. The first frame's patches
@@ -1800,11 +1902,41 @@ module wesel_trk_tb;
   // Besides the bit-exact compare, every reported peak must lie within the
   // specification's accuracy of the floating-point response in peak.hex.
   task automatic test_peak();
-    check_peak = 1'b1;
+    peaks_start();
     test_case("peak");
-    if (peaks_checked != result_count) begin
-      fail("peak_accuracy", $sformatf("%0d of %0d peaks checked", peaks_checked, result_count));
-    end
+    peak_verdict();
+  endtask
+
+  // An init frame and 150 tracking frames of a texture that fades towards a
+  // second one, at one ETA. Every beat is compared and its peak judged.
+  task automatic test_learning(string name);
+    peaks_start();
+    fade_case = 1'b1;
+    test_case(name);
+    fade_case = 1'b0;
+    peak_verdict();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "ahb": test_ahb();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "both_reset": test_both_reset();
+      "random_start": test_random_start();
+      "malformed": test_malformed();
+      "flat": test_case("flat");
+      "edge": test_case("edge");
+      "lowcontrast": test_case("lowcontrast");
+      "scenes": test_scenes();
+      "config": test_config();
+      "peak": test_peak();
+      "learning": test_learning("learning");
+      "learning_slow": test_learning("learning_slow");
+      default: fail("plusargs", $sformatf("unknown test %s", name));
+    endcase
   endtask
 
   task automatic test_case(string name);
@@ -1822,21 +1954,37 @@ module wesel_trk_tb;
 
 
   // watchdog in simulated time
+  int limit_us = 4000;
+
   initial begin
-    int limit_us;
-    if (!$value$plusargs("timeout_us=%d", limit_us)) begin
-      limit_us = 4000;
-    end
+    wait (clocks_running);
     #(limit_us * 1000.0);
     fail("watchdog", $sformatf("test still running after %0d us", limit_us));
     $finish;
   end
 
   initial begin
+    int first;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("period_ns=%f", core_period));
+
+    // "+test=peak,learning_slow" runs the tests in turn
+    first = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == 8'h2C) begin
+        tests.push_back(test_name.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+    // 151 frames take 5.1 ms at 10 channels
+    foreach (tests[index]) begin
+      if (tests[index] == "learning" || tests[index] == "learning_slow") begin
+        limit_us = 8000;
+      end
+    end
+    void'($value$plusargs("timeout_us=%d", limit_us));
     void'($urandom(seed));
     fabric_offset = 0.3 + 0.001 * ($urandom % 900);
     $display("test %s, seed %0d, core_clk %0.4f ns, fabric_clk offset %0.3f ns", test_name, seed, core_period, fabric_offset);
@@ -1851,23 +1999,13 @@ module wesel_trk_tb;
     end
     power_up();
 
-    case (test_name)
-      "workload": test_workload();
-      "stalls": test_stalls();
-      "ahb": test_ahb();
-      "core_reset": test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "both_reset": test_both_reset();
-      "random_start": test_random_start();
-      "malformed": test_malformed();
-      "flat": test_case("flat");
-      "edge": test_case("edge");
-      "lowcontrast": test_case("lowcontrast");
-      "scenes": test_scenes();
-      "config": test_config();
-      "peak": test_peak();
-      default: fail("plusargs", $sformatf("unknown test %s", test_name));
-    endcase
+    // an idle core reset between two tests restarts the result count
+    foreach (tests[index]) begin
+      if (index > 0) begin
+        idle_core_reset();
+      end
+      run_test(tests[index]);
+    end
 
     ahb_idle();
     if (expected_beats.size() != 0) begin
