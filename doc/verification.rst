@@ -32,9 +32,23 @@ the last core reset, so runs that repeat frames after a reset still check
 it. In runs that play a case in order, the file's ``seq`` must agree with
 that count as well.
 
+The learning cases are 151 frames long, too long to store whole, so their
+``stream.hex`` holds only the two end frames of a fading texture (a and b).
+The bench mixes frame k pixel by pixel as (a (80 - w) + b w + 40) / 80, with
+the weight w taken from the case's ``mix.hex``, and compares a Fletcher sum
+of the frame's 3,104 beats (both sums modulo 2^64) with the one that the
+generator took from the model's own frame. A frame whose sum differs fails.
+
+A run may name several tests, as in ``+test=peak,learning_slow``. They run
+in turn, with an idle core reset between two tests, so that each case starts
+from its own result count. The sign-off bench takes at most twelve runs,
+and this is how the learning tests share a run with older ones.
+
 The case files are checked before use: line counts against the frame count,
 one result line per tracking frame, and an init frame first. In the peak
-run ``peak.hex`` must hold one positive peak per result beat. A missing or
+and learning tests ``peak.hex`` must hold one positive peak per result
+beat. A learning case must have exactly two frames in ``stream.hex`` and
+one line per frame in ``mix.hex``, with no weight above 80. A missing or
 short file fails the run. All random choices come from ``$urandom`` seeded by
 ``+seed``, so a run repeats exactly.
 
@@ -123,12 +137,14 @@ These are the entries of ``bench.plusargs`` in ``design.json``.
        with MODEL_VALID kept, no result beat, then the good frame must match.
        A stream that stops early must leave BUSY set until a core reset.
      - OP-3
-   * - ``+test=scenes +seed=1``
+   * - ``+test=scenes,learning +seed=1``
      - Cases ``flat``, ``edge`` (peak at the window edge) and
        ``lowcontrast`` (low-contrast target, then a scene change) in turn,
        with light random stalls on both streams. Between two cases an idle
        core reset must clear MODEL_VALID, leave CODE as it was and set
-       neither DONE nor BUSY, and the result count starts again at 0.
+       neither DONE nor BUSY, and the result count starts again at 0. Then
+       the learning test at ETA 0x0666 (case ``learning``, see `Learning
+       runs`_).
      - OP-1, OP-3
    * - ``+test=config +seed=1``
      - Case ``config``, ten frames that each write their own ETA, LAMBDA,
@@ -141,17 +157,26 @@ These are the entries of ``bench.plusargs`` in ``design.json``.
        patch 16, longer than the forward FFT, so the init frame must wait
        for them. Light random stalls as above.
      - OP-2, OP-3, LM-4
-   * - ``+test=peak +seed=1``
+   * - ``+test=peak,learning_slow +seed=1``
      - Case ``peak``: an init frame, the same window tracked on itself at
        LAMBDA = 0, then four frames with the target moved by up to 14 pixels
        at the reset LAMBDA. Light random stalls as above. Besides the
        bit-exact compare, every reported peak must lie within 3% of the
        floating-point value in the case's ``peak.hex`` (see `Peak
-       accuracy`_), and the ratio of every beat is printed.
+       accuracy`_), and the ratio of every beat is printed. Then the
+       learning test at ETA 0x028F (case ``learning_slow``).
      - OP-3
 
 OP-3 is covered by every run, because the first init frame after power-up
 trains on memories that have never been written.
+
+The cases come from the model of 9469bf8, whose blend rounds with a dither
+and takes e_b from the largest power sum (see Exponents and Arithmetic per
+bin in the Model update section). The RTL of a79e613 still has the update
+of the model before it, and every run but ``both_reset`` fails the bit-exact
+compare (``signoff run --only lock,design,bench``: 5 of 16 items). At 6
+channels the first tracking frame after an init frame still matches, and
+that is the only kind of tracking frame in ``both_reset``.
 
 The 24-bit denominator is checked by the update unit test rather than the
 bench, because it takes 700 updates: a bin whose power steps from 36 to 54
@@ -270,17 +295,20 @@ block reported) and gives the largest value of r. The specification states
 the tolerance (3%) and its conditions, and both checks below use exactly
 that.
 
-``make model-peak`` (in CI's function lane, about 35 s on one core) runs the
-standard set at 6, 8 and 10 channels. Scene 1 and the low-contrast scene 3
-of the bench cases each give an init frame, the same window tracked on
-itself at LAMBDA = 0, and the target moved by (8, -12) and (-5.5, 3.25)
-pixels at the reset LAMBDA. Scene 2 gives an init frame and 24 tracking
-frames of a wandering target whose radius breathes by 3 pixels, at ETA
-0x0666 for the first 12 and 0x028F after, with LAMBDA alternating between
-0x0C_8000 and 0x08_8000. Every beat prints the model's peak, the
-floating-point one and their ratio. A beat outside the specification's
-conditions is printed with its reason and not judged, and the run fails if
-any judged beat misses or if no beat is judged.
+``make model-peak`` (in CI's function lane) runs the standard set at 6, 8
+and 10 channels. Scene 1 and the low-contrast scene 3 of the bench cases
+each give an init frame, the same window tracked on itself at LAMBDA = 0,
+and the target moved by (8, -12) and (-5.5, 3.25) pixels at the reset
+LAMBDA. Scene 2 gives an init frame and 24 tracking frames of a wandering
+target whose radius breathes by 3 pixels, at ETA 0x0666 for the first 12
+and 0x028F after, with LAMBDA alternating between 0x0C_8000 and 0x08_8000.
+The learning runs give an init frame and 150 tracking frames of a texture
+of 45 grey levels RMS, which fades 60% of the way to a second texture over
+16 frames and then holds, at the reset LAMBDA and at ETA 0x028F and 0x0666.
+Every beat prints the model's peak, the floating-point one and their ratio.
+A beat outside the specification's conditions is printed with its reason
+and not judged, and the run fails if any judged beat misses or if no beat
+is judged.
 
 ``make model-peak-full`` runs the broad set behind the stated figure, with
 four processes (about 2 minutes): 15 scenes (contrast 4 to 120, the
@@ -289,6 +317,8 @@ radii of 20, 28 and 40 pixels, six shifts of up to 14 pixels, and five
 24-frame sequences per channel count. ``make model-peak-bad`` runs the
 standard set on the model of commit 9922122, extracted into
 ``build/model_peak``, and passes only if the check reports failed beats.
+``make model-learning-bad`` does the same with the learning runs alone on
+the model of 219f3b0.
 
 .. list-table:: Reported peak over the floating-point peak, broad set
    :header-rows: 1
@@ -330,16 +360,16 @@ a margin of about 1.8.
 The bench case ``peak`` carries the same evaluation. ``tests/gen_cases.py``
 runs the floating-point filter beside the model on the case's frames and
 writes each beat's peak into ``peak.hex`` as a 32-bit signed mantissa (bits
-31:0) and an 8-bit signed exponent (bits 39:32). Run ``+test=peak``
+31:0) and an 8-bit signed exponent (bits 39:32). The peak test
 compares the reported ``peak * 2^peak_exp`` of every beat with it. The
-generator prints the ratio of every beat of every case. In the model the
-case's five beats lie between 1.0002 and 1.0015 at 6 channels and between
-0.9977 and 0.9996 at 10.
+generator prints the ratio of every beat of every case. In the model of
+9469bf8 the case's five beats lie between 1.0000 and 1.0015 at 6 channels
+and between 0.9983 and 0.9999 at 10.
 
-The RTL passes the peak run at 6, 8 and 10 channels with the model's
-ratios, since every beat matches the case bit for bit (``make -f
-tests/channels.mk CHANNELS=6`` and ``make channels``). The frozen RTL
-(b03d8dd) has the update and denominator arithmetic of the model of
+The RTL of f18f089 passed the peak run at 6, 8 and 10 channels with the
+ratios of the model of that time, since every beat matched the case bit for
+bit (``make -f tests/channels.mk CHANNELS=6`` and ``make channels``). The
+frozen RTL (b03d8dd) has the update and denominator arithmetic of the model of
 9922122, and the peak run fails on it at 6 and 10 channels (Verilator,
 ``-DTRK_SYNC_JITTER``, ``+test=peak +seed=1``). Every beat differs from the
 case bit for bit and misses the peak accuracy, with the ratios 0.5009,
@@ -355,6 +385,80 @@ channels:
 
 Note that ``peak.hex`` follows the shifts that the model reports, so it is
 the reference only for an RTL that equals the model.
+
+Learning runs
+~~~~~~~~~~~~~
+
+The peak case is short, so it cannot show an error that builds up while the
+model learns. The learning tests play the learning runs of ``make
+model-peak`` through the block. Case ``learning_slow`` is trained at ETA
+0x028F and case ``learning`` at 0x0666, each with an init frame and 150
+tracking frames of ``scenes.Fade(1, 45.0)`` at the reset LAMBDA, with
+SCALE_ETA 0x0666 and SCALE_LAMBDA at its reset value. Every beat is compared
+bit for bit, and every peak must lie within 3% of the floating-point peak in
+``peak.hex``. Misses are counted over the whole case, and the test fails
+once at its end with their number and the range of the ratios:
+
+.. code-block:: text
+
+   peak accuracy: 150 of 150 beats checked, 62 outside 3%, ratio 0.9486 to 1.0005
+   BENCH FAIL peak_accuracy at 3512412.047 ns: 62 of 150 beats outside 3% of the floating-point peak, ratio 0.9486 to 1.0005
+
+Both tests run at 6 channels in the sign-off bench and at 8 and 10 channels
+in ``make channels``. A learning test takes 3.5 ms of simulated time at 6
+channels, 4.2 ms at 8 and 5.1 ms at 10, so the watchdog allows 8 ms when
+one is in the run. With the bench compiled at ``-O1`` and its long coroutine
+at ``-O0``, as the sign-off bench and ``tests/channels.mk`` build it, one
+learning test took 17.5 s of wall time at 6 channels, 21.4 s at 8 and
+24.6 s at 10 (a79e613). At ``-O0`` throughout the bench simulates 24 us a
+second at 6 channels, which comes to about 150 s for one learning test.
+
+.. list-table:: Model's peak over the floating-point peak in the learning cases, model of 9469bf8
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Channels
+     - ``learning_slow`` (ETA 0x028F)
+     - ``learning`` (ETA 0x0666)
+   * - 6
+     - 0.9999 to 1.0025
+     - 1.0003 to 1.0020
+   * - 8
+     - 1.0002 to 1.0020
+     - 1.0003 to 1.0015
+   * - 10
+     - 0.9938 to 1.0143
+     - 0.9972 to 1.0037
+
+To see the peak check fail on its own, we wrote the learning cases from the
+model of 219f3b0, whose blend rounded its steps at the half and whose e_b
+came from the spectra's bound, into a scratch folder (``tests/gen_cases.py
+--model <folder> --out <folder> --cases learning_slow learning``) and ran
+the bench of a79e613 on the RTL of that commit against them (``+cases=``).
+That RTL still has the update of 219f3b0, so all 150 beats of every case
+matched bit for bit, and the peak check failed every run:
+
+.. list-table:: Peak check on the cases of the model of 219f3b0, RTL of a79e613
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Channels
+     - ``learning_slow``: beats outside 3%, lowest ratio
+     - ``learning``: beats outside 3%, lowest ratio
+   * - 6
+     - 62 of 150, 0.9486
+     - 41 of 150, 0.9533
+   * - 8
+     - 69 of 150, 0.9524
+     - 40 of 150, 0.9570
+   * - 10
+     - 141 of 150, 0.9060
+     - 56 of 150, 0.9586 (highest 1.0381)
+
+The same RTL fails both learning tests on the committed cases, on the
+bit-exact compare, at 6, 8 and 10 channels. The first beat that differs is
+beat 2 at 6 channels, beat 3 or 4 at 8 and beat 0 at 10, and the run stops
+at the bench's limit of 20 errors.
 
 Closed-loop drift (OP-2)
 ------------------------
@@ -697,10 +801,15 @@ The block is built at ``NUM_CHANNELS`` = 6, so the sign-off bench runs at 6.
 RTL whose ``NUM_CHANNELS`` default is changed to 8 and to 10, because the
 sign-off bench may not override a parameter. The bench reads the channel
 count from ID and takes the cases from ``tests/cases/c8`` or
-``tests/cases/c10``, which hold the ``workload`` and ``peak`` cases. The
-make target runs ``+test=workload``, ``+test=malformed`` and
-``+test=peak``, and it is part of the function lane of ``make test``, so CI
-runs it.
+``tests/cases/c10``, which hold the ``workload``, ``peak``,
+``learning_slow`` and ``learning`` cases. The make target runs
+``+test=workload``, ``+test=malformed``, ``+test=peak``,
+``+test=learning_slow`` and ``+test=learning``, each within 120 s, and it
+is part of the function lane of ``make test``, so CI runs it. The bench is
+compiled at ``-O1``, except for the coroutine of its main initial block,
+which holds every task and takes GCC over 40 minutes when optimized.
+``tests/set_aside_coroutines.py`` moves that function into a file of its
+own that is compiled at ``-O0``, as the sign-off bench does.
 
 Each run must end with ``BENCH PASS``. At 10 channels the patches are paced
 at one beat every 5 cycles, which is the case that LM-5 is about.

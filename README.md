@@ -93,7 +93,7 @@ that made it.
 |---|---|---|---|
 | Track-and-update cycles (workload) | 130,000 at 8 channels | 25,710 at 6, 31,461 at 8, 38,293 at 10 | f18f089 RTL, `make test` function lane (`signoff --only bench`, `make channels`); 25,710 at 6 also on the release database, runs/023 |
 | Bench on RTL, every result beat against the model | all runs pass | 16 of 16 items (twelve runs) at 6 channels, and the workload, malformed and peak runs at 8 and 10 channels, on the cases of the current model; the RTL of 9922122 fails them (every beat, and the peak run) | f18f089, `make test` function lane |
-| Reported peak against the floating-point Algorithm | within 3% (specification, Algorithm) | model: 1,086 of 1,086 judged beats of the broad set, ratios 0.991 to 1.017 (the model of 9922122: 0.055 to 2,227); RTL: `+test=peak` passes at 6, 8 and 10 channels; the RTL of 9922122 fails it (ratios 0.50 to 3.50 at 6 channels, 0.064 to 102 at 10). Outside the stated conditions the model misses: up to 28% low at 10 channels on targets of contrast 4 to 8 with LAMBDA below its reset value, and up to 5.5 times on checkerboards | fab8e57 model, `make model-peak-full`; f18f089 RTL, `make test` |
+| Reported peak against the floating-point Algorithm | within 3% (specification, Algorithm) | model: 1,086 of 1,086 judged beats of the broad set, ratios 0.991 to 1.017 (the model of 9922122: 0.055 to 2,227); RTL: `+test=peak` passes at 6, 8 and 10 channels; the RTL of 9922122 fails it (ratios 0.50 to 3.50 at 6 channels, 0.064 to 102 at 10). The learning tests (150 frames at ETA 0x028F and at 0x0666, every beat judged) fail on the RTL of a79e613, whose update is still that of the model of 219f3b0: on the cases of the model of 9469bf8 bit for bit, and on cases written from the model of 219f3b0 every beat matches and 409 of 900 peaks at 6, 8 and 10 channels miss 3% (down to 0.906). Outside the stated conditions the model misses: up to 28% low at 10 channels on targets of contrast 4 to 8 with LAMBDA below its reset value, and up to 5.5 times on checkerboards | fab8e57 model, `make model-peak-full`; f18f089 RTL, `make test`; a79e613 learning tests, `tests/channels.mk` at 6, 8 and 10 channels |
 | Coverage (lines, branches) | 90% | 98.26%, 97.47% (3,722 of 3,788 lines, 2,045 of 2,098 branches; 94.73% and 91.17% at b03d8dd) | f18f089, `signoff --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; no survivor changes the ports at 6 channels, and the peak's `done` mutant fails the bench at 8 and 10 (doc/verification.rst, Mutants) | f18f089 RTL and bench, `signoff --only mutants` |
 | Gate-level bench, synthesized netlist | all pass | 22 of 22 items (88 runs from three random starts and all ones) | 2f622c1, `signoff --only gatesim -D stage=synth`, runs/014 |
