@@ -101,8 +101,10 @@ unit-tests:
 	for unit in $(filter-out control,$(UNITS)); do $(MAKE) -C tests/unit/$$unit || exit 1; done
 	tests/unit/control/run.sh
 
-# the bench at other channel counts (LM-5); the sign-off bench cannot change a parameter
+# the bench at other channel counts (LM-5), and the learning tests, which are too long for
+# the sign-off bench's netlist runs; the sign-off bench cannot change a parameter
 channels:
+	$(MAKE) -f tests/channels.mk CHANNELS=6 RUNS="+test=learning_slow +test=learning"
 	$(MAKE) -f tests/channels.mk CHANNELS=8
 	$(MAKE) -f tests/channels.mk CHANNELS=10
 

@@ -41,8 +41,7 @@ generator took from the model's own frame. A frame whose sum differs fails.
 
 A run may name several tests, as in ``+test=peak,learning_slow``. They run
 in turn, with an idle core reset between two tests, so that each case starts
-from its own result count. The sign-off bench takes at most twelve runs,
-and this is how the learning tests share a run with older ones.
+from its own result count.
 
 The case files are checked before use: line counts against the frame count,
 one result line per tracking frame, and an init frame first. In the peak
@@ -137,14 +136,12 @@ These are the entries of ``bench.plusargs`` in ``design.json``.
        with MODEL_VALID kept, no result beat, then the good frame must match.
        A stream that stops early must leave BUSY set until a core reset.
      - OP-3
-   * - ``+test=scenes,learning +seed=1``
+   * - ``+test=scenes +seed=1``
      - Cases ``flat``, ``edge`` (peak at the window edge) and
        ``lowcontrast`` (low-contrast target, then a scene change) in turn,
        with light random stalls on both streams. Between two cases an idle
        core reset must clear MODEL_VALID, leave CODE as it was and set
-       neither DONE nor BUSY, and the result count starts again at 0. Then
-       the learning test at ETA 0x0666 (case ``learning``, see `Learning
-       runs`_).
+       neither DONE nor BUSY, and the result count starts again at 0.
      - OP-1, OP-3
    * - ``+test=config +seed=1``
      - Case ``config``, ten frames that each write their own ETA, LAMBDA,
@@ -157,14 +154,13 @@ These are the entries of ``bench.plusargs`` in ``design.json``.
        patch 16, longer than the forward FFT, so the init frame must wait
        for them. Light random stalls as above.
      - OP-2, OP-3, LM-4
-   * - ``+test=peak,learning_slow +seed=1``
+   * - ``+test=peak +seed=1``
      - Case ``peak``: an init frame, the same window tracked on itself at
        LAMBDA = 0, then four frames with the target moved by up to 14 pixels
        at the reset LAMBDA. Light random stalls as above. Besides the
        bit-exact compare, every reported peak must lie within 3% of the
        floating-point value in the case's ``peak.hex`` (see `Peak
-       accuracy`_), and the ratio of every beat is printed. Then the
-       learning test at ETA 0x028F (case ``learning_slow``).
+       accuracy`_), and the ratio of every beat is printed.
      - OP-3
 
 OP-3 is covered by every run, because the first init frame after power-up
@@ -404,8 +400,7 @@ once at its end with their number and the range of the ratios:
    peak accuracy: 150 of 150 beats checked, 62 outside 3%, ratio 0.9486 to 1.0005
    BENCH FAIL peak_accuracy at 3512412.047 ns: 62 of 150 beats outside 3% of the floating-point peak, ratio 0.9486 to 1.0005
 
-Both tests run at 6 channels in the sign-off bench and at 8 and 10 channels
-in ``make channels``. A learning test takes 3.5 ms of simulated time at 6
+Both tests run at 6, 8 and 10 channels in ``make channels``. A learning test takes 3.5 ms of simulated time at 6
 channels, 4.2 ms at 8 and 5.1 ms at 10, so the watchdog allows 8 ms when
 one is in the run. With the bench compiled at ``-O1`` and its long coroutine
 at ``-O0``, as the sign-off bench and ``tests/channels.mk`` build it, one
@@ -805,7 +800,10 @@ count from ID and takes the cases from ``tests/cases/c8`` or
 ``learning_slow`` and ``learning`` cases. The make target runs
 ``+test=workload``, ``+test=malformed``, ``+test=peak``,
 ``+test=learning_slow`` and ``+test=learning``, each within 120 s, and it
-is part of the function lane of ``make test``, so CI runs it. The bench is
+is part of the function lane of ``make test``, so CI runs it. The learning
+tests run there at 6 channels as well. They are not among the sign-off
+bench's runs, because sign-off repeats every run of its bench on both
+netlists, where a run of 151 frames would take hours. The bench is
 compiled at ``-O1``, except for the coroutine of its main initial block,
 which holds every task and takes GCC over 40 minutes when optimized.
 ``tests/set_aside_coroutines.py`` moves that function into a file of its
