@@ -5,9 +5,10 @@
 // slot reads Z and A, pushes the word's bins through the blend pipeline and writes
 // the N word back. Once a word's last channel has been summed, a small engine does
 // the read-modify-write of the 24-bit B, whose 16 high bits and 8 low bits sit in
-// separate D words. The new exponents are set in a preamble from the top bit of
-// each spectrum (e_z less its headroom) and from the OR of the mantissas we wrote
-// last time, so nothing can overflow.
+// separate D words. A preamble sets e_a' from the top bit of each spectrum (e_z less
+// its headroom) and from the OR of the mantissas we wrote last time. A first pass
+// then reads F alone and ORs every bin's power sum, which sets e_b', so nothing can
+// overflow. The blend rounds with a dither from two xorshift generators.
 module trk_update #(
     parameter NUM_CHANNELS = 8
 ) (
@@ -45,13 +46,18 @@ module trk_update #(
 );
 
     localparam C = NUM_CHANNELS;
-    localparam CHANNEL_BITS = (C > 8) ? 4 : (C > 4) ? 3 : (C > 2) ? 2 : 1;
     localparam PREAMBLE = C + 6;
+    localparam SETTLE_CYCLES = 3'd3;
 
-    localparam IDLE = 2'd0;
-    localparam PRE = 2'd1;
-    localparam RUN = 2'd2;
-    localparam DRAIN = 2'd3;
+    localparam IDLE = 3'd0;
+    localparam PRE = 3'd1;
+    localparam SURVEY = 3'd2;
+    localparam SETTLE = 3'd3;
+    localparam RUN = 3'd4;
+    localparam DRAIN = 3'd5;
+
+    localparam [31:0] NUMERATOR_SEED = 32'h2545F491;
+    localparam [31:0] DENOMINATOR_SEED = 32'h9E3779B9;
 
     assign rd_lane = 2'd0;
 
@@ -85,6 +91,28 @@ module trk_update #(
         end
     endfunction
 
+    // bit length, at least 1
+    function [5:0] bit_length36;
+        input [35:0] value;
+        integer bit_index;
+        begin
+            bit_length36 = 6'd1;
+            for (bit_index = 1; bit_index < 36; bit_index = bit_index + 1)
+                if (value[bit_index])
+                    bit_length36 = bit_index[5:0] + 6'd1;
+        end
+    endfunction
+
+    function [31:0] xorshift;
+        input [31:0] value;
+        reg [31:0] mixed;
+        begin
+            mixed = value ^ (value << 13);
+            mixed = mixed ^ (mixed >> 17);
+            xorshift = mixed ^ (mixed << 5);
+        end
+    endfunction
+
     function [14:0] magnitude15;
         input [15:0] value;
         begin
@@ -95,9 +123,11 @@ module trk_update #(
     // ------------------------------------------------------------------
     // Control
 
-    reg [1:0] state;
+    reg [2:0] state;
     reg [4:0] pre_count;
+    reg [2:0] settle_count;
     reg       init_mode;
+    reg       surveying;
     reg [17:0] blend_weight;
     reg [11:0] shift_x;
     reg [11:0] shift_y;
@@ -105,7 +135,10 @@ module trk_update #(
     reg [C*4-1:0] z_room;
 
     wire any_pending;
+    wire survey_pending;
+    wire survey_done;
     wire run_done;
+    wire settle_last = (state == SETTLE) && (settle_count == SETTLE_CYCLES);
 
     always @(posedge clk) begin
         if (rst || abort) begin
@@ -128,20 +161,46 @@ module trk_update #(
                 PRE: begin
                     pre_count <= pre_count + 5'd1;
                     if (pre_count == PREAMBLE)
+                        state <= SURVEY;
+                end
+                SURVEY: begin
+                    if (survey_done)
+                        state <= SETTLE;
+                end
+                SETTLE: begin
+                    if (settle_last)
                         state <= RUN;
                 end
                 RUN: begin
                     if (run_done)
                         state <= DRAIN;
                 end
-                default: begin
+                DRAIN: begin
                     if (!any_pending) begin
                         state <= IDLE;
                         done <= 1'b1;
                     end
                 end
+                default: begin
+                    state <= IDLE;
+                end
             endcase
         end
+    end
+
+    // e_b' waits for the last power sum of the first pass to reach the OR
+    always @(posedge clk) begin
+        if (state != SETTLE || survey_pending)
+            settle_count <= 3'd0;
+        else
+            settle_count <= settle_count + 3'd1;
+    end
+
+    always @(posedge clk) begin
+        if (state == IDLE && start)
+            surveying <= 1'b1;
+        else if (settle_last)
+            surveying <= 1'b0;
     end
 
     always @(posedge clk) begin
@@ -156,13 +215,10 @@ module trk_update #(
         end
     end
 
-    wire pre_last = (state == PRE) && (pre_count == PREAMBLE);
-
     // ------------------------------------------------------------------
     // Preamble: exponents and shifts
 
     reg signed [10:0] z_max;
-    reg signed [10:0] top_max;
     reg [C*11-1:0]    e_a_next;
     reg [C*6-1:0]     a_shift;
     reg [C*5-1:0]     cross_shift;
@@ -173,16 +229,13 @@ module trk_update #(
     reg [14:0]        magnitude_bits;
     reg [3:0]         magnitude_chan;
 
-    // largest e_z for the power terms, largest e_z - h_z for the bound of e_b'
+    // largest e_z, the reference of the power terms
     wire signed [10:0] z_current = {{3{z_exponent[pre_count[3:0]*8+7]}}, z_exponent[pre_count[3:0]*8 +: 8]};
-    wire signed [10:0] top_current = z_current - {7'd0, z_room[pre_count[3:0]*4 +: 4]};
 
     always @(posedge clk) begin
         if (state == PRE && pre_count < C) begin
             if (pre_count == 5'd0 || z_current > z_max)
                 z_max <= z_current;
-            if (pre_count == 5'd0 || top_current > top_max)
-                top_max <= top_current;
         end
     end
 
@@ -232,7 +285,7 @@ module trk_update #(
 
             // magnitude OR of what we write, for the next preamble
             always @(posedge clk) begin
-                if (pre_last)
+                if (settle_last)
                     or_a[channel*15 +: 15] <= 15'd0;
                 else if (magnitude_valid && magnitude_chan == channel)
                     or_a[channel*15 +: 15] <= or_a[channel*15 +: 15] | magnitude_bits;
@@ -240,10 +293,13 @@ module trk_update #(
         end
     endgenerate
 
+    // e_b' from the OR of the first pass's power sums, once it is complete
     wire signed [10:0] b_old = {{3{e_b[7]}}, e_b};
+    reg [35:0]         largest_sum;
+    reg [5:0]          power_bits;
     reg [4:0]          b_room;
     reg signed [10:0]  b_effective;
-    reg signed [10:0]  e_sum;
+    reg signed [10:0]  e_power;
     reg signed [10:0]  e_b_next;
     reg signed [5:0]   b_shift;
     reg [5:0]          sum_shift;
@@ -251,12 +307,13 @@ module trk_update #(
     wire signed [10:0] sum_delta = e_b_next - {z_max[9:0], 1'b0} - 11'sd8;
 
     always @(posedge clk) begin
-        if (state == PRE) begin
+        if (state == SETTLE) begin
             b_room <= headroom16(or_b);
             b_effective <= b_old - {6'd0, b_room};
-            e_sum <= {top_max[9:0], 1'b0} + 11'sd15 + CHANNEL_BITS;
-            if (init_mode || e_sum > b_effective)
-                e_b_next <= e_sum;
+            power_bits <= bit_length36(largest_sum);
+            e_power <= {z_max[9:0], 1'b0} + {5'd0, power_bits} - 11'sd16;
+            if (init_mode || e_power > b_effective)
+                e_b_next <= e_power;
             else
                 e_b_next <= b_effective;
 
@@ -267,7 +324,7 @@ module trk_update #(
             else
                 b_shift <= b_delta[5:0];
 
-            // k + 23 for the S shift k, which falls to -23 + ceil(log2 C) on quiet spectra
+            // k + 23 for the S shift k, which is at least t - 24
             if (sum_delta > 11'sd36)
                 sum_shift <= 6'd59;
             else
@@ -286,7 +343,8 @@ module trk_update #(
     end
 
     // ------------------------------------------------------------------
-    // Slot issue: read F and N of one channel, or write a finished N word
+    // Slot issue: read F and N of one channel, or write a finished N word.
+    // The first pass reads F alone, in slots as long as the word's bins.
 
     reg [4:0] word_p;
     reg [2:0] word_j;
@@ -299,11 +357,12 @@ module trk_update #(
     reg [7:0]  pending_addr;
 
     // reads keep their rhythm, a finished word goes out in the next free cycle
-    wire read_now = (state == RUN) && (slot_wait == 2'd0);
+    wire read_now = (state == RUN || state == SURVEY) && (slot_wait == 2'd0);
     wire write_now = pending_valid && !read_now;
     wire last_word = (word_p == 5'd31) && (word_j == 3'd7);
     wire last_chan = (chan == C - 1);
-    assign run_done = read_now && last_word && last_chan;
+    assign survey_done = read_now && last_word && last_chan && (state == SURVEY);
+    assign run_done = read_now && last_word && last_chan && (state == RUN);
 
     always @(posedge clk) begin
         if (rst || abort || state == IDLE) begin
@@ -312,9 +371,12 @@ module trk_update #(
             chan <= 4'd0;
             slot_wait <= 2'd0;
         end else if (read_now) begin
-            // Words 0 and 1 of a row get three-cycle slots. The three bins of word 0
-            // need 18 cycles of the B engine, which must be done before word 1 hands over.
-            slot_wait <= (word_j[2:1] == 2'd0) ? 2'd2 : 2'd1;
+            // Word 0 of a row has three bins. The main pass gives word 1 three cycles
+            // too, because the B engine needs 18 cycles for word 0 before word 1 hands over.
+            if (surveying)
+                slot_wait <= (word_j == 3'd0) ? 2'd2 : 2'd1;
+            else
+                slot_wait <= (word_j[2:1] == 2'd0) ? 2'd2 : 2'd1;
             if (last_chan) begin
                 chan <= 4'd0;
                 {word_p, word_j} <= {word_p, word_j} + 8'd1;
@@ -337,7 +399,7 @@ module trk_update #(
             n_we <= 1'b1;
         end else if (read_now) begin
             f_ce <= {{(C-1){1'b0}}, 1'b1} << chan;
-            n_ce <= init_mode ? {C{1'b0}} : {{(C-1){1'b0}}, 1'b1} << chan;
+            n_ce <= (init_mode || surveying) ? {C{1'b0}} : {{(C-1){1'b0}}, 1'b1} << chan;
             n_we <= 1'b0;
         end else begin
             f_ce <= {C{1'b0}};
@@ -358,7 +420,7 @@ module trk_update #(
 
     // label of the next word, computed while this one runs
     wire       label_start = (pre_count == 5'd0 && state == PRE)
-                             || (read_now && chan == 4'd0 && !last_word);
+                             || (read_now && !surveying && chan == 4'd0 && !last_word);
     wire [7:0] label_word = (state == PRE) ? 8'd0 : {word_p, word_j} + 8'd1;
     wire       label_valid;
     wire [1:0] label_lane;
@@ -612,9 +674,20 @@ module trk_update #(
     wire        final_first = final_info[1];
     wire        final_last = final_info[0];
 
-    // A'' + round(eta (P' - A'') / 2^16) as one add, with the rounding constant below A''
-    wire signed [33:0] total_re = $signed({{2{a_aligned_re[10][15]}}, a_aligned_re[10], 16'h8000}) + blend_re[33:0];
-    wire signed [33:0] total_im = $signed({{2{a_aligned_im[10][15]}}, a_aligned_im[10], 16'h8000}) + blend_im[33:0];
+    // Numerator dither, stepped as a bin leaves stage 9 so that the add at stage 10
+    // sees a register. Only an init frame seeds it, a tracking frame carries on.
+    reg [31:0] a_dither;
+
+    always @(posedge clk) begin
+        if (rst || (state == IDLE && start && init))
+            a_dither <= NUMERATOR_SEED;
+        else if (stage_valid[9] && !surveying)
+            a_dither <= xorshift(a_dither);
+    end
+
+    // A'' + floor((eta (P' - A'') + r) / 2^16) as one add, with the dither r below A''
+    wire signed [33:0] total_re = $signed({{2{a_aligned_re[10][15]}}, a_aligned_re[10], a_dither[15:0]}) + blend_re[33:0];
+    wire signed [33:0] total_im = $signed({{2{a_aligned_im[10][15]}}, a_aligned_im[10], a_dither[31:16]}) + blend_im[33:0];
     wire [15:0] new_re = total_re[31:16];
     wire [15:0] new_im = total_im[31:16];
 
@@ -634,14 +707,14 @@ module trk_update #(
         end
     end
 
-    wire word_done = stage_valid[10] && final_last;
+    wire word_done = stage_valid[10] && final_last && !surveying;
 
     // the OR of the new values is taken a cycle later, off the adder path
     always @(posedge clk) begin
         if (rst || abort)
             magnitude_valid <= 1'b0;
         else
-            magnitude_valid <= stage_valid[10];
+            magnitude_valid <= stage_valid[10] && !surveying;
     end
 
     always @(posedge clk) begin
@@ -707,7 +780,27 @@ module trk_update #(
         end
     end
 
-    wire handoff_load = stage_valid[6] && sum_chan == C - 1 && sum_info[0];
+    wire handoff_load = stage_valid[6] && sum_chan == C - 1 && sum_info[0] && !surveying;
+
+    // first pass: OR of every bin's sum, a cycle after the add
+    reg        survey_valid;
+    reg [35:0] survey_sum;
+
+    always @(posedge clk) begin
+        if (rst || abort)
+            survey_valid <= 1'b0;
+        else
+            survey_valid <= stage_valid[6] && sum_chan == C - 1 && surveying;
+        survey_sum <= sum_next;
+    end
+
+    always @(posedge clk) begin
+        if (state == IDLE && start)
+            largest_sum <= 36'd0;
+        else if (survey_valid)
+            largest_sum <= largest_sum | survey_sum;
+    end
+
     wire handoff_wide = (handoff_j == 3'd0);
     wire handoff_end = handoff_wide ? (handoff_bin == 2'd2) : (handoff_bin == 2'd1);
 
@@ -837,7 +930,17 @@ module trk_update #(
     trk_update_mul #(.A_WIDTH(25), .B_WIDTH(18)) multiply_blend_b (
         .clk(clk), .a(b_delta_value), .b(blend_weight), .c(25'd0), .d(18'd0), .product(b_blend));
 
-    wire signed [41:0] b_total = $signed({2'b00, b_aligned[10], 16'h8000}) + b_blend[41:0];
+    // denominator dither, stepped a cycle ahead of its bin's add
+    reg [31:0] b_dither;
+
+    always @(posedge clk) begin
+        if (rst || (state == IDLE && start && init))
+            b_dither <= DENOMINATOR_SEED;
+        else if (b_valid[8])
+            b_dither <= xorshift(b_dither);
+    end
+
+    wire signed [41:0] b_total = $signed({2'b00, b_aligned[10], b_dither[15:0]}) + b_blend[41:0];
 
     // held for the low write five cycles later
     always @(posedge clk) begin
@@ -908,12 +1011,13 @@ module trk_update #(
     end
 
     always @(posedge clk) begin
-        if (pre_last)
+        if (settle_last)
             or_b <= 16'd0;
         else if (write_high)
             or_b <= or_b | b_new[23:8];
     end
 
+    assign survey_pending = (|slot_valid) || feed_active || (|stage_valid) || survey_valid;
     assign any_pending = (|slot_valid) || feed_active || (|stage_valid) || pending_valid || magnitude_valid
                          || handoff_valid || (|b_valid);
 

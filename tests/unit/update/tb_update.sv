@@ -11,7 +11,8 @@ module tb_update;
     localparam D_WRITES = 2 * 544;
     localparam MAX_FRAMES = 20;
     localparam MAX_STEPS = 2;
-    localparam BUDGET = C * 680 + 64;
+    // both passes' reads, 544 C and 576 C cycles, and at most 2 C + 64 around them
+    localparam BUDGET = C * 1122 + 64;
     localparam HEADROOM_OFFSET = 80;
 
     logic clk = 1'b0;
@@ -72,6 +73,8 @@ module tb_update;
     integer       protocol_errors;
     integer       n_writes;
     integer       d_writes;
+    integer       f_reads;
+    integer       n_reads;
 
     function automatic logic [127:0] junk();
         return {$urandom, $urandom, $urandom, $urandom};
@@ -107,6 +110,15 @@ module tb_update;
     // access rules
     always @(posedge clk) begin
         if (!rst && busy) begin
+            // the first pass reads every F word once, and N and D only come after it
+            if (|f_ce)
+                f_reads++;
+            if (((|n_ce) || d_ce) && f_reads <= C * WORDS) begin
+                $display("ERROR: %s access in the first pass, after %0d F reads", d_ce ? "D" : "N", f_reads);
+                protocol_errors++;
+            end
+            if ((|n_ce) && !n_we)
+                n_reads++;
             if ((|n_ce) && n_we) begin
                 for (int c = 0; c < C; c++) begin
                     if (n_ce[c]) begin
@@ -186,6 +198,8 @@ module tb_update;
                 d_written[w] = 1'b0;
             n_writes = 0;
             d_writes = 0;
+            f_reads = 0;
+            n_reads = 0;
 
             // start
             @(negedge clk);
@@ -229,11 +243,14 @@ module tb_update;
 
             // a repeated frame is counted once, unless one of its updates goes wrong
             if (!done || cycles > BUDGET || n_writes != C * WORDS || d_writes != D_WRITES
+                || f_reads != 2 * C * WORDS || n_reads != (init_frame ? 0 : C * WORDS)
                 || repeat_index == repeats - 1) begin
                 check(done, $sformatf("frame %0d: done within watchdog", frame));
                 check(cycles <= BUDGET, $sformatf("frame %0d: %0d cycles, budget %0d", frame, cycles, BUDGET));
                 check(n_writes == C * WORDS && d_writes == D_WRITES,
                       $sformatf("frame %0d: %0d N writes, %0d D writes", frame, n_writes, d_writes));
+                check(f_reads == 2 * C * WORDS && n_reads == (init_frame ? 0 : C * WORDS),
+                      $sformatf("frame %0d: %0d F reads, %0d N reads", frame, f_reads, n_reads));
             end
             if (repeat_index == 0 || repeat_index == repeats - 1)
                 $display("frame %0d: init %0d, %0d cycles%s", frame, init_frame, cycles,
