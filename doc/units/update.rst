@@ -90,7 +90,7 @@ conj(G_d) = (27489, 11386). On row u = 16 the same shift gives (403, 0).
 Exponents
 ---------
 
-The new exponents are chosen before any bin is computed, so that no sum can
+The new exponents are chosen before any bin is written, so that no sum can
 overflow, and the old mantissas are renormalized so that precision does not
 decay from frame to frame. They follow the top bits of the values actually
 present, not the bound for a full-scale spectrum. The spectra of ``trk_fft``
@@ -247,12 +247,10 @@ floor((eta d + r) / 2^16) lie between 0 and d for any difference d.
 Schedule
 --------
 
-The update walks the 256 words w = p 8 + j of the half-plane layout, and
-within a word the C channels. The word's bins are the lanes with
-q = 4j + lane even or q = 1: lanes 0 and 2, plus lane 1 when j = 0 (three
-bins). Each (word, channel) pair is a slot of two cycles, or three when
-j = 0 or 1. Word 0 needs three-cycle slots for its three bins. Word 1 gets
-them only for the B engine, as explained below.
+The update makes two passes over the 256 words w = p 8 + j of the half-plane
+layout, each word by word and within a word channel by channel. The word's
+bins are the lanes with q = 4j + lane even or q = 1: lanes 0 and 2, plus
+lane 1 when j = 0 (three bins).
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +258,37 @@ them only for the B engine, as explained below.
    * - Cycle
      - Activity
    * - 0 to C + 7
-     - Preamble: e_a', e_b' and every shift; label of word 0
+     - Preamble: e_a', the shifts of A, P and the power terms; label of
+       word 0
+   * - C + 8 to 545 C + 6
+     - First pass: F alone, power sums of every bin
+   * - 545 C + 7 to 545 C + 26
+     - The last sums reach the OR, then t, e_b' and the shifts of S and B
+   * - 545 C + 27 to 1121 C + 25
+     - Main pass: blend of A, power sums to the B engine
+   * - 1121 C + 26 onwards
+     - The B engine finishes the last word, then ``done``
+
+The first pass exists only to find t. Each slot reads F[l] at w, and the
+word's bins go through the same pipeline as in the main pass, so S is formed
+with the same rounding of each term. When the last channel has added its
+term, the bin's sum is ORed into a 36-bit register, which has the same bit
+length as the largest sum. The slots are as long as the word has bins, three
+cycles when j = 0 and two otherwise, which makes 544 C cycles. The pass
+reads neither N nor D, writes nothing and leaves the dither generators
+alone. The blend half of the pipeline runs on whatever ``n_word`` holds, and
+its results are dropped. The exponent of B and the two shifts that depend on
+it are then set in four registered steps.
+
+In the main pass each (word, channel) pair is a slot of two cycles, or three
+when j = 0 or 1. Word 0 needs three-cycle slots for its three bins. Word 1
+gets them only for the B engine, as explained below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Activity
    * - slot start
      - Read F[l] and N[l] at w (``rd_chan`` = l). N is not read in an init
        frame
@@ -281,10 +309,15 @@ digits of Z_im). They hold the result for two cycles, so each sum is ready
 four cycles after its operands. The blend products use 17 x 18 bits, and the label
 products 16 x 16 bits because both gains and G stay below 2^15.
 
-The rounding of eta (P' - A'') is folded into the final add by placing
-0x8000 below A''. An init frame goes through the same blend with the weight
-65536 in place of ETA and with A'' (and B'') forced to 0, which gives exactly
-A' = P' and B' = S' without a separate result path.
+The dither is folded into the final add by placing r below A'' (and below
+B''). The numerator generator steps when a bin leaves stage 9 of the blend
+pipeline, so the add in stage 10 takes r straight from its state register.
+The bins leave in the order in which they entered, which is the order of
+the model. The denominator generator steps one cycle before the B engine's
+add in the same way. Only an init frame (or reset) loads the seeds. An init
+frame goes through the same blend with the weight 65536 in place of ETA and
+with A'' (and B'') forced to 0, which gives exactly A' = P' and B' = S'
+without a separate result path, because r stays below 2^16.
 
 The rounding of each power term is not a separate increment. We keep the
 term shifted by one bit less than needed and feed its low bit as the carry
@@ -340,24 +373,31 @@ word is skipped for p mod 8 = 0 and that of a low word for p mod 16 = 0, and
 the other lanes are then written as 0. Every D word is therefore written
 before it is read, and old contents are never read.
 
-The measured cycle count from ``start`` to ``done`` is 576 C plus a fixed
-overhead:
+The measured cycle count from ``start`` to ``done`` is 1,122 C + 56 at 6, 8
+and 10 channels. The reads of the two passes take 544 C and 576 C cycles,
+and the preamble, the exponent steps and the final drain take 2 C + 56
+together. The unit test holds every update to 1,122 C + 64, so that one
+cycle more per slot or per word fails it:
 
 .. list-table::
    :header-rows: 1
 
    * - C
      - Cycles
-     - Budget C x 680
+     - Limit 1,122 C + 64
    * - 6
-     - 3,506
-     - 4,080
+     - 6,788
+     - 6,796
    * - 8
-     - 4,664
-     - 5,440
+     - 9,032
+     - 9,040
    * - 10
-     - 5,816
-     - 6,800
+     - 11,276
+     - 11,284
+
+The first pass and the exponent steps take 544 C + 19 cycles, 4,371 at
+C = 8, which leaves a track-and-update far below its limit of 130,000
+cycles.
 
 Interface
 ---------
@@ -401,7 +441,8 @@ document, with these details.
 ``busy`` rises in the cycle after ``start`` and falls in the cycle after
 ``done``. ``abort`` returns the unit to idle in the next cycle with every
 ``ce`` at 0. N and D are then partly updated while e_a and e_b still hold
-their old values, so the model must be treated as invalid.
+their old values, so the model must be treated as invalid. The dither
+generators stop part way as well, and the next init frame reseeds them.
 
 Verification
 ------------
@@ -420,8 +461,18 @@ half-plane lane of N, all of D, e_a and e_b after each frame, and checks that
 an init frame never reads N or an unwritten D word, that N gets C x 256
 writes and D 1,088 (two per bin), that D words above 101 are left alone, that
 no word's power sums are handed to the B engine before the last word's are
-taken, and that the cycle count stays within C x 680 + 64. One frame is
+taken, and that the cycle count stays within 1,122 C + 64. One frame is
 aborted midway to check the return to idle.
+
+For the first pass, the bench counts the F reads of each update, which must
+be 2 C x 256, and flags any N or D access, read or write, before the first F
+read of the main pass (read number C x 256 + 1). A tracking frame must read
+N exactly C x 256 times. The dither generators are not
+visible at the ports, so the bit-exact compare of N and D checks them. The
+sequences contain up to seven tracking frames in a row after an init frame,
+so a generator that is reseeded by a tracking frame, skips a step in an init
+frame, or hands its values to the bins in another order changes A or B in
+that frame or the next one with a nonzero eta.
 
 Denominator step
 ~~~~~~~~~~~~~~~~
@@ -431,9 +482,10 @@ After the random sequences, one bin's power steps from about 36 to about
 exponent. After 200 updates at ETA = 0x0666 and 500 at ETA = 0x028F, the
 whole 24-bit B of that bin, read from its high and low words, must lie within
 one LSB of the high part (256 LSB of B) of the exact value
-B_n = P_1 + (P_0 - P_1) (1 - eta)^n, which is 53.87 to 53.89 LSB. The RTL
-reads 53.867 and 53.793 at 6 and 8 channels and 53.883 and 53.809 at 10, and
-the whole D image must still match the model. ``make step`` checks the model
+B_n = P_1 + (P_0 - P_1) (1 - eta)^n, which is 53.86 to 53.88 LSB. The RTL
+reads 53.859 after the run at ETA = 0x0666 and 53.871 after the one at
+0x028F, at 6 and at 8 channels, and 53.863 and 53.875 at 10. The whole D
+image must still match the model. ``make step`` checks the model
 alone against the same figures, and ``make step-bad`` passes only if that
 check fails on the model with a 16-bit B (commit 2246a61), where B stays
 at 36.
