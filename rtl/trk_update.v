@@ -92,7 +92,7 @@ module trk_update #(
     endfunction
 
     // bit length, at least 1
-    function [5:0] bit_length36;
+    function automatic [5:0] bit_length36;
         input [35:0] value;
         integer bit_index;
         begin
@@ -103,7 +103,7 @@ module trk_update #(
         end
     endfunction
 
-    function [31:0] xorshift;
+    function automatic [31:0] xorshift;
         input [31:0] value;
         reg [31:0] mixed;
         begin
