@@ -454,25 +454,32 @@ exponent spreads that reach the shift clamps, a channel with Z = 0 and
 spectra full of -32768 and 32767. Quiet frames hold spectra 1 to 15 bits
 below full scale, with one channel at 0 and one whose only nonzero value is
 -1, so the P' shift goes down to 1. Floor frames hold (-1, -1) in one common
-bin of every channel at equal e_z, which takes the S shift to its lowest
-value and, at C = 8, S' to the 24-bit limit. The bench drives ``z_headroom``
-with h_z computed from each frame's Z by the model's rule. It compares every
-half-plane lane of N, all of D, e_a and e_b after each frame, and checks that
-an init frame never reads N or an unwritten D word, that N gets C x 256
-writes and D 1,088 (two per bin), that D words above 101 are left alone, that
-no word's power sums are handed to the B engine before the last word's are
-taken, and that the cycle count stays within 1,122 C + 64. One frame is
-aborted midway to check the return to idle.
+bin of every channel at equal e_z. In a single frame the only nonzero value
+is one -1 in channel 0, so every sum is 0 or 1 and the S shift takes its
+lowest value, -23. In a carry frame one bin holds (32767, 32767) in channel 0
+and (362, 5) in channel 1 at equal e_z, so S = 2^31 - 1 rounds to 2^24 and
+saturates, in an init frame and in the tracking frame after it.
+
+The bench drives ``z_headroom`` with h_z computed from each frame's Z by the
+model's rule. It compares every half-plane lane of N, all of D, e_a and e_b
+after each frame, and checks that an init frame never reads N or an
+unwritten D word, that N gets C x 256 writes and D 1,088 (two per bin), that
+D words above 101 are left alone, that no word's power sums are handed to
+the B engine before the last word's are taken, and that the cycle count
+stays within 1,122 C + 64. Two frames are aborted to check the return to
+idle, one 200 to 3,000 cycles after ``start``, in the first pass, and one
+545 C cycles later, in the main pass. The bench checks from the count of F
+reads that each abort falls in its pass.
 
 For the first pass, the bench counts the F reads of each update, which must
 be 2 C x 256, and flags any N or D access, read or write, before the first F
 read of the main pass (read number C x 256 + 1). A tracking frame must read
-N exactly C x 256 times. The dither generators are not
-visible at the ports, so the bit-exact compare of N and D checks them. The
-sequences contain up to seven tracking frames in a row after an init frame,
-so a generator that is reseeded by a tracking frame, skips a step in an init
-frame, or hands its values to the bins in another order changes A or B in
-that frame or the next one with a nonzero eta.
+N exactly C x 256 times. The dither generators are not visible at the ports,
+so the bit-exact compare of N and D checks them. The sequences contain up to
+seven tracking frames in a row after an init frame, so a generator that is
+reseeded by a tracking frame, skips a step in an init frame, or hands its
+values to the bins in another order changes A or B in that frame or the next
+one with a nonzero eta.
 
 Denominator step
 ~~~~~~~~~~~~~~~~

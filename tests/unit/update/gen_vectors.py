@@ -21,6 +21,12 @@ HIGH_WORDS = 68
 LOW_WORDS = 34
 HEADROOM_OFFSET = 80
 
+# aborts: 200 to 3,000 cycles after start is in the first pass at every
+# channel count, and the main pass starts 545 C + 27 cycles after start
+FIRST_PASS = 1
+MAIN_PASS = 2
+MAIN_PASS_START = 545
+
 
 def half_plane(q):
     return q % 2 == 0 or q == 1
@@ -39,8 +45,18 @@ def single_value_plane(u, v, value):
 def random_spectrum(rng, channels, kind):
     # quiet: every channel 1 to 15 bits below full scale, one of them 0 and one a single -1
     # floor: only (-1, -1) in one common bin, so every channel has 15 bits of headroom
+    # single: one -1 in channel 0 alone, so S is at most 1 and the S shift is -23
+    # carry: S = 2^31 - 1 in one bin, which rounds to 2^24 and saturates
     Z = []
     quiet_u, quiet_v = rng.randrange(CELLS), rng.randrange(HALF)
+    if kind in ('single', 'carry'):
+        Z = [[[(0, 0)] * HALF for _ in range(CELLS)] for _ in range(channels)]
+        if kind == 'single':
+            Z[0][quiet_u][quiet_v] = (-1, 0)
+        else:
+            Z[0][quiet_u][quiet_v] = (32767, 32767)
+            Z[1][quiet_u][quiet_v] = (362, 5)
+        return Z
     for l in range(channels):
         if kind in ('zero', 'quiet') and l == 1:
             Z.append([[(0, 0)] * HALF for _ in range(CELLS)])
@@ -117,15 +133,19 @@ def frame_plan(rng):
     plan.append(dict(init=0, eta=0x0666, kind='normal', spread=True))
     plan.append(dict(init=1, eta=0x1234, kind='extreme', spread=False))
     plan.append(dict(init=0, eta=0x0666, kind='quiet', spread=False))
-    plan.append(dict(init=0, eta=0x0666, kind='normal', spread=False, abort=1))
+    plan.append(dict(init=0, eta=0x0666, kind='normal', spread=False, abort=FIRST_PASS))
     plan.append(dict(init=1, eta=0x0666, kind='zero', spread=True))
     plan.append(dict(init=0, eta=0x2000, kind='normal', spread=False))
+    plan.append(dict(init=0, eta=0x0666, kind='normal', spread=False, abort=MAIN_PASS))
     plan.append(dict(init=1, eta=0x0666, kind='quiet', spread=False))
     plan.append(dict(init=0, eta=0x8000, kind='quiet', spread=True))
     plan.append(dict(init=1, eta=0x0666, kind='floor', spread=False))
     plan.append(dict(init=0, eta=0x4000, kind='floor', spread=False))
     plan.append(dict(init=0, eta=0xFFFF, kind='extreme', spread=False))
     plan.append(dict(init=0, eta=0x0666, kind='floor', spread=False))
+    plan.append(dict(init=1, eta=0x0666, kind='single', spread=False))
+    plan.append(dict(init=1, eta=0x0666, kind='carry', spread=False))
+    plan.append(dict(init=0, eta=0x4000, kind='carry', spread=False))
     return plan
 
 
@@ -178,7 +198,7 @@ def main():
         dx = 0 if init else rng.choice([rng.randint(-2048, 2047), -2048, 2047, rng.randint(-40, 40)])
         dy = 0 if init else rng.choice([rng.randint(-2048, 2047), -2048, 2047, rng.randint(-40, 40)])
         e_z = [rng.randint(-12, 12) for _ in range(channels)]
-        if frame['kind'] == 'floor':
+        if frame['kind'] in ('floor', 'single', 'carry'):
             e_z = [e_z[0]] * channels
         if frame['spread']:
             e_z[rng.randrange(channels)] = rng.randint(-60, -30)
@@ -191,8 +211,11 @@ def main():
             if init:
                 limit_bins += sum(value == update_module.B_MAX for row in B for value in row)
 
-        header = (init | (abort << 1) | (frame['eta'] << 16) | ((dx & 0xFFF) << 32) | ((dy & 0xFFF) << 44)
-                  | ((e_b & 0xFF) << 56) | (rng.randint(200, 3000) << 64))
+        abort_at = rng.randint(200, 3000)
+        if abort == MAIN_PASS:
+            abort_at += MAIN_PASS_START * channels
+        header = (init | ((abort != 0) << 1) | ((abort == MAIN_PASS) << 2) | (frame['eta'] << 16)
+                  | ((dx & 0xFFF) << 32) | ((dy & 0xFFF) << 44) | ((e_b & 0xFF) << 56) | (abort_at << 64))
         lines.extend(frame_lines(header, e_z, e_a, Z, A, B, channels, rng))
 
     with open(os.path.join(out_dir, 'frames.hex'), 'w') as handle:

@@ -9,7 +9,7 @@ module tb_update;
     localparam B_WORDS = 102;
     localparam FRAME_LINES = 3 + 2 * C * WORDS + B_WORDS;
     localparam D_WRITES = 2 * 544;
-    localparam MAX_FRAMES = 20;
+    localparam MAX_FRAMES = 24;
     localparam MAX_STEPS = 2;
     // both passes' reads, 544 C and 576 C cycles, and at most 2 C + 64 around them
     localparam BUDGET = C * 1122 + 64;
@@ -226,6 +226,9 @@ module tb_update;
             end
 
             if (aborting) begin
+                check(header[2] == (f_reads > C * WORDS),
+                      $sformatf("frame %0d: abort after %0d F reads, meant for the %s pass", frame, f_reads,
+                                header[2] ? "main" : "first"));
                 abort = 1'b1;
                 @(negedge clk);
                 abort = 1'b0;
