@@ -149,9 +149,16 @@ names the test or run that shows the fix, and what that run leaves open.
      - serious
      - B has 24 bits a bin. The 8 low bits sit in D words 68 to 101, take
        part in the update, and the correlator divides by all 24 bits. The
-       B engine takes a bin every six cycles.
+       B engine takes a bin every six cycles. The same rounding stopped the
+       weak bins of A, whose 16 bits are fixed by the banks, and of the
+       scale model, so every blend now rounds its step with a dither from
+       an xorshift generator and follows the data on average at any ETA.
+       B's exponent comes from the largest power sum of the frame (a first
+       pass), which keeps its top bits in use at 10 channels.
      - Update unit test ``denominator_step`` (fails the 16-bit model by
-       17.9 LSB, ``make -C tests/unit/update step-bad``)
+       17.9 LSB, ``make -C tests/unit/update step-bad``); the learning runs
+       of ``make model-peak`` and ``make channels`` and ``make
+       model-scale`` (150 frames, fail the model of 219f3b0)
    * - SR-2
      - The reset synchronizer's asynchronous clear dropped ``pix_tready``
        and ``res_tvalid`` at any point in the cycle, inside the
