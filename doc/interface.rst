@@ -225,9 +225,9 @@ When the frame ends, STATUS.DONE is set, STATUS.CODE gives the outcome, and
      - Frame abandoned or START dropped because a domain was in reset
 
 A tracking frame takes at most 130,000 core cycles from its first window beat
-to the end of its model update with the input at full rate. About 34,000 are
-planned at 8 channels. The workload run of the bench measures 25,710 at 6
-channels, 31,461 at 8 and 38,293 at 10 (``FIGURE track_cycles`` of ``make
+to the end of its model update with the input at full rate. About 38,000 are
+planned at 8 channels. The workload run of the bench measures 28,993 at 6
+channels, 35,826 at 8 and 43,754 at 10 (``FIGURE track_cycles`` of ``make
 -f tests/channels.mk CHANNELS=6`` and ``make channels``).
 
 Malformed streams

@@ -169,17 +169,18 @@ full rate and counts from the first window beat.
      - 10
      - 10
    * - Update
-     - C x 544 numerator bins plus the denominator
-     - C x 680
-     - 5,440
+     - A first pass over the power sums, then C x 544 numerator bins
+       plus the denominator
+     - C x 1,122 + 56
+     - 9,032
    * - Scale path
      - Patches paced at ``ceil(C / 2)`` cycles a beat (4,224 at C = 8),
        15,708 DFT MACs, detection, update
      - about 22,000 after the window
      - hidden
 
-A tracking frame therefore takes about 34,300 cycles at 8 channels and about
-42,500 at 10, against the limit of 130,000. The bench measures it as
+A tracking frame therefore takes about 37,900 cycles at 8 channels and about
+47,000 at 10, against the limit of 130,000. The bench measures it as
 ``FIGURE track_cycles`` in its workload run.
 
 The patch pace follows from the scale projection, which takes one cell value
