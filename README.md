@@ -10,37 +10,29 @@ window. It is one flat ASAP7 block at 1.188 GHz with an AHB-Lite slave on a
 ![final database of runs/023, the release 1.0 database, wires without the supply nets](runs/pictures/023_final_layout.png)
 
 The RTL at this commit is not yet laid out. Since release 1.0 it mends
-three faults, together with the reference model and a failing-first test
-for each: the scale unit's inverse DFT now reaches every phase at s = 32,
-so a scale response that peaks at s = 31 or 32 (or whose y[32] is the
-runner-up) gives the model's scale; the update takes its exponents from the
-spectra's top bits and the correlator divides by the whole 24-bit B, so the
-reported peak is the Algorithm's response within 3% (specification,
-Algorithm); and a fabric reset leaves INIT and the configuration unchanged
-until the core sees it, so no unit clock can stay on between frames. ECO
-1's change (`den_valid` in `trk_corr` as one register) is now in the RTL
-itself. The bench passes on this RTL at 6, 8 and 10 channels, every result
-beat bit for bit against the model (f18f089). The layout run of this RTL
-(runs/025, the release command from a clean clone at 7adce4d) first
-stopped at global route, where the clock balance left 111.9 ps of skew.
-Two causes were found and mended: the tree builder left long upper nets
-in the FFT branch (a far repeater now serves their distant leaf
-buffers), and a pad on a long upper net made the incremental global route
-route that net again with a detour, up to 53 ps slower, which the
-balance could not foresee (it now takes such pads out again and pads
-below that net). The resumed run reached 57.8 ps of skew at global route (52.9 on
-release 1.0) and went on with the release command to a routed final
-database and GDS (0 router violations; flow at 22e2ea1, runs/025), where
-the flow's STA on its own extraction still misses setup by 31.4 ps at SS
-on one SRAM read path (`u_dbank.u_ram` to `u_fft/fin_im[12]`, every cell
-on it SLVT) and hold by 2.5 ps at FF on one scan input; `signoff run
---only slack,clocks,electrical` gives the same slack figures and passes
-electrical, and the full sign-off was not run. The ECO stage now brings
-that SRAM's clock earlier within the plan (8676fc6; in a trial on the
-run's routed database setup went from -6.7 to +5.4 ps before the hold
-repair), and the ECO, final stage and sign-off are to run again from the
-routed database. Until a database of this RTL is signed off, every layout and
-sign-off figure below is of release 1.0 and of the RTL at 9922122.
+five faults, each with the reference model and a test that failed before
+it: the scale unit's inverse DFT now reaches every phase at s = 32, so a
+scale response that peaks at s = 31 or 32 (or whose y[32] is the
+runner-up) gives the model's scale; the update takes its exponents from
+the data (B's from the largest power sum of the frame, in a first pass)
+and the correlator divides by the whole 24-bit B; every blend of the
+translation and scale models rounds its step with a dither, so that weak
+bins keep following the data at any ETA; and a fabric reset leaves INIT
+and the configuration unchanged until the core sees it, so no unit clock
+can stay on between frames. The reported peak is the Algorithm's response
+within 3% (specification, Algorithm), at every frame of 150-frame learning
+runs at ETA 0x028F and 0x0666 as well. ECO 1's change (`den_valid` in
+`trk_corr` as one register) is in the RTL itself. The bench passes on this
+RTL at 6, 8 and 10 channels, every result beat bit for bit against the
+model (d4a1c35).
+
+The layout run of the RTL with the first three mends (runs/025) reached a
+routed final database that missed setup by 31.4 ps on one SRAM read path
+and hold by 2.5 ps on one scan input, and the ECO stage now brings such an
+SRAM's clock earlier within the plan (8676fc6). The layout run of this
+RTL (runs/026) is the release command from a clean clone of d4a1c35. Until
+a database of this RTL is signed off, every layout and sign-off figure
+below is of release 1.0 and of the RTL at 9922122.
 
 Release 1.0 is the database of runs/023, built at 12 threads from a
 clean clone with an empty build folder, through the ECO stage at 8cb0704
@@ -91,11 +83,12 @@ that made it.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Track-and-update cycles (workload) | 130,000 at 8 channels | 25,710 at 6, 31,461 at 8, 38,293 at 10 | f18f089 RTL, `make test` function lane (`signoff --only bench`, `make channels`); 25,710 at 6 also on the release database, runs/023 |
-| Bench on RTL, every result beat against the model | all runs pass | 16 of 16 items (twelve runs) at 6 channels, and the workload, malformed and peak runs at 8 and 10 channels, on the cases of the current model; the RTL of 9922122 fails them (every beat, and the peak run) | f18f089, `make test` function lane |
-| Reported peak against the floating-point Algorithm | within 3% (specification, Algorithm) | model: 1,086 of 1,086 judged beats of the broad set, ratios 0.991 to 1.017 (the model of 9922122: 0.055 to 2,227); RTL: `+test=peak` passes at 6, 8 and 10 channels; the RTL of 9922122 fails it (ratios 0.50 to 3.50 at 6 channels, 0.064 to 102 at 10). The learning tests (150 frames at ETA 0x028F and at 0x0666, every beat judged) fail on the RTL of a79e613, whose update is still that of the model of 219f3b0: on the cases of the model of 9469bf8 bit for bit, and on cases written from the model of 219f3b0 every beat matches and 409 of 900 peaks at 6, 8 and 10 channels miss 3% (down to 0.906). Outside the stated conditions the model misses: up to 28% low at 10 channels on targets of contrast 4 to 8 with LAMBDA below its reset value, and up to 5.5 times on checkerboards | fab8e57 model, `make model-peak-full`; f18f089 RTL, `make test`; a79e613 learning tests, `tests/channels.mk` at 6, 8 and 10 channels |
-| Coverage (lines, branches) | 90% | 98.26%, 97.47% (3,722 of 3,788 lines, 2,045 of 2,098 branches; 94.73% and 91.17% at b03d8dd) | f18f089, `signoff --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; no survivor changes the ports at 6 channels, and the peak's `done` mutant fails the bench at 8 and 10 (doc/verification.rst, Mutants) | f18f089 RTL and bench, `signoff --only mutants` |
+| Track-and-update cycles (workload) | 130,000 at 8 channels | 28,993 at 6, 35,826 at 8, 43,754 at 10 (the update takes 1,122 C + 56 cycles with its first pass; f18f089: 25,710, 31,461, 38,293) | d4a1c35 RTL, `make test-function` (`signoff --only bench`, `make channels`); release 1.0: 25,710 at 6 on its database, runs/023 |
+| Bench on RTL, every result beat against the model | all runs pass | 16 of 16 items (twelve runs) at 6 channels, the workload, malformed, peak and both learning runs at 8 and 10 channels, and the learning runs at 6, on the cases of the current model | d4a1c35, `make test-function` |
+| Reported peak against the floating-point Algorithm | within 3% (specification, Algorithm) | model: 4,686 of 4,686 judged beats of the broad set within 3%, ratios 0.990 to 1.021, among them 3,600 beats of 150-frame learning runs; in CI 989 of 989 (the model of 219f3b0 misses 409 of the 900 learning beats, down to 0.906; the model of 9922122 misses all 989). RTL: `+test=peak` and both learning tests pass at 6, 8 and 10 channels; on cases written from the model of 219f3b0 the RTL of a79e613 matches every beat and misses 409 of 900 learning peaks. Outside the stated conditions the model misses by up to 6% low at 10 channels on targets of contrast 4 to 8 with LAMBDA below its reset value, and up to 2.26 times on checkerboards | 9469bf8 model, `make model-peak-full`; d4a1c35, `make model-peak model-learning-bad model-peak-bad` and `make channels`; a79e613 learning tests on the old cases (doc/verification.rst, Peak accuracy) |
+| Scale model against its floating-point recursion, 150 frames at SCALE_ETA 0x028F | numerator within 0.5% rms at every frame (own check) | 0.21%, 0.24% and 0.18% at worst at 6, 8 and 10 channels; the model of 219f3b0 exceeds 0.5% from frame 54 on (1.42% at frame 150 at 10 channels) | d4a1c35, `make model-scale model-scale-bad` |
+| Coverage (lines, branches) | 90% | 98.23%, 97.46% (f18f089: 98.26%, 97.47%; 94.73% and 91.17% at b03d8dd) | d4a1c35, `signoff --only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 (doc/verification.rst, Mutants) | d4a1c35 RTL and bench, `signoff --only mutants` |
 | Gate-level bench, synthesized netlist | all pass | 22 of 22 items (88 runs from three random starts and all ones) | 2f622c1, `signoff --only gatesim -D stage=synth`, runs/014 |
 | Gate-level bench, final netlist | all pass | 22 of 22 items, synthesized and final netlists (88 runs each); bench_track_cycles 25,710 | runs/023 release run (also runs/022, runs/021, runs/018) |
 | Equivalence, final netlist against synthesis | proved | 6 of 6 items | runs/023 release run |
@@ -134,7 +127,7 @@ abstract with a 10% derate, so every path through a macro is an estimate.
 
 | Criterion | Figure or miss | Run |
 |---|---|---|
-| E1: the bench passes on RTL and netlists, the sustained workload within the cycle bound | RTL **met** at f18f089: the bench passes at 6 channels (16 of 16 items) and at 8 and 10 channels, bench_track_cycles 25,710 at 6 and 31,461 at 8 against 130,000; netlists **open** until the layout run of this RTL ends (release 1.0's synthesized and final netlists passed gatesim, 22 of 22, on the RTL of 9922122) | f18f089 `make test`; runs/023 release run |
+| E1: the bench passes on RTL and netlists, the sustained workload within the cycle bound | RTL **met** at d4a1c35: the bench passes at 6 channels (16 of 16 items) and at 8 and 10 channels, bench_track_cycles 28,993 at 6 and 35,826 at 8 against 130,000; netlists **open** until the layout run of this RTL ends (release 1.0's synthesized and final netlists passed gatesim, 22 of 22, on the RTL of 9922122) | d4a1c35 `make test-function`; runs/023 release run |
 | E2: setup and hold in both modes, skew, insertion, hold buffers, SLVT share and IR within limits | **missed on insertion only**: 544.0 ps at SS against 350 (best 536.5, runs/018); setup +3.1 ps, hold +1.4 ps (both modes, every corner), skew 76.3 ps at worst, hold buffers 5.90%, SLVT 11.38% and IR 1.93% / 2.36% pass | runs/023 release run and its `make metrics` |
 | E3: idle over full-load power within its limit | met: 10.36% against 15% | runs/023, `make power-ratio` |
 | E4: hand-off views; the clean rebuild signs off at the fixed outline | views built (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order, per-macro power, scan chains) from the clean rebuild at the fixed outline, and `handoff-compare` passes at every corner; the clean rebuild's database gives SIGNOFF PASS with ECO 1 (runs/024) and SIGNOFF OPEN against the frozen RTL (`rtl`, a `tool:` row); **not met** as a whole while the insertion delay (E2) is missed | runs/023, runs/024 |
@@ -145,12 +138,13 @@ Closed: the specification, interface, microarchitecture and hand-off
 documents; the design review table with both reviews (OP, LM, BU and SR);
 the bit-exact reference model, with the reported peak within 3% of the
 floating-point Algorithm (`make model-peak`, in CI); the RTL of every unit
-at full size with unit tests against the model, the three mends after
-release 1.0 among them, each with a test that failed before it (runs/025);
+at full size with unit tests against the model, the five mends after
+release 1.0 among them, each with a test that failed before it;
 the top-level bench from the specification (twelve runs, every
 synchronizer with a random extra cycle of latency, the peak run among
-them) with 98.3% line and 97.5% branch coverage, passing on the current
-RTL at 6, 8 and 10 channels; the four-state check after reset;
+them) with 98.2% line and 97.5% branch coverage, passing on the current
+RTL at 6, 8 and 10 channels, and the 150-frame learning tests at 6, 8
+and 10 channels; the four-state check after reset;
 constraints for `func` and `shift`; the flow from synthesis through
 detailed routing, the ECO stage (slew, capacitance and fanout repaired and
 counted in func and shift at SS, TT and FF) and the final stage to the
@@ -185,14 +179,14 @@ change itself, so the patch, its proof (`scripts/eco/equiv.sh`) and its
 configuration no longer apply and are no longer run by make or CI; they
 run at 9922122 (`make eco-equiv`, `make signoff-eco`).
 
-Open: the layout and sign-off of the current RTL (runs/025 reached a
-routed final database that misses setup by 31.4 ps on one SRAM read path
-and hold by 2.5 ps on one scan input, in the flow's STA and in
-sign-off's slack check; the next step is the ECO stage with the SRAM
-clock advance on that database), so hand-off views, release note and
-every layout figure are still release 1.0's; the insertion delay
-(own script, with its row in `signoff/pending`), so release 1.0 is not
-signed off; and `signoff run --release` has not been run. The notes by
+Open: the layout and sign-off of the current RTL (runs/026, the release
+command from a clean clone of d4a1c35, is under way; runs/025, the run of
+the RTL with the first three mends, reached a routed final database that
+missed setup by 31.4 ps on one SRAM read path and hold by 2.5 ps on one
+scan input), so hand-off views, release note and every layout figure are
+still release 1.0's; the insertion delay (own script, with its row in
+`signoff/pending`), so release 1.0 is not signed off; and `signoff run
+--release` has not been run. The notes by
 class:
 
 - **Detailed routing** converges: in the release run, 0 violations
@@ -319,12 +313,14 @@ class:
 
 **RTL freeze** was declared at b03d8dd, and release 1.0 was built from
 that RTL, with ECO 1 (`eco/trk_corr_den_valid.patch`, runs/024) as a patch
-that needed no change to the database. Three faults found after the
+that needed no change to the database. Five faults found after the
 release (the scale response at s = 32, the denominator that the
-correlator sees, and INIT across a fabric reset) change the arithmetic of
-`trk_update` and `trk_corr`, too much for an ECO on the routed database,
-so the RTL takes them directly, with ECO 1's change, and the block is laid
-out again from the same floorplan settings (runs/025). The netlist of
+correlator sees, INIT across a fabric reset, the blend's rounded step and
+B's exponent from the spectra's bound) change the arithmetic and schedule
+of `trk_update`, `trk_corr` and `trk_scale`, too much for an ECO on the
+routed database, so the RTL takes them directly, with ECO 1's change, and
+the block is laid out again from the same floorplan settings (runs/025 for
+the first three, runs/026 for all five). The netlist of
 release 1.0 as floorplanned (after scan replacement) held 27,873.2 um2 of
 standard cells and 20,365.0 um2 of macros, from which the outline is
 fixed at 52% and 1.6:1: core 385.182 x 240.840 um, die 387.342 x
@@ -356,8 +352,9 @@ Verilog, Python 3 with numpy.
 | `make -C tests/unit/update step-bad` | The denominator-step test on the 16-bit model of 2246a61, which it must fail |
 | `tests/unit/control/crossing_faults.sh` | The bench on copies of the RTL with a crossing or reset fault; it must catch each default fault (one more, `start_clear`, is not caught, see SR-4 in the design review) |
 | `make cases` | Regenerates `tests/cases/` from the model |
-| `make channels` | The bench at 8 and 10 channels (LM-5): the workload, malformed and peak runs |
+| `make channels` | The bench at 8 and 10 channels (LM-5): the workload, malformed, peak and both learning runs; and the two learning runs at 6 channels, which are too long for the sign-off bench's netlist runs |
 | `make model-drift` | 600-frame closed-loop model runs (OP-2) |
-| `make model-peak` | The model's reported peak against a floating-point evaluation of the Algorithm at 6, 8 and 10 channels (in CI); `model-peak-full` runs the broad set behind the specification's 3% with four processes, and `model-peak-bad` shows the check failing on the model of 9922122 |
+| `make model-peak` | The model's reported peak against a floating-point evaluation of the Algorithm at 6, 8 and 10 channels, 150-frame learning runs included (in CI); `model-peak-full` runs the broad set behind the specification's 3% with four processes, `model-peak-bad` shows the check failing on the model of 9922122 and `model-learning-bad` the learning runs failing on the model of 219f3b0 |
+| `make model-scale` | The scale model against its floating-point recursion over 150 frames (in CI); `model-scale-bad` shows it failing on the model of 219f3b0 |
 
 `build/` holds every result and is not committed.
