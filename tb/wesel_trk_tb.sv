@@ -1867,10 +1867,10 @@ module wesel_trk_tb;
     check_no_model();
   endtask
 
-  // The flat, edge and lowcontrast cases in turn, with an idle core reset
-  // between them so that each case starts from its own result count.
+  // The flat, edge, lowcontrast and zoom cases in turn, with an idle core
+  // reset between them so that each case starts from its own result count.
   task automatic test_scenes();
-    string names [3] = '{"flat", "edge", "lowcontrast"};
+    string names [4] = '{"flat", "edge", "lowcontrast", "zoom"};
     foreach (names[index]) begin
       if (index > 0) begin
         idle_core_reset();
@@ -1930,6 +1930,7 @@ module wesel_trk_tb;
       "flat": test_case("flat");
       "edge": test_case("edge");
       "lowcontrast": test_case("lowcontrast");
+      "zoom": test_case("zoom");
       "scenes": test_scenes();
       "config": test_config();
       "peak": test_peak();

@@ -97,8 +97,25 @@ def path_peak(index):
     return CENTRE + PEAK_FRAMES[index][1], CENTRE + PEAK_FRAMES[index][2], 28.0
 
 
-def path_zoom(index):
+def path_config(index):
     zoom, dx, dy = CONFIG_FRAMES[index][1:4]
+    return CENTRE + dx, CENTRE + dy, 28.0 * scenes.SCALE_STEP ** zoom
+
+
+# Per frame of the zoom case: the target's zoom in scale steps and its shift in
+# pixels, at the reset registers. These values put the subpixel step of the
+# scale offset within 0.004 LSB (frame 1) and 0.034 LSB (frame 2) of a rounding
+# boundary, so that an error of one LSB in the scale unit's DFT tables moves
+# the reported offset.
+ZOOM_FRAMES = [
+    (0.0, 0.0, 0.0),
+    (2.96, -5.0, -5.0),
+    (0.49, -5.0, 3.0),
+]
+
+
+def path_zoom(index):
+    zoom, dx, dy = ZOOM_FRAMES[index]
     return CENTRE + dx, CENTRE + dy, 28.0 * scenes.SCALE_STEP ** zoom
 
 
@@ -116,8 +133,9 @@ CASES = {
     "lowcontrast": (5, path_still, lambda index: 3 if index < 3 else 4, {"contrast": 8.0, "background": 6.0}),
     "flat": (4, path_still, lambda index: 5, {"flat": True}),
     "edge": (3, path_edge, lambda index: 6, {}),
-    "config": (len(CONFIG_FRAMES), path_zoom, None, {}),
+    "config": (len(CONFIG_FRAMES), path_config, None, {}),
     "peak": (len(PEAK_FRAMES), path_peak, lambda index: 9, {}),
+    "zoom": (len(ZOOM_FRAMES), path_zoom, lambda index: 21, {}),
     "learning_slow": (LEARNING_FRAMES + 1, None, None, {}),
     "learning": (LEARNING_FRAMES + 1, None, None, {}),
 }
@@ -125,9 +143,9 @@ CASES = {
 # cases that carry the floating-point peak of every beat for the bench
 FLOAT_PEAK_CASES = ["peak", "learning_slow", "learning"]
 
-# The config case resamples its patches around the starting size, so the
-# target's own zoom shows up as a scale offset.
-PATCH_RADIUS = {"config": 28.0}
+# The config and zoom cases resample their patches around the starting size, so
+# the target's own zoom shows up as a scale offset.
+PATCH_RADIUS = {"config": 28.0, "zoom": 28.0}
 
 SIZES = {6: list(CASES), 8: ["workload", "peak", "learning_slow", "learning"],
          10: ["workload", "peak", "learning_slow", "learning"]}
