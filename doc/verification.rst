@@ -137,11 +137,13 @@ These are the entries of ``bench.plusargs`` in ``design.json``.
        A stream that stops early must leave BUSY set until a core reset.
      - OP-3
    * - ``+test=scenes +seed=1``
-     - Cases ``flat``, ``edge`` (peak at the window edge) and
-       ``lowcontrast`` (low-contrast target, then a scene change) in turn,
-       with light random stalls on both streams. Between two cases an idle
-       core reset must clear MODEL_VALID, leave CODE as it was and set
-       neither DONE nor BUSY, and the result count starts again at 0.
+     - Cases ``flat``, ``edge`` (peak at the window edge), ``lowcontrast``
+       (low-contrast target, then a scene change) and ``zoom`` (a zooming
+       target whose scale offsets lie next to a rounding boundary, see
+       `Mutants`_) in turn, with light random stalls on both streams.
+       Between two cases an idle core reset must clear MODEL_VALID, leave
+       CODE as it was and set neither DONE nor BUSY, and the result count
+       starts again at 0.
      - OP-1, OP-3
    * - ``+test=config +seed=1``
      - Case ``config``, ten frames that each write their own ETA, LAMBDA,
@@ -582,10 +584,9 @@ Mutants
 The sign-off mutant check runs the twelve bench runs on copies of the RTL
 with one bit of one operator, condition, constant or register inverted or
 stuck. It must catch 26 of 30 mutants drawn over all modules and 14 of 20
-drawn from control logic. With the RTL and bench of f18f089,
-``signoff run signoff/wesel_trk.toml --only mutants -j 4 --out
-build/signoff/mutants`` catches 28 of 30 and 18 of 20 (617 s). These four
-survive:
+drawn from control logic. With the RTL and bench of d4a1c35,
+``signoff run signoff/wesel_trk.toml --only mutants`` catches 27 of 30 and
+18 of 20 (557 s). These five survive:
 
 .. list-table::
    :header-rows: 1
@@ -603,24 +604,57 @@ survive:
      - ``wesel_trk.v:122``, ``u_cg_update``
      - ``test_en`` tied to 1, so the update unit's clock never stops
      - Never (idle power only)
+   * - 25
+     - ``trk_scale_cos.v:11``, ``u_scale.dft_table.cos``
+     - Bit 1 of the cosine stuck at 0
+     - In the scale offset of both tracking frames of ``zoom``, a case
+       added after this draw
    * - 93
      - ``trk_peak.v:118``, ``done``
      - ``done`` set in every clocked cycle, not only in FINISH
      - Never at 6 channels, at 8 and 10 channels in every tracking frame
    * - 104
-     - ``trk_scale.v:703``, ``divide_sn_req``
-     - The divider writes its record word after every bin k, not only odd
-       k and k = 16
+     - ``trk_scale.v:705``, ``divide_sn_req``
+     - ``divide_k == 5'd16`` stuck at 1, so the divider writes its record
+       word after every bin k, not only odd k and k = 16
      - Never
 
-We made each change by hand in a copy of the RTL and built it with the
-bench at ``-O0`` as ``tests/channels.mk`` does. All twelve runs pass on
-every copy. For a stronger comparison the bench was also built with a
-running hash of every output, taken at every clock edge once the reset has
-acted. The hashes of all four mutants equal those of the real RTL in all
-twelve runs, which means the ports behave identically cycle for cycle
-under the bench's stimulus. The reasons below explain why no stimulus at 6
-channels could do better, so no bench check was added for them.
+Mutant 25 clears bit 1 of every entry of the cosine table over the 33
+scales, which both the forward DFT over the scales and the inverse DFT
+read. An entry with bit 1 set loses 2 LSB in Q15, and the scale response
+moves by about 1e-4 of its value. The scale unit test fails on it in 1,037
+of 9,162 compares (430 at 6, 304 at 8 and 303 at 10 channels). At the ports
+only the scale field of a result beat can show the change, and only when
+the subpixel step lies within a few thousandths of an LSB (a sixteenth of a
+scale step) of a rounding boundary. The twelve runs of d4a1c35 hold no such
+frame.
+
+To find one we ran the model next to a copy with the same bit cleared. Each
+scene was trained by an init frame at zoom 0 and then tracked for one frame
+at a random zoom between -4 and 4 scale steps and a random shift of up to 6
+pixels in x and in y. Of 1,770 such frames over 30 scenes, 9 reported scale
+offsets one LSB apart, and in the real model each of them lay within 0.0042
+LSB of a rounding boundary. The ``zoom`` case takes one of them as frame 1
+(scene 21, zoom 2.96, shift (-5, -5), 0.0039 LSB from the boundary). The
+mutant then trains its scale model on a different offset, so frame 2 (zoom
+0.49, shift (-5, 3), 0.034 LSB from the boundary) differs as well. With the
+mutant built into the bench as ``tests/channels.mk`` does, ``+test=scenes``
+passes the first three cases and fails both beats of ``zoom``:
+
+.. code-block:: text
+
+   BENCH FAIL res_beat at 333863.525 ns: beat 8 is 00a7cf1004fefff0 (dx -16 dy -17 scale 4 peak 2684 exp -15 seq 0), want 00a7cf1005fefff0 (dx -16 dy -17 scale 5 peak 2684 exp -15 seq 0)
+   BENCH FAIL res_beat at 359696.085 ns: beat 9 is 10a49f100300eff0 (dx -16 dy 14 scale 3 peak 2633 exp -15 seq 1), want 10a49f100400eff0 (dx -16 dy 14 scale 4 peak 2633 exp -15 seq 1)
+
+The other four survivors leave the ports unchanged at 6 channels. We made
+each change by hand in a copy of the RTL of f18f089 and built it with the bench
+as ``tests/channels.mk`` does. All twelve runs passed on every copy. For a
+stronger comparison the bench was also built with a running hash of every
+output, taken at every clock edge once the reset has acted. The hashes of
+all four mutants equal those of the real RTL in all twelve runs, which
+means the ports behave identically cycle for cycle under the bench's
+stimulus. The reasons below explain why no stimulus at 6 channels could do
+better, so no bench check was added for them.
 
 Mutant 4 inverts bit 0 of one addend. The other addends (``{slice3,
 12'd0}`` and the rounding constant ``29'h1000``) have bit 0 at 0, so the
@@ -633,9 +667,10 @@ Mutant 11 keeps the update unit clocked between its runs. ``trk_update``
 returns to IDLE with its valid pipeline cleared, and in IDLE it holds every
 output. The bank requests are 0, the addresses and write data move only
 with a read or write, and ``e_a`` and ``e_b`` change only at the commit. In
-the twelve runs the outputs of ``u_update`` did not change in any of
-2,228,437 cycles in which the real gate would have been closed. What the
-mutant costs is the idle power of the update unit's clock tree and flops.
+the twelve runs of f18f089 the outputs of ``u_update`` did not change in
+any of 2,228,437 cycles in which the real gate would have been closed. What
+the mutant costs is the idle power of the update unit's clock tree and
+flops.
 The sign-off bench may not reach inside the design, so it cannot observe a
 unit clock. Idle power is measured by ``make power-ratio`` (see `Idle over
 full-load power`_), which has not been run on this mutant.
@@ -648,19 +683,19 @@ refine transform takes 18,941 cycles in every frame, because the
 translation engines need no further input and have priority on the shared
 reciprocal. The scale search cannot begin until the 33 patches are in,
 at least 3,168 cycles after the window at one beat every 3 cycles, and its
-DFT alone takes about 15,760 cycles. In the 65 tracking frames of the twelve runs, the scale
-search ended 1,112 to 3,404 cycles after the refine transform. At 8 and 10
-channels the translation path is the longer one (at 10 channels the scale
-search ends about 7,990 cycles before the refine transform), so the mutant
-loads the result before the divider has finished. ``dx``, ``dy`` and
-``peak`` then still hold values of the previous frame or of the unfinished
-search, and ``make channels`` fails on every beat of the workload,
+DFT alone takes about 15,760 cycles. In the 65 tracking frames of the
+twelve runs of f18f089, the scale search ended 1,112 to 3,404 cycles after
+the refine transform. At 8 and 10 channels the translation path is the
+longer one (at 10 channels the scale search ends about 7,990 cycles before
+the refine transform), so the mutant loads the result before the divider
+has finished. ``dx``, ``dy`` and ``peak`` then still hold values of the
+previous frame or of the unfinished search, and ``make channels`` fails on every beat of the workload,
 malformed and peak runs at 8 and at 10 channels. The first beat at 8
 channels:
 
 .. code-block:: text
 
-   BENCH FAIL res_beat at 42849.801 ns: beat 0 is 0000000ff8000000 (dx 0 dy 0 scale -8 peak 0 exp 0 seq 0), want 00e23f1ff8006012 (dx 18 dy 6 scale -8 peak 3619 exp -15 seq 0)
+   BENCH FAIL res_beat at 43951.979 ns: beat 0 is 0000000ff8000000 (dx 0 dy 0 scale -8 peak 0 exp 0 seq 0), want 00e23f1ff8006012 (dx 18 dy 6 scale -8 peak 3619 exp -15 seq 0)
 
 Mutant 104 adds a write of the record word at every even k. It puts the new
 record into the upper half of word k/2 with a stale lower half, and the
@@ -669,8 +704,8 @@ scale unit leaves DFT only after all 17 divisions, and the records are read
 only in IDFT and LABEL. After an abort the next frame writes all nine record
 words again before reading them. In DFT the bin pipeline is the only other
 user of the SN port and it has priority, so the extra write delays nothing.
-Over the twelve runs the extra write had 816 chances, and no read of its
-word came before the rewrite.
+Over the twelve runs of f18f089 the extra write had 816 chances, and no
+read of its word came before the rewrite.
 
 Four-state check
 ----------------
