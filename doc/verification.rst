@@ -550,7 +550,7 @@ not happen to select:
      - Counted on the RTL that read only B's high 16 bits, whose
        denominators carried few significant bits. The current model
        normalizes B + lambda from all 24 bits, and over the cases at 6
-       channels it reaches all 256 seeds, up to 232 of them in one frame
+       channels it reaches all 256 seeds, up to 234 of them in one frame
        (both ports of ``trk_recip``, counted by ``make cases``).
    * - ``trk_scale_phase`` table
      - 14
