@@ -584,9 +584,11 @@ Mutants
 The sign-off mutant check runs the twelve bench runs on copies of the RTL
 with one bit of one operator, condition, constant or register inverted or
 stuck. It must catch 26 of 30 mutants drawn over all modules and 14 of 20
-drawn from control logic. With the RTL and bench of d4a1c35,
-``signoff run signoff/wesel_trk.toml --only mutants`` catches 27 of 30 and
-18 of 20 (557 s). These five survive:
+drawn from control logic. With the RTL and bench of f8bb101,
+``signoff run signoff/wesel_trk.toml --only mutants -j 6`` catches 28 of 30
+and 18 of 20 (491 s). The bench of d4a1c35, before the ``zoom`` case, caught
+27 of 30 and left mutant 25 alive as well. These five are or were
+survivors:
 
 .. list-table::
    :header-rows: 1
@@ -607,8 +609,8 @@ drawn from control logic. With the RTL and bench of d4a1c35,
    * - 25
      - ``trk_scale_cos.v:11``, ``u_scale.dft_table.cos``
      - Bit 1 of the cosine stuck at 0
-     - In the scale offset of both tracking frames of ``zoom``, a case
-       added after this draw
+     - In the scale offset of both tracking frames of ``zoom``, so the
+       check catches it at f8bb101
    * - 93
      - ``trk_peak.v:118``, ``done``
      - ``done`` set in every clocked cycle, not only in FINISH
