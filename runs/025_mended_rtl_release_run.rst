@@ -416,15 +416,71 @@ figures are the ECO's, on the extraction of the routed database with the
 changed nets estimated from placement; the route, the final extraction
 and the VT swap that follow have not run with it.
 
+The ECO stage run again
+-----------------------
+
+The chain was then resumed in the same clone at 219f3b0 (``make -C flow
+final``): it started at the ECO stage, whose script had changed, and ran
+the ECO, the ECO route and the final stage from this run's routed
+database, at 12 threads, beside other work on the machine (the route's
+memory went into swap).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Figures
+   * - ECO
+     - 00:34
+     - as in the trial above up to the hold repair: one pad (25.9 ps) out
+       of ``u_dbank.u_ram``'s clock path, setup -6.7 to +5.4 ps; 348 hold
+       buffers; after the hold repair setup -1.4 ps SS, hold +10.1 ps SS
+       and +10.0 ps FF, no slew, capacitance or fanout violator; 1,592
+       cells new, resized or moved, 3,025 nets routed again
+   * - ECO route
+     - 01:39 (62 minutes)
+     - 0 violations after six iterations: 58,725, 6,570, 4,191, 137, 3, 0;
+       46.8 GB peak
+   * - final stage
+     - 01:57
+     - flow STA on the final extraction: setup -9.2 ps (TNS -28.1) SS on
+       ``u_fft/fin_im[12]``, hold +11.3 ps SS and -2.3 ps FF, again at
+       ``u_bank_read/n_bin[22]/SI``; the VT swap took 12 cells to SLVT in
+       two rounds and stopped at setup -5.6 ps (TNS -5.6) SS with one path
+       under its margin and no LVT cell left on it
+
+The clock advance took the read path from -31.4 to -5.6 ps. Sign-off was
+not run on this database, since the flow's STA still misses both.
+
+The hold miss is the same endpoint as before, a scan hop from
+``u_corr/cross_carry[0][20]`` through the ECO's buffer ``hold29740``, with
+65 ps between the two clock arrivals at FF:
+
+.. code-block:: text
+
+   277.36  clock network delay (propagated), launch
+    44.69  322.05 v u_corr/cross_carry[0][20]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    20.97  347.27 v hold29740/Y (BUFx2_ASAP7_75t_L)
+     4.00  351.27 v u_bank_read/n_bin[22]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+   342.91  clock network delay (propagated), capture
+           -2.33   slack (VIOLATED)
+
+The ECO's figures came before its legalization, which moved new cells by
+up to 21.4 um (2,128.7 um in all). A probe of ``eco_placed.odb``, with the
+routed extraction for the nets it still matches and placement estimates
+for the rest, read the path at -6.1 ps, so most of the margin was gone
+before the route, most likely in the legalization. The ECO now judges hold
+again after legalization and repairs it in up to two more rounds (see
+runs/026).
+
 Open
 ----
 
-- The ECO stage with the SRAM clock advance (8676fc6) from this run's
-  routed database, then the ECO route, the final stage and the full
-  sign-off with the pinned command. The hold miss at
-  ``u_bank_read/n_bin[22]/SI`` (-2.5 ps at FF) came after the ECO's hold
-  repair had left +10.0 ps, so the 10 ps hold margin did not cover the
-  route there.
+- This database is not signed off. After the second ECO the flow's STA
+  misses setup by 5.6 ps at SS (``u_fft/fin_im[12]``, no LVT cell left on
+  the path) and hold by 2.3 ps at FF (``u_bank_read/n_bin[22]/SI``). The
+  RTL has since taken two more mends, so the layout goes on in runs/026.
 - On the final extraction (probe, SS) the register clocks average
   511.9 ps and end at 545.9 ps; ``u_dbank.u_ram``'s clock arrives at
   510.9 ps with 196.4 ps of slew (the other SRAMs 491.0 to 508.4 ps, 48.1
