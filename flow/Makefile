@@ -40,9 +40,12 @@ export FLOW_RCX_RULES := $(RCX_RULES)
 # (which stopped on DRT-1231 in runs/017).
 FLOW_ECO ?= 1
 export FLOW_ECO_REROUTE ?= 1
-# the ECO's setup and hold margins in ps, over extracted parasitics
+# The ECO's setup and hold margins in ps. Nets that the ECO changes are
+# timed on placement estimates, whose wire capacitance came out 0.79 to 1.28
+# times the extracted one (10th to 90th percentile, runs/025), so hold keeps
+# 20 ps. A scan hop that the ECO read at +14.9 ps ended at -2.3 ps.
 export FLOW_ECO_SETUP_MARGIN ?= 5
-export FLOW_ECO_HOLD_MARGIN ?= 10
+export FLOW_ECO_HOLD_MARGIN ?= 20
 # register clock pins over FLOW_ECO_CLOCK_SLEW ps at SS (extracted) get a
 # repeater when they sit over FLOW_ECO_CLOCK_REPEAT um from their driver,
 # else a copy of their leaf buffer (signoff's clock slew limit is 60 ps at TT)

@@ -466,13 +466,19 @@ The hold miss is the same endpoint as before, a scan hop from
    342.91  clock network delay (propagated), capture
            -2.33   slack (VIOLATED)
 
-The ECO's figures came before its legalization, which moved new cells by
-up to 21.4 um (2,128.7 um in all). A probe of ``eco_placed.odb``, with the
-routed extraction for the nets it still matches and placement estimates
-for the rest, read the path at -6.1 ps, so most of the margin was gone
-before the route, most likely in the legalization. The ECO now judges hold
-again after legalization and repairs it in up to two more rounds (see
-runs/026).
+The ECO read this path at +12.4 ps after its hold repair and at +14.9 ps
+after its legalization (a second trial of the stage, stopped before the
+route), so legalization did not take the margin. The nets that the ECO
+changes are timed on placement estimates, and on this path they were
+heavy: ``u_corr/_02509_`` 11.26 fF estimated against 7.12 fF extracted,
+the buffer's output 6.66 against 5.31 fF, and the data arrived 17.1 ps
+later than on the final extraction (368.39 against 351.27 ps). Over 714
+sampled signal nets of 2 to 6 pins on the final database, the estimated
+wire capacitance was 0.99 times the extracted one at the median and 0.79
+to 1.28 times between the 10th and 90th percentiles, so the estimate has
+no bias but a spread that a 10 ps margin does not cover for hold. The
+ECO's hold margin is now 20 ps (``FLOW_ECO_HOLD_MARGIN``), which leaves
++2.8 ps at this endpoint by the same figures.
 
 Open
 ----
