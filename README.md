@@ -325,8 +325,9 @@ release 1.0 as floorplanned (after scan replacement) held 27,873.2 um2 of
 standard cells and 20,365.0 um2 of macros, from which the outline is
 fixed at 52% and 1.6:1: core 385.182 x 240.840 um, die 387.342 x
 243.000 um (runs/011, runs/014). The current RTL's netlist holds
-28,189.0 um2 at the same point in 33,900 scan flops (52.34%, within the
-floorplan check's 52% +- 1%; runs/025 at 7adce4d).
+28,317.0 um2 at the same point in 34,199 scan flops (52.48%, within the
+floorplan check's 52% +- 1%; runs/026 at d4a1c35; runs/025: 28,189.0 um2
+in 33,900 flops).
 
 ## Using it
 
