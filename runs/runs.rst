@@ -231,10 +231,19 @@ Runs
      - as runs/023
    * - 025 layout run of the mended RTL
      - clean clone of 7adce4d (three RTL mends, ECO 1's change in the RTL, pinned thread counts); resumed from the grid stage at 50bf4e7 (far repeaters) and from global route at 22e2ea1 (reroute check in the clock balance)
-     - first run: hold repair at global route, detailed route stopped after 29 minutes; resumed run: final database and GDS, full sign-off not run
-     - first run: -73.4 at global route; resumed run: -52.8 at global route, -31.4 after the final stage's VT swap (flow STA, extracted)
-     - first run: -637.1; resumed run: -75.2 (flow STA)
-     - first run: -53.0 at global route; resumed run: -2.5 (flow STA, extracted)
+     - first run: hold repair at global route, detailed route stopped after 29 minutes; resumed run: final database and GDS, full sign-off not run; the ECO and final stages run again at 219f3b0 (SRAM clock advance)
+     - first run: -73.4 at global route; resumed run: -52.8 at global route, -31.4 after the final stage's VT swap (flow STA, extracted); second ECO: -5.6 after the VT swap
+     - first run: -637.1; resumed run: -75.2 (flow STA); second ECO: -5.6
+     - first run: -53.0 at global route; resumed run: -2.5 (flow STA, extracted); second ECO: -2.3
      - 0
      - 0 router violations after the ECO route
      - 28,189.0 um2 of cells at the floorplan (52.34% with the macros)
+   * - 026 layout run of the RTL with five mends
+     - clean clone of d4a1c35 (two more RTL mends: dithered blends, B's exponent from the power sums)
+     - clock tree at 01:51; global route under way
+     - -1.6 after the clock tree (placement estimates)
+     - -2.3 after the clock tree
+     - -72.5 after the clock tree, before the hold stage
+     -
+     -
+     - 28,317.0 um2 of cells at the floorplan (52.48% with the macros)
