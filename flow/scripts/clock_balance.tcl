@@ -467,6 +467,14 @@ proc cb_key {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Estimates every net again after cells were taken out. The global-route
+# estimate alone leaves the removed cells' nets marked invalid, and the next
+# repair stops on EST-0104 (runs/026); the placement estimate clears them.
+proc cb_estimate_after_removal {} {
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
+
 # Takes a buffer out: its loads go back on its input net.
 proc cb_remove {name} {
   set inst [[block] findInst $name]
@@ -609,6 +617,7 @@ proc clock_balance {} {
   set step 30.0
   foreach round {1 2 3 4 5} {
     set target [cb_latest $tree]
+    set skew_before [expr {$high - $low}]
     set existing [cb_existing]
     global_route -start_incremental
     set count [cb_pad $tree $root $target $step $::clock_pad_cell $::clock_pad_floor [expr {$round == 5}]]
@@ -625,12 +634,42 @@ proc clock_balance {} {
     global_route -start_incremental
     set removed [cb_check_reroutes]
     global_route -end_incremental -allow_congestion
-    estimate_parasitics -global_routing
+    if {$removed} {
+      cb_estimate_after_removal
+    } else {
+      estimate_parasitics -global_routing
+    }
     if {$removed} {
       lassign [cb_tree] root tree
       lassign [cb_spread $tree] low high
       puts [format "clock balance round %d: %d cells taken out; sinks from %.1f to %.1f ps (skew %.1f)" \
         $round $removed $low $high [expr {$high - $low}]]
+    }
+
+    # A round that leaves the skew wider than it found it is undone, and the
+    # balance ends there. In runs/026 the last round took the skew from 51.1
+    # to 71.8 ps, with the latest sinks 27 ps past their target.
+    if {$high - $low > $skew_before} {
+      global_route -start_incremental
+      set new_pads {}
+      foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[string match clkbal_pad_* $name] && ![dict exists $existing $name]} {
+          lappend new_pads $name
+        }
+      }
+      foreach name $new_pads {
+        cb_remove $name
+      }
+      set undone [llength $new_pads]
+      global_route -end_incremental -allow_congestion
+      cb_estimate_after_removal
+      lassign [cb_tree] root tree
+      lassign [cb_spread $tree] low high
+      puts [format "clock balance round %d undone: %d pads taken out, since the skew had grown from %.1f ps; sinks from %.1f to %.1f ps (skew %.1f)" \
+        $round $undone $skew_before $low $high [expr {$high - $low}]]
+      cb_report_earliest $tree 5
+      break
     }
     cb_report_earliest $tree 5
     if {$measured > 0} {
