@@ -86,3 +86,36 @@ new RTL.
      - after the tree setup -64.1 ps (TNS -2,031.5) SS, repaired to -1.6
        ps (TNS -2.3); hold -66.8 ps SS and -72.5 ps FF, left to the hold
        stage
+
+The global-route stage stopped
+------------------------------
+
+The first attempt at the global-route stage balanced the clock in five
+rounds and then stopped at the repair that follows:
+
+.. code-block:: text
+
+   clock balance round 4: 323 pad buffers (27.1 ps each assumed, 26.0 ps measured) to 524.5 ps; sinks from 481.1 to 532.2 ps (skew 51.1)
+   clock balance round 5: 300 pad buffers (26.0 ps each assumed, 25.2 ps measured) to 532.2 ps; sinks from 490.9 to 559.8 ps (skew 68.9)
+   clock balance round 5: 15 cells taken out; sinks from 486.7 to 558.4 ps (skew 71.8)
+   after the clock balance, slow corner: WNS -394.4 ps, TNS -100023.2 ps
+   [ERROR EST-0104] inconsistent parasitics state
+
+Two things went wrong in round 5. The round left the latest sinks
+(``u_fft/u_pipe.u_stage1.line[*]`` on ``clknet_leaf_28_fft_clk``) 26 ps
+past the round's target, so the skew grew from 51.1 to 71.8 ps, where
+runs/025 ended at 57.8. And the reroute check took 15 pads out again as the
+last edit before the repair. The global-route estimate that followed left
+their nets marked invalid, and ``repair_design`` refused to start. In
+runs/025 every removal was followed by another round, whose placement
+estimate cleared the mark. A reduced case on runs/025's ``grt.odb`` (five
+pads taken out, then ``repair_design``) failed the same way, and ran
+when a placement estimate came before the global-route one, or when
+``remove_buffers`` took the pads out.
+
+The balance now estimates every net from placement and then from the global
+routes after any removal, and undoes a round that leaves the skew wider
+than it found it, which ends the balance (``flow/scripts/clock_balance.tcl``,
+d51d7d3). The chain was resumed at the global-route stage in the same
+clone, moved to d51d7d3, which also brings the ECO's 20 ps hold margin
+(506f3cb); the flow's other inputs are unchanged.

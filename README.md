@@ -278,17 +278,16 @@ class:
   and synthesis keeps all 32 words (256 flops named `e_r_reg[0..31][*]` in
   the synthesized netlist of the frozen RTL), so it does not remove them. Sizing
   it is an RTL change after the freeze and has not been made.
-- CI: a clean clone of 8676fc6 with an empty HOME passed `.ci/run` in
-  15 minutes 7 s, beside a sign-off run at 12 jobs (d7cf1a6: 14 minutes
-  38 s; each flow stage ran once under `make -j`, with the hashes taken
-  after their inputs). The
-  function lane now also builds the bench at 8 and 10 channels (about 2
-  minutes each at -O0) and runs the model's peak check; the flow lane
+- CI: a clean clone of 004ee95 with an empty HOME passed `.ci/run` in
+  17 minutes 40 s, beside a layout run and four probes at 12 threads each
+  (8676fc6: 15 minutes 7 s). The function lane now also builds the bench
+  at 6, 8 and 10 channels for the learning tests (about a minute each at
+  -O1) and runs the model's peak, learning and scale checks; the flow lane
   (synthesis about 7 minutes, then placement and early sign-off) is the
-  longer one. ORFS is called with one job, because its
-  rule for `1_2_yosys.v` and `1_2_yosys.sdc` names two targets without
-  grouping them and under a jobserver ran synthesis twice at once (a
-  clean clone failed in `mem_dump.py` that way).
+  longer one. ORFS is called with one job, because its rule for
+  `1_2_yosys.v` and `1_2_yosys.sdc` names two targets without grouping
+  them and under a jobserver ran synthesis twice at once (a clean clone
+  failed in `mem_dump.py` that way).
 - **Routing** (`routing`) passes on runs/023 (0 violations, 0 opens, 0
   shorts). The M2 corner spacing of runs/018 and runs/021 was an end cap
   of the final stage's `wire_patches.py`, which took the router's own
