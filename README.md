@@ -279,7 +279,7 @@ class:
   the synthesized netlist of the frozen RTL), so it does not remove them. Sizing
   it is an RTL change after the freeze and has not been made.
 - CI: a clean clone of 004ee95 with an empty HOME passed `.ci/run` in
-  17 minutes 40 s, beside a layout run and four probes at 12 threads each
+  17 minutes 40 s, while other runs shared the machine
   (8676fc6: 15 minutes 7 s). The function lane now also builds the bench
   at 6, 8 and 10 channels for the learning tests (about a minute each at
   -O1) and runs the model's peak, learning and scale checks; the flow lane
