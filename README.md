@@ -30,7 +30,9 @@ The layout run of the RTL with the first three mends (runs/025) reached a
 routed final database that missed setup by 31.4 ps on one SRAM read path
 and hold by 2.5 ps on one scan input, and the ECO stage now brings such an
 SRAM's clock earlier within the plan (8676fc6). The layout run of this
-RTL (runs/026) is the release command from a clean clone of d4a1c35. Until
+RTL (runs/026) is the release command from a clean clone of d4a1c35,
+resumed at the global-route stage at d51d7d3 after the clock balance's
+last round had widened the skew and left the repair unable to start. Until
 a database of this RTL is signed off, every layout and sign-off figure
 below is of release 1.0 and of the RTL at 9922122.
 
@@ -180,7 +182,8 @@ configuration no longer apply and are no longer run by make or CI; they
 run at 9922122 (`make eco-equiv`, `make signoff-eco`).
 
 Open: the layout and sign-off of the current RTL (runs/026, the release
-command from a clean clone of d4a1c35, is under way; runs/025, the run of
+command from a clean clone of d4a1c35, resumed at global route at d51d7d3,
+is under way; runs/025, the run of
 the RTL with the first three mends, reached a routed final database that
 missed setup by 31.4 ps on one SRAM read path and hold by 2.5 ps on one
 scan input), so hand-off views, release note and every layout figure are
