@@ -456,6 +456,8 @@ The same RTL fails both learning tests on the committed cases, on the
 bit-exact compare, at 6, 8 and 10 channels. The first beat that differs is
 beat 2 at 6 channels, beat 3 or 4 at 8 and beat 0 at 10, and the run stops
 at the bench's limit of 20 errors.
+The RTL of d4a1c35, with both mends, passes both tests at 6, 8 and 10
+channels on the committed cases (``make channels``, and CI at 004ee95).
 
 Closed-loop drift (OP-2)
 ------------------------
