@@ -119,3 +119,18 @@ than it found it, which ends the balance (``flow/scripts/clock_balance.tcl``,
 d51d7d3). The chain was resumed at the global-route stage in the same
 clone, moved to d51d7d3, which also brings the ECO's 20 ps hold margin
 (506f3cb); the flow's other inputs are unchanged.
+
+In the resumed stage the balance went through the same first four rounds
+and then undid round 5:
+
+.. code-block:: text
+
+   clock balance round 4: 323 pad buffers (27.1 ps each assumed, 26.0 ps measured) to 524.5 ps; sinks from 481.1 to 532.2 ps (skew 51.1)
+   clock balance round 5: 300 pad buffers (26.0 ps each assumed, 25.2 ps measured) to 532.2 ps; sinks from 490.9 to 559.8 ps (skew 68.9)
+   clock balance round 5: 15 cells taken out; sinks from 486.7 to 558.4 ps (skew 71.8)
+   clock balance round 5 undone: 285 pads taken out, since the skew had grown from 51.1 ps; sinks from 483.1 to 541.7 ps (skew 58.6)
+   after the clock balance, slow corner: WNS -369.1 ps, TNS -110369.1 ps
+
+The undo did not bring back round 4's 51.1 ps: the nets that lost their pads
+were routed once more, and the latest sinks came out 9.5 ps later than
+after round 4. The repair then started as it should.
