@@ -309,51 +309,56 @@ and not judged, and the run fails if any judged beat misses or if no beat
 is judged.
 
 ``make model-peak-full`` runs the broad set behind the stated figure, with
-four processes (about 2 minutes): 15 scenes (contrast 4 to 120, the
+four processes (about 10 minutes): 15 scenes (contrast 4 to 120, the
 low-contrast scenes 3 and 4 of the bench cases, two checkerboards), target
-radii of 20, 28 and 40 pixels, six shifts of up to 14 pixels, and five
-24-frame sequences per channel count. ``make model-peak-bad`` runs the
+radii of 20, 28 and 40 pixels, six shifts of up to 14 pixels, five
+24-frame sequences and the learning runs on four textures (30 to 80 grey
+levels RMS) per channel count. ``make model-peak-bad`` runs the
 standard set on the model of commit 9922122, extracted into
 ``build/model_peak``, and passes only if the check reports failed beats.
 ``make model-learning-bad`` does the same with the learning runs alone on
 the model of 219f3b0.
 
-.. list-table:: Reported peak over the floating-point peak, broad set
+.. list-table:: Reported peak over the floating-point peak, broad set, model of 1d2afdb
    :header-rows: 1
    :widths: 40 20 40
 
    * - Beats
      - Count
      - Ratio
-   * - Within the conditions, 6 channels
-     - 369
-     - 0.9993 to 1.0033
-   * - Within the conditions, 8 channels
-     - 369
-     - 0.9992 to 1.0028
-   * - Within the conditions, 10 channels
-     - 348
-     - 0.9909 to 1.0168
+   * - Within the conditions, 6 channels (learning runs)
+     - 369 (1,200)
+     - 0.9993 to 1.0024 (0.9998 to 1.0044)
+   * - Within the conditions, 8 channels (learning runs)
+     - 369 (1,200)
+     - 0.9992 to 1.0028 (0.9996 to 1.0062)
+   * - Within the conditions, 10 channels (learning runs)
+     - 348 (1,200)
+     - 0.9897 to 1.0212 (0.9922 to 1.0179)
    * - 10 channels, contrast 4 and 8, LAMBDA = 0
      - 9
-     - 0.7195 to 0.9372
+     - 0.9425 to 0.9765
    * - 10 channels, contrast 8, LAMBDA = 0x08_8000
      - 12
-     - 1.0078 to 1.0393
+     - 0.9801 to 1.0002
    * - Checkerboards, 6 and 8 channels
      - 120
-     - 0.9991 to 1.5048
+     - 0.9999 to 1.3276
    * - Checkerboards, 10 channels
      - 60
-     - 1.0093 to 5.4927
-   * - Within the conditions, model of 9922122
-     - 1,086
-     - 0.0549 to 2,227 (3 beats within 3%)
+     - 1.0012 to 2.2572
+   * - Standard set (CI), model of 9922122
+     - 989
+     - 0.0591 to 1,400 (no beat within 3%)
+
+The model of 9469bf8, which had the dithered update but not yet the
+dithered scale update, gave the same figures, since the scale offset does
+not reach the translation filter in these runs.
 
 At LAMBDA = 0 a checkerboard leaves bins with B = 0, where the
 floating-point quotient is 0/0, so 18 of its beats have no ratio at all.
-Within the conditions the worst beat is 1.7% off, so the stated 3% leaves
-a margin of about 1.8.
+Within the conditions the worst beat is 2.1% off, so the stated 3% leaves
+a margin of about 1.4.
 
 The bench case ``peak`` carries the same evaluation. ``tests/gen_cases.py``
 runs the floating-point filter beside the model on the case's frames and
