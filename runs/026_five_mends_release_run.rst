@@ -86,6 +86,12 @@ new RTL.
      - after the tree setup -64.1 ps (TNS -2,031.5) SS, repaired to -1.6
        ps (TNS -2.3); hold -66.8 ps SS and -72.5 ps FF, left to the hold
        stage
+   * - global route, balance and repair (resumed at d51d7d3)
+     - 03:49
+     - 0 congested gcells; skew after rounds 1 to 4 135.6, 85.7, 66.2 and
+       51.1 ps, round 5 undone (58.6 ps); setup -12.4 ps SS after repair
+       on 2 endpoints (``u_fft/fin_im[12]``, ``fin_re[4]``, the dbank read
+       path; runs/025: -52.8)
 
 The global-route stage stopped
 ------------------------------
