@@ -92,6 +92,11 @@ new RTL.
        51.1 ps, round 5 undone (58.6 ps); setup -12.4 ps SS after repair
        on 2 endpoints (``u_fft/fin_im[12]``, ``fin_re[4]``, the dbank read
        path; runs/025: -52.8)
+   * - hold repair at global route
+     - 03:57
+     - func with shift mode's hold checks: hold -418.4 ps SS and -256.8 ps
+       FF before, 13,368 hold buffers, -23.4 ps SS and -20.3 ps FF after;
+       setup -27.0 ps (TNS -103.0) SS; 0 congested gcells
 
 The global-route stage stopped
 ------------------------------
