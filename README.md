@@ -281,9 +281,9 @@ class:
   and synthesis keeps all 32 words (256 flops named `e_r_reg[0..31][*]` in
   the synthesized netlist of the frozen RTL), so it does not remove them. Sizing
   it is an RTL change after the freeze and has not been made.
-- CI: a clean clone of 004ee95 with an empty HOME passed `.ci/run` in
-  17 minutes 40 s, while other runs shared the machine
-  (8676fc6: 15 minutes 7 s). The function lane now also builds the bench
+- CI: a clean clone of 4067793 with an empty HOME passed `.ci/run` in
+  22 minutes 0 s beside the detailed route of runs/026 (004ee95: 17
+  minutes 40 s; 8676fc6: 15 minutes 7 s on a quieter machine). The function lane now also builds the bench
   at 6, 8 and 10 channels for the learning tests (about a minute each at
   -O1) and runs the model's peak, learning and scale checks; the flow lane
   (synthesis about 7 minutes, then placement and early sign-off) is the
