@@ -655,8 +655,8 @@ passes the first three cases and fails both beats of ``zoom``:
    BENCH FAIL res_beat at 333863.525 ns: beat 8 is 00a7cf1004fefff0 (dx -16 dy -17 scale 4 peak 2684 exp -15 seq 0), want 00a7cf1005fefff0 (dx -16 dy -17 scale 5 peak 2684 exp -15 seq 0)
    BENCH FAIL res_beat at 359696.085 ns: beat 9 is 10a49f100300eff0 (dx -16 dy 14 scale 3 peak 2633 exp -15 seq 1), want 10a49f100400eff0 (dx -16 dy 14 scale 4 peak 2633 exp -15 seq 1)
 
-The other four survivors leave the ports unchanged at 6 channels. We made
-each change by hand in a copy of the RTL of f18f089 and built it with the bench
+The other four survivors leave the ports unchanged at 6 channels. Each
+change was applied to a copy of the RTL of f18f089, built with the bench
 as ``tests/channels.mk`` does. All twelve runs passed on every copy. For a
 stronger comparison the bench was also built with a running hash of every
 output, taken at every clock edge once the reset has acted. The hashes of
@@ -873,8 +873,8 @@ states, ``make eco-equiv-bad`` must fail on a copy that takes ``den_valid``
 from channel 0, and ``make signoff-eco`` runs every sign-off check with the
 patched RTL, so that ``rtl`` compares the final netlist with it.
 
-Running one test by hand
-------------------------
+Running one test alone
+----------------------
 
 .. code-block:: sh
 
