@@ -97,6 +97,10 @@ new RTL.
      - func with shift mode's hold checks: hold -418.4 ps SS and -256.8 ps
        FF before, 13,368 hold buffers, -23.4 ps SS and -20.3 ps FF after;
        setup -27.0 ps (TNS -103.0) SS; 0 congested gcells
+   * - detailed route
+     - 04:58 (58.2 minutes in the router)
+     - 0 violations after six iterations: 58,530, 6,756, 3,995, 115, 7, 0;
+       47.3 GB peak
 
 The global-route stage stopped
 ------------------------------

@@ -240,10 +240,10 @@ Runs
      - 28,189.0 um2 of cells at the floorplan (52.34% with the macros)
    * - 026 layout run of the RTL with five mends
      - clean clone of d4a1c35 (two more RTL mends: dithered blends, B's exponent from the power sums)
-     - clock tree at 01:51; global route under way
-     - -1.6 after the clock tree (placement estimates)
-     - -2.3 after the clock tree
-     - -72.5 after the clock tree, before the hold stage
-     -
-     -
+     - global route stopped on EST-0104 after the clock balance; resumed at d51d7d3: routed database (0 violations), ECO stage started
+     - -12.4 after the global route's repair, -27.0 after the hold stage (global-route parasitics)
+     - -103.0 after the hold stage
+     - -20.3 after the hold stage (ECO to follow)
+     - 0
+     - 0 router violations after the detailed route
      - 28,317.0 um2 of cells at the floorplan (52.48% with the macros)
