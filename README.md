@@ -183,7 +183,8 @@ run at 9922122 (`make eco-equiv`, `make signoff-eco`).
 
 Open: the layout and sign-off of the current RTL (runs/026, the release
 command from a clean clone of d4a1c35, resumed at global route at d51d7d3,
-is under way; runs/025, the run of
+has a routed database with 0 violations, and its ECO, final stage and
+sign-off are still to run; runs/025, the run of
 the RTL with the first three mends, reached a routed final database that
 missed setup by 31.4 ps on one SRAM read path and hold by 2.5 ps on one
 scan input), so hand-off views, release note and every layout figure are
