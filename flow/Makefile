@@ -40,12 +40,11 @@ export FLOW_RCX_RULES := $(RCX_RULES)
 # (which stopped on DRT-1231 in runs/017).
 FLOW_ECO ?= 1
 export FLOW_ECO_REROUTE ?= 1
-# The ECO's setup and hold margins in ps. Nets that the ECO changes are
-# timed on placement estimates, whose wire capacitance came out 0.79 to 1.28
-# times the extracted one (10th to 90th percentile, runs/025), so hold keeps
-# 20 ps. A scan hop that the ECO read at +14.9 ps ended at -2.3 ps.
+# The ECO's setup and hold margins in ps, over extracted parasitics. At a
+# hold margin of 20 ps (runs/026) 22,166 endpoints fell under it, and the
+# repair stopped at -3.4 ps after 249 buffers and 3% more area.
 export FLOW_ECO_SETUP_MARGIN ?= 5
-export FLOW_ECO_HOLD_MARGIN ?= 20
+export FLOW_ECO_HOLD_MARGIN ?= 10
 # register clock pins over FLOW_ECO_CLOCK_SLEW ps at SS (extracted) get a
 # repeater when they sit over FLOW_ECO_CLOCK_REPEAT um from their driver,
 # else a copy of their leaf buffer (signoff's clock slew limit is 60 ps at TT)

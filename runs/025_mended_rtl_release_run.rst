@@ -476,9 +476,9 @@ later than on the final extraction (368.39 against 351.27 ps). Over 714
 sampled signal nets of 2 to 6 pins on the final database, the estimated
 wire capacitance was 0.99 times the extracted one at the median and 0.79
 to 1.28 times between the 10th and 90th percentiles, so the estimate has
-no bias but a spread that a 10 ps margin does not cover for hold. The
-ECO's hold margin is now 20 ps (``FLOW_ECO_HOLD_MARGIN``), which leaves
-+2.8 ps at this endpoint by the same figures.
+no bias but a spread that a 10 ps margin does not cover for hold. A hold
+margin of 20 ps for the whole ECO was tried in runs/026 and taken back,
+since 22,166 endpoints fell under it.
 
 Open
 ----

@@ -132,7 +132,7 @@ The balance now estimates every net from placement and then from the global
 routes after any removal, and undoes a round that leaves the skew wider
 than it found it, which ends the balance (``flow/scripts/clock_balance.tcl``,
 d51d7d3). The chain was resumed at the global-route stage in the same
-clone, moved to d51d7d3, which also brings the ECO's 20 ps hold margin
+clone, moved to d51d7d3, which also brought an ECO hold margin of 20 ps
 (506f3cb); the flow's other inputs are unchanged.
 
 In the resumed stage the balance went through the same first four rounds
@@ -149,3 +149,42 @@ and then undid round 5:
 The undo did not bring back round 4's 51.1 ps: the nets that lost their pads
 were routed once more, and the latest sinks came out 9.5 ps later than
 after round 4. The repair then started as it should.
+
+The ECO at a 20 ps hold margin
+------------------------------
+
+The ECO stage started at 04:59 on the routed database, with the hold margin
+raised from 10 to 20 ps after runs/025, where the estimated parasitics of
+the nets that the ECO changes had read one scan hop 17.1 ps slow:
+
+.. code-block:: text
+
+   routed, extracted: setup WNS -26.2 ps, TNS -152.8 ps SS; hold WNS -28.4 ps SS, -28.7 ps FF
+   after setup repair: setup WNS -4.1 ps, TNS -7.7 ps SS; hold WNS -27.3 ps SS, -28.7 ps FF
+   SRAM clock advance: u_dbank.u_ram read setup -3.5 ps, room 11.6 ps (write setup 214.0, output hold 139.8, clock 469.8 ps, register mean 488.2); 3 exclusive pads (24.2 18.7 19.7); 0 out (0.0 ps)
+   [INFO RSZ-0046] Found 22166 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 249 hold buffers.
+   after hold repair: setup WNS -3.5 ps, TNS -3.8 ps SS; hold WNS 18.7 ps SS, -3.4 ps FF
+   ECO: 21754 new, resized or moved cells, 43271 nets routed again
+
+At 20 ps, 22,166 endpoints fell under the margin (899 at 10 ps in
+runs/025), and the repair stopped at -3.4 ps at FF after 249 buffers with
+3.0% more area, so that legalization moved 21,754 cells (21,742 um in all,
+up to 21.8 um). The stage was stopped in its route, and the margin is back
+at 10 ps. The errors that it was meant to cover sit on the nets that the
+hold repair itself changes, so a guard on the capture clocks of the
+endpoints that the repair must touch would keep the other 21,000 out of it;
+that has not been tried. The SRAM's clock was already 18.4 ps ahead of the
+register mean, so the plan left no room for a pad, and the read path stays
+at -3.5 ps for the final stage's VT swap.
+
+Open
+----
+
+- The ECO stage at a 10 ps hold margin, the ECO route, the final stage and
+  the full sign-off with the pinned command, from this run's routed
+  database (``route.odb``, 04:58).
+- The skew at global route was 58.6 ps after the undone round (runs/025:
+  57.8, release 1.0: 52.9); the own script's limit of 80 ps is judged on
+  the final extraction.
