@@ -75,7 +75,10 @@ condition at 10 channels comes from the intensity channel. Its low-frequency
 bins hold most of B's power and set B's block exponent, so with little
 texture the high-frequency bins keep only a few bits of B. Without a
 regularizer their quotients are then coarse, and a low-contrast window
-tracked on itself at LAMBDA = 0 reported a peak up to 6% low. A periodic
+tracked on itself at LAMBDA = 0 can report a peak more than 3% low, with no
+bound stated here: the weaker the texture, the further below it can lie. The
+Verification document, Peak accuracy, gives the figures of the scenes
+measured there. A periodic
 pattern leaves most bins with almost no power, and the same happens there at
 any channel count.
 

@@ -1490,7 +1490,7 @@ module trk_scale #(
     // holds the state one step ahead of the reference model, so the rounding
     // adder sees no XOR tree.
     always @(posedge clk) begin
-        if (rst || (state == IDLE && start && init))
+        if (rst || (state == PREPARE && frame_init))
             denominator_dither <= xorshift(DENOMINATOR_SEED);
         else if (denominator_delay[10] && denominator_pass)
             denominator_dither <= xorshift(denominator_dither);
@@ -1730,7 +1730,7 @@ module trk_scale #(
 
     // Dither generator, one step per value of the second pass
     always @(posedge clk) begin
-        if (rst || (state == IDLE && start && init))
+        if (rst || (state == PREPARE && frame_init))
             numerator_dither <= xorshift(NUMERATOR_SEED);
         else if (numerator_delay[10] && numerator_pass)
             numerator_dither <= xorshift(numerator_dither);

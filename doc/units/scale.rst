@@ -200,7 +200,9 @@ dither.
 The values of r come from two 32-bit xorshift generators,
 ``x ^= x << 13``, ``x ^= x >> 17``, ``x ^= x << 5``. An init frame seeds
 the numerator generator with 0x6C078965 and the denominator generator with
-0x5851F42D when it starts. Both step in every frame, init frames included,
+0x5851F42D when its update starts (state PREPARE), so an init frame that is
+abandoned before its update, by a malformed stream or a fabric reset, leaves
+both states as they were. Both step in every frame, init frames included,
 and keep their state from one frame to the next. The numerator generator
 steps once for every value of the writing pass, in the order in which the
 words and their lanes are written, which is bin order ``n = 17 d + k``.

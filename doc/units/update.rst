@@ -194,10 +194,12 @@ reference model carries the two states from one call to the next.
 The high 16 bits of B' are written to words 0 to 67 and the low 8 bits to
 words 68 to 101. The low bits matter for small bins at small eta. Take a bin
 at 36 LSB of the high part (B = 9,216) whose power rises to 54 LSB
-(S' = 13,821) at ETA = 0x0666. One update gives
-B' = 9,216 + round(1,638 x 4,605 / 2^16) = 9,331, and B follows the power
-at the rate eta. With a 16-bit B the same update adds round(0.45) = 0, and B
-stays at 36 for good.
+(S' = 13,821) at ETA = 0x0666. Step 8 gives
+B' = 9,216 + floor((1,638 x 4,605 + r) / 2^16), which is 9,331, or 9,332
+for r of 59,186 or more, and B follows the power at the rate eta. With a
+16-bit B the same update would add floor((1,638 x 18 + r) / 2^16), which is
+1 for r of 36,052 or more and 0 otherwise: B would follow the power only on
+average, in steps of a whole high-part LSB.
 
 Shifts beyond the width of the value give 0 (or the rounded carry), exactly
 as the formulas say, so the hardware clamps them to the first shift that does.
