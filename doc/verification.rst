@@ -136,6 +136,19 @@ These are the entries of ``bench.plusargs`` in ``design.json``.
        with MODEL_VALID kept, no result beat, then the good frame must match.
        A stream that stops early must leave BUSY set until a core reset.
      - OP-3
+   * - ``+test=reinit +seed=1``
+     - Case ``reinit``, a texture of 40 grey levels RMS that fills the
+       window, zoomed by powers of 1.04 and moved by up to 2 pixels. Frames
+       0 to 3 train the model, then a copy of frame 0 with INIT ends early,
+       three ways with a core reset between them: ``pix_tlast`` missing on
+       the frame's last beat (STREAM_ERROR with MODEL_VALID kept), a fabric
+       reset after 2,112 to 3,000 beats, and a fabric reset right after
+       START. Frames 4 to 6 must then match, which they do only if the
+       abandoned init frame left both models and the scale unit's dither
+       generators as they were. The RTL of 30700a4, which seeded the scale
+       generators at START, fails each way at 6, 8 and 10 channels by one
+       LSB of the scale offset (frame 5 at 6 channels, frame 6 at 8 and 10).
+     - OP-3
    * - ``+test=scenes +seed=1``
      - Cases ``flat``, ``edge`` (peak at the window edge), ``lowcontrast``
        (low-contrast target, then a scene change) and ``zoom`` (a zooming
@@ -840,9 +853,9 @@ The block is built at ``NUM_CHANNELS`` = 6, so the sign-off bench runs at 6.
 RTL whose ``NUM_CHANNELS`` default is changed to 8 and to 10, because the
 sign-off bench may not override a parameter. The bench reads the channel
 count from ID and takes the cases from ``tests/cases/c8`` or
-``tests/cases/c10``, which hold the ``workload``, ``peak``,
+``tests/cases/c10``, which hold the ``workload``, ``peak``, ``reinit``,
 ``learning_slow`` and ``learning`` cases. The make target runs
-``+test=workload``, ``+test=malformed``, ``+test=peak``,
+``+test=workload``, ``+test=malformed``, ``+test=reinit``, ``+test=peak``,
 ``+test=learning_slow`` and ``+test=learning``, each within 120 s, and it
 is part of the function lane of ``make test``, so CI runs it. The learning
 tests run there at 6 channels as well. They are not among the sign-off

@@ -1867,6 +1867,77 @@ module wesel_trk_tb;
     check_no_model();
   endtask
 
+  // An init frame that ends before its update must leave the model as it
+  // was, the scale unit's dither generators included, so the frames after
+  // it give the beats of a model that never saw it. Frames 0 to 3 of the
+  // reinit case train the model; then a copy of frame 0 with INIT ends
+  // early, three ways in turn with a core reset between them: TLAST missing
+  // on the frame's last beat (STREAM_ERROR, MODEL_VALID kept), a fabric
+  // reset while the patches stream, and a fabric reset right after START.
+  // Frames 4 to 6 must then equal the case file.
+  task automatic test_reinit();
+    int cut;
+    load_case("reinit");
+    check_file_seq = 1'b1;
+    gap_percent = 5;
+    gap_longest = 3;
+    reg_write(ADDR_IRQ_EN, 32'h1);
+    for (int way = 0; way < 3; way++) begin
+      if (way > 0) begin
+        idle_core_reset();
+        reg_write(ADDR_IRQ_EN, 32'h1);
+      end
+      for (int frame = 0; frame < 4; frame++) begin
+        run_frame(frame);
+      end
+      case (way)
+        0: begin
+          $display("reinit: init frame without TLAST on its last beat");
+          launch_frame(0, FRAME_BEATS, FAULT_MISSING_LAST, FRAME_BEATS - 1);
+          wait_stream();
+          finish_frame(status_of(CODE_STREAM_ERROR, 1'b1), "stream_error");
+        end
+        1: begin
+          cut = WINDOW_BEATS + 2 * PATCH_BEATS + $urandom % 889;
+          $display("reinit: fabric reset after %0d beats of the init frame", cut);
+          launch_frame(0);
+          while (stream_taken < cut) begin
+            @(posedge core_clk);
+          end
+          fork
+            fabric_reset();
+            begin
+              wait (fabric_rst_n === 1'b0);
+              core_cycles(FABRIC_RESET_TAKEN);
+              stream_abort = 1'b1;
+              frame_open <= 1'b0;
+            end
+          join
+          wait_stream();
+          stream_abort = 1'b0;
+          check_quiet(32'h0, "reinit fabric reset in the patches");
+        end
+        default: begin
+          $display("reinit: fabric reset right after the init frame's START");
+          reset_after_start();
+          fork
+            fabric_reset();
+            begin
+              wait (fabric_rst_n === 1'b0);
+              core_cycles(FABRIC_RESET_TAKEN);
+              frame_open <= 1'b0;
+            end
+          join
+          check_quiet(32'h0, "reinit fabric reset after start");
+        end
+      endcase
+      for (int frame = 4; frame < frame_count; frame++) begin
+        run_frame(frame);
+      end
+      wait_beats($sformatf("reinit, way %0d", way));
+    end
+  endtask
+
   // The flat, edge, lowcontrast and zoom cases in turn, with an idle core
   // reset between them so that each case starts from its own result count.
   task automatic test_scenes();
@@ -1931,6 +2002,7 @@ module wesel_trk_tb;
       "edge": test_case("edge");
       "lowcontrast": test_case("lowcontrast");
       "zoom": test_case("zoom");
+      "reinit": test_reinit();
       "scenes": test_scenes();
       "config": test_config();
       "peak": test_peak();

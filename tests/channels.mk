@@ -2,7 +2,7 @@
 # since the sign-off bench may not override a parameter. The bench picks tests/cases/c<N> from the ID register.
 CHANNELS ?= 6
 OUT := build/channels/c$(CHANNELS)
-RUNS ?= +test=workload +test=malformed +test=peak +test=learning_slow +test=learning
+RUNS ?= +test=workload +test=malformed +test=reinit +test=peak +test=learning_slow +test=learning
 
 .PHONY: all
 all:

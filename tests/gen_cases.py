@@ -119,6 +119,51 @@ def path_zoom(index):
     return CENTRE + dx, CENTRE + dy, 28.0 * scenes.SCALE_STEP ** zoom
 
 
+# Per frame of the reinit case: the zoom of the whole texture as a power of
+# 1.04 and its shift in pixels, at the reset registers. The bench streams a
+# copy of frame 0, with INIT, between frames 3 and 4 and ends it early, so
+# frames 4 to 6 must give the beats of a model that never saw that copy. On
+# this texture a scale dither generator seeded again by the copy moves the
+# scale offset by one LSB within those three frames at 6, 8 and 10 channels.
+REINIT_FRAMES = [
+    (0.0, 0.0, 0.0),
+    (-1.0, 1.0, -1.0),
+    (-2.0, 2.0, 1.0),
+    (-1.0, -1.0, 2.0),
+    (-2.0, 1.0, 1.0),
+    (-1.0, -2.0, 1.0),
+    (0.0, 2.0, -1.0),
+]
+REINIT_TEXTURE = (3, 40.0)
+REINIT_ZOOM = 1.04
+
+
+class ZoomTexture:
+    """A texture of `rms` grey levels RMS around mid-grey that fills the window and the patches, zoomed and moved as a whole."""
+
+    def __init__(self, seed, rms):
+        self.texture = scenes.Texture(seed * 2 + 301, 12, 6.0, 24.0)
+        self.gain = rms * math.sqrt(2.0)
+
+    def value(self, x, y, zoom, dx, dy):
+        factor = REINIT_ZOOM ** zoom
+        centre = scenes.WINDOW / 2
+        level = 128.0 + self.gain * self.texture.at((x - centre - dx) / factor, (y - centre - dy) / factor)
+        return max(0, min(255, int(round(level))))
+
+    def frame(self, zoom, dx, dy):
+        size = scenes.WINDOW
+        patch = scenes.PATCH
+        window = [[self.value(x, y, zoom, dx, dy) for x in range(size)] for y in range(size)]
+        patches = []
+        for step in range(scenes.SCALES):
+            side = 4.0 * 28.0 * scenes.SCALE_STEP ** (step - scenes.SCALES // 2)
+            patches.append([[self.value(size / 2 + (x + 0.5 - patch / 2) * side / patch,
+                                        size / 2 + (y + 0.5 - patch / 2) * side / patch, zoom, dx, dy)
+                             for x in range(patch)] for y in range(patch)])
+        return window, patches
+
+
 # Learning cases: an init frame and 150 tracking frames of a texture that fades
 # towards a second one, at one ETA each and the reset LAMBDA. Only the two end
 # frames are stored, and mix.hex gives the bench each frame's weight.
@@ -136,6 +181,7 @@ CASES = {
     "config": (len(CONFIG_FRAMES), path_config, None, {}),
     "peak": (len(PEAK_FRAMES), path_peak, lambda index: 9, {}),
     "zoom": (len(ZOOM_FRAMES), path_zoom, lambda index: 21, {}),
+    "reinit": (len(REINIT_FRAMES), None, None, {}),
     "learning_slow": (LEARNING_FRAMES + 1, None, None, {}),
     "learning": (LEARNING_FRAMES + 1, None, None, {}),
 }
@@ -147,8 +193,8 @@ FLOAT_PEAK_CASES = ["peak", "learning_slow", "learning"]
 # the target's own zoom shows up as a scale offset.
 PATCH_RADIUS = {"config": 28.0, "zoom": 28.0}
 
-SIZES = {6: list(CASES), 8: ["workload", "peak", "learning_slow", "learning"],
-         10: ["workload", "peak", "learning_slow", "learning"]}
+SIZES = {6: list(CASES), 8: ["workload", "peak", "reinit", "learning_slow", "learning"],
+         10: ["workload", "peak", "reinit", "learning_slow", "learning"]}
 
 
 def frame_config(name, index):
@@ -166,6 +212,8 @@ def frame_pixels(name, index):
     """(window, patches) of one frame of a case."""
     if name in LEARNING_ETA:
         return fade.frame(index)
+    if name == "reinit":
+        return reinit_texture.frame(*REINIT_FRAMES[index])
     count, path, scene_of, options = CASES[name]
     scene = frame_scene(name, index)
     target_x, target_y, radius = path(index)
@@ -203,6 +251,7 @@ class SeedCount:
 
 
 fade = scenes.Fade(*FADE)
+reinit_texture = ZoomTexture(*REINIT_TEXTURE)
 
 # seed coverage of the cases, printed per channel count
 seeds = SeedCount()

@@ -356,7 +356,7 @@ Verilog, Python 3 with numpy.
 | `make -C tests/unit/update step-bad` | The denominator-step test on the 16-bit model of 2246a61, which it must fail |
 | `tests/unit/control/crossing_faults.sh` | The bench on copies of the RTL with a crossing or reset fault; it must catch each default fault (one more, `start_clear`, is not caught, see SR-4 in the design review) |
 | `make cases` | Regenerates `tests/cases/` from the model |
-| `make channels` | The bench at 8 and 10 channels (LM-5): the workload, malformed, peak and both learning runs; and the two learning runs at 6 channels, which are too long for the sign-off bench's netlist runs |
+| `make channels` | The bench at 8 and 10 channels (LM-5): the workload, malformed, reinit, peak and both learning runs; and the two learning runs at 6 channels, which are too long for the sign-off bench's netlist runs |
 | `make model-drift` | 600-frame closed-loop model runs (OP-2) |
 | `make model-peak` | The model's reported peak against a floating-point evaluation of the Algorithm at 6, 8 and 10 channels, 150-frame learning runs included (in CI); `model-peak-full` runs the broad set behind the specification's 3% with four processes, `model-peak-bad` shows the check failing on the model of 9922122 and `model-learning-bad` the learning runs failing on the model of 219f3b0 |
 | `make model-scale` | The scale model against its floating-point recursion over 150 frames (in CI); `model-scale-bad` shows it failing on the model of 219f3b0 |
