@@ -136,7 +136,16 @@ These are the entries of ``bench.plusargs`` in ``design.json``.
        with MODEL_VALID kept, no result beat, then the good frame must match.
        A stream that stops early must leave BUSY set until a core reset.
      - OP-3
-   * - ``+test=reinit +seed=1``
+   * - ``+test=scenes,reinit +seed=1`` (first test)
+     - Cases ``flat``, ``edge`` (peak at the window edge), ``lowcontrast``
+       (low-contrast target, then a scene change) and ``zoom`` (a zooming
+       target whose scale offsets lie next to a rounding boundary, see
+       `Mutants`_) in turn, with light random stalls on both streams.
+       Between two cases an idle core reset must clear MODEL_VALID, leave
+       CODE as it was and set neither DONE nor BUSY, and the result count
+       starts again at 0.
+     - OP-1, OP-3
+   * - ``+test=scenes,reinit +seed=1`` (second test, after an idle core reset)
      - Case ``reinit``, a texture of 40 grey levels RMS that fills the
        window, zoomed by powers of 1.04 and moved by up to 2 pixels. Frames
        0 to 3 train the model, then a copy of frame 0 with INIT ends early,
@@ -149,15 +158,6 @@ These are the entries of ``bench.plusargs`` in ``design.json``.
        generators at START, fails each way at 6, 8 and 10 channels by one
        LSB of the scale offset (frame 5 at 6 channels, frame 6 at 8 and 10).
      - OP-3
-   * - ``+test=scenes +seed=1``
-     - Cases ``flat``, ``edge`` (peak at the window edge), ``lowcontrast``
-       (low-contrast target, then a scene change) and ``zoom`` (a zooming
-       target whose scale offsets lie next to a rounding boundary, see
-       `Mutants`_) in turn, with light random stalls on both streams.
-       Between two cases an idle core reset must clear MODEL_VALID, leave
-       CODE as it was and set neither DONE nor BUSY, and the result count
-       starts again at 0.
-     - OP-1, OP-3
    * - ``+test=config +seed=1``
      - Case ``config``, ten frames that each write their own ETA, LAMBDA,
        SCALE_ETA and SCALE_LAMBDA: rates from 0 through 1 to 0xFFFF, and

@@ -86,7 +86,7 @@ that made it.
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
 | Track-and-update cycles (workload) | 130,000 at 8 channels | 28,993 at 6, 35,826 at 8, 43,754 at 10 (the update takes 1,122 C + 56 cycles with its first pass; f18f089: 25,710, 31,461, 38,293) | d4a1c35 RTL, `make test-function` (`signoff --only bench`, `make channels`); release 1.0: 25,710 at 6 on its database, runs/023 |
-| Bench on RTL, every result beat against the model | all runs pass | 16 of 16 items (twelve runs) at 6 channels, the workload, malformed, peak and both learning runs at 8 and 10 channels, and the learning runs at 6, on the cases of the current model | d4a1c35, `make test-function` |
+| Bench on RTL, every result beat against the model | all runs pass | 16 of 16 items (twelve runs, `+test=scenes,reinit` among them) at 6 channels, the workload, malformed, reinit, peak and both learning runs at 8 and 10 channels, and the learning runs at 6, on the cases of the current model | d4a1c35, `make test-function`; reinit from 4b6130d (`signoff run --only design,bench`, `make channels`) |
 | Reported peak against the floating-point Algorithm | within 3% (specification, Algorithm) | model: 4,686 of 4,686 judged beats of the broad set within 3%, ratios 0.990 to 1.021, among them 3,600 beats of 150-frame learning runs; in CI 989 of 989 (the model of 219f3b0 misses 409 of the 900 learning beats, down to 0.906; the model of 9922122 misses all 989). RTL: `+test=peak` and both learning tests pass at 6, 8 and 10 channels; on cases written from the model of 219f3b0 the RTL of a79e613 matches every beat and misses 409 of 900 learning peaks. Outside the stated conditions, at 10 channels and LAMBDA = 0 the broad set's two weak scenes (scene contrast 4 and 8) give ratios down to 0.9425, which is no bound: a weaker or smoother texture can lie further below; checkerboards give up to 2.26 times | 1d2afdb model (9469bf8 the same), `make model-peak-full`; d4a1c35, `make model-peak model-learning-bad model-peak-bad` and `make channels`; a79e613 learning tests on the old cases (doc/verification.rst, Peak accuracy) |
 | Scale model against its floating-point recursion, 150 frames at SCALE_ETA 0x028F | numerator within 0.5% rms at every frame (own check) | 0.21%, 0.24% and 0.18% at worst at 6, 8 and 10 channels; the model of 219f3b0 exceeds 0.5% from frame 54 on (1.42% at frame 150 at 10 channels) | d4a1c35, `make model-scale model-scale-bad` |
 | Coverage (lines, branches) | 90% | 98.23%, 97.46% (f18f089: 98.26%, 97.47%; 94.73% and 91.17% at b03d8dd) | d4a1c35, `signoff --only coverage` |
