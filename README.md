@@ -10,7 +10,7 @@ window. It is one flat ASAP7 block at 1.188 GHz with an AHB-Lite slave on a
 ![final database of runs/023, the release 1.0 database, wires without the supply nets](runs/pictures/023_final_layout.png)
 
 The RTL at this commit is not yet laid out. Since release 1.0 it mends
-five faults, each with the reference model and a test that failed before
+six faults, each with the reference model and a test that failed before
 it: the scale unit's inverse DFT now reaches every phase at s = 32, so a
 scale response that peaks at s = 31 or 32 (or whose y[32] is the
 runner-up) gives the model's scale; the update takes its exponents from
@@ -19,12 +19,15 @@ and the correlator divides by the whole 24-bit B; every blend of the
 translation and scale models rounds its step with a dither, so that weak
 bins keep following the data at any ETA; and a fabric reset leaves INIT
 and the configuration unchanged until the core sees it, so no unit clock
-can stay on between frames. The reported peak is the Algorithm's response
+can stay on between frames; and an init frame that is abandoned (by a
+malformed stream or a fabric reset) leaves the scale unit's dither
+generators as they were, since they are seeded when the init frame's
+update starts. The reported peak is the Algorithm's response
 within 3% (specification, Algorithm), at every frame of 150-frame learning
 runs at ETA 0x028F and 0x0666 as well. ECO 1's change (`den_valid` in
 `trk_corr` as one register) is in the RTL itself. The bench passes on this
 RTL at 6, 8 and 10 channels, every result beat bit for bit against the
-model (d4a1c35).
+model (d4a1c35; the reinit test at b89919e).
 
 The layout run of the RTL with the first three mends (runs/025) reached a
 routed final database that missed setup by 31.4 ps on one SRAM read path
@@ -86,7 +89,7 @@ that made it.
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
 | Track-and-update cycles (workload) | 130,000 at 8 channels | 28,993 at 6, 35,826 at 8, 43,754 at 10 (the update takes 1,122 C + 56 cycles with its first pass; f18f089: 25,710, 31,461, 38,293) | d4a1c35 RTL, `make test-function` (`signoff --only bench`, `make channels`); release 1.0: 25,710 at 6 on its database, runs/023 |
-| Bench on RTL, every result beat against the model | all runs pass | 16 of 16 items (twelve runs, `+test=scenes,reinit` among them) at 6 channels, the workload, malformed, reinit, peak and both learning runs at 8 and 10 channels, and the learning runs at 6, on the cases of the current model | d4a1c35, `make test-function`; reinit from 4b6130d (`signoff run --only design,bench`, `make channels`) |
+| Bench on RTL, every result beat against the model | all runs pass | 16 of 16 items (twelve runs, `+test=scenes,reinit` among them) at 6 channels, the workload, malformed, reinit, peak and both learning runs at 8 and 10 channels, and the learning runs at 6, on the cases of the current model | d4a1c35, `make test-function`; reinit from b89919e (`signoff run --only design,bench`, `make channels`) |
 | Reported peak against the floating-point Algorithm | within 3% (specification, Algorithm) | model: 4,686 of 4,686 judged beats of the broad set within 3%, ratios 0.990 to 1.021, among them 3,600 beats of 150-frame learning runs; in CI 989 of 989 (the model of 219f3b0 misses 409 of the 900 learning beats, down to 0.906; the model of 9922122 misses all 989). RTL: `+test=peak` and both learning tests pass at 6, 8 and 10 channels; on cases written from the model of 219f3b0 the RTL of a79e613 matches every beat and misses 409 of 900 learning peaks. Outside the stated conditions, at 10 channels and LAMBDA = 0 the broad set's two weak scenes (scene contrast 4 and 8) give ratios down to 0.9425, which is no bound: a weaker or smoother texture can lie further below; checkerboards give up to 2.26 times | 1d2afdb model (9469bf8 the same), `make model-peak-full`; d4a1c35, `make model-peak model-learning-bad model-peak-bad` and `make channels`; a79e613 learning tests on the old cases (doc/verification.rst, Peak accuracy) |
 | Scale model against its floating-point recursion, 150 frames at SCALE_ETA 0x028F | numerator within 0.5% rms at every frame (own check) | 0.21%, 0.24% and 0.18% at worst at 6, 8 and 10 channels; the model of 219f3b0 exceeds 0.5% from frame 54 on (1.42% at frame 150 at 10 channels) | d4a1c35, `make model-scale model-scale-bad` |
 | Coverage (lines, branches) | 90% | 98.23%, 97.46% (f18f089: 98.26%, 97.47%; 94.73% and 91.17% at b03d8dd) | d4a1c35, `signoff --only coverage` |
