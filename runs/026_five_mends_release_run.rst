@@ -179,12 +179,42 @@ that has not been tried. The SRAM's clock was already 18.4 ps ahead of the
 register mean, so the plan left no room for a pad, and the read path stays
 at -3.5 ps for the final stage's VT swap.
 
+The ECO and final stages at a 10 ps hold margin
+-----------------------------------------------
+
+Since the RTL of this run was then mended once more (runs/027), its routed
+database was taken on through the ECO and final stages as a trial of the
+flow, not as a release: ``make final`` in the same clone with the flow of
+fca61ba (hold margin 10 ps; the other flow inputs as at d51d7d3), from
+06:15 to 07:49, beside runs/027 and at a lower priority.
+
+.. code-block:: text
+
+   routed, extracted: setup WNS -26.2 ps, TNS -152.8 ps SS; hold WNS -28.4 ps SS, -28.7 ps FF
+   after setup repair: setup WNS -4.1 ps, TNS -7.7 ps SS; hold WNS -27.3 ps SS, -28.7 ps FF
+   after the SRAM clock advance: setup WNS -3.5 ps, TNS -3.5 ps SS; hold WNS -27.3 ps SS, -28.7 ps FF
+   ECO: hold guard of 28 ps (8 ps of the SDC and 20 ps) at 265 register clock pins
+   [INFO RSZ-0046] Found 1005 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 111 hold buffers.
+   after hold repair: setup WNS -3.5 ps, TNS -3.5 ps SS; hold WNS 12.5 ps SS, 10.0 ps FF
+   ECO: 1648 new, resized or moved cells, 3178 nets routed again
+   ECO detailed route: 0 violations left
+   final, extracted: setup WNS -9.6 ps, TNS -35.7 ps SS; hold WNS 10.2 ps SS, 4.0 ps FF
+   VT round 1: 26 paths under 3.0 ps, 21 cells to SLVT, 0 back for hold, 0 back for slew or load: setup WNS -3.1 ps, TNS -3.5 ps SS; hold WNS 10.2 ps SS, 4.0 ps FF
+   VT round 2: 5 paths under 3.0 ps, 4 cells to SLVT, 0 back for hold, 0 back for slew or load: setup WNS 3.9 ps, TNS 0.0 ps SS; hold WNS 10.2 ps SS, 4.0 ps FF
+
+The ECO route took 56 minutes (0 violations after the fourth optimization
+iteration, 45.6 GB peak). The flow's own timing of the final database
+meets setup and hold at every corner (+3.9 ps SS, +4.0 ps FF): the ECO read
+the worst setup path at -3.5 ps, the route left it at -9.6, and the VT swap
+took it to +3.9; hold lost 6 ps at FF in the route and kept 4 ps. No
+sign-off was run on this database.
+
 Open
 ----
 
-- The ECO stage at a 10 ps hold margin, the ECO route, the final stage and
-  the full sign-off with the pinned command, from this run's routed
-  database (``route.odb``, 04:58).
+- Sign-off of this run's database was not run; its RTL is not the current
+  one.
 - The skew at global route was 58.6 ps after the undone round (runs/025:
   57.8, release 1.0: 52.9); the own script's limit of 80 ps is judged on
   the final extraction.

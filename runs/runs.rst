@@ -240,10 +240,10 @@ Runs
      - 28,189.0 um2 of cells at the floorplan (52.34% with the macros)
    * - 026 layout run of the RTL with five mends
      - clean clone of d4a1c35 (two more RTL mends: dithered blends, B's exponent from the power sums)
-     - global route stopped on EST-0104 after the clock balance; resumed at d51d7d3: routed database (0 violations); the ECO at a 20 ps hold margin stopped in its route (hold -3.4 ps FF, 21,754 cells moved)
-     - -12.4 after the global route's repair, -27.0 after the hold stage (global-route parasitics)
-     - -103.0 after the hold stage
-     - -20.3 after the hold stage (ECO to follow)
+     - global route stopped on EST-0104 after the clock balance; resumed at d51d7d3: routed database (0 violations); the ECO at a 20 ps hold margin stopped in its route (hold -3.4 ps FF, 21,754 cells moved); at 10 ps (flow of fca61ba) the ECO and final stages ran as a trial: final database and GDS, no sign-off
+     - -12.4 after the global route's repair, -27.0 after the hold stage (global-route parasitics); trial: -9.6 on the final extraction, +3.9 after the VT swap (flow STA)
+     - -103.0 after the hold stage; trial: 0.0 after the VT swap
+     - -20.3 after the hold stage; trial: +4.0 FF, +10.2 SS on the final extraction (flow STA)
      - 0
-     - 0 router violations after the detailed route
+     - 0 router violations after the detailed route and the ECO route
      - 28,317.0 um2 of cells at the floorplan (52.48% with the macros)
