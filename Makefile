@@ -102,9 +102,12 @@ unit-tests:
 	tests/unit/control/run.sh
 
 # the bench at other channel counts (LM-5), and the learning tests, which are too long for
-# the sign-off bench's netlist runs; the sign-off bench cannot change a parameter
+# the sign-off bench's netlist runs; the sign-off bench cannot change a parameter. At 6
+# channels also the subpixel_reset test with its stops checked inside the design, and the
+# same test with the bench's count of division edges one off, which that check must fail.
 channels:
-	$(MAKE) -f tests/channels.mk CHANNELS=6 RUNS="+test=learning_slow +test=learning"
+	$(MAKE) -f tests/channels.mk CHANNELS=6 RUNS="+test=subpixel_reset +test=learning_slow +test=learning" \
+	  BAD_RUN="+test=subpixel_reset +subpixel_shift=1" BAD_MESSAGE="BENCH FAIL subpixel_window"
 	$(MAKE) -f tests/channels.mk CHANNELS=8
 	$(MAKE) -f tests/channels.mk CHANNELS=10
 

@@ -48,7 +48,7 @@
       "+test=both_reset +seed=1",
       "+test=random_start +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=malformed +seed=1",
-      "+test=scenes,reinit +seed=1",
+      "+test=scenes,reinit,subpixel_reset +seed=1",
       "+test=config +seed=1",
       "+test=peak +seed=1"
     ],

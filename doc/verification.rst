@@ -136,7 +136,7 @@ These are the entries of ``bench.plusargs`` in ``design.json``.
        with MODEL_VALID kept, no result beat, then the good frame must match.
        A stream that stops early must leave BUSY set until a core reset.
      - OP-3
-   * - ``+test=scenes,reinit +seed=1`` (first test)
+   * - ``+test=scenes,reinit,subpixel_reset +seed=1`` (first test)
      - Cases ``flat``, ``edge`` (peak at the window edge), ``lowcontrast``
        (low-contrast target, then a scene change) and ``zoom`` (a zooming
        target whose scale offsets lie next to a rounding boundary, see
@@ -145,7 +145,7 @@ These are the entries of ``bench.plusargs`` in ``design.json``.
        CODE as it was and set neither DONE nor BUSY, and the result count
        starts again at 0.
      - OP-1, OP-3
-   * - ``+test=scenes,reinit +seed=1`` (second test, after an idle core reset)
+   * - ``+test=scenes,reinit,subpixel_reset +seed=1`` (second test, after an idle core reset)
      - Case ``reinit``, a texture of 40 grey levels RMS that fills the
        window, zoomed by powers of 1.04 and moved by up to 2 pixels. Frames
        0 to 3 train the model, then a copy of frame 0 with INIT ends early,
@@ -157,6 +157,20 @@ These are the entries of ``bench.plusargs`` in ``design.json``.
        generators as they were. The RTL of 30700a4, which seeded the scale
        generators at START, fails each way at 6, 8 and 10 channels by one
        LSB of the scale offset (frame 5 at 6 channels, frame 6 at 8 and 10).
+     - OP-3
+   * - ``+test=scenes,reinit,subpixel_reset +seed=1`` (third test, after an idle core reset)
+     - Case ``subpixel``, an init frame and a tracking frame of a still,
+       low-contrast target. Each try runs both frames, the tracking frame
+       with its beat held on ``res_tvalid`` and compared there, and then a
+       copy of the tracking frame that a core reset stops in the scale
+       unit's subpixel division, aiming after each of its five low halves
+       in turn. The held beat falls at the first edge in reset, which gives
+       the bench the stop's place; a try that lands elsewhere, when the
+       synchronizer takes the reset a cycle late, is made again with the
+       reset moved. The tracking frame of the next try, and of a last pair,
+       must match. The case's scene is chosen so that a division that does
+       not start afresh after such a stop reports another scale offset (see
+       `Mutants`_). The test fails unless all five stops were made.
      - OP-3
    * - ``+test=config +seed=1``
      - Case ``config``, ten frames that each write their own ETA, LAMBDA,
@@ -729,6 +743,35 @@ user of the SN port and it has priority, so the extra write delays nothing.
 Over the twelve runs of f18f089 the extra write had 816 chances, and no
 read of its word came before the rewrite.
 
+One single-line fault outside the sign-off check's draw is seen only by
+``+test=subpixel_reset``: the deletion of ``division_high <= 1'b0;`` in
+``trk_scale.v`` (line 1125), the clear of the half flag when the subpixel
+division starts. The flag has no reset and toggles on each of the ten
+edges of a division, so a division that runs to its end leaves it at 0.
+Without the clear, a division starts on its upper half only after an abort
+stopped the one before after a low half, or from a power-up value of 1.
+It then takes the stopped division's low-half borrow for its first quotient
+bit, and that changes the bit only when the numerator and the divisor are
+equal above bit 15 and the stale low half did not borrow. The ``subpixel``
+case is chosen for both (``SUBPIXEL_SCENES`` in ``tests/gen_cases.py``,
+asserted there). No other run stops a division: a copy of the RTL that
+prints every stop of the scale unit found none in the subpixel step in the
+``core_reset``, ``fabric_reset``, ``both_reset``, ``random_start`` and
+``scenes,reinit`` runs, and the random-start run's seed starts the flag at
+0. With the clear deleted from a copy of the RTL of fbf02e8 and the bench built as
+the sign-off bench builds it, ``+test=scenes,reinit,subpixel_reset
++seed=1`` fails on two beats of the ``subpixel`` case:
+
+.. code-block:: text
+
+   BENCH FAIL res_beat at 1144822.047 ns: held beat is 009d9f000b000003 (dx 3 dy 0 scale 11 peak 2521 exp -16 seq 0), want 009d9f0fff000003 (dx 3 dy 0 scale -1 peak 2521 exp -16 seq 0) (subpixel try 4)
+   BENCH FAIL res_beat at 1265074.267 ns: beat 28 is 009d9f0008000003 (dx 3 dy 0 scale 8 peak 2521 exp -16 seq 0), want 009d9f0fff000003 (dx 3 dy 0 scale -1 peak 2521 exp -16 seq 0)
+
+Built as ``tests/channels.mk`` builds it, ``+test=subpixel_reset`` fails on
+3, 1 and 1 beats at 6, 8 and 10 channels. A power-up value of 1 would give
+the same error in the first tracking frame after power-up; no run starts
+the flag at 1, so that case is not tested.
+
 Four-state check
 ----------------
 
@@ -854,11 +897,25 @@ RTL whose ``NUM_CHANNELS`` default is changed to 8 and to 10, because the
 sign-off bench may not override a parameter. The bench reads the channel
 count from ID and takes the cases from ``tests/cases/c8`` or
 ``tests/cases/c10``, which hold the ``workload``, ``peak``, ``reinit``,
-``learning_slow`` and ``learning`` cases. The make target runs
-``+test=workload``, ``+test=malformed``, ``+test=reinit``, ``+test=peak``,
-``+test=learning_slow`` and ``+test=learning``, each within 120 s, and it
-is part of the function lane of ``make test``, so CI runs it. The learning
-tests run there at 6 channels as well. They are not among the sign-off
+``subpixel``, ``learning_slow`` and ``learning`` cases. The make target runs
+``+test=workload``, ``+test=malformed``, ``+test=reinit``,
+``+test=subpixel_reset``, ``+test=peak``, ``+test=learning_slow`` and
+``+test=learning``, each within 120 s, and it is part of the function lane
+of ``make test``, so CI runs it. The learning tests and
+``+test=subpixel_reset`` run there at 6 channels as well.
+
+``make channels`` builds the bench with ``TRK_WINDOW_CHECK``, which the
+sign-off bench leaves out because it reaches inside the design: at each core
+reset of ``+test=subpixel_reset`` it reads the state of the scale unit's
+division (state, step, ``quotient_bit`` and the half flag) and fails the
+run unless the number of division edges run before the stop equals the
+bench's own figure from the fall of ``res_tvalid``. That figure rests on the
+bench's measured distance from the end of the stream to the division
+(``SUBPIXEL_LEAD_6``, ``_8`` and ``_10``), so a change of the scale unit's
+timing fails this check rather than moving the stops out of the division
+unseen. At 6 channels the target also runs the test with
+``+subpixel_shift=1``, which puts the bench's count one edge off, and
+requires it to fail with ``subpixel_window``. They are not among the sign-off
 bench's runs, because sign-off repeats every run of its bench on both
 netlists, where a run of 151 frames would take hours. The bench is
 compiled at ``-O1``, except for the coroutine of its main initial block,

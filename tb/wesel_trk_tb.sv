@@ -1938,6 +1938,168 @@ module wesel_trk_tb;
     end
   endtask
 
+  // The core edge at which res_tvalid last fell. The core reset clears
+  // res_tvalid on the same edge as the logic behind it (specification,
+  // Clocks, resets and modes), so with a beat held this edge is the first
+  // that the core spends in reset.
+  longint res_fall_cycle = -1;
+  logic res_tvalid_seen = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (res_tvalid_seen === 1'b1 && res_tvalid !== 1'b1) begin
+      res_fall_cycle = core_cycle;
+    end
+    res_tvalid_seen = res_tvalid;
+  end
+
+  // Core edges from the one at which wait_stream returns after the subpixel
+  // case's tracking frame to the first edge of the scale unit's subpixel
+  // division, at 6, 8 and 10 channels, with no pixel gaps (the step after
+  // the inverse DFT and peak in Scale filter unit document, Timing). The
+  // division takes two edges per quotient bit, the low half first (Scale
+  // filter unit document, Detection), so a stop at edge LEAD + 2 j + 1
+  // leaves it after the low half of bit j. make channels runs the test with
+  // TRK_WINDOW_CHECK, which compares each stop with the division's state
+  // inside the design.
+  localparam int SUBPIXEL_LEAD_6 = 16685;
+  localparam int SUBPIXEL_LEAD_8 = 16688;
+  localparam int SUBPIXEL_LEAD_10 = 16695;
+  // edges from the one after which core_rst_n falls to the first edge in
+  // reset: two synchronizer flops, then the registers; one more when the
+  // first flop goes metastable
+  localparam int CORE_RESET_LATENCY = 3;
+  // tries at most per low half
+  localparam int SUBPIXEL_TRIES = 12;
+  // +subpixel_shift=N moves the bench's count of division edges by N, for
+  // the run of make channels that the window check must fail
+  int subpixel_shift = 0;
+
+  function automatic int subpixel_lead();
+    case (channels)
+      6: return SUBPIXEL_LEAD_6;
+      8: return SUBPIXEL_LEAD_8;
+      default: return SUBPIXEL_LEAD_10;
+    endcase
+  endfunction
+
+  // The beat of the frame just ended is held on res_tvalid and must equal
+  // the next expected beat.
+  task automatic check_held_beat(string what);
+    logic [63:0] expected;
+    if (res_tvalid !== 1'b1 || expected_beats.size() == 0) begin
+      fail("subpixel_held", $sformatf("no held beat to compare (%s)", what));
+      return;
+    end
+    expected = expected_beats[0];
+    expected[63:60] = 4'(res_seq);
+    if (res_tdata !== expected) begin
+      fail("res_beat", $sformatf("held beat is %s, want %s (%s)", beat_text(res_tdata), beat_text(expected), what));
+    end else begin
+      $display("held beat matches: %s", beat_text(res_tdata));
+    end
+  endtask
+
+  // The scale unit's subpixel division stopped by a core reset after each
+  // of its five low halves ("abort returns every part to idle at once",
+  // Scale filter unit document, Timing). A try runs the init frame, then the
+  // tracking frame with its beat held and compared on the port, then a copy
+  // of the tracking frame that a core reset stops near the division. The
+  // held beat falls at the first edge in reset, which gives the stop's place
+  // in the division; a try that misses its place, because the synchronizer
+  // took the reset a cycle late, is made again with the reset moved. The
+  // tracking frame of the next try, and of a last init and tracking pair,
+  // must give the case file's beat: the case is chosen so that a division
+  // that does not start afresh after such a stop reports another scale
+  // offset (tests/gen_cases.py, SUBPIXEL_SCENES).
+  task automatic test_subpixel_reset();
+    bit [4:0] stopped = 5'b0;
+    int tries = 0;
+    load_case("subpixel");
+    check_file_seq = 1'b1;
+    gap_percent = 0;
+    reg_write(ADDR_IRQ_EN, 32'h1);
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      int place;
+      int delay;
+      int aimed;
+      place = 2 * bit_index + 1;
+      delay = subpixel_lead() + subpixel_shift + place - CORE_RESET_LATENCY;
+      aimed = 0;
+      while (!stopped[bit_index] && aimed < SUBPIXEL_TRIES) begin
+        longint start;
+        int stop;
+        aimed++;
+        tries++;
+        run_frame(0);
+        res_hold = 1'b1;
+        run_frame(1);
+        check_held_beat($sformatf("subpixel try %0d", tries));
+        launch_frame(1);
+        wait_stream();
+        @(negedge core_clk);
+        start = core_cycle;
+        core_cycles(delay);
+        res_fall_cycle = -1;
+        core_reset_watched();
+        res_hold = 1'b0;
+        check_aborted($sformatf("subpixel try %0d", tries));
+        stop = int'(res_fall_cycle - start) - subpixel_lead() - subpixel_shift;
+        $display("subpixel try %0d: core reset %0d edges into the division (aiming at %0d)", tries, stop, place);
+`ifdef TRK_WINDOW_CHECK
+        check_division_stop(stop);
+`endif
+        if (res_fall_cycle < 0) begin
+          fail("subpixel_stop", "res_tvalid did not fall in the core reset");
+          return;
+        end
+        if (stop >= 1 && stop <= 9 && stop % 2 == 1) begin
+          stopped[(stop - 1) / 2] = 1'b1;
+        end
+        delay += place - stop;
+      end
+    end
+    run_pair();
+    wait_beats("subpixel reset");
+    if (stopped != 5'b11111) begin
+      fail("subpixel_stop", $sformatf("after %0d tries the division was stopped after the low halves %05b only", tries, stopped));
+    end else begin
+      $display("subpixel reset: the division was stopped after each of its five low halves in %0d tries", tries);
+    end
+  endtask
+
+`ifdef TRK_WINDOW_CHECK
+  // make channels only, as it reaches inside the design: the state of the
+  // scale unit's division at the first falling edge with the unit stopped,
+  // as the number of division edges run before the stop (0 before the
+  // division, 10 after it), against the bench's own figure.
+  int division_place = -1;
+  bit division_stopped = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (dut.u_scale.stop === 1'b1 && !division_stopped) begin
+      division_place = -1;
+      if (dut.u_scale.state == 4'd5 && dut.u_scale.subpixel_step == 4'd9) begin
+        for (int index = 0; index < 5; index++) begin
+          if (dut.u_scale.quotient_bit == 5'(16 >> index)) begin
+            division_place = 2 * index + int'(dut.u_scale.division_high);
+          end
+        end
+      end else if (dut.u_scale.state == 4'd5 && dut.u_scale.subpixel_step >= 4'd10) begin
+        division_place = 10;
+      end
+      $display("scale unit stopped: state %0d, subpixel step %0d, quotient_bit %05b, half flag %b, division edges run %0d",
+               dut.u_scale.state, dut.u_scale.subpixel_step, dut.u_scale.quotient_bit, dut.u_scale.division_high, division_place);
+    end
+    division_stopped <= dut.u_scale.stop === 1'b1;
+  end
+
+  task automatic check_division_stop(int stop);
+    if (stop >= 0 && stop <= 10 && division_place != stop) begin
+      fail("subpixel_window", $sformatf("the bench counts %0d division edges before the stop, the design ran %0d", stop, division_place));
+    end
+  endtask
+`endif
+
   // The flat, edge, lowcontrast and zoom cases in turn, with an idle core
   // reset between them so that each case starts from its own result count.
   task automatic test_scenes();
@@ -2003,6 +2165,7 @@ module wesel_trk_tb;
       "lowcontrast": test_case("lowcontrast");
       "zoom": test_case("zoom");
       "reinit": test_reinit();
+      "subpixel_reset": test_subpixel_reset();
       "scenes": test_scenes();
       "config": test_config();
       "peak": test_peak();
@@ -2042,6 +2205,7 @@ module wesel_trk_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("subpixel_shift=%d", subpixel_shift));
 
     // "+test=peak,learning_slow" runs the tests in turn
     first = 0;

@@ -2,6 +2,7 @@
 """Writes the bench's cases in tests/cases/ from the reference model (generated files; rerun after a model change)."""
 
 import argparse
+import copy
 import importlib.util
 import math
 import pathlib
@@ -138,6 +139,48 @@ REINIT_TEXTURE = (3, 40.0)
 REINIT_ZOOM = 1.04
 
 
+# Subpixel case, per channel count: the scene (seed, target contrast, background)
+# of an init frame and one tracking frame with the target still. The bench
+# runs both, then a copy of the tracking frame (on the model that has seen
+# both) that a core reset stops after one of the low halves of the scale
+# unit's subpixel division, after each in turn, and then both frames again.
+# The division is restoring, two cycles a quotient bit: the low 16 bits and
+# their borrow in the first, the upper bits with that registered borrow in
+# the second (Scale filter unit document, Detection). These scenes are chosen
+# so that the tracking frame's first quotient bit is decided by the low
+# half's borrow alone (numerator and divisor equal above bit 15), and so that
+# at least two low halves of the stopped copy's division do not borrow. A
+# division that began on its upper half after such a stop would take that
+# stale borrow for its first bit and report another scale offset.
+# check_subpixel asserts both.
+SUBPIXEL_SCENES = {6: (8, 8.0, 2.0), 8: (8, 8.0, 2.0), 10: (23, 4.0, 2.0)}
+
+
+def division_borrows(response):
+    """Low-half borrows of the five steps of the subpixel division of a scale response, and the first step's high halves."""
+    peak = 0
+    for s in range(1, len(response)):
+        if response[s] > response[peak]:
+            peak = s
+    assert 0 < peak < len(response) - 1, "subpixel case: the scale peak lies at an end"
+    left, centre, right = response[peak - 1:peak + 2]
+    den = 2 * centre - left - right
+    assert den > 0, "subpixel case: the scale response is not curved at its peak"
+    remainder = 32 * (centre - left) + den
+    divisor = 32 * den
+    first_high = (remainder >> 16, divisor >> 16)
+    borrows = []
+    for _ in range(5):
+        low = (remainder & 0xFFFF) - (divisor & 0xFFFF)
+        borrow = 1 if low < 0 else 0
+        borrows.append(borrow)
+        high = (remainder >> 16) - (divisor >> 16) - borrow
+        if high >= 0:
+            remainder = (high << 16) | (low & 0xFFFF)
+        divisor >>= 1
+    return borrows, first_high
+
+
 class ZoomTexture:
     """A texture of `rms` grey levels RMS around mid-grey that fills the window and the patches, zoomed and moved as a whole."""
 
@@ -182,6 +225,7 @@ CASES = {
     "peak": (len(PEAK_FRAMES), path_peak, lambda index: 9, {}),
     "zoom": (len(ZOOM_FRAMES), path_zoom, lambda index: 21, {}),
     "reinit": (len(REINIT_FRAMES), None, None, {}),
+    "subpixel": (2, path_still, None, {}),
     "learning_slow": (LEARNING_FRAMES + 1, None, None, {}),
     "learning": (LEARNING_FRAMES + 1, None, None, {}),
 }
@@ -193,8 +237,8 @@ FLOAT_PEAK_CASES = ["peak", "learning_slow", "learning"]
 # the target's own zoom shows up as a scale offset.
 PATCH_RADIUS = {"config": 28.0, "zoom": 28.0}
 
-SIZES = {6: list(CASES), 8: ["workload", "peak", "reinit", "learning_slow", "learning"],
-         10: ["workload", "peak", "reinit", "learning_slow", "learning"]}
+SIZES = {6: list(CASES), 8: ["workload", "peak", "reinit", "subpixel", "learning_slow", "learning"],
+         10: ["workload", "peak", "reinit", "subpixel", "learning_slow", "learning"]}
 
 
 def frame_config(name, index):
@@ -208,22 +252,25 @@ def frame_config(name, index):
     return (init,) + DEFAULTS
 
 
-def frame_pixels(name, index):
+def frame_pixels(name, index, channels):
     """(window, patches) of one frame of a case."""
     if name in LEARNING_ETA:
         return fade.frame(index)
     if name == "reinit":
         return reinit_texture.frame(*REINIT_FRAMES[index])
     count, path, scene_of, options = CASES[name]
-    scene = frame_scene(name, index)
+    scene = frame_scene(name, index, channels)
     target_x, target_y, radius = path(index)
     window = scene.window(CENTRE, CENTRE, target_x, target_y, radius)
     patches = scene.patches(CENTRE, CENTRE, target_x, target_y, radius, 4.0 * PATCH_RADIUS.get(name, radius))
     return window, patches
 
 
-def frame_scene(name, index):
+def frame_scene(name, index, channels):
     count, path, scene_of, options = CASES[name]
+    if name == "subpixel":
+        seed, contrast, background = SUBPIXEL_SCENES[channels]
+        return scenes.Scene(seed, contrast=contrast, background=background)
     if name == "config":
         return scenes.Scene(**CONFIG_FRAMES[index][4])
     if name == "flat" and index >= 2:
@@ -276,14 +323,29 @@ def checksum(beats):
     return second
 
 
+def check_subpixel(tracker, window, patches, config, channels):
+    """The two properties of the subpixel case (see SUBPIXEL_SCENES), before its tracking frame."""
+    tracked = copy.deepcopy(tracker)
+    tracked.frame(window, patches, *config)
+    borrows, first_high = division_borrows(tracked.scale.response)
+    assert first_high[0] == first_high[1], f"c{channels}/subpixel: first quotient bit not decided by the borrow alone ({first_high})"
+    stopped = copy.deepcopy(tracked)
+    stopped.frame(window, patches, *config)
+    stopped_borrows, _ = division_borrows(stopped.scale.response)
+    assert stopped_borrows.count(0) >= 2, f"c{channels}/subpixel: the stopped copy's low halves borrow at {stopped_borrows}"
+    print(f"c{channels}/subpixel: first step's high halves {first_high}, the stopped copy's low borrows {stopped_borrows}")
+
+
 def write_case(folder, name, channels):
     count = CASES[name][0]
     tracker = frame.Tracker(channels)
     reference = FloatTracker(trk_model, channels)
     frames, beats, results, peaks, mixes = [], [], [], [], []
     for index in range(count):
-        window, patches = frame_pixels(name, index)
+        window, patches = frame_pixels(name, index, channels)
         init, eta, lambda_reg, scale_eta, scale_lambda = frame_config(name, index)
+        if name == "subpixel" and index == 1:
+            check_subpixel(tracker, window, patches, (init, eta, lambda_reg, scale_eta, scale_lambda), channels)
         code, beat = tracker.frame(window, patches, init, eta, lambda_reg, scale_eta, scale_lambda)
         seeds.end_frame()
         frames.append(frame_word(init, eta, lambda_reg, scale_eta, scale_lambda))

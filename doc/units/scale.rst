@@ -132,7 +132,11 @@ which is ``8 (y[s*+1] - y[s*-1]) / den`` rounded half up. Because y[s*] is a
 maximum, ``|y[s*+1] - y[s*-1]| <= den`` and f stays within +-8 (the clamp to
 [-8, 8] never acts). The numerator equals ``32 (y[s*] - y[s*-1]) + den``,
 which is below 33 den, and the quotient comes from a 5-step restoring
-division by 2 den with two cycles a step. The output is ``scale = 16 (s* - 16) + f`` with
+division by 2 den with two cycles a step: the low 16 bits and their borrow
+in the first, the upper bits with that borrow, registered, in the second. A
+half flag selects the cycle and is cleared when a division starts, so a
+division that an abort stops after a low half leaves nothing for the next
+one. The output is ``scale = 16 (s* - 16) + f`` with
 ``detect_done``. For example, y[15..17] = (100, 120, 110) gives den = 30 and
 ``floor((160 + 510) / 60) - 8 = 3``, so scale = 3 (about 0.19 step up).
 
