@@ -27,7 +27,7 @@ within 3% (specification, Algorithm), at every frame of 150-frame learning
 runs at ETA 0x028F and 0x0666 as well. ECO 1's change (`den_valid` in
 `trk_corr` as one register) is in the RTL itself. The bench passes on this
 RTL at 6, 8 and 10 channels, every result beat bit for bit against the
-model (d4a1c35; the reinit test at b89919e).
+model (d4a1c35; the reinit test at b89919e, the subpixel_reset test at 86510c8).
 
 The layout run of the RTL with the first three mends (runs/025) reached a
 routed final database that missed setup by 31.4 ps on one SRAM read path
@@ -89,7 +89,7 @@ that made it.
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
 | Track-and-update cycles (workload) | 130,000 at 8 channels | 28,993 at 6, 35,826 at 8, 43,754 at 10 (the update takes 1,122 C + 56 cycles with its first pass; f18f089: 25,710, 31,461, 38,293) | d4a1c35 RTL, `make test-function` (`signoff --only bench`, `make channels`); release 1.0: 25,710 at 6 on its database, runs/023 |
-| Bench on RTL, every result beat against the model | all runs pass | 16 of 16 items (twelve runs, `+test=scenes,reinit` among them) at 6 channels, the workload, malformed, reinit, peak and both learning runs at 8 and 10 channels, and the learning runs at 6, on the cases of the current model | d4a1c35, `make test-function`; reinit from b89919e (`signoff run --only design,bench`, `make channels`) |
+| Bench on RTL, every result beat against the model | all runs pass | 16 of 16 items (twelve runs, 25.1 s of runs together, `+test=scenes,reinit,subpixel_reset` among them) at 6 channels, the workload, malformed, reinit, subpixel_reset, peak and both learning runs at 8 and 10 channels, and subpixel_reset (its stops checked inside the design) and the learning runs at 6, on the cases of the current model | d4a1c35, `make test-function`; reinit from b89919e, subpixel_reset from 86510c8 (`signoff run --only design,bench`, `make channels`) |
 | Reported peak against the floating-point Algorithm | within 3% (specification, Algorithm) | model: 4,686 of 4,686 judged beats of the broad set within 3%, ratios 0.990 to 1.021, among them 3,600 beats of 150-frame learning runs; in CI 989 of 989 (the model of 219f3b0 misses 409 of the 900 learning beats, down to 0.906; the model of 9922122 misses all 989). RTL: `+test=peak` and both learning tests pass at 6, 8 and 10 channels; on cases written from the model of 219f3b0 the RTL of a79e613 matches every beat and misses 409 of 900 learning peaks. Outside the stated conditions, at 10 channels and LAMBDA = 0 the broad set's two weak scenes (scene contrast 4 and 8) give ratios down to 0.9425, which is no bound: a weaker or smoother texture can lie further below; checkerboards give up to 2.26 times | 1d2afdb model (9469bf8 the same), `make model-peak-full`; d4a1c35, `make model-peak model-learning-bad model-peak-bad` and `make channels`; a79e613 learning tests on the old cases (doc/verification.rst, Peak accuracy) |
 | Scale model against its floating-point recursion, 150 frames at SCALE_ETA 0x028F | numerator within 0.5% rms at every frame (own check) | 0.21%, 0.24% and 0.18% at worst at 6, 8 and 10 channels; the model of 219f3b0 exceeds 0.5% from frame 54 on (1.42% at frame 150 at 10 channels) | d4a1c35, `make model-scale model-scale-bad` |
 | Coverage (lines, branches) | 90% | 98.23%, 97.46% (f18f089: 98.26%, 97.47%; 94.73% and 91.17% at b03d8dd) | d4a1c35, `signoff --only coverage` |
@@ -240,6 +240,12 @@ class:
   hold repair, which keeps a 20 ps guard around those nets (runs/019
   split on placement estimates and broke skew; runs/020 split after the
   hold repair and broke hold).
+- **Bench gap: the subpixel division's half flag at power-up.** The flag
+  has no reset and its clear when a division starts is seen only by
+  `+test=subpixel_reset`, which stops divisions by core resets
+  (doc/verification.rst, Mutants). A power-up value of 1 without that
+  clear would show in the first tracking frame after power-up; the
+  random-start run's seed starts the flag at 0, so no run covers that case.
 - **Channel count.** `NUM_CHANNELS` is 6, which gives 15 macros instead
   of the planned 19: the full-size netlist at 6 channels holds about
   180,000 cells (runs/001), and the planned size is now twice that.
@@ -359,7 +365,7 @@ Verilog, Python 3 with numpy.
 | `make -C tests/unit/update step-bad` | The denominator-step test on the 16-bit model of 2246a61, which it must fail |
 | `tests/unit/control/crossing_faults.sh` | The bench on copies of the RTL with a crossing or reset fault; it must catch each default fault (one more, `start_clear`, is not caught, see SR-4 in the design review) |
 | `make cases` | Regenerates `tests/cases/` from the model |
-| `make channels` | The bench at 8 and 10 channels (LM-5): the workload, malformed, reinit, peak and both learning runs; and the two learning runs at 6 channels, which are too long for the sign-off bench's netlist runs |
+| `make channels` | The bench at 8 and 10 channels (LM-5): the workload, malformed, reinit, subpixel_reset, peak and both learning runs; the two learning runs at 6 channels, which are too long for the sign-off bench's netlist runs; at 6 channels subpixel_reset with its stops checked inside the design, and once with the bench's count one edge off, which that check must fail |
 | `make model-drift` | 600-frame closed-loop model runs (OP-2) |
 | `make model-peak` | The model's reported peak against a floating-point evaluation of the Algorithm at 6, 8 and 10 channels, 150-frame learning runs included (in CI); `model-peak-full` runs the broad set behind the specification's 3% with four processes, `model-peak-bad` shows the check failing on the model of 9922122 and `model-learning-bad` the learning runs failing on the model of 219f3b0 |
 | `make model-scale` | The scale model against its floating-point recursion over 150 frames (in CI); `model-scale-bad` shows it failing on the model of 219f3b0 |
