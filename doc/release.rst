@@ -126,16 +126,30 @@ ECO 1 the proof passes on the release database (4 of 104,046 points rest
 on the command's random cycles), and our own proof shows the patched
 ``trk_corr`` equal to the frozen one.
 
-Release 1.0 carries three faults of its RTL (9922122) that later RTL
-mends (runs/025). A scale response whose result depends on y[32] gives a
-wrong scale (for a maximum at y[0] with y[32] the runner-up, +256 where
-the model gives -256, in sixteenths of a scale step). The reported peak is not the Algorithm's response, because the
-correlator sees B only in its high 16 bits, which are 0 in most bins, so
-the peak cannot serve as a confidence figure. The positions and scales
-are found. A fabric reset in the fabric cycle right after a START with
-INIT can leave the HOG, scale, reciprocal and F-bank clocks running
-through every idle period until the next frame that runs or a core
-reset, which raises idle power.
+Release 1.0 gives results other than the reference model's in the four
+cases below. The RTL of 447b0a1 mends each of them, with a test in the
+bench that fails on the RTL of release 1.0, but no database of that RTL
+has been signed off (runs/028 misses setup and skew):
+
+- **Scale estimate at s = 32.** Where y[32] decides the scale (a response
+  whose maximum or runner-up is y[32]), the scale offset is wrong: for a
+  maximum at y[0] with y[32] the runner-up, +256 where -256 is right, in
+  sixteenths of a scale step, because the scale unit's inverse DFT wraps
+  its phase at s = 32.
+- **Peak value.** The reported peak is not the Algorithm's response (0.11
+  to 0.165 at 6 channels where 0.159 is right, for a window tracked on
+  itself at LAMBDA = 0; 0.009 to 0.011 at 10 channels), because the
+  correlator sees B only in its top 16 bits, which are 0 in most bins,
+  and B's exponent comes from a worst-case bound. The peak cannot serve
+  as a confidence figure; positions and scales are found.
+- **Peak value while the model learns.** Bins whose change per frame is
+  small stop learning, so the peak drifts below the Algorithm's over a few
+  dozen frames (below 0.97 of it within 28 to 111 frames at 6 channels, at
+  ETA 0x028F).
+- **INIT across a fabric reset.** A fabric reset in the fabric cycle after
+  a write of START with INIT can leave the HOG, scale, reciprocal and
+  F-bank clocks running through every idle period until the next frame
+  that runs or a core reset, which raises idle power.
 
 The insertion delay of the core clock is 544.0 ps at SS against 350 ps.
 The tree is balanced on its global routes to keep skew within 80 ps, so

@@ -40,3 +40,8 @@ The run
 The release command, ``make -j 3 -k signoff SIGNOFF_ARGS=--record``, from
 a clean clone of 38bec91 with an empty build folder, at 12 threads, started
 at 06:07.
+
+The run did not finish. It was ended with the machine's other processes
+before its sign-off, and its build folder was not kept, so it left no
+figures. runs/028 is the same release command from a clean clone of
+447b0a1, whose RTL, model, constraints and flow are those of 38bec91.

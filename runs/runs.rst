@@ -247,3 +247,21 @@ Runs
      - 0
      - 0 router violations after the detailed route and the ECO route
      - 28,317.0 um2 of cells at the floorplan (52.48% with the macros)
+   * - 027 layout run of the RTL with six mends
+     - clean clone of 38bec91
+     - ended before its sign-off; build folder not kept, no figures
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 028 release run of the mended RTL
+     - clean clone of 447b0a1 (RTL, model, constraints and flow of 38bec91), the release command in one run
+     - final database and GDS in 5 h 7 min; signoff run: slack and electrical fail, 23 checks passed (rtl and gatesim among them) when this record was written; own scripts: skew 82.0 ps SS, insertion 521.6 ps SS
+     - -14.5 after the global route's repair, -22.0 after the hold stage; +5.3 in the ECO before its reroute; -40.1 on the final extraction, -27.2 after the VT swap (flow STA)
+     - -47.4 after the VT swap (flow STA)
+     - +6.5 (flow STA, final extraction)
+     - 0
+     - 0 router violations after the detailed route and the ECO route
+     - 28,285.4 um2 of cells at the floorplan (52.44% with the macros)

@@ -9,35 +9,29 @@ window. It is one flat ASAP7 block at 1.188 GHz with an AHB-Lite slave on a
 
 ![final database of runs/023, the release 1.0 database, wires without the supply nets](runs/pictures/023_final_layout.png)
 
-The RTL at this commit is not yet laid out. Since release 1.0 it mends
-six faults, each with the reference model and a test that failed before
-it: the scale unit's inverse DFT now reaches every phase at s = 32, so a
-scale response that peaks at s = 31 or 32 (or whose y[32] is the
-runner-up) gives the model's scale; the update takes its exponents from
-the data (B's from the largest power sum of the frame, in a first pass)
-and the correlator divides by the whole 24-bit B; every blend of the
-translation and scale models rounds its step with a dither, so that weak
-bins keep following the data at any ETA; and a fabric reset leaves INIT
-and the configuration unchanged until the core sees it, so no unit clock
-can stay on between frames; and an init frame that is abandoned (by a
-malformed stream or a fabric reset) leaves the scale unit's dither
-generators as they were, since they are seeded when the init frame's
-update starts. The reported peak is the Algorithm's response
-within 3% (specification, Algorithm), at every frame of 150-frame learning
-runs at ETA 0x028F and 0x0666 as well. ECO 1's change (`den_valid` in
-`trk_corr` as one register) is in the RTL itself. The bench passes on this
+Release 1.0 (runs/023) is still the block as handed over. Its RTL gives
+results other than the reference model's in four cases, which the current
+RTL mends, each with a test in the bench that failed before its mend; the
+release note lists them under Open items. The bench passes on the current
 RTL at 6, 8 and 10 channels, every result beat bit for bit against the
-model (d4a1c35; the reinit test at b89919e, the subpixel_reset test at 86510c8).
+model (447b0a1: the sign-off bench in runs/028, and `make channels`).
 
-The layout run of the RTL with the first three mends (runs/025) reached a
-routed final database that missed setup by 31.4 ps on one SRAM read path
-and hold by 2.5 ps on one scan input, and the ECO stage now brings such an
-SRAM's clock earlier within the plan (8676fc6). The layout run of this
-RTL (runs/026) is the release command from a clean clone of d4a1c35,
-resumed at the global-route stage at d51d7d3 after the clock balance's
-last round had widened the skew and left the repair unable to start. Until
-a database of this RTL is signed off, every layout and sign-off figure
-below is of release 1.0 and of the RTL at 9922122.
+The current RTL is laid out in runs/028: the release command from a
+clean clone of 447b0a1 with an empty build folder, in one run with no
+stop or resume, 5 h 7 min to the GDS. Its final database is not a
+release. It misses setup at SS by 27.2 ps (TNS -47.4 ps, flow STA on the
+final extraction) on three read paths of the SRAM `u_dbank.u_ram` into
+`u_fft/fin_im[16]`, `[13]` and `[10]`, where the ECO, before its
+reroute, had every path at +5.3 ps or more, and core skew at SS is
+82.0 ps against 80 (own script). Its `signoff run --record` fails slack (setup/func/SS, the same -27.2 ps) and
+electrical (slew 327.0 ps against 320 at `u_bank_read/_2620_/A2` at SS in
+func and shift); 23 checks had passed when this was written, `rtl` (7 of 7,
+against the current RTL) and `gatesim` (24 of 24, synthesized and final
+netlists) among them, and routing, antenna, frozen, rebuilt, levels,
+goals, faults and record had not ended, so their results and the verdict
+are not reported here. The section "The layout run of the current RTL"
+gives its figures; every other layout and sign-off figure below is of
+release 1.0 and of the RTL at 9922122.
 
 Release 1.0 is the database of runs/023, built at 12 threads from a
 clean clone with an empty build folder, through the ECO stage at 8cb0704
@@ -128,6 +122,32 @@ The routed figures come from extraction with the kit's single set of
 rules, used for both corners. The SRAM timing comes from a typical-only
 abstract with a 10% derate, so every path through a macro is an estimate.
 
+## The layout run of the current RTL
+
+runs/028 is the release command from a clean clone of 447b0a1 with an
+empty build folder, at 12 threads, in one run with no stop or resume.
+Its database is not a release.
+
+| Item | Limit | runs/028 |
+|---|---|---|
+| Cells at the floorplan (after scan replacement) | - | 28,285.4 um2 of standard cells in 34,199 scan flops and 5 plain ones, utilization 52.44% with the macros (`make metrics`: 52.44% at 1.599:1) |
+| Timing after the tree (placement parasitics, after repair) | - | setup -9.5 ps SS; hold -40.0 ps SS and -66.5 ps FF, left to the hold stage |
+| Global route, clock balance and repair | no overflow | 0 congested gcells; skew on the global routes 66.4 ps after the balance's fourth round was undone; setup -14.5 ps SS after repair |
+| Hold repair at global route (func with shift mode's hold checks) | - | 11,274 hold buffers; hold -24.2 ps SS and -28.5 ps FF, setup -22.0 ps SS after it |
+| Detailed route | no violation | 0 violations after seven iterations (62.0 minutes, 47.7 GB peak) |
+| ECO before its reroute (flow STA, extracted, changed nets estimated from placement) | - | from setup -37.9 ps SS and hold -40.0 ps SS and -37.2 ps FF with 158 slew pins to setup +5.3 ps SS, hold +10.2 ps SS and +10.0 ps FF and no slew, capacitance or fanout miss; 627 hold buffers |
+| ECO reroute of the whole die | no violation | 0 violations after eight iterations (60.1 minutes, 47.8 GB peak) |
+| Setup on the final database (flow STA, extracted) | WNS >= 0 | **missed**: -40.1 ps SS before the VT swap, -27.2 ps (TNS -47.4 ps) after 90 cells went to SLVT, on three read paths of `u_dbank.u_ram` into `u_fft/fin_im[16]`, `[13]`, `[10]`; hold +3.0 ps SS, +6.5 ps FF |
+| Core skew, flops and macro clock pins | 80 ps | **missed at SS: 82.0 ps**; 59.2 ps TT, 59.0 ps FF |
+| Core insertion delay | 350 ps | **missed** at SS and TT: 521.6 ps SS, 402.8 ps TT, 347.9 ps FF (within 350 at FF), the lowest of any run |
+| SLVT share of cells | at most 28% | 11.67% (26,351 of 225,879 cells) |
+| Hold buffers | under 10% of cell area | 5.52% (23,871 cells) |
+| Utilization, final | - | 55.93% |
+| `signoff run --record` (checks ended when this was written) | SIGNOFF PASS | **fails**: slack (setup/func/SS -27.2 ps, 3 of 70,182 endpoints) and electrical (slew/func/SS and slew/shift/SS: 327.0 ps of 320 at `u_bank_read/_2620_/A2`); pass: size, structure, design, bench (16 of 16), equiv (6 of 6), coverage, crossings (10 of 10), placement, gatesim (24 of 24), mutants, grid, drc, lvs, power, parasitics, corners, macros, rtl (7 of 7; 4 of 105,341 points rest on the command's 20,000 random cycles), ir, exceptions, constrained, clocks (16 of 16) and sdc; not ended: routing, antenna, frozen, rebuilt, levels, goals, faults, record |
+| Standard-cell idle over full-load power | at most 15% | 10.31% (busy 77.004 mW, idle 7.938 mW at SS, extracted), `make power-ratio` |
+| Scan shift, all 16 chains; four-state check after reset | pass | both pass (16 chains of 130 to 2,272 flops, 2,528 cycles; 0 unknown samples after reset), and their bad cases fail |
+| Hand-off views | built | `make -C flow handoff` wrote every view; the pin and macro power tables equal those in `doc/tables/`; `handoff-compare` was not run on them |
+
 ## Exit criteria
 
 | Criterion | Figure or miss | Run |
@@ -143,7 +163,7 @@ Closed: the specification, interface, microarchitecture and hand-off
 documents; the design review table with both reviews (OP, LM, BU and SR);
 the bit-exact reference model, with the reported peak within 3% of the
 floating-point Algorithm (`make model-peak`, in CI); the RTL of every unit
-at full size with unit tests against the model, the five mends after
+at full size with unit tests against the model, the mends after
 release 1.0 among them, each with a test that failed before it;
 the top-level bench from the specification (twelve runs, every
 synchronizer with a random extra cycle of latency, the peak run among
@@ -184,18 +204,34 @@ change itself, so the patch, its proof (`scripts/eco/equiv.sh`) and its
 configuration no longer apply and are no longer run by make or CI; they
 run at 9922122 (`make eco-equiv`, `make signoff-eco`).
 
-Open: the layout and sign-off of the current RTL (runs/026, the release
-command from a clean clone of d4a1c35, resumed at global route at d51d7d3,
-has a routed database with 0 violations, and its ECO, final stage and
-sign-off are still to run; runs/025, the run of
-the RTL with the first three mends, reached a routed final database that
-missed setup by 31.4 ps on one SRAM read path and hold by 2.5 ps on one
-scan input), so hand-off views, release note and every layout figure are
-still release 1.0's; the insertion delay (own script, with its row in
-`signoff/pending`), so release 1.0 is not signed off; and `signoff run
---release` has not been run. The notes by
-class:
+Open: a signed-off database of the current RTL. Its layout run
+(runs/028, the release command at 447b0a1) misses setup at SS by 27.2 ps
+on three SRAM read paths and core skew at SS by 2.0 ps, so hand-off
+views, release note and the figures of the targets table are still
+release 1.0's; its sign-off run fails slack and electrical, now rows of
+`signoff/pending` with core skew. The insertion delay (own script, with its
+row in `signoff/pending`) is missed by every run, so neither release 1.0
+nor runs/028 is signed off, and `signoff run --release` has not been run.
+The notes by class:
 
+- **Setup and skew of the current RTL** (runs/028). The three failing
+  paths start at the SRAM `u_dbank.u_ram`, whose clock arrives at
+  482.3 ps at SS through an unbuffered clock-gate output (68.2 ps of
+  wire, 170 ps of slew at the macro), 54 ps after the capturing flops'
+  clock, and cross two long nets (`rd_out[49]`, 43.3 fF and 105.1 ps of
+  wire to its first gate; the last gate's 32.5 fF to `fin_im[16]`).
+  Every data cell on them is SLVT. The ECO's timing before its reroute
+  had every path at +5.3 ps or more, and the final extraction read
+  -40.1 ps; the two long nets have about the same capacitance in the
+  extraction before the ECO and after its reroute (39.6 and 36.9 fF,
+  32.1 and 32.0 fF). The ECO's setup repair resized a load of
+  `d_rdata[49]` (`u_fft/_40406_`, INVx1 to INVx2), and the ECO estimates
+  every net that its repair changes from placement, which hid the net's
+  routed wire delay from the repair: on the routed database a placement
+  estimate reads the D net of `fin_im[16]` at 17.6 fF where the
+  extraction has 32.7 fF, and the design's WNS at -15.2 ps where the
+  extraction has -37.9 (runs/028). The balance on the global routes ended at 66.4 ps of skew
+  (round 4 undone), and the final skew at SS is 82.0 ps against 80.
 - **Detailed routing** converges: in the release run, 0 violations
   after seven iterations (77 minutes), and the ECO's whole-die reroute
   after eight (67 minutes, 47.2 GB peak; runs/023). On a 47 GB machine the
@@ -291,9 +327,9 @@ class:
   and synthesis keeps all 32 words (256 flops named `e_r_reg[0..31][*]` in
   the synthesized netlist of the frozen RTL), so it does not remove them. Sizing
   it is an RTL change after the freeze and has not been made.
-- CI: a clean clone of 4067793 with an empty HOME passed `.ci/run` in
-  22 minutes 0 s beside the detailed route of runs/026 (004ee95: 17
-  minutes 40 s; 8676fc6: 15 minutes 7 s on a quieter machine). The function lane now also builds the bench
+- CI: `.ci/run` on a clean clone of 447b0a1 passed in 24 minutes (1,438
+  s; 4067793: 22 minutes beside a detailed route; 8676fc6: 15 minutes 7
+  s). The function lane now also builds the bench
   at 6, 8 and 10 channels for the learning tests (about a minute each at
   -O1) and runs the model's peak, learning and scale checks; the flow lane
   (synthesis about 7 minutes, then placement and early sign-off) is the
