@@ -53,14 +53,25 @@ export FLOW_ECO_CLOCK_REPEAT ?= 40
 # extra hold uncertainty in ps, during the ECO's hold repair, at the
 # registers around the clock slew step's nets (runs/020)
 export FLOW_ECO_CLOCK_HOLD_GUARD ?= 20
-STAGE_SETTINGS_eco := FLOW_ECO=$(FLOW_ECO) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_HOLD_MARGIN) $(FLOW_ECO_REROUTE) $(FLOW_ECO_CLOCK_SLEW) $(FLOW_ECO_CLOCK_REPEAT) $(FLOW_ECO_CLOCK_HOLD_GUARD)
+# core_clk skew aim at SS of the ECO's clock buffer VT step (clock_vt.tcl),
+# below the final stage's so that the reroute has room; both steps keep
+# every sink FLOW_VT_CLOCK_GUARD ps under the latest one and leave no clock
+# load over FLOW_VT_CLOCK_SLEW ps at SS that was under it (the clocks check
+# allows 60 ps at TT, and SS reads about a fifth slower)
+export FLOW_ECO_CLOCK_SKEW ?= 64
+export FLOW_VT_CLOCK_GUARD ?= 3
+export FLOW_VT_CLOCK_SLEW ?= 62
+STAGE_SETTINGS_eco := FLOW_ECO=$(FLOW_ECO) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_HOLD_MARGIN) $(FLOW_ECO_REROUTE) $(FLOW_ECO_CLOCK_SLEW) $(FLOW_ECO_CLOCK_REPEAT) $(FLOW_ECO_CLOCK_HOLD_GUARD) $(FLOW_ECO_CLOCK_SKEW) $(FLOW_VT_CLOCK_GUARD) $(FLOW_VT_CLOCK_SLEW)
 # 1: the final stage swaps LVT cells of setup paths at SS to their SLVT
 # twins (same size, pins and metal), with setup and hold margins in ps over
 # the final extraction (vt.tcl); 0: no swap
 export FLOW_VT ?= 1
 export FLOW_VT_SETUP_MARGIN ?= 3
 export FLOW_VT_HOLD_MARGIN ?= 3
-STAGE_SETTINGS_final := FLOW_VT=$(FLOW_VT) $(FLOW_VT_SETUP_MARGIN) $(FLOW_VT_HOLD_MARGIN)
+# core_clk skew aim at SS of the final stage's clock buffer VT step, on the
+# final extraction (clock_vt.tcl)
+export FLOW_VT_CLOCK_SKEW ?= 72
+STAGE_SETTINGS_final := FLOW_VT=$(FLOW_VT) $(FLOW_VT_SETUP_MARGIN) $(FLOW_VT_HOLD_MARGIN) $(FLOW_VT_CLOCK_SKEW) $(FLOW_VT_CLOCK_GUARD) $(FLOW_VT_CLOCK_SLEW)
 # Repair margins of the global-route stage: slew and capacitance in percent
 # of the limits, setup and hold in ps (runs/016). They are part of that
 # stage's hash.
@@ -100,8 +111,8 @@ INPUTS_cts := $(BUILD)/place.odb $(SDC_FILES) $(SCRIPTS)/cts.tcl $(COMMON)
 INPUTS_grt := $(BUILD)/cts.odb $(SDC_FILES) $(SCRIPTS)/grt.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/legalize.tcl $(COMMON)
 INPUTS_hold := $(BUILD)/grt_setup.odb $(BUILD)/cts.odb $(SDC_FILES) $(SCRIPTS)/hold.tcl $(SCRIPTS)/legalize.tcl $(COMMON)
 INPUTS_route := $(BUILD)/grt.odb $(SCRIPTS)/route.tcl $(SCRIPTS)/route_watch.sh $(SCRIPTS)/memory.tcl $(COMMON)
-INPUTS_eco := $(BUILD)/route.odb $(SDC_FILES) $(SCRIPTS)/eco.tcl $(SCRIPTS)/electrical.tcl $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/route_watch.sh $(SCRIPTS)/memory.tcl $(COMMON)
-INPUTS_final := $(BUILD)/eco.odb $(SCRIPTS)/wire_patches.py $(SCRIPTS)/final.tcl $(SCRIPTS)/grid_m5.tcl $(SCRIPTS)/vt.tcl $(SCRIPTS)/electrical.tcl $(COMMON)
+INPUTS_eco := $(BUILD)/route.odb $(SDC_FILES) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_parasitics.tcl $(SCRIPTS)/clock_vt.tcl $(SCRIPTS)/electrical.tcl $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/route_watch.sh $(SCRIPTS)/memory.tcl $(COMMON)
+INPUTS_final := $(BUILD)/eco.odb $(SCRIPTS)/wire_patches.py $(SCRIPTS)/final.tcl $(SCRIPTS)/grid_m5.tcl $(SCRIPTS)/vt.tcl $(SCRIPTS)/clock_vt.tcl $(SCRIPTS)/electrical.tcl $(COMMON)
 SETTINGS := $(NUM_CHANNELS) $(PLAN_UTILIZATION) $(PLAN_ASPECT) $(PLAN_CORE_WIDTH) $(PLAN_CORE_HEIGHT) $(PLAN_CHANNEL) $(PLAN_SPINE) $(PLAN_HALO) $(PLAN_DENSITY) $(PLAN_REGIONS) $(FLOW_DONT_USE) $(RTL_FILES)
 
 .PHONY: all synth floorplan pdn scan global stitch place cts grt hold route eco final check check-bad run clean FORCE

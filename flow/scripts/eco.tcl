@@ -10,6 +10,8 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] electrical.tcl]
+source [file join [file dirname [info script]] eco_parasitics.tcl]
+source [file join [file dirname [info script]] clock_vt.tcl]
 
 # TT as well as SS and FF, because sign-off judges slew and load at every
 # corner that it times. The hold repair sees TT too.
@@ -30,12 +32,17 @@ if {![grt::have_routes]} {
   fail "the routed database has no global routes"
 }
 
-# Extracted parasitics of every routed net; a net that the repair changes is
-# estimated from placement from then on.
+# Extracted parasitics of every routed net. The repairs below read them
+# again after each step, so that a net whose pins stay as routed is judged
+# on its extraction and only a net with changed pins on a placement
+# estimate (eco_parasitics.tcl).
 estimate_parasitics -placement
-foreach corner {slow typical fast} {
-  read_spef -corner $corner $build/eco_route.spef
+set eco_spef $build/eco_route.spef
+set eco_spef_corners {slow typical fast}
+foreach corner $eco_spef_corners {
+  read_spef -corner $corner $eco_spef
 }
+eco_parasitics_snapshot
 
 # Shift mode's hold checks join the functional ones, as in hold.tcl.
 set core_ref [at_mean_arrival core_clk]
@@ -213,6 +220,7 @@ proc electrical_repair {label} {
       repair_design -slew_margin $::env(FLOW_SLEW_MARGIN) -cap_margin $::env(FLOW_CAP_MARGIN)
     }
     electrical_mode flow
+    eco_restore_parasitics "$label, round $round, after repair_design"
     # nets first: a buffer moves the driver onto a new net, which its other
     # pins would then find
     set nets [dict create]
@@ -251,12 +259,28 @@ puts "ECO: $slew_buffers slew buffers"
 eco_figures "after the slew buffers"
 
 # Setup by sizing and pin swaps: rebuffering and cloning take their trees
-# from the global routes (GRT-0703 on the routed database, runs/014).
-if {[sta::worst_slack -max -corner slow] < $::env(FLOW_ECO_SETUP_MARGIN)} {
-  if {[catch {repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning} message]} {
-    puts "WARNING: setup repair stopped: $message"
+# from the global routes (GRT-0703 on the routed database, runs/014). The
+# resizer judges a net that it changed on a placement estimate until the
+# extraction is read again, so each pass is judged on the restored
+# parasitics, and the repair runs again while those still miss and the
+# last pass gained.
+proc setup_repair {label passes} {
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set before [sta::worst_slack -max -corner slow]
+    if {$before >= $::env(FLOW_ECO_SETUP_MARGIN)} {
+      break
+    }
+    if {[catch {repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning} message]} {
+      puts "WARNING: setup repair stopped: $message"
+    }
+    eco_restore_parasitics "$label, pass $pass"
+    eco_figures "$label, pass $pass"
+    if {[sta::worst_slack -max -corner slow] <= $before} {
+      break
+    }
   }
 }
+setup_repair "setup repair" 4
 eco_figures "after setup repair"
 
 # Useful skew for the endpoints that sizing could not mend: the capture
@@ -337,6 +361,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {![llength $padded]} {
     break
   }
+  eco_restore_parasitics "useful skew, round [expr {$round + 1}]"
   eco_figures "useful skew, round [expr {$round + 1}], [llength $padded] registers"
 }
 puts "ECO: $skew_buffers useful-skew clock buffers"
@@ -463,6 +488,9 @@ foreach inst [macro_instances] {
     [$inst getName] $read $room $write $hold $arrival $mean_clock [llength $pads] [lmap item $pads {format %.1f [lindex $item 1]}] [llength $removed] $taken]
 }
 puts "ECO: $advanced_pads balance pads taken out of SRAM clock paths"
+if {$advanced_pads} {
+  eco_restore_parasitics "after the SRAM clock advance"
+}
 eco_figures "after the SRAM clock advance"
 
 # Register clock pins over the clock slew limit (signoff clocks: 60 ps at
@@ -560,12 +588,27 @@ proc clock_slew_fix {pins_by_net} {
 }
 set clock_changed [clock_slew_fix $clock_slew_pins]
 
-# placement estimates of the nets that the step made or changed (the
-# resizer has estimated the repeaters' nets already)
-foreach net [lsort -unique $clock_changed] {
-  est::estimate_parasitic_net [get_nets [string map {\\ ""} [$net getName]]]
+# the nets that the step made or changed are estimated from placement
+eco_restore_parasitics "after the clock slew step"
+
+# core_clk skew at SS by clock buffers' threshold voltage (clock_vt.tcl),
+# before the hold repair, which takes up the hold that the later clocks
+# cost; the final stage makes the same step on the final extraction
+set db [ord::get_db]
+proc ck_after_swap {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {![eco_net_as_routed $net]} {
+      est::estimate_parasitic_net [eco_sta_net $net]
+    }
+  }
 }
-sta::delays_invalid
+set clock_swaps [clock_skew_step ECO $::env(FLOW_ECO_CLOCK_SKEW) $::env(FLOW_VT_CLOCK_GUARD) \
+  $::env(FLOW_VT_CLOCK_SLEW) $::env(FLOW_ECO_SETUP_MARGIN) ""]
+eco_figures "after the clock skew step"
 
 # the hold guard: clock pins of every register on those nets, and of the
 # registers that those reach with less than 40 ps of hold
@@ -600,21 +643,37 @@ if {[llength $guard_clock_pins]} {
 puts "ECO: hold guard of $guard ps (8 ps of the SDC and $::env(FLOW_ECO_CLOCK_HOLD_GUARD) ps) at [llength $guard_clock_pins] register clock pins"
 eco_figures "after the clock slew step, guarded"
 
-# Hold in func and shift; it may not spend setup slack.
-repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN)
-eco_figures "after hold repair, guarded"
+# Hold in func and shift; it may not spend setup slack. A second pass
+# follows if the restored parasitics show a miss under the guard.
+proc hold_repair {label} {
+  repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN)
+  eco_restore_parasitics $label
+  eco_figures "$label, guarded"
+}
+hold_repair "hold repair"
+if {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast]) < 0.0} {
+  hold_repair "hold repair, second pass"
+}
 if {[llength $guard_clock_pins]} {
   unset_clock_uncertainty -hold $guard_clock_pins
 }
 eco_figures "after hold repair"
 
-# The steps after the repair above add buffers and move clock pins, so the
-# count is taken again and any pin over a limit repaired once more.
-if {[llength [electrical_report "after hold repair"]]} {
-  electrical_repair "after the closing repair"
-  puts "ECO: $slew_buffers slew buffers in all"
-  eco_figures "after the closing repair"
+# The steps after the repairs above add buffers and move clock pins, so
+# slew, capacitance and fanout are repaired once more with the margins
+# (runs/028: one pin that the ECO counted under the limit read 327.0 ps of
+# 320 on the final extraction), then setup and hold if that moved them.
+electrical_report "after hold repair"
+electrical_repair "closing repair"
+puts "ECO: $slew_buffers slew buffers in all"
+eco_figures "after the closing repair"
+if {[sta::worst_slack -max -corner slow] < $::env(FLOW_ECO_SETUP_MARGIN)} {
+  setup_repair "closing setup repair" 2
 }
+if {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast]) < $::env(FLOW_ECO_HOLD_MARGIN)} {
+  hold_repair "closing hold repair"
+}
+eco_figures "after the closing repairs"
 
 rename design_is_routed {}
 rename flow_design_is_routed design_is_routed
@@ -639,6 +698,30 @@ foreach inst $locked {
 if {[catch {check_placement -verbose} message]} {
   fail "illegal placement after the ECO: $message"
 }
+# The figures once more with the nets of every cell that legalization
+# moved estimated from placement as well, for the record; nothing is
+# repaired on them.
+set moved_nets {}
+set moved 0
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  lassign [dict get $before $name] master x y
+  lassign [$inst getLocation] nx ny
+  if {abs($nx - $x) + abs($ny - $y) > 1000} {
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend moved_nets $net
+      }
+    }
+  }
+}
+eco_restore_parasitics "after legalization, $moved cells moved over 1 um" [lsort -unique $moved_nets]
+eco_figures "after legalization"
 
 # Wires of every net on a new, moved or resized cell are taken up.
 set touched_nets [dict create]

@@ -22,6 +22,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] electrical.tcl]
+source [file join [file dirname [info script]] clock_vt.tcl]
 
 read_signoff_libraries
 read_db $build/final.odb
@@ -134,6 +135,15 @@ set frozen [dict create]
 set swapped [dict create]
 set reverted 0
 set reverted_electrical 0
+
+# core_clk skew first (clock_vt.tcl), since it moves setup and hold
+foreach item [clock_skew_step final $::env(FLOW_VT_CLOCK_SKEW) $::env(FLOW_VT_CLOCK_GUARD) \
+    $::env(FLOW_VT_CLOCK_SLEW) $setup_margin $hold_margin] {
+  lassign $item name master twin
+  dict set swapped $name [list $master $twin]
+}
+vt_figures "after the clock skew step"
+set electrical_before [electrical_pins]
 for {set round 1} {$round <= 30} {incr round} {
   set ends [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin \
     -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]

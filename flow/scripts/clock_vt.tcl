@@ -1,0 +1,260 @@
+# Wesel-TRK core_clk skew by the threshold voltage of clock buffers,
+# sourced by eco.tcl and vt.tcl
+#
+# The skew of the core_clk sinks (register and SRAM clock pins, late
+# arrivals with the SDC's derates, as scripts/metrics/clock_skew.tcl counts
+# them) is judged at SS. The balance on the global routes aims at it, but
+# the detailed route, the ECO's clock steps and its reroute move the sinks
+# again (runs/028: 66.4 ps on the global routes, 82.0 ps at SS on the final
+# extraction, limit 80). So the ECO stage narrows it on the routed
+# database's extraction, ahead of its hold repair, and the final stage once
+# more on the final extraction, which no later step changes.
+#
+# Where the skew is over the aim, the earliest sink is made later: of the
+# SLVT clock buffers above it, the one nearest the root whose every sink
+# stays a guard under the latest sink, by the expected gain of a fifth of
+# its delay, goes to its LVT twin. The twins have the same size, pins and
+# metal (vt.tcl), so no wire changes and the extraction stays valid. A swap
+# goes back, and the buffer is never taken again, when a sink below it then
+# reaches the guard, when the worst setup slack at SS falls below the setup
+# margin (or below its value before the swap, if lower), when the worst hold
+# slack at SS or FF does the same against the hold margin (the final stage
+# only; the ECO's hold repair follows its step), or when a load of the
+# buffer then sees more clock slew at SS than the slew limit (or than
+# before). The steps end when the skew is within the aim, or the earliest
+# sink has no buffer left to take.
+
+proc ck_scale {} {
+  return [expr {[sta::unit_scale time] / 1e-12}]
+}
+
+# STA pin of a database instance's pin
+proc ck_pin {inst pin} {
+  set found [get_pins -quiet [string map {\\ ""} "[$inst getName]/$pin"]]
+  if {[llength $found] != 1} {
+    fail "clock skew step: no single pin [$inst getName]/$pin"
+  }
+  return $found
+}
+
+# the clock buffers above a sink pin, from the root down; clock gates are
+# passed through, and the walk ends at the port or at any other cell
+proc ck_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+        break
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set chain [linsert $chain 0 $inst]
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $chain
+}
+
+proc ck_update {names} {
+  set scale [ck_scale]
+  foreach name $names {
+    set value [get_property [dict get $::ck_pins $name] arrival_max_rise]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      fail "clock skew step: no arrival at $name"
+    }
+    dict set ::ck_arrival $name [expr {$value * $scale}]
+  }
+}
+
+# earliest and latest sink: {low low_name high high_name}
+proc ck_spread {} {
+  set low Inf
+  set high -Inf
+  set low_name ""
+  set high_name ""
+  dict for {name arrival} $::ck_arrival {
+    if {$arrival < $low} {
+      set low $arrival
+      set low_name $name
+    }
+    if {$arrival > $high} {
+      set high $arrival
+      set high_name $name
+    }
+  }
+  return [list $low $low_name $high $high_name]
+}
+
+proc ck_max_below {buffer} {
+  set high -Inf
+  foreach name [dict get $::ck_below $buffer] {
+    set high [expr {max($high, [dict get $::ck_arrival $name])}]
+  }
+  return $high
+}
+
+# worst clock slew at SS over the loads of a buffer
+proc ck_load_slew {inst} {
+  set scale [ck_scale]
+  set worst 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [ck_pin [$iterm getInst] [[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise] * $scale, [get_property $pin slew_max_fall] * $scale)}]
+  }
+  return $worst
+}
+
+# Called with the database instance after each swap and each swap taken
+# back. Parasitics read from a SPEF stay with their nets when a cell's
+# master changes, but a net estimated by the resizer loses its estimate;
+# the ECO stage estimates such nets again here.
+proc ck_after_swap {inst} {
+}
+
+proc ck_lvt_twin {master_name} {
+  if {![regsub {_ASAP7_75t_SL$} $master_name {_ASAP7_75t_L} twin]} {
+    return ""
+  }
+  if {[$::db findMaster $twin] eq "NULL" || [get_lib_cells -quiet */$twin] eq ""} {
+    return ""
+  }
+  return $twin
+}
+
+# label: for the log; aim, guard, slew_limit, setup_margin and hold_margin
+# in ps; an empty hold_margin leaves hold to a later repair. Returns the
+# swaps as {instance master twin}.
+proc clock_skew_step {label aim guard slew_limit setup_margin hold_margin} {
+  set scale [ck_scale]
+
+  set ::ck_pins [dict create]
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    dict set ::ck_pins [get_full_name $pin] $pin
+  }
+  if {![dict size $::ck_pins]} {
+    fail "clock skew step: no core_clk register clock pins"
+  }
+  set ::ck_below [dict create]
+  set ::ck_chains [dict create]
+  set ::ck_insts [dict create]
+  dict for {name pin} $::ck_pins {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [lindex [split $name /] end]]
+    if {$iterm eq "NULL"} {
+      fail "clock skew step: no database pin for $name"
+    }
+    set chain {}
+    foreach buffer [ck_chain $iterm] {
+      set buffer_name [$buffer getName]
+      lappend chain $buffer_name
+      dict lappend ::ck_below $buffer_name $name
+      dict set ::ck_insts $buffer_name $buffer
+    }
+    if {![llength $chain]} {
+      fail "clock skew step: $name is reached through no clock buffer"
+    }
+    dict set ::ck_chains $name $chain
+  }
+  set ::ck_arrival [dict create]
+  ck_update [dict keys $::ck_pins]
+  lassign [ck_spread] low low_name high high_name
+  puts [format "$label clock skew step: %d core_clk sinks below %d buffers, from %.1f ps (%s) to %.1f ps (%s) at SS, skew %.1f ps, aim %.1f ps" \
+    [dict size $::ck_pins] [dict size $::ck_insts] $low $low_name $high $high_name [expr {$high - $low}] $aim]
+  set ceiling [expr {$high - $guard}]
+
+  set frozen [dict create]
+  set swaps {}
+  set back 0
+  for {set step 1} {$step <= 200} {incr step} {
+    lassign [ck_spread] low low_name high high_name
+    if {$high - $low <= $aim} {
+      break
+    }
+    # the buffer nearest the root above the earliest sink whose sinks can
+    # all take its expected gain
+    set chosen ""
+    foreach buffer_name [dict get $::ck_chains $low_name] {
+      if {[dict exists $frozen $buffer_name]} {
+        continue
+      }
+      set inst [dict get $::ck_insts $buffer_name]
+      set master [[$inst getMaster] getName]
+      set twin [ck_lvt_twin $master]
+      if {$twin eq ""} {
+        continue
+      }
+      set delay [expr {([get_property [ck_pin $inst Y] arrival_max_rise] - [get_property [ck_pin $inst A] arrival_max_rise]) * $scale}]
+      if {[ck_max_below $buffer_name] + 0.2 * $delay > $ceiling} {
+        continue
+      }
+      set chosen $buffer_name
+      break
+    }
+    if {$chosen eq ""} {
+      puts [format "$label clock skew step: the earliest sink %s (%.1f ps) has no buffer left to take" $low_name $low]
+      break
+    }
+    set inst [dict get $::ck_insts $chosen]
+    set master [[$inst getMaster] getName]
+    set twin [ck_lvt_twin $master]
+    set setup_before [sta::worst_slack -max -corner slow]
+    if {$hold_margin ne ""} {
+      set hold_before [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+    }
+    set slew_before [ck_load_slew $inst]
+    set below_before [ck_max_below $chosen]
+    $inst swapMaster [$::db findMaster $twin]
+    ck_after_swap $inst
+    ck_update [dict get $::ck_below $chosen]
+    set below_after [ck_max_below $chosen]
+    set setup_after [sta::worst_slack -max -corner slow]
+    if {$hold_margin ne ""} {
+      set hold_after [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+    }
+    set slew_after [ck_load_slew $inst]
+    set reason ""
+    if {$below_after > $ceiling} {
+      set reason [format "a sink below reaches %.1f ps" $below_after]
+    } elseif {$hold_margin ne "" && $hold_after < min($hold_before, $hold_margin)} {
+      set reason [format "hold %.1f ps" $hold_after]
+    } elseif {$setup_after < min($setup_before, $setup_margin)} {
+      set reason [format "setup %.1f ps" $setup_after]
+    } elseif {$slew_after > max($slew_before, $slew_limit)} {
+      set reason [format "clock slew %.1f ps" $slew_after]
+    }
+    if {$reason ne ""} {
+      $inst swapMaster [$::db findMaster $master]
+      ck_after_swap $inst
+      ck_update [dict get $::ck_below $chosen]
+      dict set frozen $chosen 1
+      incr back
+      puts [format "$label clock skew step %d: %s (%d sinks) back to %s: %s" $step $chosen [llength [dict get $::ck_below $chosen]] $master $reason]
+      continue
+    }
+    dict set frozen $chosen 1
+    lappend swaps [list $chosen $master $twin]
+    lassign [ck_spread] new_low new_low_name new_high new_high_name
+    puts [format "$label clock skew step %d: %s %s -> %s, %d sinks, latest of them %.1f -> %.1f ps; skew %.1f ps (%.1f to %.1f)" \
+      $step $chosen $master $twin [llength [dict get $::ck_below $chosen]] $below_before $below_after \
+      [expr {$new_high - $new_low}] $new_low $new_high]
+  }
+  lassign [ck_spread] low low_name high high_name
+  puts [format "$label clock skew step: %d clock buffers SLVT to LVT, %d tried and taken back; sinks from %.1f ps (%s) to %.1f ps (%s) at SS, skew %.1f ps" \
+    [llength $swaps] $back $low $low_name $high $high_name [expr {$high - $low}]]
+  return $swaps
+}
