@@ -265,3 +265,12 @@ Runs
      - 0
      - 0 router violations after the detailed route and the ECO route
      - 28,285.4 um2 of cells at the floorplan (52.44% with the macros)
+   * - 029 ECO on the routed extraction (flow trial)
+     - clean clone of f1f6571 to the detailed route, then the ECO, ECO route and final stage of bf8f057
+     - final database and GDS; no sign-off run; own scripts: skew 67.0 ps SS, 54.8 TT, 60.3 FF, insertion 517.5 ps SS
+     - -11.9 after the hold stage; -19.0 in the ECO before its reroute; -18.3 on the final extraction, -8.7 after the clock skew and VT steps (flow STA)
+     - -8.7 after the VT step (flow STA)
+     - +4.9 (flow STA, final extraction)
+     - 0
+     - 0 router violations after the detailed route and the ECO route
+     - 28,285.4 um2 of cells at the floorplan (the floorplan of runs/028)

@@ -13,16 +13,20 @@
 # Where the skew is over the aim, the earliest sink is made later: of the
 # SLVT clock buffers above it, the one nearest the root whose every sink
 # stays a guard under the latest sink, by the expected gain of a fifth of
-# its delay, goes to its LVT twin. The twins have the same size, pins and
-# metal (vt.tcl), so no wire changes and the extraction stays valid. A swap
-# goes back, and the buffer is never taken again, when a sink below it then
-# reaches the guard, when the worst setup slack at SS falls below the setup
+# its delay, goes to its LVT twin. Where no such buffer is left, the latest
+# sink is made earlier: of the LVT clock buffers above it (balance pads,
+# useful-skew buffers), the one nearest the root whose every sink stays a
+# guard over the earliest sink goes to its SLVT twin. The twins have the
+# same size, pins and metal (vt.tcl), so no wire changes and the extraction
+# stays valid. A swap goes back, and the buffer is never taken again, when
+# a sink below it then passes the guard, when the worst setup slack at SS
+# falls below the setup
 # margin (or below its value before the swap, if lower), when the worst hold
 # slack at SS or FF does the same against the hold margin (the final stage
 # only; the ECO's hold repair follows its step), or when a load of the
 # buffer then sees more clock slew at SS than the slew limit (or than
-# before). The steps end when the skew is within the aim, or the earliest
-# sink has no buffer left to take.
+# before). The steps end when the skew is within the aim, or neither the
+# earliest nor the latest sink has a buffer left to take.
 
 proc ck_scale {} {
   return [expr {[sta::unit_scale time] / 1e-12}]
@@ -126,6 +130,24 @@ proc ck_load_slew {inst} {
 proc ck_after_swap {inst} {
 }
 
+proc ck_min_below {buffer} {
+  set low Inf
+  foreach name [dict get $::ck_below $buffer] {
+    set low [expr {min($low, [dict get $::ck_arrival $name])}]
+  }
+  return $low
+}
+
+proc ck_slvt_twin {master_name} {
+  if {![regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_SL} twin]} {
+    return ""
+  }
+  if {[$::db findMaster $twin] eq "NULL" || [get_lib_cells -quiet */$twin] eq ""} {
+    return ""
+  }
+  return $twin
+}
+
 proc ck_lvt_twin {master_name} {
   if {![regsub {_ASAP7_75t_SL$} $master_name {_ASAP7_75t_L} twin]} {
     return ""
@@ -175,7 +197,6 @@ proc clock_skew_step {label aim guard slew_limit setup_margin hold_margin} {
   lassign [ck_spread] low low_name high high_name
   puts [format "$label clock skew step: %d core_clk sinks below %d buffers, from %.1f ps (%s) to %.1f ps (%s) at SS, skew %.1f ps, aim %.1f ps" \
     [dict size $::ck_pins] [dict size $::ck_insts] $low $low_name $high $high_name [expr {$high - $low}] $aim]
-  set ceiling [expr {$high - $guard}]
 
   set frozen [dict create]
   set swaps {}
@@ -186,50 +207,63 @@ proc clock_skew_step {label aim guard slew_limit setup_margin hold_margin} {
       break
     }
     # the buffer nearest the root above the earliest sink whose sinks can
-    # all take its expected gain
+    # all take its expected gain; failing that, the one above the latest
+    # sink whose sinks can all lose it
+    set ceiling [expr {$high - $guard}]
+    set floor [expr {$low + $guard}]
     set chosen ""
-    foreach buffer_name [dict get $::ck_chains $low_name] {
-      if {[dict exists $frozen $buffer_name]} {
-        continue
+    foreach side {early late} sink [list $low_name $high_name] {
+      foreach buffer_name [dict get $::ck_chains $sink] {
+        if {[dict exists $frozen $buffer_name]} {
+          continue
+        }
+        set inst [dict get $::ck_insts $buffer_name]
+        set master [[$inst getMaster] getName]
+        set twin [expr {$side eq "early" ? [ck_lvt_twin $master] : [ck_slvt_twin $master]}]
+        if {$twin eq ""} {
+          continue
+        }
+        set delay [expr {([get_property [ck_pin $inst Y] arrival_max_rise] - [get_property [ck_pin $inst A] arrival_max_rise]) * $scale}]
+        if {$side eq "early" && [ck_max_below $buffer_name] + 0.2 * $delay > $ceiling} {
+          continue
+        }
+        if {$side eq "late" && [ck_min_below $buffer_name] - 0.2 * $delay < $floor} {
+          continue
+        }
+        set chosen $buffer_name
+        break
       }
-      set inst [dict get $::ck_insts $buffer_name]
-      set master [[$inst getMaster] getName]
-      set twin [ck_lvt_twin $master]
-      if {$twin eq ""} {
-        continue
+      if {$chosen ne ""} {
+        break
       }
-      set delay [expr {([get_property [ck_pin $inst Y] arrival_max_rise] - [get_property [ck_pin $inst A] arrival_max_rise]) * $scale}]
-      if {[ck_max_below $buffer_name] + 0.2 * $delay > $ceiling} {
-        continue
-      }
-      set chosen $buffer_name
-      break
     }
     if {$chosen eq ""} {
-      puts [format "$label clock skew step: the earliest sink %s (%.1f ps) has no buffer left to take" $low_name $low]
+      puts [format "$label clock skew step: neither the earliest sink %s (%.1f ps) nor the latest %s (%.1f ps) has a buffer left to take" \
+        $low_name $low $high_name $high]
       break
     }
     set inst [dict get $::ck_insts $chosen]
     set master [[$inst getMaster] getName]
-    set twin [ck_lvt_twin $master]
     set setup_before [sta::worst_slack -max -corner slow]
     if {$hold_margin ne ""} {
       set hold_before [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
     }
     set slew_before [ck_load_slew $inst]
-    set below_before [ck_max_below $chosen]
+    set below_before [expr {$side eq "early" ? [ck_max_below $chosen] : [ck_min_below $chosen]}]
     $inst swapMaster [$::db findMaster $twin]
     ck_after_swap $inst
     ck_update [dict get $::ck_below $chosen]
-    set below_after [ck_max_below $chosen]
+    set below_after [expr {$side eq "early" ? [ck_max_below $chosen] : [ck_min_below $chosen]}]
     set setup_after [sta::worst_slack -max -corner slow]
     if {$hold_margin ne ""} {
       set hold_after [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
     }
     set slew_after [ck_load_slew $inst]
     set reason ""
-    if {$below_after > $ceiling} {
+    if {$side eq "early" && $below_after > $ceiling} {
       set reason [format "a sink below reaches %.1f ps" $below_after]
+    } elseif {$side eq "late" && $below_after < $floor} {
+      set reason [format "a sink below falls to %.1f ps" $below_after]
     } elseif {$hold_margin ne "" && $hold_after < min($hold_before, $hold_margin)} {
       set reason [format "hold %.1f ps" $hold_after]
     } elseif {$setup_after < min($setup_before, $setup_margin)} {
@@ -249,12 +283,107 @@ proc clock_skew_step {label aim guard slew_limit setup_margin hold_margin} {
     dict set frozen $chosen 1
     lappend swaps [list $chosen $master $twin]
     lassign [ck_spread] new_low new_low_name new_high new_high_name
-    puts [format "$label clock skew step %d: %s %s -> %s, %d sinks, latest of them %.1f -> %.1f ps; skew %.1f ps (%.1f to %.1f)" \
-      $step $chosen $master $twin [llength [dict get $::ck_below $chosen]] $below_before $below_after \
+    puts [format "$label clock skew step %d: %s %s -> %s, %d sinks, %s of them %.1f -> %.1f ps; skew %.1f ps (%.1f to %.1f)" \
+      $step $chosen $master $twin [llength [dict get $::ck_below $chosen]] \
+      [expr {$side eq "early" ? "latest" : "earliest"}] $below_before $below_after \
       [expr {$new_high - $new_low}] $new_low $new_high]
   }
   lassign [ck_spread] low low_name high high_name
-  puts [format "$label clock skew step: %d clock buffers SLVT to LVT, %d tried and taken back; sinks from %.1f ps (%s) to %.1f ps (%s) at SS, skew %.1f ps" \
+  puts [format "$label clock skew step: %d clock buffers swapped, %d tried and taken back; sinks from %.1f ps (%s) to %.1f ps (%s) at SS, skew %.1f ps" \
     [llength $swaps] $back $low $low_name $high $high_name [expr {$high - $low}]]
+  return $swaps
+}
+
+# Setup by the capture clock, for the final stage: for each endpoint at SS
+# that still misses the setup margin after the data cells' swaps, the SLVT
+# clock buffers above its capturing register, from the leaf up, go to their
+# LVT twins one at a time, as long as every sink below stays the guard under
+# the latest sink. A swap stays only if the worst setup slack at SS grows,
+# hold at SS and FF keeps its margin (or its value before, if lower), and no
+# clock load passes the slew limit; otherwise it goes back and the buffer is
+# never taken again. The capture register of runs/029's worst path, a read
+# of u_dbank.u_ram into u_fft/fin_im[16], hangs on a leaf that is among the
+# earliest, 65 ps before the latest sink. clock_skew_step must have run
+# first in the session, for the tree.
+proc clock_setup_step {label setup_margin hold_margin slew_limit guard} {
+  set scale [ck_scale]
+  set frozen [dict create]
+  set swaps {}
+  set back 0
+  lassign [ck_spread] low low_name high high_name
+  set ceiling [expr {$high - $guard}]
+  for {set round 1} {$round <= 40} {incr round} {
+    set ends [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin \
+      -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+      break
+    }
+    set kept 0
+    foreach end $ends {
+      set pin [get_full_name [get_property $end endpoint]]
+      set clock_pin "[file dirname $pin]/CLK"
+      if {![dict exists $::ck_chains $clock_pin]} {
+        continue
+      }
+      foreach buffer_name [lreverse [dict get $::ck_chains $clock_pin]] {
+        if {[dict exists $frozen $buffer_name]} {
+          continue
+        }
+        set inst [dict get $::ck_insts $buffer_name]
+        set master [[$inst getMaster] getName]
+        set twin [ck_lvt_twin $master]
+        if {$twin eq ""} {
+          continue
+        }
+        set delay [expr {([get_property [ck_pin $inst Y] arrival_max_rise] - [get_property [ck_pin $inst A] arrival_max_rise]) * $scale}]
+        if {[ck_max_below $buffer_name] + 0.2 * $delay > $ceiling} {
+          continue
+        }
+        set setup_before [sta::worst_slack -max -corner slow]
+        set hold_before [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+        set slew_before [ck_load_slew $inst]
+        $inst swapMaster [$::db findMaster $twin]
+        ck_after_swap $inst
+        ck_update [dict get $::ck_below $buffer_name]
+        set setup_after [sta::worst_slack -max -corner slow]
+        set hold_after [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+        set slew_after [ck_load_slew $inst]
+        dict set frozen $buffer_name 1
+        set reason ""
+        if {[ck_max_below $buffer_name] > $ceiling} {
+          set reason [format "a sink below reaches %.1f ps" [ck_max_below $buffer_name]]
+        } elseif {$setup_after <= $setup_before} {
+          set reason [format "setup %.1f ps, %.1f before" $setup_after $setup_before]
+        } elseif {$hold_after < min($hold_before, $hold_margin)} {
+          set reason [format "hold %.1f ps" $hold_after]
+        } elseif {$slew_after > max($slew_before, $slew_limit)} {
+          set reason [format "clock slew %.1f ps" $slew_after]
+        }
+        if {$reason ne ""} {
+          $inst swapMaster [$::db findMaster $master]
+          ck_after_swap $inst
+          ck_update [dict get $::ck_below $buffer_name]
+          incr back
+          puts [format "$label clock setup step %d: %s (%d sinks, above %s) back to %s: %s" \
+            $round $buffer_name [llength [dict get $::ck_below $buffer_name]] $clock_pin $master $reason]
+          continue
+        }
+        lappend swaps [list $buffer_name $master $twin]
+        incr kept
+        puts [format "$label clock setup step %d: %s %s -> %s above %s, %d sinks; setup %.1f -> %.1f ps at SS" \
+          $round $buffer_name $master $twin $clock_pin [llength [dict get $::ck_below $buffer_name]] $setup_before $setup_after]
+        break
+      }
+      if {$kept} {
+        break
+      }
+    }
+    if {!$kept} {
+      break
+    }
+  }
+  lassign [ck_spread] low low_name high high_name
+  puts [format "$label clock setup step: %d clock buffers SLVT to LVT, %d tried and taken back; setup %.1f ps at SS; core_clk sinks from %.1f to %.1f ps, skew %.1f ps" \
+    [llength $swaps] $back [sta::worst_slack -max -corner slow] $low $high [expr {$high - $low}]]
   return $swaps
 }

@@ -244,6 +244,15 @@ for {set round 1} {$round <= 30} {incr round} {
   vt_figures [format "VT round %d: %d paths under %.1f ps, %d cells to SLVT, %d back for hold, %d back for slew or load" \
     $round [llength $ends] $setup_margin [dict size $kept] $back [llength $blamed]]
 }
+# what setup the data cells left: later capture clocks (clock_vt.tcl)
+foreach item [clock_setup_step final $setup_margin $hold_margin $::env(FLOW_VT_CLOCK_SLEW) \
+    $::env(FLOW_VT_CLOCK_GUARD)] {
+  lassign $item name master twin
+  dict set swapped $name [list $master $twin]
+}
+vt_figures "after the clock setup step"
+set electrical_before [electrical_pins]
+
 # Slew: the driver of a net whose load sees more than the slew limit in
 # func or shift at any corner goes to its SLVT twin as well (after the ECO's
 # reroute in runs/021 one INVx2 reached 321.3 ps of 320 at SS over 31 fF of

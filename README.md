@@ -33,6 +33,17 @@ are not reported here. The section "The layout run of the current RTL"
 gives its figures; every other layout and sign-off figure below is of
 release 1.0 and of the RTL at 9922122.
 
+The ECO stage of bf8f057 judges its repairs on the routed extraction,
+read again after every repair, and both the ECO and the final stage narrow
+core_clk skew by the VT of clock buffers (`flow/scripts/eco_parasitics.tcl`,
+`flow/scripts/clock_vt.tcl`). A trial of it on a routed database of the
+same RTL and flow (runs/029, not a release) ended at setup -8.7 ps at SS
+on the same dbank read path, with the ECO's figures now matching the
+final extraction (-19.0 foretold, -18.3 read), core skew within 80 ps
+and one slew pin over the limit at SS. No release run of bf8f057 has
+been made: the release command now needs about 6 h to the GDS before
+its sign-off (runs/028's sign-off had not ended after 2 h).
+
 Release 1.0 is the database of runs/023, built at 12 threads from a
 clean clone with an empty build folder, through the ECO stage at 8cb0704
 and the final stage at 7d61ead (the flow inputs of the two commits
@@ -148,6 +159,24 @@ Its database is not a release.
 | Scan shift, all 16 chains; four-state check after reset | pass | both pass (16 chains of 130 to 2,272 flops, 2,528 cycles; 0 unknown samples after reset), and their bad cases fail |
 | Hand-off views | built | `make -C flow handoff` wrote every view; the pin and macro power tables equal those in `doc/tables/`; `handoff-compare` was not run on them |
 
+## The flow trial of the ECO change
+
+runs/029 is a trial of the flow change of bf8f057, not a release: the
+stages to the detailed route from a clean clone of f1f6571 (the RTL,
+constraints and flow of runs/028), then the ECO, ECO route and final
+stage of bf8f057 from that routed database, at 12 threads.
+
+| Item | Limit | runs/029 |
+|---|---|---|
+| ECO before its reroute (flow STA on the routed extraction, read again after every repair; only nets with changed pins estimated) | - | from setup -46.6 ps SS, hold -40.7 ps SS and -36.7 ps FF to setup -19.0 ps SS, hold +11.5 ps SS and +7.4 ps FF; skew 80.8 to 73.3 ps at SS by one clock buffer to LVT; 527 hold buffers, 21 useful-skew buffers, one SRAM clock pad out; 74 minutes |
+| ECO reroute of the whole die | no violation | 0 violations after seven iterations (73.5 minutes, 46.5 GB peak) |
+| Setup on the final database (flow STA, extracted) | WNS >= 0 | **missed**: -18.3 ps SS on the final extraction (the ECO foretold -19.0; runs/028: +5.3 foretold, -40.1 read), -13.1 ps after the clock skew step, **-8.7 ps (TNS -8.7 ps)** after 9 cells went to SLVT, on the read of `u_dbank.u_ram` into `u_fft/fin_im[16]`; hold +12.2 ps SS, +4.9 ps FF |
+| Core skew, flops and macro clock pins (own script) | 80 ps | **67.0 ps SS, 54.8 ps TT, 60.3 ps FF** (passes; 73.0 ps at SS on the final extraction before the final stage's clock skew step) |
+| Core insertion delay at SS (own script) | 350 ps | **missed**: 517.5 ps (mean 485.7), the lowest of any run |
+| Slew at SS | 320 ps | **missed** at one pin, `u_bank_read/_2620_/A2`, as in runs/028 (flow count) |
+| SLVT share of cells | at most 28% | 11.63% (26,253 of 225,766 cells) |
+| Sign-off | SIGNOFF PASS | not run on this database |
+
 ## Exit criteria
 
 | Criterion | Figure or miss | Run |
@@ -212,8 +241,24 @@ release 1.0's; its sign-off run fails slack and electrical, now rows of
 `signoff/pending` with core skew. The insertion delay (own script, with its
 row in `signoff/pending`) is missed by every run, so neither release 1.0
 nor runs/028 is signed off, and `signoff run --release` has not been run.
+The flow trial of bf8f057 (runs/029) narrows the setup miss to 8.7 ps and
+meets skew, but it is no release and was not signed off.
 The notes by class:
 
+- **Setup, slew and skew after the ECO change** (runs/029, a trial of
+  bf8f057). The ECO now foretells the final extraction within 1 ps of
+  setup and skew. Left: setup -8.7 ps at SS on the read of
+  `u_dbank.u_ram` into `u_fft/fin_im[16]` (every data cell SLVT, the SRAM
+  clock advance bound by the plan's 30 ps before the register mean, the
+  capture leaf among the earliest sinks); the slew pin
+  `u_bank_read/_2620_/A2` over 320 ps at SS after the reroute although the
+  ECO counts no miss there (not traced); the ECO takes 74 minutes, twelve
+  whole reads of the extraction. The final stage's `clock_setup_step`
+  (later capture clocks by clock-buffer VT, `flow/scripts/clock_vt.tcl`)
+  took that path to -3.5 ps in a session of `vt.tcl` on a copy of
+  runs/029's final database (one leaf buffer to LVT; the next one up went
+  back for its loads' slew); the skew step's latest side has not acted on
+  any database yet.
 - **Setup and skew of the current RTL** (runs/028). The three failing
   paths start at the SRAM `u_dbank.u_ram`, whose clock arrives at
   482.3 ps at SS through an unbuffered clock-gate output (68.2 ps of
@@ -388,7 +433,7 @@ Verilog, Python 3 with numpy.
 |---|---|
 | `make test` | The CI test, in two lanes side by side: `signoff run --only lock,design,bench,coverage,mutants` with the bench at 8 and 10 channels, the four-state check, the model's peak check and their failing cases; and the flow through global placement and scan stitching, `signoff run --early` on that database, and the floorplan, macro-track and scan-chain check with its failing case |
 | `make -j 3 -k signoff SIGNOFF_ARGS=--record` | The release command, from a clean clone with an empty build folder: the flow to GDS at 12 threads, then `signoff run --record` on every check, the hand-off views and the own scripts side by side (hours) |
-| `make final` | The flow to the final database and GDS: `synth floorplan pdn scan global stitch place cts grt hold route eco final` (`grt`: global route, clock balance, slew, capacitance and setup repair; `hold`: hold repair in both modes at global route). The ECO stage (`FLOW_ECO=1`, the default) repairs on the routed database's extracted parasitics and routes the whole die again over the stored guides (`FLOW_ECO_REROUTE=0` routes only the changed nets, which stopped on DRT-1231 in runs/017); `FLOW_ECO=0` passes the routed database on. The final stage then swaps the LVT cells of setup paths at SS that miss 3 ps, and as a last resort their capturing flops, to their SLVT twins, which have the same layout (`FLOW_VT=1`, `flow/scripts/vt.tcl`; the swaps are listed in `build/flow/vt_swaps.txt`; it also swaps the drivers of slew violators in func and shift at SS, TT and FF, and takes back a swap that leaves a new pin over a slew, capacitance or fanout limit, with counts in `build/flow/vt_electrical.rpt`). The ECO's clock slew step (`FLOW_ECO_CLOCK_SLEW`, `FLOW_ECO_CLOCK_REPEAT`, `FLOW_ECO_CLOCK_HOLD_GUARD`) and the grid's M5 pads in the final stage (`flow/scripts/grid_m5.tcl`) are described in runs/020 and runs/021. Detailed routing needs 64 GB of free memory and swap (`FLOW_ROUTE_MEMORY_GB`): on a 48 GB machine add a swap file of 40 GB first (`fallocate -l 40G FILE; chmod 600 FILE; mkswap FILE; swapon FILE`) |
+| `make final` | The flow to the final database and GDS: `synth floorplan pdn scan global stitch place cts grt hold route eco final` (`grt`: global route, clock balance, slew, capacitance and setup repair; `hold`: hold repair in both modes at global route). The ECO stage (`FLOW_ECO=1`, the default) repairs on the routed database's extracted parasitics and routes the whole die again over the stored guides (`FLOW_ECO_REROUTE=0` routes only the changed nets, which stopped on DRT-1231 in runs/017); `FLOW_ECO=0` passes the routed database on. The ECO reads the routed extraction again after every repair and estimates only the nets whose pins changed (`flow/scripts/eco_parasitics.tcl`), and narrows core_clk skew at SS by clock-buffer VT ahead of its hold repair (`flow/scripts/clock_vt.tcl`, aim `FLOW_ECO_CLOCK_SKEW`). The final stage then narrows it once more on the final extraction (aim `FLOW_VT_CLOCK_SKEW`), then swaps the LVT cells of setup paths at SS that miss 3 ps, and as a last resort their capturing flops, to their SLVT twins, which have the same layout (`FLOW_VT=1`, `flow/scripts/vt.tcl`; the swaps are listed in `build/flow/vt_swaps.txt`; it also swaps the drivers of slew violators in func and shift at SS, TT and FF, and takes back a swap that leaves a new pin over a slew, capacitance or fanout limit, with counts in `build/flow/vt_electrical.rpt`). The ECO's clock slew step (`FLOW_ECO_CLOCK_SLEW`, `FLOW_ECO_CLOCK_REPEAT`, `FLOW_ECO_CLOCK_HOLD_GUARD`) and the grid's M5 pads in the final stage (`flow/scripts/grid_m5.tcl`) are described in runs/020 and runs/021. Detailed routing needs 64 GB of free memory and swap (`FLOW_ROUTE_MEMORY_GB`): on a 48 GB machine add a swap file of 40 GB first (`fallocate -l 40G FILE; chmod 600 FILE; mkswap FILE; swapon FILE`) |
 | `make -C flow handoff-compare` | Each Liberty model timed against the block's own STA at its corner, one session a corner; `handoff-compare-bad` shows it failing on a model with 20 ps more clock-to-output on `res_tdata` |
 | `make -C flow handoff` | GDS, LEF, Liberty per corner (SS, TT, FF; an early and a late view each), netlist, SPEF per corner, SDC per mode, pin table, macro power table and scan-chain table in `build/handoff/`; `HANDOFF_DB` and `HANDOFF_SPEF_DIR` take another database; `handoff-check-bad` and `handoff-check-bad-scan` show the checks failing on damaged views |
 | `make metrics` | SLVT share, skew and insertion at each corner, hold-buffer share and utilization on `METRICS_DB` |
