@@ -20,13 +20,17 @@
 # same size, pins and metal (vt.tcl), so no wire changes and the extraction
 # stays valid. A swap goes back, and the buffer is never taken again, when
 # a sink below it then passes the guard, when the worst setup slack at SS
-# falls below the setup
-# margin (or below its value before the swap, if lower), when the worst hold
-# slack at SS or FF does the same against the hold margin (the final stage
-# only; the ECO's hold repair follows its step), or when a load of the
-# buffer then sees more clock slew at SS than the slew limit (or than
-# before). The steps end when the skew is within the aim, or neither the
-# earliest nor the latest sink has a buffer left to take.
+# falls below the setup margin (or below its value before the swap, if
+# lower), when the worst hold slack at SS or FF does the same against the
+# hold margin (the final stage only; the ECO's hold repair follows its
+# step), when a register or SRAM clock pin below the buffer then sees more
+# slew at SS than the slew limit (or than before), or when a load of a
+# buffer that drives other clock buffers then goes over Liberty's slew
+# limit at SS. The sign-off clocks check bounds the slew at clock pins (60
+# ps at TT); pins inside the tree, the inputs of other clock buffers, are
+# held to Liberty's limit as every data pin is, and upper nets run far
+# slower than the leaves. The steps end when the skew is within the aim, or neither the earliest nor the
+# latest sink has a buffer left to take.
 
 proc ck_scale {} {
   return [expr {[sta::unit_scale time] / 1e-12}]
@@ -109,18 +113,44 @@ proc ck_max_below {buffer} {
   return $high
 }
 
-# worst clock slew at SS over the loads of a buffer
-proc ck_load_slew {inst} {
+# worst slew at SS over the register and SRAM clock pins below a buffer
+proc ck_sinks_slew {buffer_name} {
   set scale [ck_scale]
   set worst 0.0
+  foreach name [dict get $::ck_below $buffer_name] {
+    set pin [dict get $::ck_pins $name]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise] * $scale, [get_property $pin slew_max_fall] * $scale)}]
+  }
+  return $worst
+}
+
+# The loads of a buffer that drives other clock buffers which are over
+# Liberty's slew limit at SS; a leaf buffer's loads are the clock pins that
+# ck_sinks_slew judges. Needs electrical.tcl.
+proc ck_tree_slew_violators {inst} {
+  set loads {}
+  set leaf 1
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    set pin [ck_pin [$iterm getInst] [[$iterm getMTerm] getName]]
-    set worst [expr {max($worst, [get_property $pin slew_max_rise] * $scale, [get_property $pin slew_max_fall] * $scale)}]
+    set load [$iterm getInst]
+    if {[is_sequential [$load getMaster]] || [[$load getMaster] isBlock]} {
+      continue
+    }
+    set leaf 0
+    lappend loads [string map {\\ ""} "[$load getName]/[[$iterm getMTerm] getName]"]
   }
-  return $worst
+  if {$leaf} {
+    return {}
+  }
+  set over {}
+  foreach pin [electrical_violators slew slow] {
+    if {[string map {\\ ""} $pin] in $loads} {
+      lappend over $pin
+    }
+  }
+  return $over
 }
 
 # Called with the database instance after each swap and each swap taken
@@ -248,7 +278,8 @@ proc clock_skew_step {label aim guard slew_limit setup_margin hold_margin} {
     if {$hold_margin ne ""} {
       set hold_before [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
     }
-    set slew_before [ck_load_slew $inst]
+    set slew_before [ck_sinks_slew $chosen]
+    set tree_before [ck_tree_slew_violators $inst]
     set below_before [expr {$side eq "early" ? [ck_max_below $chosen] : [ck_min_below $chosen]}]
     $inst swapMaster [$::db findMaster $twin]
     ck_after_swap $inst
@@ -258,7 +289,8 @@ proc clock_skew_step {label aim guard slew_limit setup_margin hold_margin} {
     if {$hold_margin ne ""} {
       set hold_after [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
     }
-    set slew_after [ck_load_slew $inst]
+    set slew_after [ck_sinks_slew $chosen]
+    set tree_after [ck_tree_slew_violators $inst]
     set reason ""
     if {$side eq "early" && $below_after > $ceiling} {
       set reason [format "a sink below reaches %.1f ps" $below_after]
@@ -269,7 +301,9 @@ proc clock_skew_step {label aim guard slew_limit setup_margin hold_margin} {
     } elseif {$setup_after < min($setup_before, $setup_margin)} {
       set reason [format "setup %.1f ps" $setup_after]
     } elseif {$slew_after > max($slew_before, $slew_limit)} {
-      set reason [format "clock slew %.1f ps" $slew_after]
+      set reason [format "clock pin slew %.1f ps" $slew_after]
+    } elseif {[llength $tree_after] > [llength $tree_before]} {
+      set reason "a load over the slew limit ([lindex $tree_after 0])"
     }
     if {$reason ne ""} {
       $inst swapMaster [$::db findMaster $master]
@@ -341,13 +375,15 @@ proc clock_setup_step {label setup_margin hold_margin slew_limit guard} {
         }
         set setup_before [sta::worst_slack -max -corner slow]
         set hold_before [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
-        set slew_before [ck_load_slew $inst]
+        set slew_before [ck_sinks_slew $buffer_name]
+        set tree_before [ck_tree_slew_violators $inst]
         $inst swapMaster [$::db findMaster $twin]
         ck_after_swap $inst
         ck_update [dict get $::ck_below $buffer_name]
         set setup_after [sta::worst_slack -max -corner slow]
         set hold_after [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
-        set slew_after [ck_load_slew $inst]
+        set slew_after [ck_sinks_slew $buffer_name]
+        set tree_after [ck_tree_slew_violators $inst]
         dict set frozen $buffer_name 1
         set reason ""
         if {[ck_max_below $buffer_name] > $ceiling} {
@@ -357,7 +393,9 @@ proc clock_setup_step {label setup_margin hold_margin slew_limit guard} {
         } elseif {$hold_after < min($hold_before, $hold_margin)} {
           set reason [format "hold %.1f ps" $hold_after]
         } elseif {$slew_after > max($slew_before, $slew_limit)} {
-          set reason [format "clock slew %.1f ps" $slew_after]
+          set reason [format "clock pin slew %.1f ps" $slew_after]
+        } elseif {[llength $tree_after] > [llength $tree_before]} {
+          set reason "a load over the slew limit ([lindex $tree_after 0])"
         }
         if {$reason ne ""} {
           $inst swapMaster [$::db findMaster $master]
@@ -386,4 +424,162 @@ proc clock_setup_step {label setup_margin hold_margin slew_limit guard} {
   puts [format "$label clock setup step: %d clock buffers SLVT to LVT, %d tried and taken back; setup %.1f ps at SS; core_clk sinks from %.1f to %.1f ps, skew %.1f ps" \
     [llength $swaps] $back [sta::worst_slack -max -corner slow] $low $high [expr {$high - $low}]]
   return $swaps
+}
+
+# Slack in ps of the paths from an SRAM (direction "from": its read data) or
+# into its inputs (direction "to"), worst of the given delay kind and corner
+proc macro_slack {cell direction delay corner} {
+  if {$direction eq "from"} {
+    set paths [find_timing_paths -from $cell -path_delay $delay -corner $corner -group_path_count 1]
+  } else {
+    set paths [find_timing_paths -to [get_pins -of_objects $cell -filter "direction == input"] \
+      -path_delay $delay -corner $corner -group_path_count 1]
+  }
+  set slack Inf
+  foreach path $paths {
+    set slack [expr {min($slack, [get_property $path slack])}]
+  }
+  return $slack
+}
+# balance pads between an SRAM's clock pin and the first net that also
+# feeds something else, each with its delay at SS
+proc exclusive_clock_pads {inst} {
+  set scale [expr {[sta::unit_scale time] / 1e-12}]
+  set pads {}
+  set net [[$inst findITerm clk] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [$cell getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set net [[$cell findITerm CLK] getNet]
+      continue
+    }
+    if {![is_repeater $master]} {
+      break
+    }
+    if {[string match clkbal_pad_* [$cell getName]]} {
+      set a [get_property [get_pins [$cell getName]/A] arrival_max_rise]
+      set y [get_property [get_pins [$cell getName]/Y] arrival_max_rise]
+      lappend pads [list $cell [expr {($y - $a) * $scale}]]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return $pads
+}
+
+# SRAM read paths by the VT of the SRAM's own clock pads. The plan clocks
+# the SRAMs 0 to 30 ps before the mean register clock; the ECO takes whole
+# balance pads out of an SRAM's exclusive clock path while its read paths
+# miss setup, as far as that window, the setup into the SRAM and the hold
+# from its outputs allow, and a whole pad (about 24 ps at SS) is a coarse
+# step (runs/029: 32.6 ps of room, one pad out, 8.4 ps left unused, and the
+# read of u_dbank.u_ram into u_fft/fin_im[16] still missed by 8.7 ps after
+# the final stage's swaps). Here the LVT pads that stay on that path go to
+# their SLVT twins one at a time, for a few ps each, while the read paths
+# miss setup_margin. A swap goes back when the SRAM's clock would arrive
+# before floor (ps at SS: the caller's bound from the plan's window and the
+# skew aim) or the room that the setup into the SRAM and the hold from its
+# outputs (hold_margin) leave is spent, when the read slack does not grow,
+# or when the worst setup slack at SS, or the worst hold slack at SS and FF,
+# falls below its margin or its value before. Returns the swaps as
+# {instance master twin}.
+proc sram_clock_step {label setup_margin hold_margin floor} {
+  set scale [ck_scale]
+  set swaps {}
+  foreach inst [macro_instances] {
+    set name [string map {\\ ""} [$inst getName]]
+    set cell [get_cells $name]
+    set clock_pin [get_pins $name/clk]
+    set read [macro_slack $cell from max slow]
+    if {$read >= $setup_margin} {
+      continue
+    }
+    set write [macro_slack $cell to max slow]
+    set hold [expr {min([macro_slack $cell from min fast], [macro_slack $cell from min slow])}]
+    set arrival [expr {[get_property $clock_pin arrival_max_rise] * $scale}]
+    set room [expr {min($write - $setup_margin, $hold - $hold_margin, $arrival - $floor)}]
+    set start_read $read
+    set start_arrival $arrival
+    set taken 0
+    foreach item [exclusive_clock_pads $inst] {
+      if {$read >= $setup_margin || $room <= 0.0} {
+        break
+      }
+      set pad [lindex $item 0]
+      set master [[$pad getMaster] getName]
+      set twin [ck_slvt_twin $master]
+      if {$twin eq ""} {
+        continue
+      }
+      set setup_before [sta::worst_slack -max -corner slow]
+      set hold_before [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+      $pad swapMaster [$::db findMaster $twin]
+      ck_after_swap $pad
+      set new_arrival [expr {[get_property $clock_pin arrival_max_rise] * $scale}]
+      set new_read [macro_slack $cell from max slow]
+      set gain [expr {$arrival - $new_arrival}]
+      set setup_after [sta::worst_slack -max -corner slow]
+      set hold_after [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+      set reason ""
+      if {$gain > $room} {
+        set reason [format "%.1f ps of advance, %.1f ps of room" $gain $room]
+      } elseif {$new_read <= $read} {
+        set reason [format "read setup %.1f ps, %.1f before" $new_read $read]
+      } elseif {$setup_after < min($setup_before, $setup_margin)} {
+        set reason [format "setup %.1f ps" $setup_after]
+      } elseif {$hold_after < min($hold_before, $hold_margin)} {
+        set reason [format "hold %.1f ps" $hold_after]
+      }
+      if {$reason ne ""} {
+        $pad swapMaster [$::db findMaster $master]
+        ck_after_swap $pad
+        puts "$label SRAM clock step: [$pad getName] above $name stays $master: $reason"
+        continue
+      }
+      lappend swaps [list [$pad getName] $master $twin]
+      incr taken
+      set room [expr {$room - $gain}]
+      set arrival $new_arrival
+      set read $new_read
+      puts [format "$label SRAM clock step: %s above %s %s -> %s, clock %.1f ps earlier, read setup %.1f ps, %.1f ps of room left" \
+        [$pad getName] $name $master $twin $gain $read $room]
+    }
+    if {[info exists ::ck_pins] && [dict exists $::ck_pins $name/clk]} {
+      ck_update [list $name/clk]
+    }
+    puts [format "$label SRAM clock step: %s read setup %.1f -> %.1f ps at SS, clock %.1f -> %.1f ps (floor %.1f), %d pads to SLVT" \
+      $name $start_read $read $start_arrival $arrival $floor $taken]
+  }
+  return $swaps
+}
+
+# mean clock arrival at SS of the core_clk registers, SRAMs left out, as
+# the skew steps last read them
+proc ck_register_mean {} {
+  set sum 0.0
+  set count 0
+  dict for {name pin} $::ck_pins {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set sum [expr {$sum + [dict get $::ck_arrival $name]}]
+    incr count
+  }
+  if {!$count} {
+    fail "no core_clk register for the mean clock arrival"
+  }
+  return [expr {$sum / $count}]
 }

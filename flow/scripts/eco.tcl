@@ -44,6 +44,22 @@ foreach corner $eco_spef_corners {
 }
 eco_parasitics_snapshot
 
+# A master swap keeps the parasitics that a net read from the SPEF, but a
+# net on a placement estimate loses its estimate (clock_vt.tcl); such nets
+# are estimated again after every swap of the clock steps.
+set db [ord::get_db]
+proc ck_after_swap {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {![eco_net_as_routed $net]} {
+      est::estimate_parasitic_net [eco_sta_net $net]
+    }
+  }
+}
+
 # Shift mode's hold checks join the functional ones, as in hold.tcl.
 set core_ref [at_mean_arrival core_clk]
 set fabric_ref [at_mean_arrival fabric_clk]
@@ -263,8 +279,10 @@ eco_figures "after the slew buffers"
 # resizer judges a net that it changed on a placement estimate until the
 # extraction is read again, so each pass is judged on the restored
 # parasitics, and the repair runs again while those still miss and the
-# last pass gained.
+# last pass gained. A pass reads the slow corner again, the one that setup
+# is judged at; the typical and fast corners are read once after the last.
 proc setup_repair {label passes} {
+  set ran 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set before [sta::worst_slack -max -corner slow]
     if {$before >= $::env(FLOW_ECO_SETUP_MARGIN)} {
@@ -273,11 +291,17 @@ proc setup_repair {label passes} {
     if {[catch {repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning} message]} {
       puts "WARNING: setup repair stopped: $message"
     }
-    eco_restore_parasitics "$label, pass $pass"
-    eco_figures "$label, pass $pass"
+    set ran 1
+    eco_restore_parasitics "$label, pass $pass" {} slow
+    puts [format "%s, pass %d: setup WNS %.1f ps, TNS %.1f ps SS" $label $pass \
+      [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
     if {[sta::worst_slack -max -corner slow] <= $before} {
       break
     }
+  }
+  if {$ran} {
+    eco_restore_parasitics "$label, after the last pass" {} {typical fast}
+    eco_figures "$label, after the last pass"
   }
 }
 setup_repair "setup repair" 4
@@ -361,7 +385,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {![llength $padded]} {
     break
   }
-  eco_restore_parasitics "useful skew, round [expr {$round + 1}]"
+  eco_estimate_step "useful skew, round [expr {$round + 1}]"
   eco_figures "useful skew, round [expr {$round + 1}], [llength $padded] registers"
 }
 puts "ECO: $skew_buffers useful-skew clock buffers"
@@ -377,56 +401,6 @@ puts "ECO: $skew_buffers useful-skew clock buffers"
 # paths into the SRAM had 189.0 ps of setup and its outputs 146.0 ps of
 # hold to spare, one pad (25.9 ps) came out, and setup went from -6.7 to
 # +5.4 ps before the hold repair (-1.4 ps after it).
-proc macro_slack {cell direction delay corner} {
-  if {$direction eq "from"} {
-    set paths [find_timing_paths -from $cell -path_delay $delay -corner $corner -group_path_count 1]
-  } else {
-    set paths [find_timing_paths -to [get_pins -of_objects $cell -filter "direction == input"] \
-      -path_delay $delay -corner $corner -group_path_count 1]
-  }
-  set slack Inf
-  foreach path $paths {
-    set slack [expr {min($slack, [get_property $path slack])}]
-  }
-  return $slack
-}
-# balance pads between an SRAM's clock pin and the first net that also
-# feeds something else, each with its delay at SS
-proc exclusive_clock_pads {inst} {
-  set scale [expr {[sta::unit_scale time] / 1e-12}]
-  set pads {}
-  set net [[$inst findITerm clk] getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$driver eq "" || $loads != 1} {
-      break
-    }
-    set cell [$driver getInst]
-    set master [$cell getMaster]
-    if {[string match ICG* [$master getName]]} {
-      set net [[$cell findITerm CLK] getNet]
-      continue
-    }
-    if {![is_repeater $master]} {
-      break
-    }
-    if {[string match clkbal_pad_* [$cell getName]]} {
-      set a [get_property [get_pins [$cell getName]/A] arrival_max_rise]
-      set y [get_property [get_pins [$cell getName]/Y] arrival_max_rise]
-      lappend pads [list $cell [expr {($y - $a) * $scale}]]
-    }
-    set net [[$cell findITerm A] getNet]
-  }
-  return $pads
-}
 set register_sum 0.0
 set register_count 0
 foreach inst [[block] getInsts] {
@@ -489,8 +463,13 @@ foreach inst [macro_instances] {
 }
 puts "ECO: $advanced_pads balance pads taken out of SRAM clock paths"
 if {$advanced_pads} {
-  eco_restore_parasitics "after the SRAM clock advance"
+  eco_estimate_step "after the SRAM clock advance"
 }
+# the rest of the room by the VT of the pads that stay (clock_vt.tcl), no
+# earlier than the plan's window and the skew aim under the latest register
+set sram_floor [expr {max($mean_clock - 30.0, $latest_clock - $::env(FLOW_ECO_CLOCK_SKEW) + $::env(FLOW_VT_CLOCK_GUARD))}]
+set sram_swaps [sram_clock_step ECO $::env(FLOW_ECO_SETUP_MARGIN) $::env(FLOW_ECO_HOLD_MARGIN) $sram_floor]
+puts "ECO: [llength $sram_swaps] SRAM clock pads to SLVT"
 eco_figures "after the SRAM clock advance"
 
 # Register clock pins over the clock slew limit (signoff clocks: 60 ps at
@@ -589,23 +568,11 @@ proc clock_slew_fix {pins_by_net} {
 set clock_changed [clock_slew_fix $clock_slew_pins]
 
 # the nets that the step made or changed are estimated from placement
-eco_restore_parasitics "after the clock slew step"
+eco_estimate_step "after the clock slew step"
 
 # core_clk skew at SS by clock buffers' threshold voltage (clock_vt.tcl),
 # before the hold repair, which takes up the hold that the later clocks
 # cost; the final stage makes the same step on the final extraction
-set db [ord::get_db]
-proc ck_after_swap {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    if {![eco_net_as_routed $net]} {
-      est::estimate_parasitic_net [eco_sta_net $net]
-    }
-  }
-}
 set clock_swaps [clock_skew_step ECO $::env(FLOW_ECO_CLOCK_SKEW) $::env(FLOW_VT_CLOCK_GUARD) \
   $::env(FLOW_VT_CLOCK_SLEW) $::env(FLOW_ECO_SETUP_MARGIN) ""]
 eco_figures "after the clock skew step"
@@ -644,10 +611,13 @@ puts "ECO: hold guard of $guard ps (8 ps of the SDC and $::env(FLOW_ECO_CLOCK_HO
 eco_figures "after the clock slew step, guarded"
 
 # Hold in func and shift; it may not spend setup slack. A second pass
-# follows if the restored parasitics show a miss under the guard.
+# follows if a miss under the guard is left. The hold repair only inserts
+# buffers, whose nets have changed pins, and its own figures equalled those
+# after a read of the whole extraction in a trial on the routed database of
+# runs/029, so the extraction is not read again after it.
 proc hold_repair {label} {
   repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN)
-  eco_restore_parasitics $label
+  eco_estimate_step $label
   eco_figures "$label, guarded"
 }
 hold_repair "hold repair"

@@ -244,7 +244,18 @@ for {set round 1} {$round <= 30} {incr round} {
   vt_figures [format "VT round %d: %d paths under %.1f ps, %d cells to SLVT, %d back for hold, %d back for slew or load" \
     $round [llength $ends] $setup_margin [dict size $kept] $back [llength $blamed]]
 }
-# what setup the data cells left: later capture clocks (clock_vt.tcl)
+# what setup the data cells left on SRAM read paths: earlier SRAM clocks by
+# the VT of their own pads, inside the plan's window (0 to 30 ps before the
+# mean register clock) and the skew aim (clock_vt.tcl)
+ck_update [dict keys $::ck_pins]
+lassign [ck_spread] low low_name high high_name
+set sram_floor [expr {max([ck_register_mean] - 30.0, $high - $::env(FLOW_VT_CLOCK_SKEW) + $::env(FLOW_VT_CLOCK_GUARD))}]
+foreach item [sram_clock_step final $setup_margin $hold_margin $sram_floor] {
+  lassign $item name master twin
+  dict set swapped $name [list $master $twin]
+}
+vt_figures "after the SRAM clock step"
+# what setup is left: later capture clocks (clock_vt.tcl)
 foreach item [clock_setup_step final $setup_margin $hold_margin $::env(FLOW_VT_CLOCK_SLEW) \
     $::env(FLOW_VT_CLOCK_GUARD)] {
   lassign $item name master twin

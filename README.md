@@ -52,9 +52,13 @@ differ only in the final stage's VT step). The release note is
 
 The release command is `make -j 3 -k signoff SIGNOFF_ARGS=--record`, run
 from a clean clone with an empty build folder. The flow's databases
-repeat exactly only at one thread count. The Makefiles therefore pin the
-thread count of openroad (`NUM_CORES`) and of `signoff run` (`JOBS`) at
-12, the count of runs/023, and ignore a value given on the command line.
+change with the thread count, so the Makefiles pin the thread count of
+openroad (`NUM_CORES`) and of `signoff run` (`JOBS`) at 12, the count of
+runs/023, and ignore a value given on the command line. Even at that
+count a rebuild does not repeat a database exactly: from the same inputs,
+runs/029 gave 11,289 hold buffers at global route where runs/028 gave
+11,274, and other violation counts in the detailed route. Each figure
+below is therefore that of the run it names.
 
 Release 1.0 is **not signed off**, because the core clock's insertion
 delay (an own script) is 544.0 ps at SS against 350 (536.5 ps on
