@@ -49,19 +49,23 @@ export FLOW_ECO_HOLD_MARGIN ?= 10
 # repeater when they sit over FLOW_ECO_CLOCK_REPEAT um from their driver,
 # else a copy of their leaf buffer (signoff's clock slew limit is 60 ps at TT)
 export FLOW_ECO_CLOCK_SLEW ?= 57
+# the ECO buffers instance pins over this percentage below the 320 ps slew
+# limit on its extraction, since its reroute moves wires (eco.tcl)
+export FLOW_ECO_SLEW_MARGIN ?= 10
 export FLOW_ECO_CLOCK_REPEAT ?= 40
 # extra hold uncertainty in ps, during the ECO's hold repair, at the
 # registers around the clock slew step's nets (runs/020)
 export FLOW_ECO_CLOCK_HOLD_GUARD ?= 20
 # core_clk skew aim at SS of the ECO's clock buffer VT step (clock_vt.tcl),
 # below the final stage's so that the reroute has room; both steps keep
-# every sink FLOW_VT_CLOCK_GUARD ps under the latest one and leave no clock
-# load over FLOW_VT_CLOCK_SLEW ps at SS that was under it (the clocks check
-# allows 60 ps at TT, and SS reads about a fifth slower)
+# every sink FLOW_VT_CLOCK_GUARD ps under the latest one and leave no
+# register or SRAM clock pin over FLOW_VT_CLOCK_SLEW ps at SS that was under
+# it (the clocks check allows 60 ps at TT, and SS reads about a fifth
+# slower), and no clock buffer input newly over Liberty's limit
 export FLOW_ECO_CLOCK_SKEW ?= 64
 export FLOW_VT_CLOCK_GUARD ?= 3
 export FLOW_VT_CLOCK_SLEW ?= 62
-STAGE_SETTINGS_eco := FLOW_ECO=$(FLOW_ECO) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_HOLD_MARGIN) $(FLOW_ECO_REROUTE) $(FLOW_ECO_CLOCK_SLEW) $(FLOW_ECO_CLOCK_REPEAT) $(FLOW_ECO_CLOCK_HOLD_GUARD) $(FLOW_ECO_CLOCK_SKEW) $(FLOW_VT_CLOCK_GUARD) $(FLOW_VT_CLOCK_SLEW)
+STAGE_SETTINGS_eco := FLOW_ECO=$(FLOW_ECO) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_HOLD_MARGIN) $(FLOW_ECO_REROUTE) $(FLOW_ECO_CLOCK_SLEW) $(FLOW_ECO_SLEW_MARGIN) $(FLOW_ECO_CLOCK_REPEAT) $(FLOW_ECO_CLOCK_HOLD_GUARD) $(FLOW_ECO_CLOCK_SKEW) $(FLOW_VT_CLOCK_GUARD) $(FLOW_VT_CLOCK_SLEW)
 # 1: the final stage swaps LVT cells of setup paths at SS to their SLVT
 # twins (same size, pins and metal), with setup and hold margins in ps over
 # the final extraction (vt.tcl); 0: no swap

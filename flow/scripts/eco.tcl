@@ -223,6 +223,33 @@ foreach bterm [[block] getBTerms] {
 }
 puts "ECO: $output_buffers output ports buffered"
 
+# Instance pins over (100 - FLOW_ECO_SLEW_MARGIN)% of the cells' 320 ps
+# slew limit in func or shift at any corner. The ECO judges slew on the
+# extraction of the route that its stage takes up again (eco_route.tcl),
+# and the reroute moves wires: u_bank_read/_2620_/A2, under the limit on
+# the ECO's extraction, read 327.0 ps at SS after the reroute (runs/028,
+# and again in runs/029). Such pins get a slew buffer as a violator does.
+# The SDC limit is raised again after the count, which leaves the Liberty
+# limit in force; ports are left to the exact check.
+proc electrical_margin_pins {} {
+  set limit [expr {320.0 * (100.0 - $::env(FLOW_ECO_SLEW_MARGIN)) / 100.0}]
+  set_max_transition $limit [current_design]
+  set pins {}
+  foreach mode {func shift} {
+    electrical_mode $mode
+    foreach pin [electrical_violators slew] {
+      if {[string first / $pin] >= 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  set_max_transition 1e6 [current_design]
+  electrical_mode flow
+  set pins [lsort -unique $pins]
+  puts [format "%d instance pins over %.0f ps of slew in func or shift" [llength $pins] $limit]
+  return $pins
+}
+
 # Slew, capacitance and fanout with the global-route stage's margins, in
 # func and shift at SS, TT and FF. The resizer passes over drivers that case
 # analysis holds constant, so it runs again with shift mode's case analysis
@@ -240,7 +267,7 @@ proc electrical_repair {label} {
     # nets first: a buffer moves the driver onto a new net, which its other
     # pins would then find
     set nets [dict create]
-    foreach pin [electrical_pins] {
+    foreach pin [lsort -unique [concat [electrical_pins] [electrical_margin_pins]]] {
       set object [get_pins -quiet $pin]
       set net [expr {$object ne "" ? [get_nets -quiet -of_objects $object] : [get_nets -quiet $pin]}]
       if {$net eq ""} {
