@@ -1,7 +1,7 @@
 # Wesel-TRK: model cases, unit tests, bench, flow and sign-off
 SIGNOFF ?= signoff
 CONFIG := signoff/wesel_trk.toml
-# pinned, because signoff runs openroad at -j threads and the release repeats only at 12
+# pinned, because signoff runs openroad at -j threads and the flow's databases change with the thread count
 override JOBS := 12
 PYTHON ?= python3
 UNITS := hog fft corr recip peak update scale control

@@ -166,9 +166,12 @@ Rebuilding
 
 The release command is ``make -j 3 -k signoff SIGNOFF_ARGS=--record``,
 run from a clean checkout with an empty build folder. The flow's
-databases repeat exactly only at one thread count, so the Makefiles pin
-the thread count of openroad and of ``signoff run`` at the 12 that
-runs/023 used, and a count given on the command line has no effect. The
+databases change with the thread count, so the Makefiles pin the thread
+count of openroad and of ``signoff run`` at the 12 that runs/023 used,
+and a count given on the command line has no effect. Even at that count
+a rebuild is not exact: from the same inputs, runs/029 gave 11,289 hold
+buffers at global route where runs/028 gave 11,274, so a rebuild of
+release 1.0 is expected to differ from its database in detail. The
 release commits themselves (8cb0704 and 7d61ead) predate the pin, so a
 checkout of them needs ``JOBS=12 NUM_CORES=12`` on the command line, as
 runs/023 gave them. On a 15-core machine with 47 GB of memory and a

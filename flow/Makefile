@@ -1,7 +1,7 @@
 # Wesel-TRK physical flow through placement: make synth floorplan pdn scan place
 
 FLOW_HOME ?= /opt/orfs/flow
-# pinned, because the release's databases repeat exactly only at this thread count
+# pinned, because the flow's databases change with the thread count (runs/029 and runs/028 differ even at this one)
 override NUM_CORES := 12
 export NUM_CORES
 
