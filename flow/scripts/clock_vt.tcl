@@ -352,9 +352,15 @@ proc clock_setup_step {label setup_margin hold_margin slew_limit guard} {
     if {![llength $ends]} {
       break
     }
-    set kept 0
+    # the endpoints' names first: a swap updates the timing, which frees
+    # the path ends that find_timing_paths returned (a later get_property
+    # on one stopped a session with signal 11 in Path::vertex)
+    set end_pins {}
     foreach end $ends {
-      set pin [get_full_name [get_property $end endpoint]]
+      lappend end_pins [get_full_name [get_property $end endpoint]]
+    }
+    set kept 0
+    foreach pin $end_pins {
       set clock_pin "[file dirname $pin]/CLK"
       if {![dict exists $::ck_chains $clock_pin]} {
         continue
