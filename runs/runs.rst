@@ -274,3 +274,12 @@ Runs
      - 0
      - 0 router violations after the detailed route and the ECO route
      - 28,285.4 um2 of cells at the floorplan (the floorplan of runs/028)
+   * - 030 release command of 40cc3de (stopped)
+     - clean clone of 40cc3de (RTL, model and constraints of 38bec91), the release command
+     - stopped at 11:55 in its detailed route, 5 h 21 min in, at 60% of the second iteration (55,857 violations after the first); no final database, no sign-off
+     - -29.6 after the global route's repair, -72.6 after the hold stage (global-route parasitics)
+     - -423.9 after the hold stage
+     - -31.0 after the hold stage
+     - 0
+     - detailed route stopped at 60% of its second iteration
+     - 28,285.4 um2 of cells at the floorplan (52.44% with the macros)
